@@ -109,7 +109,9 @@ Block ports (``sutlej_crg``)
 ----------------------------
 
 Every functional port is registered next to its pin. Inputs are sampled by a
-register at the pin and outputs come straight from a register.
+register at the pin and outputs come straight from a register. The one
+exception is ``pwr_sw_req``, which passes an always-on OR gate with
+``scan_mode`` after its register.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +290,9 @@ Enqueue streams
 registered, and the block has room for every report that arrives while a
 ready is 1. A report is *accepted* at the edge where valid and ready are both
 1. An accepted report either reaches its partition and is added to the
-pending count of its queue, or, while its partition is off, is dropped and
-counted in ``ENQ_DROPPED``. Every accepted report is counted in
+pending count of its queue, or, from the start of a drain of its partition
+until that partition is on again, is dropped and counted in
+``ENQ_DROPPED``. Every accepted report is counted in
 ``ENQ_ACCEPTED``.
 
 Reports of one cycle on the two streams for one queue are both added. Reports
@@ -338,8 +341,8 @@ Each non-empty slot of a grant cell is passed west unchanged, slot 0 on
 ``iqm_gnt0`` and slot 1 on ``iqm_gnt1``, in the order of the grant cells, and
 counted in ``GNT_FORWARDED``. A copy of it goes to the reconciler of its
 partition, which subtracts the bytes from the queue's outstanding count. A
-grant for a partition that is off, or whose clamps are closed, goes west and
-its copy is dropped. An entry is freed when both of its grants have gone west
+grant for a partition that is draining or off, or whose clamps are closed,
+goes west and its copy is dropped. An entry is freed when both of its grants have gone west
 and both copies have been delivered or dropped, so the west streams never
 wait for a reconciler while the buffer has room, and a slow reconciler or
 queue manager slows the fabric through its credits instead of losing grants.
@@ -373,10 +376,12 @@ abandoned, and a write in it may or may not have taken effect. After
 ``reg_rst_n`` ends, the first access is accepted once the ``clk`` side has
 finished any abandoned one.
 
-An access to a partition that is off, whose clamps are closed or whose reset
-is asserted is completed by the top: a read returns 0 and a write is ignored.
-The power sequencer waits for a partition access in flight to finish before
-it closes the clamps.
+An access to a partition that is draining or off, whose clamps are closed,
+whose reset is asserted or whose bank clear has not finished is completed by
+the top: a read returns 0 and a write is ignored. The power sequencer waits
+for a partition access already in flight to finish before it closes the
+clamps. CTRL.PAIR_OFF is acted on only in the on and off states, so a change
+written during a sequence takes effect when that sequence ends.
 
 Power controller
 ~~~~~~~~~~~~~~~~
@@ -422,9 +427,12 @@ Memory BIST
 ~~~~~~~~~~~
 
 A run starts when BIST_CTRL's run bit goes from 0 to 1 at Update-DR with at
-least one macro selected. The ``clk`` side then drops both enqueue readies,
-stops giving grant-cell credits and waits until the grant buffer, the
-increment lanes and every powered partition are empty. It then runs March C-
+least one macro selected. A run bit that is already 1 when ``rst_n`` ends
+starts nothing. The ``clk`` side then drops both enqueue readies,
+stops giving grant-cell credits and waits until the grant buffer is empty and
+every lane credit of every powered partition has returned. Each partition
+then starts its engine once its own input queues and bank pipelines are
+empty. It then runs March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on every
 selected macro of a powered partition, with all-zero and all-one words, in
 parallel, and sets done with a fail bit for each macro that read a wrong
@@ -436,7 +444,10 @@ bytes and waiting cells are lost, as at a reset. Traffic resumes after the
 clear. The ``clk`` side ignores BIST control while its synchronized copy of
 ``tap_trst_n`` is 0.
 
-The results are also in ``BIST_STATUS`` on the register port.
+The results are also in ``BIST_STATUS`` on the register port, with done and
+running at other bit positions than in the TAP's register. Done and running
+are synchronized into ``tap_tck``, and the fail bits cross as a bus that is
+final whenever done is seen at 1.
 
 Block registers
 ---------------
@@ -496,7 +507,8 @@ the address is unmapped. Registers not listed read 0.
      - ENQ_DROPPED
      - RO
      - 0
-     - reports accepted for a partition that was off, wraps
+     - reports accepted and dropped because their partition was draining or
+       off, wraps
    * - 0x20
      - GNT_FORWARDED
      - RO
@@ -689,7 +701,8 @@ based, with the counter in the partition.
    * - ``mbist_run``
      - in
      - 1
-     - 1 runs March C- on the selected macros; 0 aborts
+     - 1 runs March C- on the selected macros once the input queues and
+       bank pipelines are empty; 0 aborts
    * - ``mbist_sel``
      - in
      - 4
@@ -736,5 +749,6 @@ resources as follows.
 - A grant copy that arrives at a partition after a reset of that partition
   finds a count of 0 and is counted as excess.
 - While ``rst_n`` of the partition is 0, and during the bank clear after it,
-  no credit is returned and no increment is sent; the top holds its credit
-  counters for that partition at their reset values and sends nothing.
+  no credit is returned and no increment is sent. The top holds its credit
+  counters for that partition at their reset values and sends nothing on
+  its lanes while the partition's ``stat_ready`` is 0.

@@ -1,0 +1,915 @@
+Sutlej-CRG specification
+========================
+
+Sutlej-CRG is the fabric credit request generator of the line card. It counts
+the bytes enqueued in each of 1,024 virtual output queues (128 destinations by
+8 classes), asks the fabric for exactly those bytes in request cells, and
+subtracts the grants that come back. The ports, word formats and registers are
+given in the Sutlej-CRG interface document, and you should read this
+specification next to it.
+
+The block is hardened in ASAP7 at 900 MHz as the top level ``sutlej_crg``. The
+top holds four copies of one hardened partition, ``crg_part``, named
+``u_part0`` to ``u_part3`` from west to east, and 18 SRAM macros in all. Each
+partition owns 256 queues and holds four fakeregfile_128x64 macros. The top
+routes enqueue reports, packs increments into cells, holds cells in two
+fakeram7_64x256 macros while the fabric withholds credit, splits and merges
+grants, and contains the register port, the power sequencer and the clamps.
+``u_part2`` and ``u_part3`` (the pair) are on the switched rail VDD_SW, which
+the chip's power controller turns off when the card runs at half fabric
+capacity. Everything else is on VDD, and VSS is common.
+
+Data flow
+---------
+
+A report moves through the block in seven steps.
+
+1. Enqueue. Two 32-bit reports per cycle arrive on ``iqm_enq0`` and
+   ``iqm_enq1``. The top registers them at the pins, decodes ``qid[9:8]`` and
+   passes stream k to lane ``enqk`` of the owning partition, so one partition
+   can take both reports of a cycle.
+2. Accumulate. In the partition a report joins the input queue of its pending
+   bank and is added to the queue's pending count by a read-modify-write (RMW)
+   on the bank macro.
+3. Sweep. The sweep reads the age and size summary of a window of queues every
+   cycle and marks a queue eligible when its size or its age reaches its
+   threshold.
+4. Request. An eligible queue's pending count is read and cleared in one RMW.
+   The count becomes an increment, which is added to the outstanding bank in a
+   second RMW and then waits in the coalescer.
+5. Pack. The top's packer takes up to one increment per partition per cycle
+   and packs up to twelve into a 64-byte request cell, which waits in the cell
+   buffer.
+6. Send. With a fabric credit, a cell leaves east as two 256-bit beats. The
+   link carries one cell every four cycles, and a cell that is not full is sent
+   rather than let a start slot pass.
+7. Grant. A 64-bit grant cell carries two grants. Both go west unchanged on
+   ``iqm_gnt0`` and ``iqm_gnt1``, and a copy of each goes to the grant
+   reconciler of its partition, which subtracts it from the outstanding count.
+
+Queue numbering and banking
+---------------------------
+
+A queue number is ``{destination[6:0], class[2:0]}``. Partition n owns
+destinations 32n to 32n+31, which are the queues whose ``qid[9:8]`` is n.
+Inside the partition the local index is ``lq = {class[2:0],
+destination[4:0]}``, the bank is ``lq[0]`` (``destination[0]``) and the row is
+``{lq[7:5], lq[4:1]}``.
+
+The bank is the destination's parity rather than the class's, so traffic of a
+single class still spreads over both banks. Each partition therefore has four
+banks: pending 0 and 1, and outstanding 0 and 1.
+
+Throughput
+----------
+
+The block accepts two enqueue reports and two grants per cycle and sends one
+two-beat request cell every four cycles. Every bank does at most one RMW per
+cycle, so the enqueue rate depends on where each cycle's two reports fall.
+
+=============================================  =====================  ===================
+Traffic                                        Accepted rate          Measured by
+=============================================  =====================  ===================
+Each cycle's reports in different banks, or    two per cycle,         ``+test=workload``
+on one queue                                   sustained
+Every cycle's reports on two different         one per cycle or less  ``+test=same_bank``
+queues of one bank                                                    (``same_bank_enq_per_kcycle``)
+=============================================  =====================  ===================
+
+The second rate is a property of one RMW port per bank and parity banking. The
+bank's input queue absorbs a short burst, after which its credits run out and
+the queue manager sees ready fall. The bank also owes requests their slots, so
+the rate can fall slightly below one per cycle.
+
+The average RMW load at full rate, with traffic spread over the queues, is
+shown below. Two reports per cycle spread over eight pending banks give 0.25
+enqueue updates per bank per cycle. Twelve increments every four cycles give
+three requests per cycle, 0.375 per pending bank and 0.375 per outstanding
+bank. Two grants per cycle give 0.25 per outstanding bank.
+
+============  ===============================  =====
+Bank          Updates per cycle                Load
+============  ===============================  =====
+Pending       0.25 enqueue + 0.375 request     0.625
+Outstanding   0.375 request + 0.25 grant       0.625
+============  ===============================  =====
+
+The remaining 0.375 of each bank's cycles absorbs bursts and register reads.
+
+The testbench measures the targets below.
+
+======================  ==============  ==================
+Figure                  Target          Measured by
+======================  ==============  ==================
+``enq_per_kcycle``      at least 2000   ``+test=workload``
+``gnt_per_kcycle``      at least 2000   ``+test=workload``
+``cell_per_kcycle``     at least 250    ``+test=workload``
+``gnt_latency_cycles``  at most 10      ``+test=latency``
+======================  ==============  ==================
+
+Partition
+---------
+
+Bank input queues
+~~~~~~~~~~~~~~~~~
+
+Each pending bank has an input queue of 16 entries, each holding a row and an
+18-bit byte sum (16 reports of 16,383 bytes cannot overflow it). Up to two
+reports enter per cycle, one from each lane. A report whose row matches a
+waiting entry, or the other report of the same cycle, merges into it and its
+credit is returned at once. A report that takes a new entry keeps its credit
+until the entry issues to the bank. Each lane returns at most one credit per
+cycle and keeps a small count of credits still owed. Entries issue oldest
+first.
+
+Each outstanding bank has a grant input queue of the same form, fed by the
+grant-copy lanes ``gin0`` and ``gin1``, with a byte field wide enough for 16
+merged 22-bit grants.
+
+Bank read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bank is a fakeregfile_128x64 behind ``crg_regfile_wrap``. Its word holds
+the count in bits [27:0] and a 16-bit cycle stamp in bits [43:28]. On a
+pending bank the stamp is the cycle of the first enqueue into an empty queue,
+and on an outstanding bank it is the cycle of the last request. The macro
+registers its read data, and a read and a write of one row at one edge return
+the old word.
+
+.. list-table:: Bank pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Action
+   * - 0
+     - issue
+     - The arbiter picks one operation. Its row and operands are registered
+       and the row goes to the macro's read port. The row is compared with
+       the row that the operation in cycle 1 writes at the same edge, and the
+       result of the compare is registered.
+   * - 1
+     - execute
+     - The read word is the forward register on a hit and the macro's read
+       data otherwise. The new word passes the 28-bit adder to the write
+       port and is written at the end of the cycle. The written word and row
+       are also loaded into the forward register.
+
+A write at the end of cycle 1 is in the array for every read at a later edge,
+so only the operation that issues one cycle behind it can miss the write. The
+one forward register covers exactly that case, which is why the pipeline has
+no other bypass. Updates of one row may therefore issue in back-to-back
+cycles. An operation that does not write (a register read) never causes a hit.
+
+The execute stage is the bank's critical path. At SS it is the macro's
+clock-to-output of 240 ps (with its 10% derate), the forward multiplexer
+(40 ps), the adder (200 ps), wire (60 ps) and setup (55 ps), about 600 ps of
+the 1,078 ps that remain after the setup uncertainty.
+
+============  =========  ==========================================================
+Bank          Operation  Effect
+============  =========  ==========================================================
+pending       ENQ        adds the bytes, and stamps the queue if its count was 0
+pending       REQ        writes 0, and the old count leaves as the increment
+pending       ENQ+REQ    the old count leaves as the increment, and the report's
+                         bytes become the new count with a fresh stamp
+outstanding   ADD        adds the increment and stamps the request
+outstanding   SUB        subtracts a grant, saturating at 0
+outstanding   ADD+SUB    both on one row in one update
+either        RD         register read, no write
+either        CLR        writes 0, one row per cycle
+============  =========  ==========================================================
+
+After any reset, and after every memory BIST run, each bank writes 0 to its
+128 rows before ``stat_ready`` rises, because a partition that was powered off
+or a macro that BIST has run on holds random data. Nothing issues meanwhile.
+
+A pending add saturates at 2\ :sup:`28`-1, which normal traffic cannot reach.
+A grant larger than the outstanding count brings it to 0 and adds the
+difference to ``EXCESS_BYTES`` and one to ``EXCESS_GRANTS``.
+
+Pending arbiter
+~~~~~~~~~~~~~~~
+
+Each pending bank chooses one operation per cycle from the head of its input
+queue, the head of its request FIFO (4 entries) and a register read.
+
+1. A register read goes first.
+2. If the request head's row matches any entry waiting in the input queue,
+   that entry issues as ENQ+REQ, so a request rides on an enqueue of the same
+   queue.
+3. Otherwise the input queue's head issues as ENQ, unless the request head
+   has waited four cycles or more, in which case it issues as REQ.
+4. Otherwise a waiting request issues as REQ.
+
+REQ and ENQ+REQ issue only while the increment FIFO to the outstanding bank
+(4 entries) has room, counting increments still in the pipeline. A request
+that reads a count of 0 produces no increment.
+
+``PEND_TOTAL`` rises by a report's bytes when it enters an input queue and
+falls by an increment when its REQ or ENQ+REQ issues, so it reaches 0 once
+every accepted byte has been requested.
+
+Sweep
+~~~~~
+
+A per-queue summary in flops holds, for each of the 256 queues, whether its
+pending count is non-zero, whether it has reached ``SIZE_THRESH``, its age in
+sweep passes (4 bits, saturating at 15) and whether a request for it is in
+flight. The summary is updated from the written word one cycle after the
+pending write, so the sweep can see a stale summary for a cycle or two. The
+in-flight bit keeps a queue from being requested twice.
+
+The sweep visits W consecutive queues per cycle, where W is the parameter
+``SWEEP_WIDTH`` of ``crg_part`` (16 by default, and 8, 16 or 32 accepted). It
+revisits every queue within 256/W cycles, which is 16 cycles at W = 16 and
+32 cycles at W = 8. At each visit it ages every non-empty queue of the window.
+A queue is eligible when it is non-empty, has no request in flight, and has
+reached either threshold, or when ``cfg_drain`` is 1. The sweep pushes at
+most one eligible queue per bank per cycle (the lowest index of each parity)
+into that bank's request FIFO and sets its in-flight bit. A queue passed over
+because the FIFO is full or another queue was chosen is found on a later pass.
+
+The sweep is the part of the partition that scales with W, and W is the
+partition's sizing parameter. The top instantiates ``crg_part`` without
+overriding it. The width chosen for the hardened partition, with the cell
+counts and timing that decided it, is recorded in the run record on the sweep
+width.
+
+Outstanding bank and grant reconciler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each outstanding bank chooses from its increment FIFO, its grant input queue
+and a register read, with the register read first. If a waiting grant matches
+the increment head's row, both issue as one ADD+SUB. Otherwise increments and
+grants alternate while both wait. Two grants of one queue merge in the grant
+input queue into one update.
+
+An increment goes to the coalescer only after ADD has written it, so no
+increment reaches the fabric before the outstanding count includes it.
+
+Coalescer
+~~~~~~~~~
+
+The coalescer holds eight increments, each a local index and a 28-bit count, and
+takes up to two new increments per cycle, one from each outstanding bank. An
+increment for a queue that already waits merges into its entry. The oldest
+entry leaves on the ``inc`` lane while the partition's increment credit
+counter (8 after reset) is above 0.
+
+Back-pressure runs upstream without loss. A full coalescer that cannot merge
+stops the ADD operations, and a full increment FIFO then stops REQ and
+ENQ+REQ on the pending bank.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+The partition registers are listed in the interface document (Partition
+registers). A request on ``csr_req`` is answered by exactly one ``csr_ack``
+from a flop, and the top keeps at most one access in flight. ``QPEND``,
+``QOUTS`` and ``QSTAMPS`` issue an RD operation to the bank of ``QSEL``'s
+parity and answer when it completes.
+
+Top
+---
+
+Enqueue router
+~~~~~~~~~~~~~~
+
+The router sits at the west end by the ``iqm_`` pins. Each stream has a pin
+register and a skid buffer that holds the reports arriving while the
+registered ready falls. Stream k always uses lane k. A report goes to lane
+``enqk`` of the partition of its ``qid[9:8]`` while that lane's credit counter
+is above 0, and stalls otherwise. From the start of a drain until the pair is
+on again (sequencer states 1 to 7, which include the power-up after
+``rst_n``), a report for the pair is accepted, counted in ``ENQ_DROPPED`` and
+dropped, so the queue manager never waits for the pair.
+
+Packer and request cells
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top keeps an increment FIFO of 8 entries per partition and returns an
+``inc_credit`` pulse as each entry leaves. The packer takes up to one
+increment per partition per cycle into a 12-slot cell under assembly. An
+increment for a queue that already has a slot merges into it, or closes the
+cell when the sum would not fit in 28 bits, so a cell never holds two slots
+for one queue. A cell is closed when it is full, or when the sender has a
+credit and a free start slot and no closed cell is waiting. The cell format
+is given in the interface document (Word formats).
+
+Cell buffer
+~~~~~~~~~~~
+
+Closed cells wait in the cell buffer, two fakeram7_64x256 macros behind
+``crg_ram_wrap`` that hold beat 0 and beat 1 of 64 cells at one address. Both
+beats are written in one cycle. The sender reads both beats in one cycle and
+sends beat 0, then beat 1, with cell starts at least four cycles apart and
+only while the request-cell credit count (0 after reset, at most 255) is above
+0. The macros are single-port, so a read and a write cannot share a cycle. The
+read goes first and the packer waits, which costs nothing at one cell every
+four cycles.
+
+Grant path
+~~~~~~~~~~
+
+The grant path starts at the ``fab_gnt`` pin register at the east end. Each
+grant cell is written into the grant-cell buffer, 16 entries of flops, which
+has two read pointers.
+
+- The west pointer feeds the grant merger at the west end. Slot 0 goes to
+  ``iqm_gnt0`` and slot 1 to ``iqm_gnt1``, each through an output register and
+  a skid buffer for the registered ready. Empty slots (0 bytes) are skipped.
+  The west path never waits for a reconciler.
+- The copy pointer sends each grant to lane ``gin0`` or ``gin1`` (by slot) of
+  the partition of its ``qid[9:8]``, with 8 credits per lane per partition. A
+  copy for a partition that is draining, off, clamped or in reset is dropped.
+
+An entry is freed when both pointers have passed it, and each free sends one
+``fab_gnt_credit`` pulse. After the clear that follows a reset, the block
+sends 16 credit pulses, one per cycle. Because room is reserved in the buffer
+for every credit issued, grants concentrated on one bank slow the fabric
+through its credits, and no grant or copy is dropped.
+
+Without contention a grant takes five cycles from ``fab_gnt_valid`` to
+``iqm_gntk_valid``: the east pin register, the buffer, the merger, one wire
+stage along the strip and the west pin register. The limit is 10.
+
+Register port
+~~~~~~~~~~~~~
+
+The register port crosses from ``reg_clk`` to ``clk`` by a four-phase
+handshake. On the ``reg_clk`` side the pin registers capture ``reg_wr``,
+``reg_addr`` and ``reg_wdata`` and hold them stable while the request level is
+1. The request level crosses into ``clk`` through ``crg_sync2``. The ``clk``
+side decodes ``reg_addr[15:12]``, performs the access on a top register or
+sends ``csr_req`` to the partition and waits for ``csr_ack``, holds the read
+data and raises its acknowledge level. That level crosses back through
+``crg_sync2``. When the synchronized acknowledge rises, ``reg_rdata`` is
+loaded from the held read data and ``reg_ack`` rises. Address, data and read
+data are qualified crossings, stable whenever the level that qualifies them is
+seen.
+
+If the request level falls before the access is complete, which only
+``reg_rst_n`` can cause, the ``clk`` side finishes the access without raising
+its acknowledge and returns to idle.
+
+An access to a partition that is draining or off, clamped, in reset or still
+in its bank clear is completed by the top, so a read returns 0 and a write is
+ignored. If an access to the pair is in flight when the drain starts, the
+sequencer waits for it to finish before it closes the clamps. A host access
+therefore always completes.
+
+The register map is given in the interface document (Block registers).
+
+Credits
+~~~~~~~
+
+Every lane across the partition edge is credit-based, so no report, increment
+or grant copy is dropped for lack of room. The top sends nothing on a
+partition's lanes while that partition's ``stat_ready`` is 0. A lane's round trip is six cycles
+(top edge register, partition edge register, queue entry, credit register, top
+edge register, counter update) plus up to one wire stage each way for the
+partitions far from the router, eight cycles in all. Eight credits per lane
+therefore carry one transfer per cycle when the receiver drains at once.
+
+====================  ==================  ============  ==========================================
+Lane                  Counter             Credits       Room at the receiver
+====================  ==================  ============  ==========================================
+``enq0``, ``enq1``    top, per partition  8 per lane    input queue of 16 entries per pending bank
+``gin0``, ``gin1``    top, per partition  8 per lane    grant input queue of 16 entries per
+                                                        outstanding bank
+``inc``               partition           8             increment FIFO of 8 entries in the top
+``fab_gnt``           fabric              16            grant-cell buffer of 16 entries
+``fab_req``           top                 up to 255     set by the fabric
+====================  ==================  ============  ==========================================
+
+A partition's 16 enqueue credits (two lanes of 8) can all land in one bank.
+Every entry of an input queue holds at least one unreturned credit, so its 16
+entries cannot overflow. The grant input queues follow the same argument.
+
+Power
+-----
+
+Domains and clamps
+~~~~~~~~~~~~~~~~~~
+
+PD_TOP (VDD) holds the top logic, the clamps, the sequencer, ``u_part0`` and
+``u_part1``. PD_SW (VDD_SW) holds ``u_part2`` and ``u_part3``. The rails are at
+one voltage, so there are no level shifters. The switch is outside the block,
+and the UPF states both domains, the isolation and the external switch.
+
+The clamps are AND gates on VDD behind ``crg_clamp``, placed in the top along
+the strip's north edge under the pair's pins. They hold at 0 every valid,
+ready, credit, acknowledge, ``stat_*`` output, BIST done and fail bit, and scan
+output that comes from the pair. Their enable is 1 while the pair is on or
+``scan_mode`` is 1. Data from the pair is only used under a clamped valid, so
+in a four-state simulation with the pair's outputs unknown, nothing past the
+clamps goes unknown.
+
+Power sequencer
+~~~~~~~~~~~~~~~
+
+The power sequencer runs on ``clk`` in PD_TOP and turns the pair off and on
+when you write ``CTRL.PAIR_OFF``. It samples ``CTRL.PAIR_OFF`` in states 0 and
+4 only. The state is readable in ``PWR_STATUS[3:0]``.
+
+.. list-table:: Sequencer states
+   :header-rows: 1
+
+   * - State
+     - Name
+     - Action
+     - Leaves when
+   * - 0
+     - on
+     - the pair is routed and its clamps are open
+     - ``PAIR_OFF`` is 1
+   * - 1
+     - drain
+     - stops routing, drops grant copies, completes new register accesses
+       to the pair, drives ``cfg_drain`` to the pair
+     - the pair has drained, or ``DRAIN_LIMIT`` cycles have passed
+   * - 2
+     - clamp
+     - closes the clamps, turns the pair's clock gates off, asserts the
+       pair's reset
+     - next cycle
+   * - 3
+     - off request
+     - drops ``pwr_sw_req``
+     - the synchronized ``pwr_sw_ack`` is 0
+   * - 4
+     - off
+     - waits
+     - ``PAIR_OFF`` is 0
+   * - 5
+     - on request
+     - raises ``pwr_sw_req``
+     - the synchronized ``pwr_sw_ack`` is 1
+   * - 6
+     - reset hold
+     - opens the clock gates and holds the pair's reset
+     - 16 cycles have passed
+   * - 7
+     - clear wait
+     - releases the reset
+     - 160 cycles have passed and both ``stat_ready`` are 1, then the
+       clamps open and routing resumes
+
+After ``rst_n`` the sequencer starts in state 5, so the pair is powered up and
+reset as at any turn-on.
+
+The drain is tested in two steps, because ``PEND_TOTAL`` counts a report only
+once it enters an input queue. After routing stops, the sequencer first waits
+until every enqueue and grant-copy credit of the pair has returned and no
+register access to the pair is in flight. Only then does it test that the
+pair's ``stat_idle`` is 1 (input queues, pipelines, coalescer and increment
+lane empty and ``PEND_TOTAL`` 0) and that the top's increment FIFOs for the
+pair are empty, so the pair's last increment is with the packer in PD_TOP. The
+credit path from a queue entry back to the top is at least as long as the
+``stat_idle`` path, so a ``stat_idle`` seen after the last credit reflects a
+state after the last report entered.
+
+If the drain has not finished after ``DRAIN_LIMIT`` cycles (4,096 after
+reset), the sequencer sets the sticky time-out bit ``PWR_STATUS[8]`` and turns
+the pair off anyway. The bytes still pending in the pair are then lost.
+
+Grant copies to the pair stop at the start of the drain. While a partition's
+reset is asserted, the top holds its credit counters and edge registers for
+that partition at their reset values, so every power cycle starts with full
+credits and no stale transfer. Grants for the pair's queues still go west
+while the pair is off, and grants that arrive after it is back on for
+requests made before it went off are counted as excess.
+
+The clock is opened before the reset is released because every flop in the
+partition resets synchronously and needs clock edges to see it.
+
+``pwr_sw_req`` is the sequencer's request register ORed with ``scan_mode`` by
+an always-on gate, and it is the one output not taken straight from a
+register. While ``scan_mode`` is 1 the pair therefore stays powered whatever
+the sequencer's flops hold during shift. You must power the pair before
+``scan_mode`` rises.
+
+Clocks, modes and crossings
+---------------------------
+
+===========  ========  ============  ========================================
+Clock        Period    In ``shift``  Use
+===========  ========  ============  ========================================
+``clk``      1,111 ps  5.0 ns        core, 900 MHz at SS, 0.63 V, 100 C
+``reg_clk``  4.0 ns    5.0 ns        register port, asynchronous to ``clk``
+``tap_tck``  20 ns                   test access port, asynchronous
+===========  ========  ============  ========================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on every clock in every
+mode, with 5% OCV. The constraints use ps and fF.
+
+============  =============================================  =========================
+Mode          Case analysis                                  Use
+============  =============================================  =========================
+``func``      ``scan_en`` 0, ``scan_mode`` 0, BIST select    normal traffic
+              off, clamps open
+``pair_off``  as ``func``, with the clamps closed and the    half capacity
+              pair's clock gates off
+``shift``     ``scan_en`` 1, ``scan_mode`` 1                 scan shift at 200 MHz
+``mbist``     BIST select on at the macro wrappers           memory BIST at speed
+============  =============================================  =========================
+
+Each level below passes a two-flop synchronizer behind ``crg_sync2``. The
+buses that a level qualifies are held stable while it is seen and cross
+without one. Every crossing path carries a ``set_max_delay
+-ignore_clock_latency`` of at most one ``clk`` period.
+
+==========================  ============  =============  ==========================================
+Level                       From          To             Qualifies
+==========================  ============  =============  ==========================================
+register request            ``reg_clk``   ``clk``        ``reg_wr``, ``reg_addr``, ``reg_wdata``
+register acknowledge        ``clk``       ``reg_clk``    read data
+BIST run                    ``tap_tck``   ``clk``        macro select, held stable while run is 1
+BIST done and running       ``clk``       ``tap_tck``    fail bits, final whenever done is seen as 1
+``tap_trst_n``              asynchronous  ``clk``
+``pwr_sw_ack``              asynchronous  ``clk``
+``rst_n``                   asynchronous  ``clk``
+``reg_rst_n``               asynchronous  ``reg_clk``
+==========================  ============  =============  ==========================================
+
+Resets
+------
+
+``rst_n``, ``reg_rst_n`` and ``tap_trst_n`` are asynchronous inputs. ``rst_n``
+and ``reg_rst_n`` pass a two-flop synchronizer in their own domain, and every
+flop behind them resets synchronously, because ASAP7's scan flops have no
+asynchronous reset. The TAP's flops are the exception and reset
+asynchronously on ``tap_trst_n``. Each partition gets its reset from the
+sequencer, which follows ``rst_n`` for all four and also resets the pair at
+each power cycle. No port accepts a transfer while the logic behind it is in
+reset.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n``
+   The top's ``clk`` domain and all four partitions are reset. Pending and
+   outstanding counts, waiting cells, grants in the buffer and every register
+   return to their reset values. Both enqueue readies are 0 during the reset
+   and the bank clear that follows it. After the clear the block sends 16
+   grant-cell credits and counts request-cell credits from 0. The fabric must
+   clear its own credit counts while ``rst_n`` is asserted. The sequencer
+   restarts in state 5, so reports for the pair are dropped and counted
+   until it reaches state 0. A register access in flight waits and is
+   performed after the reset ends. A BIST run is aborted, and a run bit left at 1 in
+   the TAP does not start a new run, because the ``clk`` side takes the run
+   level it samples after the reset as already seen. The TAP and the
+   ``reg_clk`` side are not reset.
+``reg_rst_n``
+   Only the ``reg_clk`` side of the register port is reset. ``reg_ack`` is 0
+   and ``reg_req`` is ignored. An access in flight is abandoned, and a write
+   in it may or may not take effect. The ``clk`` side finishes it without an
+   acknowledge, and the first access after the reset is performed once that
+   has happened. Traffic and registers are unaffected.
+``tap_trst_n``
+   The TAP enters Test-Logic-Reset with IDCODE selected and ``BIST_CTRL``
+   cleared. The ``clk`` side ignores BIST control while its synchronized copy
+   of the reset is 0. A BIST run in progress is aborted, done is set with the
+   fail bits found so far, and the clear that follows a run discards the
+   counts and waiting cells. Without a run, traffic is unaffected.
+Partition reset
+   The sequencer resets one partition of the pair at each power cycle. Its
+   counts are lost, and the top holds that partition's credit counters and
+   edge registers at their reset values, drops its grant copies and enqueue
+   reports, and completes register accesses to it. Later grants for its lost
+   requests are counted as excess.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+===============  ======================  =================================================
+Reset            Minimum length          Clocks that must run
+===============  ======================  =================================================
+``rst_n``        16 ``clk`` cycles       ``clk``
+``reg_rst_n``    8 ``reg_clk`` cycles    ``reg_clk``, and ``clk`` to finish an abandoned
+                                         access
+``tap_trst_n``   10 ``clk`` cycles       ``clk`` (``tap_tck`` may be stopped)
+partition reset  16 ``clk`` cycles       ``clk`` through the opened gate (the sequencer
+                                         holds it)
+===============  ======================  =================================================
+
+``rst_n``. The top's flops see the reset 3 cycles after ``rst_n`` falls
+(1 cycle of sampling and 2 in the synchronizer). A partition's flops see it
+within 8 cycles, after 1 more cycle in the sequencer that drives the partition
+resets, the 2 edge registers and up to 2 fan-out stages inside the partition.
+A partition can therefore still launch a transfer in cycle 7, which passes the
+two edge registers and reaches the top's logic in cycle 9. The top must still
+be in reset then, so ``rst_n`` must last at least 7 cycles, and every flop
+must see at least one edge in reset. 16 cycles covers both with more than
+twice the need. The release passes the same stages, so the top leaves reset
+up to 5 cycles before a partition, and it sends nothing to a partition until
+it sees that partition's ``stat_ready``.
+
+``reg_rst_n``. The ``reg_clk`` side drops its request level after 1 cycle of
+sampling, 2 in the synchronizer and 1 edge in reset, 4 cycles in all. The
+``clk`` side sees the request fall within 3 ``clk`` cycles (3.3 ns), one
+``reg_clk`` cycle, and drops its acknowledge if it was raised. That level
+needs 2 more cycles through the acknowledge synchronizer, so at the release
+the ``reg_clk`` side sees the ``clk`` side's true level and cannot take a
+stale acknowledge for a new access. The sum is 7 cycles, and 8 leaves one
+cycle of margin. The request also stays low for at least 4 ``reg_clk`` cycles
+(16 ns), which the ``clk`` side cannot miss.
+
+``tap_trst_n``. The TAP's flops reset at once and need no ``tap_tck``. The
+length is set by the ``clk`` side. It sees the reset after 1 cycle of sampling
+and 2 in the synchronizer, and its BIST controller then drops ``mbist_run``
+(1 cycle), which reaches the partitions' engines through the two edge
+registers (2 cycles). The engines stop and return the macros to the bank
+logic (1 cycle), and their done and fail bits come back through the two edge
+registers (2 cycles) to be registered by the controller (1 cycle). After 10
+cycles an aborted run has fully stopped and reported, so the TAP leaves reset
+with the ``clk`` side idle.
+
+Partition reset. When the gate opens in state 6, the clock reaches the
+partition after the gate's enable register (1 cycle), and the reset passes
+the sequencer, the two edge registers and up to two fan-out stages
+(5 cycles). 16 cycles gives every flop of the partition more than eight edges
+in reset. State 7 then waits 160 cycles, longer than the 128-row bank clear
+and its pipeline and edge stages.
+
+The testbench asserts each reset at its minimum length, alone in mid-traffic
+(``+test=resets``), in each cycle of a register transfer
+(``+test=reset_transfer``) and all together from a random state
+(``+test=random_start``).
+
+Test
+----
+
+Scan
+~~~~
+
+Scan uses ASAP7's SDFH flops. An odb script swaps them in at floorplan, and
+placement stitches the chains after global placement in placement order. Clock
+gates are ICGx1 behind ``crg_icg`` with SE tied to ``scan_en``. Shift runs at
+200 MHz on ``clk`` and ``reg_clk``. The scan ports are declared in the RTL.
+
+===========  ===========  ===============================================================
+Chains       Level        Contents
+===========  ===========  ===============================================================
+4p to 4p+3   ``u_partp``  the partition's four chains, about a quarter of its flops each
+16           top          the top's ``clk`` flops, the sequencer and clamp enables included
+17           top          the top's ``reg_clk`` flops
+===========  ===========  ===============================================================
+
+The pair's chains run through the clamps straight to ``scan_out`` and never
+through an always-on chain, so a chain of one domain never depends on the
+other. The clamps are held open while ``scan_mode`` is 1, because the
+sequencer's flops, which drive the clamp enables, take chain data during shift.
+
+The TAP's flops stay off the chains. ``tap_trst_n`` is asserted with
+``tap_tck`` stopped, so these flops need an asynchronous reset, and ASAP7's
+scan flops have none. They use DFFASRHQNx1 behind ``crg_tap_flop``.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
+instructions given in the interface document (Test access port). ``tap_tdo``
+is driven from a flop on the falling edge of ``tap_tck``. ``BIST_CTRL``'s run
+bit crosses into ``clk`` as a level, and the macro select is held stable while
+run is 1.
+
+Memory BIST
+~~~~~~~~~~~
+
+March C- runs at speed on ``clk``, with one engine in each partition for its
+four macros and one in the top for the two cell buffer macros. A partition
+engine tests its selected macros in parallel, each with its own compare and
+fail bit. A 1R1W macro can read and write in one cycle, and a read in cycle k
+is compared in cycle k+1. The top's macros are single-port, so a read and a
+write take separate cycles. The wrappers' BIST select switches the macro pins
+to the engine, and mode ``mbist`` sets case analysis on that select.
+
+A run starts on a rising edge of the synchronized run level with at least one
+macro selected. The ``clk`` side drops both enqueue readies, stops giving
+grant-cell credits and stops the packer and the sender. It raises
+``mbist_run`` to the powered partitions once the grant-cell buffer is empty
+and every enqueue and grant-copy credit of every powered partition has
+returned, and its own engine starts at the same time. A partition's engine
+starts once its own input queues and bank pipelines are empty. Increments
+still in a coalescer or an increment FIFO, and cells in the cell buffer, are
+discarded by the clear that follows the run. Selected macros of a partition
+that is off report no failure. When the run ends, finished or aborted, the
+block runs the clear that follows a reset (banks, summaries, queues,
+coalescers, cell buffer pointers and credits), and traffic resumes.
+
+Protocol models
+---------------
+
+.. include:: protocol_models.rst
+
+Floorplan
+---------
+
+Die and partition sizes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is about 3:1. The four partitions stand in a row along the north with
+10 um channels between them (the limit is 12 um), and the top's strip runs
+along the south and carries the east-west traffic, which cannot cross a
+partition on M7 alone.
+
+A partition's area follows from synthesis at 54% utilization, counted with the
+macros as in the placer's report:
+
+.. math::
+
+   A_p = \frac{A_{cells} + A_{macros}}{0.54}, \qquad
+   A_{macros} = 4 \times 8.36 \times 33.6 = 1{,}124\ \mu m^2
+
+Its width w then follows from the die's aspect. The die has a 5 um margin at
+its north, east and west edges, and 4 um between the row of partitions and the
+strip, which gives the top a channel on its low layers under the partition
+pins. The die is then 4w + 40 um wide and h + 61 um tall, where h =
+A\ :sub:`p`/w and 52 um of the height is the strip. Setting the width to three
+times the height gives
+
+.. math::
+
+   4w^2 - 143\,w - 3A_p = 0
+
+The plan's first estimate of the partition is 25,000 instances and
+3,300 um\ :sup:`2` of cells. Until the first synthesis is recorded in runs/,
+the sizes below are derived from that estimate, and they are recomputed with
+the same formulas from the synthesized area.
+
+================  ===================  ==============================================
+Item              Value                Derivation
+================  ===================  ==============================================
+Partition area    8,190 um\ :sup:`2`   (3,300 + 1,124) / 0.54
+Partition width   100 um               98.3 um from the aspect equation, rounded up
+Partition height  82 um                area / width (84 um in the plan's first
+                                       numbers)
+Strip height      52 um                cell buffer macro of 46.8 um and 2.6 um of
+                                       halo at each side
+Die               440 x 143 um         4 x 100 + 3 x 10 + 10, and 5 + 82 + 4 + 52
+Aspect            3.1:1
+================  ===================  ==============================================
+
+The macros of a partition stand upright (8.36 um wide, 33.6 um tall) for this
+reason. Turned so that their pins face south, each would be 33.6 um wide, the
+four of them at least 134 um with their gaps, the partition about 145 um wide
+and, at the same area, about 57 um tall. The die would then be about
+620 x 118 um, about 5:1.
+
+===============  ===============================================  ===========  ==============
+Edge             Ports                                            Signal pins  Length
+===============  ===============================================  ===========  ==============
+west             ``iqm_``                                         136          52 um of strip
+east             ``fab_``                                         324          52 um of strip
+south            ``reg_``, ``tap_``, scan, ``pwr_``, ``clk``,     132          440 um
+                 ``rst_n``
+partition south  every partition port                             about 280    100 um
+===============  ===============================================  ===========  ==============
+
+The block's pins lie along the strip, because the top cannot use M1 to M6
+over a partition. The 324 ``fab_`` pins on 52 um need one pin every 0.16 um,
+which the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch)
+provide with room to spare. The partition's pins lie on its south edge on M3
+and M5, one every 0.35 um, with its clock pin at the middle of that edge.
+
+Placement
+~~~~~~~~~
+
+In the top, the enqueue router and the grant merger sit at the west end by
+the ``iqm_`` pins. The packer, the cell buffer macros and the grant splitter
+sit at the east end by the ``fab_`` pins, with the macros' pin edges toward
+the packer and sender. The register port, TAP and sequencer sit in the middle
+of the south edge, and the clamps along the strip's north edge under the
+pair's pins. The edge registers of each partition lane lie along the strip's
+north edge under that partition's pins.
+
+In a partition the four macros stand upright along the north edge in two
+pairs, each holding the pending and the outstanding bank of one parity. The
+west macro of a pair is mirrored (MY), so its pin edge faces east toward the
+west pin edge of the other (R0), and a column of that parity's bank logic
+lies between them, with room there for hold buffers. The
+increment path from the pending to the outstanding bank then stays inside
+the column. The summary flops and the sweep fill the middle, and the port
+logic lies along the south edge.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge. A trunk along the strip
+drives the top's own sinks and, through one always-on clock gate per
+partition, each partition's clock pin. The gates of ``u_part0`` and
+``u_part1`` are always enabled, and the sequencer turns those of the pair
+off. The trunk to ``u_part2`` and ``u_part3`` runs under the VDD_SW region,
+whose via stacks and clamps crowd the top's tracks, so it runs along the
+middle of the strip, clear of the clamp row at the strip's north edge. The
+farthest partitions, ``u_part0`` and ``u_part3``, are equally far from the
+clock pin and set the trunk's 245 ps limit.
+
+The top's own sinks (port registers, edge registers and the cell buffer
+macros) are balanced to the partitions' sinks at one common target, so that
+the edge registers on both sides of a partition edge are clocked together and
+neither direction needs mass hold buffering or loses time.
+
+=========================================  ============  ======
+Figure                                     Target        Limit
+=========================================  ============  ======
+Partition tree, clock pin to sink          250 ps        350 ps
+Trunk, block pin to partition clock pin    about 200 ps  245 ps
+Any sink, from the block pin               about 450 ps  595 ps
+Skew within a partition                                  80 ps
+Skew across the block                                    100 ps
+Port registers from the mean arrival                     55 ps
+=========================================  ============  ======
+
+The two limits of 245 ps and 350 ps add up to the block's 595 ps, so each level
+can be closed on its own. Keeping port registers within 55 ps of the mean
+arrival loses no port more than 5% of the period. Flat timing checks the
+arrivals on both sides of every partition edge.
+
+Power grid and IR drop
+----------------------
+
+A partition has M1 and M2 rails and M5 and M6 straps, with its VDD and VSS
+pins on M6. The top has the same low grid in its own area, and carries power
+on M8 (horizontal) and M9 (vertical) to bumps on the 50 um array. Via stacks
+from M8 land on the partitions' M6 straps. Each rail has its own straps and
+bumps, and the VDD_SW straps cover only ``u_part2`` and ``u_part3``.
+
+The limit is 3% static drop per rail (VDD, VDD_SW, VSS) at 1.25 times
+full-load power. Static drop scales with current, so this is 2.4% at the
+workload's power, which is what sign-off measures. The drops of the two
+levels add, so the 2.4% is shared out as follows.
+
+==========  ====
+Share       Drop
+==========  ====
+Partition   0.4%
+Top         1.9%
+Spare       0.1%
+==========  ====
+
+Each fakeregfile_128x64 counts 3 mW and each fakeram7_64x256 5 mW. A cell
+buffer macro thus draws 5 mW over 33.25 x 46.8 um, about 3 W/mm\ :sup:`2`, so
+bump sites are given to the rails in proportion to their current, with VSS
+carrying the sum. The 50 um array gives about 27 sites (9 by 3) over the die,
+and the VDD_SW sites lie over the pair. Each bump lands on M9 and M8 straps as
+wide as its pad, so its current enters the grid over the pad's whole area
+rather than through one via stack. IR is first run on the floorplan grid of
+each level, and a script adds the two levels' drops per rail at 1.25 times
+full load.
+
+Port budgets
+------------
+
+A port budget is the block's share of the cycle, counted from the mean clock
+arrival at the port registers, so the external delay is the period minus the
+budget. Every functional top port is registered next to its pin, every input
+is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+
+=================================  =====  ===========  ===============  ===============
+Ports                              Side   Clock        Budget           External delay
+=================================  =====  ===========  ===============  ===============
+``iqm_``                           west   ``clk``      450 ps           661 ps
+``fab_``                           east   ``clk``      560 ps           551 ps
+``reg_``                           south  ``reg_clk``  1.6 ns           2.4 ns
+any other, and all in ``shift``    south  its clock    half the period  half the period
+=================================  =====  ===========  ===============  ===============
+
+The partition's port budgets are derived from the top's floorplan. Every
+partition port is registered on both sides of the edge. The top's edge
+registers lie along the strip's north edge 10 to 30 um from the partition
+pins, and the partition's port registers lie along its south edge next to its
+pins. A path across the edge therefore holds a clock-to-output (about 55 ps at
+SS), one buffer and up to 30 um of wire in the top (about 40 ps), the wire
+and one or two hold buffers inside the partition (about 60 ps) and a setup
+time (about 45 ps). That is about 200 ps of the 1,078 ps left after the setup
+uncertainty.
+
+The partition's share of every functional port is 40% of the period (444 ps),
+so its input and output external delays are 60% (667 ps), with a minimum of 0.
+Inside the partition an input path needs about 105 ps and an output path about
+110 ps of the 444 ps. The top keeps 1,111 - 444 - 33 - 100 = 534 ps for its
+side after uncertainty and the block's skew, against about 95 ps needed. Each
+side can therefore be closed alone with more than twice its need in hand.
+``rst_n`` and the scan ports keep half the period, because the reset fans out
+to every register of the partition and the scan ports are static in ``func``.
+Every port has half the period in ``shift``. Because the minimum external
+delay is 0, the partition repairs hold as if its inputs changed at the clock
+edge, and the top is timed against the clock-to-output that the partition's
+own views give.
+
+Sizes and limits
+----------------
+
+=====================  ======================  ===================
+Item                   Plan                    Limit
+=====================  ======================  ===================
+Partition cells        about 25,000 instances  50,000
+Top cells of its own   about 15,000 instances  30,000
+Partition utilization  54%
+SLVT share                                     32% of instances
+Partition routing      signals M2 to M6        supplies up to M6
+Top routing            signals up to M7        supplies up to M9
+=====================  ======================  ===================
