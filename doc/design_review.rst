@@ -148,10 +148,10 @@ marked planned has no run yet.
      - A register read of ``u_part2`` is in flight when the clamps close, so
        ``csr_ack`` is held at 0 and the host waits for ever.
      - serious
-     - The top completes every access to a partition that is draining, off,
-       clamped, in reset or still clearing (read 0, write ignored). The
-       sequencer waits for an access in flight when the drain starts before
-       it closes the clamps.
+     - The top completes every access to a partition that is off, clamped,
+       in reset or still clearing (read 0, write ignored). The sequencer does
+       not leave the drain while an access to the pair is being decoded or
+       is in flight.
      - ``+test=power`` for accesses to the pair while it is off. An access
        in flight when the drain starts is planned.
    * - R17

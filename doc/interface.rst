@@ -376,11 +376,12 @@ abandoned, and a write in it may or may not have taken effect. After
 ``reg_rst_n`` ends, the first access is accepted once the ``clk`` side has
 finished any abandoned one.
 
-An access to a partition that is draining or off, whose clamps are closed,
-whose reset is asserted or whose bank clear has not finished is completed by
-the top: a read returns 0 and a write is ignored. The power sequencer waits
-for a partition access already in flight to finish before it closes the
-clamps. CTRL.PAIR_OFF is acted on only in the on and off states, so a change
+An access to a partition is passed to it in the on and drain states. An
+access to a partition that is off, whose clamps are closed, whose reset is
+asserted or whose bank clear has not finished is completed by the top: a
+read returns 0 and a write is ignored. The power sequencer does not leave
+the drain while an access to the pair is being decoded or is in flight, so
+the clamps never close on one. CTRL.PAIR_OFF is acted on only in the on and off states, so a change
 written during a sequence takes effect when that sequence ends.
 
 Power controller
@@ -532,7 +533,7 @@ the address is unmapped. Registers not listed read 0.
 
 Sequencer states in PWR_STATUS[3:0]: 0 on, 1 drain, 2 clamp, 3 off-request,
 4 off, 5 on-request, 6 reset hold, 7 clear wait. After ``rst_n`` the sequencer
-powers the pair up from state 5, so PWR_STATUS reads 0x00000015 at first and
+powers the pair up from state 5, so PWR_STATUS reads 0x00000005 at first and
 0x00000010 once the pair is on.
 
 .. list-table:: Partition registers (at 0x1000 for ``u_part0`` to 0x4000 for ``u_part3``)

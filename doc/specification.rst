@@ -353,11 +353,12 @@ If the request level falls before the access is complete, which only
 ``reg_rst_n`` can cause, the ``clk`` side finishes the access without raising
 its acknowledge and returns to idle.
 
-An access to a partition that is draining or off, clamped, in reset or still
-in its bank clear is completed by the top, so a read returns 0 and a write is
-ignored. If an access to the pair is in flight when the drain starts, the
-sequencer waits for it to finish before it closes the clamps. A host access
-therefore always completes.
+Accesses to a partition are passed to it while the sequencer is on or
+draining. An access to a partition that is off, clamped, in reset or still in
+its bank clear is completed by the top, so a read returns 0 and a write is
+ignored. The sequencer does not leave the drain while an access to the pair
+is being decoded or is in flight, so the clamps never close on one and a
+host access always completes.
 
 The register map is given in the interface document (Block registers).
 
