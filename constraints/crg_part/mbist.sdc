@@ -1,0 +1,14 @@
+# crg_part memory BIST mode
+
+set clk_period 1111
+set edge_share 0.6
+
+# Hold scan off
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# Give the bank macros to the BIST engine
+# The select register holds its bit inverted on QN, so 0 there is select on.
+set_case_analysis 0 [get_pins {u_mbist.macro_select_q*/QN}]
+
+source [file join [file dirname [info script]] common.sdc]
