@@ -109,9 +109,11 @@ Block ports (``sutlej_crg``)
 ----------------------------
 
 Every functional port is registered next to its pin. Inputs are sampled by a
-register at the pin and outputs come straight from a register. The one
-exception is ``pwr_sw_req``, which passes an always-on OR gate with
-``scan_mode`` after its register.
+register at the pin and outputs come straight from a register. There are
+two exceptions. ``pwr_sw_req`` passes an always-on OR gate with
+``scan_mode`` after its register. ``iqm_gnt0_ready`` and ``iqm_gnt1_ready``
+also drive the load enable of their grant output registers directly, since
+a registered grant must advance at the edge at which it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -629,7 +631,7 @@ based, with the counter in the partition.
    * - ``enq0_credit``, ``enq1_credit``
      - out
      - 1
-     - one credit back; 8 credits per lane
+     - one credit back; 12 credits per lane
    * - ``inc_valid``
      - out
      - 1
@@ -746,6 +748,10 @@ resources as follows.
   grants alternate while both wait.
 - Enqueue updates go before requests, but a request that has waited four
   cycles takes the next slot.
+- Eligible queues of a bank are requested in turn, so a queue that is
+  enqueued and requested in every cycle does not keep the other queues of
+  its bank from being requested. The Sutlej-CRG specification gives the
+  bound in its section Sweep.
 - A register read of QPEND, QOUTS or QSTAMPS takes the next slot of its bank.
 - A grant copy that arrives at a partition after a reset of that partition
   finds a count of 0 and is counted as excess.

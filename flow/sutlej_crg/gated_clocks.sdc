@@ -1,0 +1,16 @@
+# sutlej_crg flow timing through tied clock gates
+
+# Time through clock gates whose enable is tied high
+# OpenSTA passes no rising edge through an ICG whose enable is a constant 1,
+# which leaves u_part0 and u_part1 and their edge paths untimed in the flow.
+# A don't-care on those enables lets the gates pass the clock as they do in
+# silicon. Sign-off times these gates unaided.
+foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set enable [get_pins -of_objects $icg -filter "lib_pin_name == ENA"]
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $enable] -filter "direction == output"]
+  foreach driver $drivers {
+    if {[string match TIEHI* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set_logic_dc $enable
+    }
+  }
+}
