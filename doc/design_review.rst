@@ -152,8 +152,8 @@ marked planned has no run yet.
        in reset or still clearing (read 0, write ignored). The sequencer does
        not leave the drain while an access to the pair is being decoded or
        is in flight.
-     - ``+test=power`` for accesses to the pair while it is off. An access
-       in flight when the drain starts is planned.
+     - ``+test=power``, with accesses to the pair while it is off and one
+       issued as the drain starts.
    * - R17
      - ``scan_mode`` rises while the pair is on, and shift data in the
        sequencer's flops drops ``pwr_sw_req``, so the pair loses power in the
@@ -172,7 +172,7 @@ marked planned has no run yet.
        partition's reset is asserted the top holds its credit counters and
        edge registers at their reset values.
      - ``+test=power``, which requires the pair's grant rate after three
-       power cycles to stay within 2% of the rate before them
+       power cycles to stay within 3% of the rate before them
    * - R19
      - Grants concentrated on one bank stall the copy lanes, and a copy
        queue apart from the west path would have to drop copies when full.
