@@ -1,0 +1,145 @@
+# Sutlej-CRG implementation
+
+export FLOW_HOME ?= /opt/orfs/flow
+export TMPDIR := /tmp
+export THREADS ?= 8
+export SDC_FILES
+export SYNTH_PARAMS
+
+YOSYS := yosys
+OPENROAD = openroad -exit -no_init -threads $(THREADS)
+
+.PHONY: model check-floorplan check-floorplan-bad FORCE
+.NOTINTERMEDIATE:
+
+# Targets of a hardened block: short name, design name
+# The picture is cut to 64 colours, which keeps it small for the documents.
+define block_targets
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-$(1) image-$(1)
+synth-$(1): build/$(2)/1_synth.v
+floorplan-$(1): build/$(2)/2_floorplan.odb
+place-$(1): build/$(2)/3_place.odb
+ci-$(1): build/$(2)/3_place.odb
+	BLOCK=$(2) $(OPENROAD) -log build/$(2)/logs/ci_check.log flow/lib/ci_check.tcl
+image-$(1): build/$(2)/3_place.odb
+	BLOCK=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
+	magick build/$(2)/$(2)_place.png -colors 64 runs/img/$(2)_place.png
+	@echo "Wrote runs/img/$(2)_place.png"
+endef
+$(eval $(call block_targets,part,crg_part))
+$(eval $(call block_targets,top,sutlej_crg))
+
+# Stages, each redone when the stamp of its inputs changes
+build/%/stamps/1_synth.sha: FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 1_synth $@
+
+build/%/1_synth.v: build/%/stamps/1_synth.sha
+	BLOCK=$* $(YOSYS) -q -l build/$*/logs/1_synth.log -c flow/lib/synth.tcl
+
+build/%/stamps/2_floorplan.sha: build/%/1_synth.v FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 2_floorplan $@
+
+build/%/2_floorplan.odb: build/%/stamps/2_floorplan.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/2_floorplan.log flow/lib/floorplan.tcl
+
+build/%/stamps/3_place.sha: build/%/2_floorplan.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 3_place $@
+
+build/%/3_place.odb: build/%/stamps/3_place.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/3_place.log flow/lib/place.tcl
+
+# Hand-off views of the placed partition, one corner a session
+.PHONY: views-part ir-top
+ABSTRACT_FILES := build/abstract/crg_part.lef build/abstract/crg_part_SS.lib \
+  build/abstract/crg_part_TT.lib build/abstract/crg_part_FF.lib build/abstract/crg_part_power.tcl
+views-part: $(ABSTRACT_FILES)
+
+build/abstract/crg_part.lef: build/crg_part/3_place.odb flow/abstract/lef.tcl
+	@mkdir -p build/abstract/logs
+	$(OPENROAD) -log build/abstract/logs/lef.log flow/abstract/lef.tcl
+
+build/abstract/crg_part_%.lib: build/crg_part/3_place.odb flow/abstract/liberty.tcl flow/abstract/crg_part.sdc
+	@mkdir -p build/abstract/logs
+	CORNER=$* $(OPENROAD) -log build/abstract/logs/liberty_$*.log flow/abstract/liberty.tcl
+
+build/abstract/crg_part_power.tcl: build/crg_part/3_place.odb flow/abstract/power.tcl flow/abstract/crg_part.sdc
+	@mkdir -p build/abstract/logs
+	$(OPENROAD) -log build/abstract/logs/power.log flow/abstract/power.tcl
+
+# The top reads the partition's views from synthesis on
+build/sutlej_crg/stamps/1_synth.sha: $(ABSTRACT_FILES)
+
+# Static IR drop of the top's floorplan grid, fed at its bumps
+ir-top: build/sutlej_crg/2_floorplan.odb
+	BLOCK=sutlej_crg $(OPENROAD) -log build/sutlej_crg/logs/2_floorplan_ir.log flow/sutlej_crg/ir.tcl
+
+# Floorplan and scan targets of the placed partition
+check-floorplan: build/crg_part/3_place.odb
+	BLOCK=crg_part $(OPENROAD) scripts/check_floorplan.tcl
+
+# Each bad case must make the check fail where the case says
+check-floorplan-bad: build/crg_part/3_place.odb
+	@for case in tests/cases/floorplan_bad_*.tcl; do \
+	  echo "Running $$case, expecting a failure"; \
+	  if BLOCK=crg_part FLOORPLAN_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "$$case: the check passed a bad floorplan"; exit 1; \
+	  fi; \
+	done; \
+	echo "Every bad floorplan failed the check"
+
+# Continuous integration
+# The sources' runs and the partition's flow are independent, so they run side
+# by side on about eight cores: two for each sources run and four for the
+# flow. Each step writes its own log under build/ci.
+CI_JOBS := 4
+CI_THREADS := 4
+CI_SIGNOFF := signoff run -j 2
+CI_SOURCES := lock,design,bench
+CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top
+.PHONY: ci $(CI_STEPS)
+
+# Run a step with its output in its log, and show the log's end if it fails
+# A step's command holds no literal comma, which would split the argument.
+define ci_step
+	@mkdir -p build/ci
+	@echo "ci: $@ started"
+	@start=$$(date +%s); \
+	if { $(1); } > build/ci/$@.log 2>&1; then \
+	  echo "ci: $@ passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  tail -n 30 build/ci/$@.log; \
+	  echo "ci: $@ FAILED after $$(( $$(date +%s) - start )) s, see build/ci/$@.log"; \
+	  exit 1; \
+	fi
+endef
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) THREADS=$(CI_THREADS) $(CI_STEPS); \
+	status=$$?; \
+	echo "ci: finished with status $$status in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+ci-sources-part:
+	$(call ci_step,$(CI_SIGNOFF) signoff/crg_part.toml --only $(CI_SOURCES) --out build/signoff_ci/crg_part)
+
+ci-sources-top:
+	$(call ci_step,$(CI_SIGNOFF) signoff/sutlej_crg.toml --only $(CI_SOURCES) --out build/signoff_ci/sutlej_crg)
+
+ci-place-part:
+	$(call ci_step,$(MAKE) --no-print-directory ci-part)
+
+ci-floorplan: ci-place-part
+	$(call ci_step,$(MAKE) --no-print-directory check-floorplan check-floorplan-bad)
+
+ci-early-part: ci-place-part
+	$(call ci_step,$(CI_SIGNOFF) signoff/crg_part.toml --early build/crg_part/3_place.odb --out build/signoff_ci/crg_part.early)
+
+ci-early-top: ci-place-part
+	$(call ci_step,$(MAKE) --no-print-directory synth-top && \
+	  $(CI_SIGNOFF) signoff/sutlej_crg.toml --early build/sutlej_crg/1_synth.v --out build/signoff_ci/sutlej_crg.early)
+
+model:
+	$(MAKE) -C model
+
+FORCE:

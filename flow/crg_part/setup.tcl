@@ -1,0 +1,65 @@
+# crg_part settings
+
+set design crg_part
+
+# Sources
+set rtl_files [concat \
+  [lsort [glob -nocomplain rtl/part/*.sv]] \
+  rtl/common/crg_regfile_wrap.sv]
+set macro_names {fakeregfile_128x64}
+set macro_lefs [lmap name $macro_names {macro_lef $name}]
+set macro_libs [lmap name $macro_names {macro_lib $name}]
+set sdc_files {constraints/crg_part/func.sdc}
+
+# Threshold flavours
+# The first flavour takes the flops and the clock tree. Synthesis maps logic
+# to the synth_vts and placement repair buffers in the repair_vts, so that SLVT
+# goes only where the mapper needs its speed.
+set vts {LVT RVT SLVT}
+set synth_vts {LVT SLVT}
+set slvt_share_limit 0.32
+
+# Synthesis
+set synth_period_ps 1111
+set synth_abc_script flow/lib/abc_delay.script
+
+# Floorplan
+# Placement and repair grew the cell area by about 2% over the scan netlist in
+# the first runs, so the core is sized for that.
+set core_utilization 0.54
+set placement_growth 0.02
+set core_margin 1.08
+set macro_halo 1.08
+set hold_buffers_per_input 5
+set hold_buffer_density 0.60
+set pin_layers {M3 M5}
+set pin_pitch 0.324
+
+# Outline of the top
+# The top stands four partitions in a row. Its die adds 40 um to their width
+# (three 10 um channels and two 5 um margins) and 61 um to their height (5 um
+# margin, 4 um gap and the 52 um strip), and must be about 3:1.
+set top_partitions 4
+set top_added_width 40.0
+set top_added_height 61.0
+set top_aspect 3.0
+
+# Logic of one parity's two bank pipelines
+# Two crg_bank_rmw without their macros, 194 um2 each in the unit synthesis.
+set bank_logic_area 388.0
+
+# Routing layers
+set min_signal_layer M2
+set max_signal_layer M6
+set supply_pin_layer M6
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_exceptions {}
+
+# Placement
+set place_density 0.62
+set repair_vts {LVT}

@@ -1,0 +1,12 @@
+# Layout picture
+
+set block $::env(BLOCK)
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
+
+# Draw the placed block without its supply nets and signal wires
+read_db $build_dir/3_place.odb
+save_image -width 800 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Misc/Instances/Names false} \
+  $build_dir/${block}_place.png
+puts "Wrote $build_dir/${block}_place.png"

@@ -1,0 +1,89 @@
+Top floorplan, grid and placement of sutlej_crg
+===============================================
+
+This run took the top through synthesis, floorplan with its power grid and
+bumps, the static IR drop of the floorplan grid, and global placement. The
+partitions are placed from their abstract LEF and the Liberty views that
+flow/abstract writes from the placed partition, one corner a session.
+
+Commands (four threads):
+
+.. code-block:: sh
+
+   make views-part
+   make place-top THREADS=4
+   make ir-top THREADS=4
+
+Floorplan
+---------
+
+The sizes are read from the databases. The die width is four partitions,
+three channels of 10 um and two edge margins of 5 um. The strip height is set
+by the cell buffer macro (46.8 um and two halos of 2.6 um), since the top's
+own cells at 40% would need only 24.8 um.
+
+==========================  ============================================
+Item                        Value
+==========================  ============================================
+Partition outline           117.774 x 109.350 um, regfiles upright
+Die                         511.110 x 171.590 um (2.98 to 1)
+Strip                       52.11 um tall, rows only in the strip
+Channels                    9.954, 10.098 and 9.954 um after track snap
+Cell buffer RAMs            R0, pin edges west, at the strip's east end
+Bumps                       10 x 3 on 50 um, 25 um pads: VDD 9, VDD_SW 6,
+                            VSS 15, assigned by current
+==========================  ============================================
+
+Placement
+---------
+
+==========================================  ==================
+Figure                                      Result
+==========================================  ==================
+Top cells after synthesis                   25,694
+Top instances after placement               29,073 (2,718 taps)
+Flops                                       5,024 (4,951 scan)
+SLVT share of the top's cells               0%
+Setup at SS, ideal clocks, 5% OCV, 33 ps    WNS +77.7 ps, TNS 0
+Hold at SS                                  +12.1 ps
+==========================================  ==================
+
+The worst setup path starts at ``iqm_gnt1_ready`` and ends at the grant
+buffer's west read pointer, six cells after the input buffer. The ready
+input drives the load enable of the grant output register directly, as the
+interface document states. The partition edges are timed: OpenSTA passes no
+clock edge through a clock gate whose enable is tied to 1, so the flow adds
+flow/sutlej_crg/gated_clocks.sdc, which marks those enables as don't-care
+for its own timing. The sign-off modes are not changed by it.
+
+Static IR drop on the floorplan grid
+------------------------------------
+
+TT at 0.70 V, bumps as the only sources, M8 and M9 at 0.401 ohm a square.
+Currents are estimates: the partition's power from report_power on the
+placed partition with the default activity plus 3 mW per regfile, 5 mW per
+RAM, and the top's logic scaled by cell area. The 1.25 times full-load
+factor is not applied, so the drop at that load is 25% higher.
+
+======  =======  ========  ============  ==============
+Rail    Worst    Average   Of supply     Against 1.9%
+======  =======  ========  ============  ==============
+VDD     33.7 mV  9.9 mV    4.82%         miss
+VDD_SW  2.6 mV   2.6 mV    0.38%         met
+VSS     14.4 mV  5.6 mV    2.05%         miss
+======  =======  ========  ============  ==============
+
+Both RAMs, about 3 W/mm2, sit at the strip's east end under the pair, so only
+one strip bump site per rail lies near them and the rest of their current
+crosses 50 to 80 um of M8 straps at most 2.0 um wide. Five bump and pad
+variants moved the miss between VDD and VSS without clearing both. This is
+open, and the next attempts are a denser M8 and M9 mesh over the east end of
+the strip and moving a RAM west of the pair's shadow.
+
+Not run
+-------
+
+Clock tree, routing, any whole sign-off run, and IR on the placed database.
+The partition views used here came from a partition at the RTL's earlier
+default sweep width, so the figures are the trial's and will move when the
+views are rebuilt.
