@@ -23,7 +23,7 @@ ci-$(1): build/$(2)/3_place.odb
 	BLOCK=$(2) $(OPENROAD) -log build/$(2)/logs/ci_check.log flow/lib/ci_check.tcl
 image-$(1): build/$(2)/3_place.odb
 	BLOCK=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
-	magick build/$(2)/$(2)_place.png -colors 64 runs/img/$(2)_place.png
+	magick build/$(2)/$(2)_place.png -resize 800x -colors 64 runs/img/$(2)_place.png
 	@echo "Wrote runs/img/$(2)_place.png"
 endef
 $(eval $(call block_targets,part,crg_part))
