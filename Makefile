@@ -142,4 +142,7 @@ ci-early-top: ci-place-part
 model:
 	$(MAKE) -C model
 
+# Icarus checks of the top's netlist
+include scripts/checks.mk
+
 FORCE:

@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+# Gate netlist for Icarus
+
+import argparse
+import re
+import sys
+from collections import Counter
+
+# Flops that get a clock-to-output delay in scripts/sim/sim_cells.v
+# Every other sequential kit cell stops the run, so that none slips in
+# without its delay.
+WRAPPED = {"DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "DFFHQx4", "DFFASRHQNx1"}
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
+# Blocks that take a watched or forceable wrapper from the same file
+BLOCKS = {"fakeram7_64x256", "crg_part"}
+HEADER = re.compile(r"^(\s+)([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*\s)\s*\($")
+KIT_CELL = re.compile(r"^(.+)_ASAP7_75t_(R|L|SL)$")
+
+
+def fail(message):
+    print(f"prepare_netlist: {message}")
+    sys.exit(1)
+
+
+def instance_blocks(lines):
+    """Yield (start, end, cell, name) of every instance, end inclusive."""
+    index = 0
+    while index < len(lines):
+        match = HEADER.match(lines[index])
+        if match:
+            end = index
+            while not lines[end].rstrip().endswith(");"):
+                end += 1
+            yield index, end, match.group(2), match.group(3).strip()
+            index = end + 1
+        else:
+            index += 1
+
+
+def pin_net(lines, start, end, pin):
+    for line in lines[start + 1:end + 1]:
+        match = re.match(r"^\s*\." + pin + r"\((.*)\),?\s*$", line)
+        if match:
+            net = match.group(1).strip()
+            # An escaped name ends at white space
+            return net + " " if net.startswith("\\") else net
+    return None
+
+
+def plain_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def read_edits(path):
+    edits = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#") or words[0] == "expect":
+                continue
+            if words[0] == "bypass" and len(words) == 3:
+                edits.append(("bypass", words[1], words[2]))
+            elif words[0] == "hold" and len(words) == 3:
+                edits.append(("hold", words[1], words[2]))
+            else:
+                fail(f"{path}:{number}: cannot read '{line.strip()}'")
+    return edits
+
+
+def apply_edits(lines, edits):
+    blocks = list(instance_blocks(lines))
+    added = []
+    for kind, target, argument in edits:
+        if kind == "bypass":
+            # Replace a gate by a wire from one of its inputs to its output
+            found = [b for b in blocks if plain_name(b[3]) == target]
+            if len(found) != 1:
+                fail(f"bypass: instance {target} found {len(found)} times")
+            start, end, cell, name = found[0]
+            source = pin_net(lines, start, end, argument)
+            output = pin_net(lines, start, end, "Y")
+            if source is None or output is None:
+                fail(f"bypass: {target} has no pin {argument} or Y")
+            for index in range(start, end + 1):
+                lines[index] = ""
+            added.append(f"  assign {output} = {source};")
+            print(f"Edit: removed {cell} {target}, {output} now follows {source}")
+        else:
+            # Keep a flop's value while a net is 0, which takes its reset away
+            found = [b for b in blocks if plain_name(b[3]).split("$")[0] == target]
+            if len(found) != 1:
+                fail(f"hold: flop {target} found {len(found)} times")
+            start, end, cell, name = found[0]
+            data = pin_net(lines, start, end, "D")
+            inverted = pin_net(lines, start, end, "QN")
+            if data is None or inverted is None:
+                fail(f"hold: {target} has no D or QN pin")
+            for index in range(start + 1, end + 1):
+                lines[index] = re.sub(r"\.D\(.*\)(,?)\s*$",
+                                      f".D({argument} ? {data} : ~{inverted})\\1", lines[index])
+            print(f"Edit: {target} ({cell}) holds its value while {argument} is 0")
+    return added
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--case", default="")
+    args = parser.parse_args()
+
+    try:
+        with open(args.netlist) as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {args.netlist}: {error}")
+
+    # Apply the bad case on the kit's names
+    added = apply_edits(lines, read_edits(args.case)) if args.case else []
+
+    # Map cells onto the kit's models and the delayed flops
+    # The kit ships Verilog for RVT only. The LVT and SLVT cells have the same
+    # function, so they take the RVT models. Yosys names each flop after its
+    # register and its internal cell type, and the $_SDFF types are the ones
+    # with a synchronous reset, which the clamp check watches from reset on.
+    counts = Counter()
+    resets = 0
+    for start, end, cell, name in list(instance_blocks(lines)):
+        parameters = ""
+        match = KIT_CELL.match(cell)
+        if match:
+            base = match.group(1)
+            if base in WRAPPED:
+                new = f"crg_sim_{base}"
+                if "$_SDFF" in name:
+                    parameters = "#(.HAS_RESET(1'b1)) "
+                    resets += 1
+            elif SEQUENTIAL.match(base) and not base.startswith("ICG"):
+                fail(f"{name}: no delayed model for {cell}")
+            else:
+                new = f"{base}_ASAP7_75t_R"
+        elif cell in BLOCKS:
+            new = f"crg_sim_{cell}"
+        else:
+            new = cell
+        counts[new] += 1
+        lines[start] = lines[start].replace(f" {cell} ", f" {new} {parameters}", 1)
+
+    # Put the edit's wires before the end of the module
+    if added:
+        last = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
+        lines[last:last] = added
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines))
+
+    flops = sum(n for cell, n in counts.items() if cell.startswith("crg_sim_D"))
+    if flops == 0 or resets == 0:
+        fail(f"{args.netlist}: no kit flop, or none named as a flop with a reset")
+    gates = sum(n for cell, n in counts.items() if cell.endswith("_ASAP7_75t_R"))
+    others = ", ".join(f"{n} {cell}" for cell, n in sorted(counts.items())
+                       if not cell.endswith("_ASAP7_75t_R") and not cell.startswith("crg_sim_D"))
+    print(f"Wrote {args.output}: {flops} flops with a delay on Q ({resets} with a reset), "
+          f"{gates} kit gates, {others}")
+
+
+if __name__ == "__main__":
+    main()
