@@ -372,7 +372,9 @@ The register port is a four-phase handshake on ``reg_clk``:
 
 An access takes about 16 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
 While ``rst_n`` is asserted the access waits and is performed once after the
-reset ends. While ``reg_rst_n`` is asserted ``reg_ack`` is 0 and ``reg_req``
+reset ends. An access whose acknowledge the ``clk`` side raised just before
+``rst_n`` was asserted completes with its result from before the reset, and
+a write in it is then undone by the reset. While ``reg_rst_n`` is asserted ``reg_ack`` is 0 and ``reg_req``
 is ignored; an access that was in flight when ``reg_rst_n`` was asserted is
 abandoned, and a write in it may or may not have taken effect. After
 ``reg_rst_n`` ends, the first access is accepted once the ``clk`` side has
@@ -631,7 +633,7 @@ based, with the counter in the partition.
    * - ``enq0_credit``, ``enq1_credit``
      - out
      - 1
-     - one credit back; 12 credits per lane
+     - one credit back; 13 credits per lane
    * - ``inc_valid``
      - out
      - 1

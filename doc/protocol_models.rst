@@ -214,8 +214,11 @@ Bank pipeline:
    with the written word on every write.
 3. An incoming report is compared with the input queue entries that remain
    after this cycle's issue. A report for the row issued in the same cycle
-   takes a new entry. So the queue never holds two entries for one row, and
-   the ENQ+REQ search finds at most one entry. Two reports of one cycle for a
+   takes a new entry. So the model's queue never holds two entries for one
+   row, and its ENQ+REQ search finds at most one entry. The RTL adds a
+   closure rule that the model leaves out: an entry whose sum reaches
+   2\ :sup:`17` bytes takes no more merges, so a row can briefly hold a
+   closed and an open entry, and a request rides on the lower slot. Two reports of one cycle for a
    row that has no entry share one new entry, which holds the first lane's
    credit, and the second credit is returned at once.
 4. The arbiter chooses, in this order: the clear (one CLR per cycle), RD,

@@ -113,18 +113,25 @@ Partition
 Bank input queues
 ~~~~~~~~~~~~~~~~~
 
-Each pending bank has an input queue of 16 entries, each holding a row and an
-18-bit byte sum (16 reports of 16,383 bytes cannot overflow it). Up to two
-reports enter per cycle, one from each lane. A report whose row matches a
-waiting entry, or the other report of the same cycle, merges into it and its
-credit is returned at once. A report that takes a new entry keeps its credit
-until the entry issues to the bank. Each lane returns at most one credit per
-cycle and keeps a small count of credits still owed. Entries issue oldest
-first.
+The two pending banks share one input queue of 26 entries, each holding a
+local queue index and an 18-bit byte sum. Up to two reports enter per cycle,
+one from each lane. A report whose queue matches a waiting entry, or the other
+report of the same cycle, merges into it and its credit is returned at once.
+A report that takes a new entry keeps its credit until the entry issues to its
+bank. Each lane returns at most one credit per cycle and keeps a small count
+of credits still owed. Each bank issues its own entries oldest first.
 
-Each outstanding bank has a grant input queue of the same form, fed by the
-grant-copy lanes ``gin0`` and ``gin1``, with a byte field wide enough for 16
-merged 22-bit grants.
+A merged report gives its credit back at once, so the credits do not limit how
+many reports an entry takes. An entry therefore stops taking merges once its
+sum reaches 2\ :sup:`17` (bit 17 set), and a later report for its queue opens
+a new entry. The largest sum is then 2\ :sup:`17` - 1 plus one cycle's two
+reports of 16,383 bytes, 163,837 bytes, which fits in 18 bits. A queue can
+thus have a closed entry and an open one waiting at the same time.
+
+The two outstanding banks share a grant input queue of the same form and
+16 entries, fed by the grant-copy lanes ``gin0`` and ``gin1``. Its sums have
+26 bits and close at 2\ :sup:`25`, which leaves room for one cycle's two
+22-bit grants.
 
 Bank read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -221,14 +228,24 @@ pending write, so the sweep can see a stale summary for a cycle or two. The
 in-flight bit keeps a queue from being requested twice.
 
 The sweep visits W consecutive queues per cycle, where W is the parameter
-``SWEEP_WIDTH`` of ``crg_part`` (16 by default, and 8, 16 or 32 accepted). It
-revisits every queue within 256/W cycles, which is 16 cycles at W = 16 and
-32 cycles at W = 8. At each visit it ages every non-empty queue of the window.
+``SWEEP_WIDTH`` of ``crg_part`` (8 by default, and 8, 16 or 32 accepted). It
+revisits every queue within 256/W cycles, which is 32 cycles at W = 8 and
+16 cycles at W = 16. At each visit it ages every non-empty queue of the window.
 A queue is eligible when it is non-empty, has no request in flight, and has
 reached either threshold, or when ``cfg_drain`` is 1. The sweep pushes at
-most one eligible queue per bank per cycle (the lowest index of each parity)
-into that bank's request FIFO and sets its in-flight bit. A queue passed over
-because the FIFO is full or another queue was chosen is found on a later pass.
+most one eligible queue per bank per cycle into that bank's request FIFO and
+sets its in-flight bit.
+
+A window holds W/2 queues of each bank. The sweep searches them for an
+eligible queue from a start position that moves on by one at every pass and
+wraps at W/2, so in any W/2 passes each position is searched first once. A
+queue that stays eligible is therefore pushed at one of its first W/2 visits,
+within 128 cycles of becoming eligible at every width, unless its bank's
+request FIFO is full at that visit. A queue passed over because the FIFO is
+full is found on a later pass. The rotation matters when one queue is
+enqueued every cycle: its requests ride on its enqueues, so it is eligible
+again at every visit, and a fixed order would never reach the queues behind
+it in the window.
 
 The sweep is the part of the partition that scales with W, and W is the
 partition's sizing parameter. The top instantiates ``crg_part`` without
@@ -367,26 +384,44 @@ Credits
 
 Every lane across the partition edge is credit-based, so no report, increment
 or grant copy is dropped for lack of room. The top sends nothing on a
-partition's lanes while that partition's ``stat_ready`` is 0. A lane's round trip is six cycles
-(top edge register, partition edge register, queue entry, credit register, top
-edge register, counter update) plus up to one wire stage each way for the
-partitions far from the router, eight cycles in all. Eight credits per lane
-therefore carry one transfer per cycle when the receiver drains at once.
+partition's lanes while that partition's ``stat_ready`` is 0.
+
+A lane's round trip, from the cycle in which the top spends a credit to the
+first cycle in which it can spend it again, is six cycles for ``u_part0``
+and ``u_part1`` when the entry issues in the cycle after it is written. The
+stages are the top's lane register, the partition edge register, the port
+register, the queue entry, the credit register and the top's edge register.
+The top's counter lets a returned credit be spent in the cycle in which it
+arrives. The lanes to the pair have one more register each way, eight cycles
+in all.
+
+A lane with as many credits as its round trip carries one transfer per cycle
+only while every entry issues at once, and a report that waits for its bank
+holds its credit for longer. Under single-class traffic at full rate each
+pending bank also serves requests, and reports then wait several cycles for
+their bank. The enqueue lanes therefore have 13 credits each, which lets a
+report wait seven cycles (five on the pair's lanes) before its lane stops.
+The grant-copy lanes keep 8 credits.
 
 ====================  ==================  ============  ==========================================
 Lane                  Counter             Credits       Room at the receiver
 ====================  ==================  ============  ==========================================
-``enq0``, ``enq1``    top, per partition  8 per lane    input queue of 16 entries per pending bank
-``gin0``, ``gin1``    top, per partition  8 per lane    grant input queue of 16 entries per
-                                                        outstanding bank
+``enq0``, ``enq1``    top, per partition  13 per lane   input queue of 26 entries shared by the
+                                                        two pending banks
+``gin0``, ``gin1``    top, per partition  8 per lane    grant input queue of 16 entries shared
+                                                        by the two outstanding banks
 ``inc``               partition           8             increment FIFO of 8 entries in the top
 ``fab_gnt``           fabric              16            grant-cell buffer of 16 entries
 ``fab_req``           top                 up to 255     set by the fabric
 ====================  ==================  ============  ==========================================
 
-A partition's 16 enqueue credits (two lanes of 8) can all land in one bank.
-Every entry of an input queue holds at least one unreturned credit, so its 16
-entries cannot overflow. The grant input queues follow the same argument.
+A partition's 26 enqueue credits (two lanes of 13) can all land in one bank,
+which is why the two pending banks share one queue. Every entry holds exactly
+one unreturned credit, that of the report that opened it, so the queue never
+holds more entries than there are credits out and its 26 entries cannot
+overflow. A report that merges, the second report of a cycle for the same
+queue and a report of 0 bytes take no entry and return their credits at once.
+The grant input queue follows the same argument with its 16 credits.
 
 Power
 -----

@@ -14,7 +14,7 @@ module crg_credit_return (
   // Count credits owed to the top
   // A credit freed in this cycle leaves at the next edge. At most one pulse
   // leaves per cycle, and none while the partition is clearing or under
-  // BIST. The count never passes the lane's 8 credits.
+  // BIST. The count never passes the lane's 13 credits.
   assign send = enable && (count != 0 || events != 0);
 
   always_ff @(posedge clk) begin
@@ -27,6 +27,10 @@ module crg_credit_return (
     end
   end
 
-  assign owed = count != 0 || events != 0;
+  // Report owed credits from the count alone
+  // owed only matters once the queue and its lane are empty, and then no
+  // event can arrive, so the long path from the queue's issue and merge
+  // decisions stays out of it.
+  assign owed = count != 0;
 
 endmodule

@@ -1,7 +1,8 @@
 // Merging input queue shared by the two banks of one side
 module crg_input_queue #(
   parameter int IN_WIDTH = 14,
-  parameter int SUM_WIDTH = 18
+  parameter int SUM_WIDTH = 18,
+  parameter int DEPTH = 16
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -29,8 +30,6 @@ module crg_input_queue #(
   output logic [1:0]           credits1,
   output logic                 empty
 );
-
-  localparam int DEPTH = 16;
 
   // Arrivals
   logic                 arrive_a_valid;
@@ -72,6 +71,8 @@ module crg_input_queue #(
   logic [DEPTH-1:0]     free_above;
   logic [DEPTH-1:0]     slot_a;
   logic [DEPTH-1:0]     slot_b;
+  logic [DEPTH-1:0]     write_a;
+  logic [DEPTH-1:0]     write_b;
   logic [DEPTH-1:0]     match_a;
   logic [DEPTH-1:0]     match_b;
   logic [1:0]           leave_a;
@@ -93,8 +94,7 @@ module crg_input_queue #(
   // Merge the two lanes of one cycle
   // Reports of one cycle for one queue share a slot. The slot keeps lane 0's
   // credit and lane 1's credit goes back at once. The lanes enter straight
-  // from the port registers, so a credit can leave three cycles after its
-  // report arrives, as the lane's round trip of eight cycles needs.
+  // from the port registers to keep the lane's credit round trip short.
   assign arrive_a_pair = lane0_valid && lane1_valid && lane0_queue == lane1_queue;
   assign arrive_a_valid = lane0_valid;
   assign arrive_a_queue = lane0_queue;
@@ -224,13 +224,22 @@ module crg_input_queue #(
   end
 
   // Write the slots
+  // A free slot takes the report that may open it whether the report opens
+  // it or merges, since only entry_valid makes it an entry. The arbiter's
+  // choice, which decides every merge, then reaches entry_valid alone and
+  // not the data or the age order. Two reports of one cycle always find two
+  // free slots, because each entry and each report holds a credit, so A and
+  // B write one slot only when B has no report.
+  assign write_a = arrive_a_valid ? slot_a : '0;
+  assign write_b = arrive_b_valid ? slot_b & ~write_a : '0;
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_update
     always_ff @(posedge clk) begin
-      if (allocate_a && slot_a[i]) begin
+      if (write_a[i]) begin
         entry_queue[i] <= arrive_a_queue;
         entry_bytes[i] <= SUM_WIDTH'(arrive_a_bytes);
         entry_lane[i] <= 1'b0;
-      end else if (allocate_b && slot_b[i]) begin
+      end else if (write_b[i]) begin
         entry_queue[i] <= arrive_b_queue;
         entry_bytes[i] <= SUM_WIDTH'(arrive_b_bytes);
         entry_lane[i] <= 1'b1;
@@ -247,13 +256,13 @@ module crg_input_queue #(
         logic older_q;
 
         always_ff @(posedge clk) begin
-          if (allocate_b && slot_b[j])
+          if (write_b[j])
             older_q <= 1'b0;
-          else if (allocate_b && slot_b[i])
+          else if (write_b[i])
             older_q <= 1'b1;
-          else if (allocate_a && slot_a[j])
+          else if (write_a[j])
             older_q <= 1'b0;
-          else if (allocate_a && slot_a[i])
+          else if (write_a[i])
             older_q <= 1'b1;
         end
 

@@ -1,6 +1,6 @@
 // Credit request generator partition
 module crg_part #(
-  parameter int SWEEP_WIDTH = 16
+  parameter int SWEEP_WIDTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -238,11 +238,14 @@ module crg_part #(
   );
 
   // Accept reports
-  // One queue serves both pending banks, because the 16 credits of the two
-  // lanes can all land in one bank.
+  // One queue serves both pending banks, because the 26 credits of the two
+  // lanes can all land in one bank. A lane has 13 credits against a round
+  // trip of six to eight cycles, so that reports can wait a few cycles for
+  // their bank without stopping the lane.
   crg_input_queue #(
     .IN_WIDTH  (14),
-    .SUM_WIDTH (18)
+    .SUM_WIDTH (18),
+    .DEPTH     (26)
   ) u_enq_queue (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -274,7 +277,8 @@ module crg_part #(
   // Accept grant copies
   crg_input_queue #(
     .IN_WIDTH  (22),
-    .SUM_WIDTH (26)
+    .SUM_WIDTH (26),
+    .DEPTH     (16)
   ) u_gin_queue (
     .clk          (clk),
     .rst_n        (rst_n),

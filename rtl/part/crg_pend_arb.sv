@@ -49,6 +49,9 @@ module crg_pend_arb (
   } op_t;
 
   logic [6:0] request_row [REQUEST_DEPTH];
+  logic [6:0] head_row;
+  logic [6:0] next_row;
+  logic       push_to_head;
   logic [1:0] request_read;
   logic [1:0] request_write;
   logic [2:0] request_count;
@@ -64,7 +67,6 @@ module crg_pend_arb (
   // Request FIFO
   assign request_valid = request_count != 0;
   assign push_room = request_count != 3'(REQUEST_DEPTH);
-  assign probe_row = request_row[request_read];
   assign requests_empty = !request_valid;
 
   always_ff @(posedge clk) begin
@@ -85,6 +87,23 @@ module crg_pend_arb (
     if (push_valid)
       request_row[request_write] <= push_row;
   end
+
+  // Hold the head row in a register
+  // The head row searches every input queue entry for ENQ+REQ, and that
+  // search decides the issue, so it starts from a flop rather than from the
+  // FIFO's read multiplexer. A push becomes the head when the FIFO is empty
+  // after this cycle's pop.
+  assign next_row = request_row[request_read + 1'b1];
+  assign push_to_head = request_count == {2'b00, request_pop};
+
+  always_ff @(posedge clk) begin
+    if (push_valid && push_to_head)
+      head_row <= push_row;
+    else if (request_pop)
+      head_row <= next_row;
+  end
+
+  assign probe_row = head_row;
 
   // Age the request head
   // The age counts every cycle the head waits, stalls included, and starts

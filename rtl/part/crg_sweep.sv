@@ -24,7 +24,9 @@ module crg_sweep #(
   localparam int SHIFT = $clog2(SWEEP_WIDTH);
   localparam int HALF = SWEEP_WIDTH / 2;
 
+  logic [SHIFT-2:0]         pass;
   logic [7-SHIFT:0]         seen_window;
+  logic [SHIFT-2:0]         seen_start;
   logic                     seen_valid;
   logic [SWEEP_WIDTH-1:0]   seen_pending;
   logic [SWEEP_WIDTH-1:0]   seen_big;
@@ -32,17 +34,23 @@ module crg_sweep #(
   logic [4*SWEEP_WIDTH-1:0] seen_age;
   logic [SWEEP_WIDTH-1:0]   eligible;
 
+  logic [HALF-1:0]          eligible0;
+  logic [HALF-1:0]          eligible1;
+  logic [HALF-1:0]          rotated0;
+  logic [HALF-1:0]          rotated1;
   logic                     found0;
   logic                     found1;
+  logic [SHIFT-2:0]         step0;
+  logic [SHIFT-2:0]         step1;
   logic [SHIFT-2:0]         pick0;
   logic [SHIFT-2:0]         pick1;
 
-  // Step the window
+  // Step the window, and the start position once per pass
   always_ff @(posedge clk) begin
     if (!rst_n || flush)
-      window <= '0;
+      {pass, window} <= '0;
     else
-      window <= window + 1'b1;
+      {pass, window} <= {pass, window} + 1'b1;
   end
 
   // Capture the window
@@ -56,6 +64,7 @@ module crg_sweep #(
 
   always_ff @(posedge clk) begin
     seen_window <= window;
+    seen_start <= pass;
     seen_pending <= pending[window*SWEEP_WIDTH +: SWEEP_WIDTH];
     seen_big <= big[window*SWEEP_WIDTH +: SWEEP_WIDTH];
     seen_inflight <= inflight[window*SWEEP_WIDTH +: SWEEP_WIDTH];
@@ -70,23 +79,37 @@ module crg_sweep #(
     assign eligible[j] = seen_valid && seen_pending[j] && !seen_inflight[j] && (seen_big[j] || old_enough || drain);
   end
 
-  // Pick the lowest eligible queue of each bank
+  // Pick one eligible queue of each bank
+  // The search starts at a position that moves on by one each pass, so a
+  // queue that stays eligible comes first in its window within W/2 passes,
+  // whatever the other queues of the window do.
+  for (genvar k = 0; k < HALF; k++) begin : g_bank_bits
+    assign eligible0[k] = eligible[2*k];
+    assign eligible1[k] = eligible[2*k+1];
+  end
+
+  assign rotated0 = HALF'({eligible0, eligible0} >> seen_start);
+  assign rotated1 = HALF'({eligible1, eligible1} >> seen_start);
+
   always_comb begin
     found0 = 1'b0;
     found1 = 1'b0;
-    pick0 = '0;
-    pick1 = '0;
+    step0 = '0;
+    step1 = '0;
     for (int k = HALF - 1; k >= 0; k--) begin
-      if (eligible[2*k]) begin
+      if (rotated0[k]) begin
         found0 = 1'b1;
-        pick0 = (SHIFT-1)'(k);
+        step0 = (SHIFT-1)'(k);
       end
-      if (eligible[2*k+1]) begin
+      if (rotated1[k]) begin
         found1 = 1'b1;
-        pick1 = (SHIFT-1)'(k);
+        step1 = (SHIFT-1)'(k);
       end
     end
   end
+
+  assign pick0 = seen_start + step0;
+  assign pick1 = seen_start + step1;
 
   // Push requests
   // A queue is {window, pick, bank}, so its row is {window, pick}. A queue

@@ -37,7 +37,7 @@ module crg_bist_ctrl (
   output logic        running
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     INIT,
     TRAFFIC,
     ARM,
@@ -45,6 +45,7 @@ module crg_bist_ctrl (
     HOLD,
     PREP,
     RUN,
+    STOP,
     CLEAR
   } state_t;
 
@@ -54,6 +55,7 @@ module crg_bist_ctrl (
   logic        run_level_q;
   logic        idle_q;
   logic        quiet_q;
+  logic        quiet_now;
   logic [1:0]  quiet_count;
   logic [4:0]  clear_count;
   logic [17:0] select_q;
@@ -86,9 +88,13 @@ module crg_bist_ctrl (
 
   // Require a quiet block
   // The idle conditions must hold for four cycles in a row, as for the pair
-  // drain, so that credits and status in flight are seen.
+  // drain, so that credits and status in flight are seen. STOP waits for the
+  // link alone, and its count also covers a cell started in the last cycle
+  // before cells were stopped, which quiet_q shows a cycle late.
+  assign quiet_now = state == STOP ? quiet_q : idle_q && (state != PREP || quiet_q);
+
   always_ff @(posedge clk) begin
-    if (!rst_n || next_state != state || !idle_q || (state == PREP && !quiet_q))
+    if (!rst_n || next_state != state || !quiet_now)
       quiet_count <= 2'd0;
     else if (quiet_count != 2'd3)
       quiet_count <= quiet_count + 2'd1;
@@ -124,7 +130,9 @@ module crg_bist_ctrl (
   // block to drain (HOLD), then stops grant copies and cell traffic and waits
   // again (PREP), runs the engines (RUN), and ends with the clear that
   // follows a reset (CLEAR). Partitions whose engine has not finished when a
-  // run is aborted report no fails.
+  // run is aborted report no fails. An abort before the engines start goes
+  // through STOP, which lets a cell on the link finish and starts every
+  // powered partition's clear by a one-cycle run with no macro selected.
   always_comb begin
     next_state = state;
     case (state)
@@ -137,31 +145,34 @@ module crg_bist_ctrl (
           next_state = ARM;
       end
       ARM: begin
-        if (abort)
-          next_state = TRAFFIC;
-        else
-          next_state = CHECK;
+        next_state = CHECK;
       end
       CHECK: begin
-        if (abort || select_q == 18'd0)
+        if (select_q == 18'd0)
           next_state = TRAFFIC;
+        else if (abort)
+          next_state = STOP;
         else
           next_state = HOLD;
       end
       HOLD: begin
         if (abort)
-          next_state = CLEAR;
+          next_state = STOP;
         else if (quiet_count == 2'd3)
           next_state = PREP;
       end
       PREP: begin
         if (abort)
-          next_state = CLEAR;
+          next_state = STOP;
         else if (quiet_count == 2'd3)
           next_state = RUN;
       end
       RUN: begin
         if (abort || all_done)
+          next_state = CLEAR;
+      end
+      STOP: begin
+        if (quiet_count == 2'd3)
           next_state = CLEAR;
       end
       default: begin
@@ -172,6 +183,9 @@ module crg_bist_ctrl (
   end
 
   // Register the state and its outputs
+  // clear stays 1 through CLEAR rather than pulsing, because after an abort
+  // a partition can still send increments until its own clear starts, and
+  // those must not reach a cell.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= INIT;
@@ -186,10 +200,15 @@ module crg_bist_ctrl (
       state <= next_state;
       traffic_on <= next_state == TRAFFIC;
       hold <= next_state == HOLD || next_state == PREP;
-      busy <= next_state == PREP || next_state == RUN || next_state == CLEAR;
-      cells_enable <= next_state != PREP && next_state != RUN && next_state != CLEAR;
-      clear <= next_state == CLEAR && state != CLEAR;
-      mbist_run <= next_state == RUN ? run_mask_next & part_live : 4'b0000;
+      busy <= next_state == PREP || next_state == RUN || next_state == STOP || next_state == CLEAR;
+      cells_enable <= next_state != PREP && next_state != RUN && next_state != STOP && next_state != CLEAR;
+      clear <= next_state == CLEAR;
+      if (next_state == RUN)
+        mbist_run <= run_mask_next & part_live;
+      else if (next_state == STOP && state != STOP)
+        mbist_run <= part_live;
+      else
+        mbist_run <= 4'b0000;
       ram_run <= next_state == RUN && select_q[17:16] != 2'b00;
     end
   end
@@ -209,8 +228,11 @@ module crg_bist_ctrl (
     end
   end
 
+  // Select macros only for a run
+  // A partition takes its selection when its engine starts, which can be
+  // well after mbist_run rose, so the selection stays 0 after an abort.
   always_ff @(posedge clk) begin
-    mbist_sel <= part_sel_next;
+    mbist_sel <= next_state == RUN ? part_sel_next : 16'd0;
     ram_select <= select_q[17:16];
   end
 
@@ -231,7 +253,7 @@ module crg_bist_ctrl (
       done <= 1'b0;
       running <= 1'b0;
     end else begin
-      if (state == CHECK && next_state == HOLD) begin
+      if (state == CHECK && next_state != TRAFFIC) begin
         fail <= 18'd0;
         done <= 1'b0;
         running <= 1'b1;

@@ -15,7 +15,10 @@ module crg_credit_counter #(
 
   logic [BITS-1:0] count;
 
-  assign available = count != '0;
+  // Spend a returning credit at once
+  // A credit that comes back in this cycle may be taken in the same cycle,
+  // which takes one cycle off the lane's round trip.
+  assign available = count != '0 || give_back;
   assign full = count == CREDITS[BITS-1:0];
 
   // Count credits

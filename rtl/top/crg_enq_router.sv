@@ -97,7 +97,7 @@ module crg_enq_router (
 
     for (genvar p = 0; p < 4; p++) begin : gen_credit
       crg_credit_counter #(
-        .CREDITS (8)
+        .CREDITS (13)
       ) u_credit (
         .clk       (clk),
         .rst_n     (rst_n),

@@ -103,6 +103,8 @@ module crg_packer (
     // its flag unless the cell closes, and a new one is compared with the open
     // slots and with the slot that its own partition fills now. Partitions own
     // disjoint queues, so slots filled by other partitions never match.
+    // An empty FIFO's head was never written, so the flag is loaded as 0
+    // then; otherwise an unknown head would reach it in four-state runs.
     assign head_queue = {p[1:0], fifo_head[p][32:28], fifo_head[p][35:33]};
 
     for (genvar i = 0; i < SLOTS; i++) begin : gen_match
@@ -115,7 +117,7 @@ module crg_packer (
       if (!rst_n || clear || lane_flush[p])
         duplicate[p] <= 1'b0;
       else if (candidate_load[p])
-        duplicate[p] <= head_duplicate;
+        duplicate[p] <= fifo_valid[p] && head_duplicate;
       else if (close)
         duplicate[p] <= 1'b0;
     end

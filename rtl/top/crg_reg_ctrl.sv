@@ -178,11 +178,13 @@ module crg_reg_ctrl (
   // partition is valid only with its one-cycle acknowledge, so it is taken
   // from the partition pins (behind the clamp on the acknowledge) and the
   // state moves on the registered acknowledge a cycle later.
+  // read_data keeps its value through rst_n. An acknowledge raised just
+  // before the reset can still reach the reg_clk side through its
+  // synchronizer, which then loads read_data after the reset has begun.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
-      read_data <= 32'd0;
       csr_req <= 4'b0000;
       waiting_part <= 2'd0;
     end else begin
