@@ -94,7 +94,8 @@ check-floorplan-bad: build/crg_part/3_place.odb
 CI_JOBS := 4
 CI_THREADS := 4
 CI_SIGNOFF := signoff run -j 2
-CI_SOURCES := lock,design,bench
+CI_SOURCES_SIGNOFF := signoff run -j 4
+CI_SOURCES := lock,design,bench,mutants
 CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top
 .PHONY: ci $(CI_STEPS)
 
@@ -121,10 +122,10 @@ ci:
 	exit $$status
 
 ci-sources-part:
-	$(call ci_step,$(CI_SIGNOFF) signoff/crg_part.toml --only $(CI_SOURCES) --out build/signoff_ci/crg_part)
+	$(call ci_step,$(CI_SOURCES_SIGNOFF) signoff/crg_part.toml --only $(CI_SOURCES) --out build/signoff_ci/crg_part)
 
 ci-sources-top:
-	$(call ci_step,$(CI_SIGNOFF) signoff/sutlej_crg.toml --only $(CI_SOURCES) --out build/signoff_ci/sutlej_crg)
+	$(call ci_step,$(CI_SOURCES_SIGNOFF) signoff/sutlej_crg.toml --only $(CI_SOURCES) --out build/signoff_ci/sutlej_crg)
 
 ci-place-part:
 	$(call ci_step,$(MAKE) --no-print-directory ci-part)

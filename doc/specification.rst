@@ -770,45 +770,49 @@ times the height gives
 
    4w^2 - 143\,w - 3A_p = 0
 
-The plan's first estimate of the partition is 25,000 instances and
-3,300 um\ :sup:`2` of cells. Until the first synthesis is recorded in runs/,
-the sizes below are derived from that estimate, and they are recomputed with
-the same formulas from the synthesized area.
+The plan's first estimate of the partition was 25,000 instances and
+3,300 um\ :sup:`2` of cells, which gave a partition of about 100 x 82 um and a
+die of about 440 x 143 um. The synthesized partition is larger (see the run
+record Partition floorplan), so the sizes below come from its cell area,
+raised by the scan swap and by the 2% that placement adds. The flow solves
+the equation above with the partition's own 1.08 um margin written out, and
+rounds the width to the site and the height to the row.
 
-================  ===================  ==============================================
-Item              Value                Derivation
-================  ===================  ==============================================
-Partition area    8,190 um\ :sup:`2`   (3,300 + 1,124) / 0.54
-Partition width   100 um               98.3 um from the aspect equation, rounded up
-Partition height  82 um                area / width (84 um in the plan's first
-                                       numbers)
-Strip height      52 um                cell buffer macro of 46.8 um and 2.6 um of
-                                       halo at each side
-Die               440 x 143 um         4 x 100 + 3 x 10 + 10, and 5 + 82 + 4 + 52
-Aspect            3.1:1
-================  ===================  ==============================================
+================  =======================  ==========================================
+Item              Value                    Derivation
+================  =======================  ==========================================
+Partition cells   6,329 um\ :sup:`2`       5,753 um\ :sup:`2` synthesized, with scan
+                                           swap and placement growth
+Partition core    13,802 um\ :sup:`2`      (6,329 + 1,124) / 0.54
+Partition die     123.066 x 116.370 um     core 120.906 x 114.210 um and its margin
+Strip height      52.11 um                 cell buffer macro of 46.8 um and 2.6 um of
+                                           halo at each side, in whole rows
+Die               532.278 x 178.610 um     4 x 123.066 + 3 x 10 + 10, and
+                                           5 + 116.370 + 4 + 52.11 + 1.08
+Aspect            2.98:1
+================  =======================  ==========================================
 
 The macros of a partition stand upright (8.36 um wide, 33.6 um tall) for this
 reason. Turned so that their pins face south, each would be 33.6 um wide, the
-four of them at least 134 um with their gaps, the partition about 145 um wide
-and, at the same area, about 57 um tall. The die would then be about
-620 x 118 um, about 5:1.
+four of them at least 134 um with their gaps, and a trial placement of that
+floorplan gave a partition 143 um wide and a die of about 612 x 150 um, about
+4:1.
 
 ===============  ===============================================  ===========  ==============
 Edge             Ports                                            Signal pins  Length
 ===============  ===============================================  ===========  ==============
 west             ``iqm_``                                         136          52 um of strip
 east             ``fab_``                                         324          52 um of strip
-south            ``reg_``, ``tap_``, scan, ``pwr_``, ``clk``,     132          440 um
+south            ``reg_``, ``tap_``, scan, ``pwr_``, ``clk``,     132          532 um
                  ``rst_n``
-partition south  every partition port                             about 280    100 um
+partition south  every partition port                             about 280    123 um
 ===============  ===============================================  ===========  ==============
 
 The block's pins lie along the strip, because the top cannot use M1 to M6
 over a partition. The 324 ``fab_`` pins on 52 um need one pin every 0.16 um,
 which the horizontal layers M4 (0.048 um pitch) and M6 (0.064 um pitch)
 provide with room to spare. The partition's pins lie on its south edge on M3
-and M5, one every 0.35 um, with its clock pin at the middle of that edge.
+and M5, one every 0.324 um, with its clock pin at the middle of that edge.
 
 Placement
 ~~~~~~~~~
@@ -939,13 +943,19 @@ own views give.
 Sizes and limits
 ----------------
 
-=====================  ======================  ===================
-Item                   Plan                    Limit
-=====================  ======================  ===================
-Partition cells        about 25,000 instances  50,000
-Top cells of its own   about 15,000 instances  30,000
-Partition utilization  54%
-SLVT share                                     32% of instances
+=====================  ======================  ===================  ================
+Item                   Plan                    Limit                Placed
+=====================  ======================  ===================  ================
+Partition cells        about 25,000 instances  50,000               47,191
+Top cells of its own   about 15,000 instances  30,000               29,139
+Partition utilization  54%                                          54%
+SLVT share                                     32% of instances     9.8% and 0%
 Partition routing      signals M2 to M6        supplies up to M6
 Top routing            signals up to M7        supplies up to M9
-=====================  ======================  ===================
+=====================  ======================  ===================  ================
+
+The placed counts include taps, tie cells and the buffers of placement (see
+the run records Partition floorplan and Top floorplan, grid and placement of sutlej_crg). Both levels are
+above the plan's estimates, mostly because of the merging input queues of
+the partition and the grant buffer and packer of the top, and both are under
+their limits.

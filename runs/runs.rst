@@ -19,10 +19,14 @@ crg_part, pairs, scan tree 24 a level  Floorplan   3_place   -13.4      -198.1  
 crg_part, upright pairs, first RTL     Floorplan   3_place   -13.4      -198.1     +11.3     not kept  --     6,662           41,725
 crg_part, pairs, 24-entry queue RTL    Floorplan   3_place   -27.9      -1,681.8   +11.3     0.100     --     7,403           47,687
 crg_part, upright pairs, current RTL   Floorplan   3_place   +20.6      0          +11.3     0.099     --     7,192           45,250
+crg_part, 13-credit queue RTL          Floorplan   3_place   +25.0      0          +11.3     0.099     --     7,418           47,191
+sutlej_crg, views of 01:12             Top         3_place   +77.7      0          +12.1     not kept  --     not kept        29,073
+sutlej_crg, views of 03:03             Top         3_place   +52.6      0          +12.0     0.099     --     64,351          29,139
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The records are Sweep width of crg_part (Sweep) and Partition floorplan
-(Floorplan). The sweep runs and the first two floorplan runs used the same
+The records are Sweep width of crg_part (Sweep), Partition floorplan
+(Floorplan) and Top floorplan, grid and placement of sutlej_crg (Top). The
+top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same
 RTL, with the width set on the command line. The later runs take the RTL's
 default width of 8, first with a 24-entry enqueue input queue and then with
 the current input queues. The run with the tree at 24 loads a level left the

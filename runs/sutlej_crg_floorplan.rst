@@ -25,10 +25,11 @@ own cells at 40% would need only 24.8 um.
 ==========================  ============================================
 Item                        Value
 ==========================  ============================================
-Partition outline           117.774 x 109.350 um, regfiles upright
-Die                         511.110 x 171.590 um (2.98 to 1)
+Partition outline           123.066 x 116.370 um, regfiles upright
+Die                         532.278 x 178.610 um (2.98 to 1)
 Strip                       52.11 um tall, rows only in the strip
-Channels                    9.954, 10.098 and 9.954 um after track snap
+Channels                    about 10 um after track snap (9.954 to
+                            10.098 um in the first run)
 Cell buffer RAMs            R0, pin edges west, at the strip's east end
 Bumps                       10 x 3 on 50 um, 25 um pads: VDD 9, VDD_SW 6,
                             VSS 15, assigned by current
@@ -37,16 +38,23 @@ Bumps                       10 x 3 on 50 um, 25 um pads: VDD 9, VDD_SW 6,
 Placement
 ---------
 
-==========================================  ==================
-Figure                                      Result
-==========================================  ==================
-Top cells after synthesis                   25,694
-Top instances after placement               29,073 (2,718 taps)
-Flops                                       5,024 (4,951 scan)
-SLVT share of the top's cells               0%
-Setup at SS, ideal clocks, 5% OCV, 33 ps    WNS +77.7 ps, TNS 0
-Hold at SS                                  +12.1 ps
-==========================================  ==================
+The placement was run twice: first on partition views of 01:12 (a
+partition of 117.774 x 109.350 um, die 511.110 x 171.590 um), then on the
+views of 03:03 of the partition with 13-credit enqueue lanes, which is the
+current one.
+
+==========================================  ==================  ==================
+Figure                                      Views of 01:12      Views of 03:03
+==========================================  ==================  ==================
+Top cells after synthesis                   25,694              not kept
+Top instances after placement               29,073 (2,718       29,139 (2,815
+                                            taps)               taps)
+Flops                                       5,024 (4,951 scan)  5,024 (4,951 scan)
+SLVT share of the top's instances           0%                  0%
+Setup at SS, ideal clocks, 5% OCV, 33 ps    WNS +77.7 ps,       WNS +52.6 ps,
+                                            TNS 0               TNS 0
+Hold at SS                                  +12.1 ps            +12.0 ps
+==========================================  ==================  ==================
 
 The worst setup path starts at ``iqm_gnt1_ready`` and ends at the grant
 buffer's west read pointer, six cells after the input buffer. The ready
@@ -59,7 +67,7 @@ for its own timing. The sign-off modes are not changed by it.
 Static IR drop on the floorplan grid
 ------------------------------------
 
-TT at 0.70 V, bumps as the only sources, M8 and M9 at 0.401 ohm a square.
+This was run on the floorplan of the first placement only. TT at 0.70 V, bumps as the only sources, M8 and M9 at 0.401 ohm a square.
 Currents are estimates: the partition's power from report_power on the
 placed partition with the default activity plus 3 mW per regfile, 5 mW per
 RAM, and the top's logic scaled by cell area. The 1.25 times full-load
@@ -83,7 +91,5 @@ the strip and moving a RAM west of the pair's shadow.
 Not run
 -------
 
-Clock tree, routing, any whole sign-off run, and IR on the placed database.
-The partition views used here came from a partition at the RTL's earlier
-default sweep width, so the figures are the trial's and will move when the
-views are rebuilt.
+Clock tree, routing, any whole sign-off run, IR on the placed database, and
+IR on the second floorplan.
