@@ -24,6 +24,9 @@ sutlej_crg, views of 01:12             Top         3_place   +77.7      0       
 sutlej_crg, views of 03:03             Top         3_place   +52.6      0          +12.0     0.099     --     64,351          29,139
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
+The last partition run places 9.8% of its instances in SLVT and the last
+top run none, against the limit of 32%.
+
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan) and Top floorplan, grid and placement of sutlej_crg (Top). The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same

@@ -15,7 +15,7 @@ and placed, and nothing is routed or signed off yet.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on commit `@COMMIT@` unless a
+Figures come from the runs named beside them, on commit `66bebe9` unless a
 run record names another. Timing at placement is at SS with 5% OCV, 33 ps of
 setup uncertainty, scan flops and estimated wires, with ideal clocks.
 
@@ -35,7 +35,7 @@ setup uncertainty, scan flops and estimated wires, with ideal clocks.
 | Top placed setup slack at SS | -55 ps or better | +52.6 ps | run record Top floorplan, grid and placement of sutlej_crg |
 | Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | run record Top floorplan, grid and placement of sutlej_crg |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | run record Top floorplan, grid and placement of sutlej_crg |
-| SLVT share | at most 32% of instances | 9.8% in the partition, 0% in the top | run record Sweep width of crg_part |
+| SLVT share | at most 32% of instances | 9.8% in the partition, 0% in the top | runs table, last run of each level |
 | Static IR drop, top's share | 1.9% per rail | floorplan grid: VDD 4.82%, VDD_SW 0.38%, VSS 2.05% (estimate, open) | run record Top floorplan, grid and placement of sutlej_crg |
 | Clock insertion, skew, hold, routing, DRC, LVS | see the specification | not run yet | |
 
