@@ -15,10 +15,14 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # Targets of a hardened block: short name, design name
 # The picture is cut to 64 colours, which keeps it small for the documents.
 define block_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) ci-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) ci-$(1) image-$(1)
 synth-$(1): build/$(2)/1_synth.v
 floorplan-$(1): build/$(2)/2_floorplan.odb
 place-$(1): build/$(2)/3_place.odb
+cts-$(1): build/$(2)/4_cts.odb
+route-$(1): build/$(2)/5_2_route.odb
+final-$(1): build/$(2)/6_final.odb
+gds-$(1): build/$(2)/6_final.gds
 ci-$(1): build/$(2)/3_place.odb
 	BLOCK=$(2) $(OPENROAD) -log build/$(2)/logs/ci_check.log flow/lib/ci_check.tcl
 image-$(1): build/$(2)/3_place.odb
@@ -48,26 +52,61 @@ build/%/stamps/3_place.sha: build/%/2_floorplan.odb FORCE
 build/%/3_place.odb: build/%/stamps/3_place.sha
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/3_place.log flow/lib/place.tcl
 
-# Hand-off views of the placed partition, one corner a session
+build/%/stamps/4_cts.sha: build/%/3_place.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 4_cts $@
+
+build/%/4_cts.odb: build/%/stamps/4_cts.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/4_cts.log flow/lib/cts.tcl
+
+build/%/stamps/5_1_grt.sha: build/%/4_cts.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 5_1_grt $@
+
+build/%/5_1_grt.odb: build/%/stamps/5_1_grt.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_1_grt.log flow/lib/route.tcl
+
+build/%/stamps/5_2_route.sha: build/%/5_1_grt.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 5_2_route $@
+
+build/%/5_2_route.odb: build/%/stamps/5_2_route.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_2_route.log flow/lib/detail_route.tcl
+
+build/%/stamps/6_final.sha: build/%/5_2_route.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 6_final $@
+
+build/%/6_final.odb: build/%/stamps/6_final.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/6_final.log flow/lib/final.tcl
+
+# The netlist, DEF and SPEF come with the final database
+build/%/6_final.v build/%/6_final.def build/%/6_final.spef: build/%/6_final.odb
+	@test -f $@
+
+build/%/6_final.gds: build/%/6_final.def flow/lib/gds.tcl
+	BLOCK=$* tclsh flow/lib/gds.tcl > build/$*/logs/6_final_gds.log 2>&1 || { tail -20 build/$*/logs/6_final_gds.log; exit 1; }
+
+# Hand-off views of the partition, one corner a session
+# They come from the final layout. CI, which stops at placement, takes them
+# from the placed partition with ABSTRACT_STAGE=3_place.
 .PHONY: views-part ir-top
+export ABSTRACT_STAGE ?= 6_final
 ABSTRACT_FILES := build/abstract/crg_part.lef build/abstract/crg_part_SS.lib \
   build/abstract/crg_part_TT.lib build/abstract/crg_part_FF.lib build/abstract/crg_part_power.tcl
 views-part: $(ABSTRACT_FILES)
 
-build/abstract/crg_part.lef: build/crg_part/3_place.odb flow/abstract/lef.tcl
+build/abstract/crg_part.lef: build/crg_part/$(ABSTRACT_STAGE).odb flow/abstract/lef.tcl
 	@mkdir -p build/abstract/logs
 	$(OPENROAD) -log build/abstract/logs/lef.log flow/abstract/lef.tcl
 
-build/abstract/crg_part_%.lib: build/crg_part/3_place.odb flow/abstract/liberty.tcl flow/abstract/crg_part.sdc
+build/abstract/crg_part_%.lib: build/crg_part/$(ABSTRACT_STAGE).odb flow/abstract/liberty.tcl flow/abstract/crg_part.sdc
 	@mkdir -p build/abstract/logs
 	CORNER=$* $(OPENROAD) -log build/abstract/logs/liberty_$*.log flow/abstract/liberty.tcl
 
-build/abstract/crg_part_power.tcl: build/crg_part/3_place.odb flow/abstract/power.tcl flow/abstract/crg_part.sdc
+build/abstract/crg_part_power.tcl: build/crg_part/$(ABSTRACT_STAGE).odb flow/abstract/power.tcl flow/abstract/crg_part.sdc
 	@mkdir -p build/abstract/logs
 	$(OPENROAD) -log build/abstract/logs/power.log flow/abstract/power.tcl
 
-# The top reads the partition's views from synthesis on
+# The top reads the partition's views from synthesis on, and its layout
 build/sutlej_crg/stamps/1_synth.sha: $(ABSTRACT_FILES)
+build/sutlej_crg/6_final.gds: build/crg_part/6_final.gds
 
 # Static IR drop of the top's floorplan grid, fed at its bumps
 ir-top: build/sutlej_crg/2_floorplan.odb
@@ -137,13 +176,41 @@ ci-early-part: ci-place-part
 	$(call ci_step,$(CI_SIGNOFF) signoff/crg_part.toml --early build/crg_part/3_place.odb --out build/signoff_ci/crg_part.early)
 
 ci-early-top: ci-place-part
-	$(call ci_step,$(MAKE) --no-print-directory synth-top && \
+	$(call ci_step,$(MAKE) --no-print-directory ABSTRACT_STAGE=3_place synth-top && \
 	  $(CI_SIGNOFF) signoff/sutlej_crg.toml --early build/sutlej_crg/1_synth.v --out build/signoff_ci/sutlej_crg.early)
 
 model:
 	$(MAKE) -C model
 
-# Icarus checks of the top's netlist
+# Full sign-off
+# Every level is built to GDS, the partition is signed off before the top,
+# whose levels check reads the partition's run, and the project's own
+# scripts follow. Every step runs even when an earlier one fails, and the
+# summary lists each step's verdict.
+SIGNOFF_STEPS = signoff-part signoff-top $(OWN_CHECKS)
+.PHONY: signoff signoff-part signoff-top layouts
+
+layouts: gds-part views-part gds-top
+
+signoff-part: gds-part
+	signoff run -j $(THREADS) signoff/crg_part.toml
+
+signoff-top: gds-top
+	signoff run -j $(THREADS) signoff/sutlej_crg.toml
+
+signoff: layouts
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# The project's own sign-off scripts, each with the bad case that must fail it
+# The Icarus checks read the top's final netlist here.
+OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad
+FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 
 FORCE:

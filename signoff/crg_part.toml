@@ -1,9 +1,14 @@
 include = "signoff/crg_part.limits.toml"
 design = "designs/crg_part.json"
 
+# A trial run in another folder takes -D layout=FOLDER
+[vars]
+layout = "build"
+
 [files]
-synth = "build/crg_part/1_synth.v"
-odb = "build/crg_part/3_place.odb"
+synth = "$layout/crg_part/1_synth.v"
+odb = "$layout/crg_part/6_final.odb"
+gds = "$layout/crg_part/6_final.gds"
 
 # Modes
 [[mode]]

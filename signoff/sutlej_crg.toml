@@ -2,9 +2,14 @@ include = "signoff/sutlej_crg.limits.toml"
 design = "designs/sutlej_crg.json"
 patience = 2
 
+# A trial run in another folder takes -D layout=FOLDER
+[vars]
+layout = "build"
+
 [files]
-synth = "build/sutlej_crg/1_synth.v"
-odb = "build/sutlej_crg/3_place.odb"
+synth = "$layout/sutlej_crg/1_synth.v"
+odb = "$layout/sutlej_crg/6_final.odb"
+gds = "$layout/sutlej_crg/6_final.gds"
 
 # Modes
 [[mode]]
@@ -35,7 +40,7 @@ model = ["macros/fakeram7_64x256.v"]
 [[macro]]
 name = "crg_part"
 lef = "build/abstract/crg_part.lef"
-gds = "build/crg_part/6_final.gds"
+gds = "$layout/crg_part/6_final.gds"
 lib = { slow = "build/abstract/crg_part_SS.lib", typical = "build/abstract/crg_part_TT.lib", fast = "build/abstract/crg_part_FF.lib" }
 
 # Resets

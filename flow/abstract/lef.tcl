@@ -1,18 +1,18 @@
 # Partition abstract LEF
 
 set block_name crg_part
-set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
 set out_dir build/abstract
 file mkdir $out_dir
 
-read_db build/$block_name/$stage.odb
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block_name"}]
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
 # Block the partition's routing layers over its whole outline
 # The partition routes up to M6, so the top may cross it on M7 and above only.
-# The database is placed but not routed, so its own shapes leave M3 and M4
-# open in places and the outline's margin open on every layer.
+# Its own wires leave gaps on every layer, and the outline's margin is open.
 set die [$block getDieArea]
 foreach layer_name {M1 M2 M3 M4 M5 M6} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] \

@@ -12,10 +12,21 @@ set regfile_mw 3.0
 set out_dir build/abstract
 file mkdir $out_dir
 
-load_stage 3_place $corner
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "6_final"}]
+load_stage $stage $corner
 read_sdc flow/abstract/crg_part.sdc
-set_wire_parasitics
-estimate_parasitics -placement
+
+# Propagate the clock once the tree is built, so that the view carries its
+# insertion delay, and read the extracted parasitics of the final layout
+if {$stage ni {2_floorplan 3_place}} {
+  set_propagated_clock [all_clocks]
+}
+if {$stage eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
+}
 
 # Sum the cells and the macros apart
 set logic_w 0.0

@@ -18,6 +18,7 @@ if {[info exists ::env(SDC_FILES)] && $::env(SDC_FILES) ne ""} {
 # views, which a block may build itself, count by content. Every stage so far
 # times at SS only.
 set kit_files [concat [cell_lefs $vts] [cell_libs SS $vts]]
+set raw_macro_libs $macro_libs
 set macro_libs [corner_views $macro_libs SS]
 set macro_views [concat $macro_lefs $macro_libs]
 
@@ -46,6 +47,32 @@ switch -- $stage {
     set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/place.tcl \
       flow/lib/floorplan_procs.tcl flow/lib/scan.tcl \
       $block_dir/setup.tcl $constraint_files $macro_libs $build_dir/2_floorplan.odb]
+    set settings [list [exec openroad -version]]
+  }
+  4_cts {
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/cts.tcl \
+      flow/lib/floorplan_procs.tcl flow/lib/clock_procs.tcl $block_dir/setup.tcl $block_dir/clock.tcl \
+      $constraint_files [corner_views $raw_macro_libs FF] $macro_libs $build_dir/3_place.odb]
+    lappend kit_files {*}[cell_libs FF $vts]
+    set settings [list [exec openroad -version]]
+  }
+  5_1_grt {
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/route.tcl \
+      flow/lib/floorplan_procs.tcl $block_dir/setup.tcl \
+      $constraint_files [corner_views $raw_macro_libs FF] $macro_libs $build_dir/4_cts.odb]
+    lappend kit_files {*}[cell_libs FF $vts]
+    set settings [list [exec openroad -version]]
+  }
+  5_2_route {
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/detail_route.tcl \
+      $block_dir/setup.tcl $build_dir/5_1_grt.odb $build_dir/5_1_grt.guide]
+    set settings [list [exec openroad -version]]
+  }
+  6_final {
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/final.tcl \
+      $block_dir/setup.tcl $constraint_files [corner_views $raw_macro_libs FF] $macro_libs \
+      $build_dir/5_2_route.odb]
+    lappend kit_files {*}[cell_libs FF $vts] $platform_dir/rcx_patterns.rules
     set settings [list [exec openroad -version]]
   }
   default {

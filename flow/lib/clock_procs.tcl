@@ -1,0 +1,108 @@
+# Clock tree procedures
+
+# Take the clock pins of the named macros off their nets
+# The tree builder gives macros a short tree of their own, which clocks them
+# well ahead of the flops. They are hung on the register tree afterwards.
+proc detach_macro_clocks {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[lsearch -exact $masters [$master getName]] < 0} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend detached [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+  puts "Clock: detached [llength $detached] macro clock pins"
+  return $detached
+}
+
+# Hang each detached pin on the nearest leaf of a tree
+# A leaf is a clock buffer whose output net matches leaf_nets and drives
+# flops. The pin joins the leaf net whose driver is closest to it.
+proc attach_macro_clocks {detached leaf_nets} {
+  set block [ord::get_db_block]
+  foreach entry $detached {
+    lassign $entry iterm root_net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      set box [[$iterm getInst] getBBox]
+      set x [$box xMin]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set best_net NULL
+    set best_distance 1e30
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf* [$inst getName]] && ![string match *clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      if {![string match $leaf_nets [[$output getNet] getName]]} {
+        continue
+      }
+      set leaf 0
+      foreach load [[$output getNet] getITerms] {
+        if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isSequential]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf} {
+        continue
+      }
+      lassign [$inst getLocation] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best_net [$output getNet]
+      }
+    }
+    if {$best_net eq "NULL"} {
+      puts "Clock: no leaf found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], kept on [$root_net getName]"
+      $iterm connect $root_net
+      continue
+    }
+    $iterm connect $best_net
+    puts [format "Clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] [$best_net getName] [microns $best_distance]]
+  }
+}
+
+# Report insertion and skew of every clock
+proc report_clock_tree_figures {name} {
+  set rpt $::report_dir/$name.clock.rpt
+  report_clock_skew -digits 1 > $rpt
+  report_clock_latency -digits 1 >> $rpt
+  report_clock_skew -digits 1
+  puts "Wrote $rpt"
+}
+
+# Flop clock pins reached from a net through buffers
+proc clock_sinks {net_name} {
+  set sinks {}
+  set nets [list [get_nets $net_name]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match BUF* [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+      }
+    }
+  }
+  return $sinks
+}

@@ -1,0 +1,50 @@
+# Clock tree stage
+
+source flow/lib/common.tcl
+source flow/lib/floorplan_procs.tcl
+source flow/lib/clock_procs.tcl
+
+# Load both corners, so that hold is repaired where it binds
+load_stage 3_place {SS FF}
+read_constraints
+set_wire_parasitics
+
+# Keep repair to the first flavours
+set_dont_use $dont_use_cells
+foreach vt $vts {
+  if {$vt ni $repair_vts} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_suffix($vt)]
+  }
+}
+
+# Build the block's tree
+source $block_dir/clock.tcl
+
+# Time against the built tree
+# The port delays follow the tree's mean arrival once clock_tree_built is set,
+# so the constraints are read again before repair.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_tree_figures 4_cts.tree
+
+# Repair setup and then hold in every mode
+# The case analysis is lifted, so that scan shift and BIST paths get hold
+# buffers in the same pass as functional ones.
+lift_case_analysis
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+restore_case_analysis
+
+# Legalize and connect the new cells
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+report_stage 4_cts
+report_stage_timing 4_cts
+report_clock_tree_figures 4_cts
+write_stage 4_cts

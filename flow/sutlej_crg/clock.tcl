@@ -1,0 +1,151 @@
+# sutlej_crg clock tree
+
+# Estimate clock wires on M5
+set_wire_rc -clock -layer M5
+set_routing_layers -clock M4-M7
+
+set block [ord::get_db_block]
+set gate_buffer [vt_cell BUFx12f LVT]
+set delay_buffer [vt_cell BUFx2 LVT]
+set tree_buffers [lmap cell {BUFx4 BUFx8 BUFx12f} {vt_cell $cell LVT}]
+
+# Stop balancing within half a delay buffer
+set balance_tolerance 10.0
+
+# Place each partition gate at its partition's clock pin
+# The gate then drives the pin over a few microns, and the trunk reaches the
+# four gates on the strip's top rows.
+set gate_pins {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set sink_pin [sta::sta_to_db_pin $sink]
+  lassign [$sink_pin getAvgXY] found x y
+  if {!$found || [llength $sink] != 1} {
+    error "clock gate [get_full_name $gate] drives [llength $sink] pins, not one partition pin"
+  }
+  set box [[$sink_pin getInst] getBBox]
+  set gate_inst [sta::sta_to_db_inst $gate]
+  $gate_inst setLocation [expr {$x - [[$gate_inst getMaster] getWidth] / 2}] \
+    [expr {[$box yMin] - round(($partition_gap + 1.0) * [$block getDbUnitsPerMicron])}]
+  lappend gate_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  puts "Clock: [get_full_name $gate] placed at the clock pin of [[$sink_pin getInst] getName]"
+}
+
+# Take the cell buffer macros off the tree while it is built
+set macro_clocks [detach_macro_clocks {fakeram7_64x256}]
+
+# Take the partition gates off the clock while the top's tree is built
+# The gates join the clock port's net again afterwards, so that the trunk to
+# them starts at the pin and not at a leaf of the top's tree.
+set gate_iterms {}
+foreach pin $gate_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend gate_iterms $iterm
+  $iterm disconnect
+}
+
+# Build the top's own tree and the other clocks' trees
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $gate_buffer \
+  -clk_nets {clk reg_clk tap_tck} \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# Join the gates to the clock port and buffer the trunk
+set port_net [[ord::get_db_block] findNet clk]
+foreach iterm $gate_iterms {
+  $iterm connect $port_net
+}
+set own_root [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input && lib_pin_name == A"]]]
+puts "Clock: the top's own tree starts at $own_root"
+repair_clock_nets
+
+# Hang the cell buffer macros on the nearest leaves of the top's own tree
+attach_macro_clocks $macro_clocks clknet_leaf_*_clk
+
+# Balance the top's own sinks to the partitions' flops
+# A partition's flops are clocked later than its pin by the insertion that
+# its view gives. Delay buffers at the root of the earlier side bring the
+# mean arrivals within one buffer's delay.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Read the partition's insertion from its slow view
+set view [string map {%CORNER% SS} [lindex $macro_libs end]]
+set fh [open $view]
+set view_text [read $fh]
+close $fh
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $view_text -> partition_insertion]} {
+  error "$view gives no max_clock_tree_path for the clock pin"
+}
+puts [format "Clock: partition insertion %.1f ps from %s" $partition_insertion $view]
+
+# Clock arrival at a partition's clock pin, late as at the flops
+# The pin's own arrival property also holds data through the gate's enable,
+# so the clock is read from the capture path of a hold check into the
+# partition.
+proc partition_arrival {inst} {
+  set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
+  set path_end [find_timing_paths -from [get_clocks clk] -to $inputs -path_delay min]
+  set clock_path [$path_end target_clk_path]
+  if {[get_full_name [$clock_path pin]] ne "$inst/clk"} {
+    error "the clock of $inst arrives at [get_full_name [$clock_path pin]]"
+  }
+  return [expr {[$clock_path arrival] * 1e12}]
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set own_sinks [clock_sinks [get_full_name [get_nets -of_objects [get_pins $own_root/Y]]]]
+puts "Clock: [llength $own_sinks] flops on the top's own tree"
+set partition_pins {}
+foreach gate [get_cells -filter "ref_name =~ ICG*"] {
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  lappend partition_pins [list $gate [get_full_name [get_cells -of_objects $sink]]]
+}
+
+# Delay the top's own root until its sinks meet the latest partition
+set step_limit 40
+for {set step 0} {$step < $step_limit} {incr step} {
+  set own_mean [mean_arrival $own_sinks]
+  set latest 0.0
+  foreach entry $partition_pins {
+    set latest [expr {max($latest, [partition_arrival [lindex $entry 1]] + $partition_insertion)}]
+  }
+  puts [format "Clock: top sinks at %.1f ps, latest partition flops at %.1f ps" $own_mean $latest]
+  if {$latest - $own_mean < $balance_tolerance} {
+    break
+  }
+  set root_net [get_nets -of_objects [get_pins $own_root/Y]]
+  lassign [[sta::sta_to_db_inst [get_cells $own_root]] getLocation] x y
+  insert_buffer -buffer_cell $delay_buffer -net $root_net -location [list [microns $x] [microns $y]] \
+    -buffer_name clk_own_delay_$step -net_name clk_own_delay_$step
+  estimate_parasitics -placement
+}
+
+# Delay each earlier partition's gate until its flops meet the top's sinks
+foreach entry $partition_pins {
+  lassign $entry gate partition
+  set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  for {set step 0} {$step < $step_limit} {incr step} {
+    set own_mean [mean_arrival $own_sinks]
+    set flops [expr {[partition_arrival $partition] + $partition_insertion}]
+    puts [format "Clock: %s flops at %.1f ps, top sinks at %.1f ps" $partition $flops $own_mean]
+    if {$own_mean - $flops < $balance_tolerance} {
+      break
+    }
+    lassign [[sta::sta_to_db_inst $gate] getLocation] x y
+    set name [string map {. _ / _ [ _ ] _} [get_full_name $gate]]_delay_$step
+    insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
+      -location [list [microns $x] [expr {[microns $y] - 1.0}]] -buffer_name $name -net_name $name
+    estimate_parasitics -placement
+  }
+}
