@@ -209,8 +209,10 @@ signoff: layouts
 
 # The project's own sign-off scripts, each with the bad case that must fail it
 # The Icarus checks read the top's final netlist here.
-OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad
+OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
+  check-scan check-scan-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
+include scripts/scan.mk
 
 FORCE:

@@ -7,6 +7,8 @@ set target_signal_layers {M2 M3 M4 M5 M6}
 set target_supply_layer M6
 set clock_port clk
 set clock_offset_limit 2.0
+set target_chains 4
+set chain_balance_limit 4
 
 set block_name $::env(BLOCK)
 set block_dir [expr {[info exists ::env(BLOCK_DIR)] ? $::env(BLOCK_DIR) : "flow/$block_name"}]
@@ -229,7 +231,139 @@ foreach inst $cells {
 }
 verdict scan_flops [expr {$plain_flops == 0 && $scan_flops > 0}] \
   "$scan_flops scan flops, $plain_flops sequential cells neither scan nor listed"
-puts "NOTE scan_chains: chains are stitched after global placement in a later stage; their order is not judged here"
+
+# Check scan chains
+# Each chain is traced back from its scan_out port to its scan_in port over
+# the flops' SI pins, through any buffers and inverters that repair added.
+puts "Checking scan chains"
+proc scan_driver {net} {
+  set inversions 0
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName] $inversions]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return [list none [$net getName] $inversions]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      return [list pin $driver $inversions]
+    }
+    if {[string match INV* $master]} {
+      incr inversions
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none unconnected $inversions]
+}
+
+# Clock port of a flop, with a leading ! for the falling edge
+proc clock_source {inst} {
+  set source [scan_driver [[$inst findITerm CLK] getNet]]
+  set inversions [lindex $source 2]
+  while {[lindex $source 0] eq "pin"} {
+    set gate [[lindex $source 1] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      return "[$gate getName] ([[$gate getMaster] getName])"
+    }
+    set source [scan_driver [[$gate findITerm CLK] getNet]]
+    incr inversions [lindex $source 2]
+  }
+  return [expr {$inversions % 2 ? "!" : ""}][lindex $source 1]
+}
+
+proc is_first_stage {inst} {
+  if {![string match *u_*sync* [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "D" && [string match *u_*sync* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set on_chain [dict create]
+set lengths {}
+set index 0
+foreach chain $scan_chains {
+  lassign $chain in_port out_port clock
+  set problem ""
+  set flops 0
+  set last ""
+  set bterm [$block findBTerm $out_port]
+  set source [expr {$bterm eq "NULL" ? [list none "no port $out_port"] : [scan_driver [$bterm getNet]]}]
+  while {$problem eq ""} {
+    lassign $source kind object
+    if {$kind eq "port"} {
+      if {$object ne $in_port} {
+        set problem "starts at $object"
+      }
+      break
+    }
+    if {$kind ne "pin" || [[$object getMTerm] getName] ne "QN" ||
+        ![string match SDFH* [[[$object getInst] getMaster] getName]]} {
+      set problem "meets [expr {$kind eq "pin" ? "[[$object getInst] getName]/[[$object getMTerm] getName]" : $object}] after $flops flops"
+      break
+    }
+    set inst [$object getInst]
+    if {[dict exists $on_chain $inst]} {
+      set problem "meets [$inst getName] a second time after $flops flops"
+      break
+    }
+    if {$last eq ""} {
+      set last $inst
+    }
+    set flop_clock [clock_source $inst]
+    if {$flop_clock ne $clock} {
+      set problem "[$inst getName] is clocked by $flop_clock, not $clock"
+      break
+    }
+    dict set on_chain $inst $index
+    incr flops
+    set source [scan_driver [[$inst findITerm SI] getNet]]
+  }
+  if {$problem eq "" && $last ne "" && [is_first_stage $last]} {
+    set problem "ends on the synchronizer stage [$last getName]"
+  }
+  verdict scan_chain_$index [expr {$problem eq "" && $flops > 0}] \
+    [expr {$problem eq "" ? "$flops flops on $clock from $in_port to $out_port" : "$out_port $problem"}]
+  lappend lengths $flops
+  incr index
+}
+verdict scan_chain_count [expr {[llength $scan_chains] == $target_chains}] \
+  "[llength $scan_chains] chains, target $target_chains"
+foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 2}]] {
+  set shared {}
+  foreach chain $scan_chains length $lengths {
+    if {[lindex $chain 2] eq $clock} {
+      lappend shared $length
+    }
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$shared] - [tcl::mathfunc::min {*}$shared]}]
+  verdict scan_chain_balance_$clock [expr {$spread <= $chain_balance_limit}] \
+    "chains on $clock of $shared flops differ by $spread, limit $chain_balance_limit"
+}
+set off_chain 0
+foreach inst $cells {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain $inst]} {
+    if {$off_chain < 5} {
+      puts "  [$inst getName] is on no chain"
+    }
+    incr off_chain
+  }
+}
+verdict scan_chain_cover [expr {$off_chain == 0}] "$off_chain of $scan_flops scan flops on no chain"
 
 # Check routing layers
 puts "Checking routing layers"

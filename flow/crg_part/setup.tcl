@@ -60,6 +60,25 @@ set tap_distance 25
 # Scan
 set scan_exceptions {}
 
+# Four chains of about equal length share the flops, all on clk. Each is
+# {scan_in port, scan_out port, clock port}.
+set scan_chains {
+  {scan_in[0] scan_out[0] clk}
+  {scan_in[1] scan_out[1] clk}
+  {scan_in[2] scan_out[2] clk}
+  {scan_in[3] scan_out[3] clk}
+}
+
 # Placement
 set place_density 0.62
 set repair_vts {LVT}
+
+# Repair after the tree
+# Setup keeps 20 ps in hand, because the first routed run lost 9 ps from
+# global route to extraction. Hold keeps 15 ps, because flat timing reads hold
+# inside a partition a few picoseconds worse than the partition alone.
+set setup_margin 20
+set hold_margin 15
+
+# Routing
+set route_adjustment 0.25

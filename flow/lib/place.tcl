@@ -21,6 +21,9 @@ foreach vt $vts {
 # Place globally, driven by routability and timing
 global_placement -routability_driven -timing_driven -density $place_density
 
+# Stitch the scan chains by place
+stitch_scan_chains $scan_chains [vt_cell BUFx2 [lindex $vts 0]]
+
 # Give each tied input its own tie cell
 # The tie cells are added once the loads have their places, because a tie
 # cell put next to a macro or partition pin at the floorplan can land where

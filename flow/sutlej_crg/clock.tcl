@@ -14,8 +14,10 @@ set balance_tolerance 10.0
 
 # Place each partition gate at its partition's clock pin
 # The gate then drives the pin over a few microns, and the trunk reaches the
-# four gates on the strip's top rows.
+# four gates on the strip's top rows. The RTL's ICGx1 gave the pin a 144 ps
+# edge at SS, so the gate is swapped for ICGx4.
 set gate_pins {}
+set gate_master [[ord::get_db] findMaster [vt_cell ICGx4 LVT]]
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set output [get_pins -of_objects $gate -filter "direction == output"]
   set sink [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -26,6 +28,10 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   }
   set box [[$sink_pin getInst] getBBox]
   set gate_inst [sta::sta_to_db_inst $gate]
+
+  # Swap the RTL's gate for a stronger one, which drives the partition's
+  # clock pin with a sharp edge
+  $gate_inst swapMaster $gate_master
   $gate_inst setLocation [expr {$x - [[$gate_inst getMaster] getWidth] / 2}] \
     [expr {[$box yMin] - round(($partition_gap + 1.0) * [$block getDbUnitsPerMicron])}]
   lappend gate_pins [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
@@ -48,7 +54,8 @@ foreach pin $gate_pins {
 # Build the top's own tree and the other clocks' trees
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $gate_buffer \
   -clk_nets {clk reg_clk tap_tck} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # Join the gates to the clock port and buffer the trunk
 set port_net [[ord::get_db_block] findNet clk]
@@ -113,15 +120,22 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 
 # Delay the top's own root until its sinks meet the latest partition
+# A step that would overshoot by more than it gains is not taken.
+proc latest_partition {entries insertion} {
+  set latest 0.0
+  foreach entry $entries {
+    set latest [expr {max($latest, [partition_arrival [lindex $entry 1]] + $insertion)}]
+  }
+  return $latest
+}
 set step_limit 40
+set step_delay 0.0
 for {set step 0} {$step < $step_limit} {incr step} {
   set own_mean [mean_arrival $own_sinks]
-  set latest 0.0
-  foreach entry $partition_pins {
-    set latest [expr {max($latest, [partition_arrival [lindex $entry 1]] + $partition_insertion)}]
-  }
+  set latest [latest_partition $partition_pins $partition_insertion]
+  set gap [expr {$latest - $own_mean}]
   puts [format "Clock: top sinks at %.1f ps, latest partition flops at %.1f ps" $own_mean $latest]
-  if {$latest - $own_mean < $balance_tolerance} {
+  if {$gap < $balance_tolerance || ($step > 0 && $gap < $step_delay / 2)} {
     break
   }
   set root_net [get_nets -of_objects [get_pins $own_root/Y]]
@@ -129,17 +143,20 @@ for {set step 0} {$step < $step_limit} {incr step} {
   insert_buffer -buffer_cell $delay_buffer -net $root_net -location [list [microns $x] [microns $y]] \
     -buffer_name clk_own_delay_$step -net_name clk_own_delay_$step
   estimate_parasitics -placement
+  set step_delay [expr {[mean_arrival $own_sinks] - $own_mean}]
 }
 
 # Delay each earlier partition's gate until its flops meet the top's sinks
 foreach entry $partition_pins {
   lassign $entry gate partition
   set clock_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+  set step_delay 0.0
   for {set step 0} {$step < $step_limit} {incr step} {
     set own_mean [mean_arrival $own_sinks]
     set flops [expr {[partition_arrival $partition] + $partition_insertion}]
+    set gap [expr {$own_mean - $flops}]
     puts [format "Clock: %s flops at %.1f ps, top sinks at %.1f ps" $partition $flops $own_mean]
-    if {$own_mean - $flops < $balance_tolerance} {
+    if {$gap < $balance_tolerance || ($step > 0 && $gap < $step_delay / 2)} {
       break
     }
     lassign [[sta::sta_to_db_inst $gate] getLocation] x y
@@ -147,5 +164,7 @@ foreach entry $partition_pins {
     insert_buffer -buffer_cell $delay_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin \
       -location [list [microns $x] [expr {[microns $y] - 1.0}]] -buffer_name $name -net_name $name
     estimate_parasitics -placement
+    set step_delay [expr {[partition_arrival $partition] + $partition_insertion - $flops}]
+    puts [format "Clock: %s delayed by %.1f ps" $name $step_delay]
   }
 }

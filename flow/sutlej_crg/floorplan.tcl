@@ -56,7 +56,30 @@ foreach inst $rams {
   puts [format "Floorplan: %s has %d logic inputs, hold strip %.2f um wide" [$inst getName] $inputs $depth]
 }
 set ram_slot [expr {$ram_width + 2 * $macro_halo}]
-set east_end_width [expr {$port_column + 2 * $ram_slot + [lindex $hold_strips 0] + [lindex $hold_strips 1]}]
+
+# Size the column between the cell buffer macros
+# The packer, the cell buffer and the grant buffer sit between the two macros,
+# whose pin edges face them. The first routed run had both macros facing west,
+# so every net of the eastern macro and every read bit of the western one
+# crossed a macro on M6, and global routing overflowed there.
+set column_area 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach unit $east_column_units {
+    if {[string match $unit.* [$inst getName]]} {
+      set master [$inst getMaster]
+      set column_area [expr {$column_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+      break
+    }
+  }
+}
+set column_width [ceil_to [expr {$column_area * (1.0 + $placement_growth) / \
+  ($east_column_density * $ram_height)}] $site_width]
+puts [format "Floorplan: east column %.1f um2 of cells, %.2f um wide" $column_area $column_width]
+set east_end_width [expr {$port_column + 2 * $ram_slot + [lindex $hold_strips 0] + [lindex $hold_strips 1] + \
+  $column_width}]
 
 # Size the strip
 # The strip is as tall as a cell buffer macro with its halo, or taller if the
@@ -107,27 +130,34 @@ foreach inst $partitions {
 }
 
 # Place the cell buffer macros at the east end of the strip
-# Both stand in R0, so that their pin edges face west toward the packer. Each
-# is followed to the east by its halo, and preceded to the west by its halo
-# and hold strip. The port column lies east of the last one.
+# The eastern macro stands in R0 and the western one mirrored (MY), so that
+# both pin edges face the column between them. Each pin edge has its hold
+# strip beside it, kept free in global placement, and the port column lies
+# east of the eastern macro.
 set ram_y [expr {$core_margin + ($strip_height - $ram_height) / 2.0}]
 set ram_y [expr {$core_margin + floor(($ram_y - $core_margin) / $row_height) * $row_height}]
-set x [expr {$die_width - $core_margin - $port_column}]
-foreach inst [lreverse $rams] hold_strip [lreverse $hold_strips] {
-  set x [expr {$x - $macro_halo - $ram_width}]
-  place_macro -macro_name [$inst getName] -location [list $x $ram_y] -orientation R0
+proc keep_hold_strip {block x0 x1 box} {
+  set blockage [odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]]
+  $blockage setSoft
+}
+lassign $rams west_ram east_ram
+lassign $hold_strips west_hold east_hold
+set east_x [expr {$die_width - $core_margin - $port_column - $macro_halo - $ram_width}]
+set west_x [expr {$east_x - $macro_halo - $east_hold - $column_width - $west_hold - $macro_halo - $ram_width}]
+foreach inst [list $west_ram $east_ram] x [list $west_x $east_x] orientation {MY R0} {
+  place_macro -macro_name [$inst getName] -location [list $x $ram_y] -orientation $orientation
   $inst setPlacementStatus FIRM
   odb::dbBox_create $inst [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo] [dbu $macro_halo]
   set box [$inst getBBox]
-  puts [format "Floorplan: %s at (%.3f, %.3f)" [$inst getName] [microns [$box xMin]] [microns [$box yMin]]]
-
-  # Keep the hold strip west of the pin edge free in global placement
-  set strip_east [expr {[$box xMin] - [dbu $macro_halo]}]
-  set blockage [odb::dbBlockage_create $block [expr {$strip_east - [dbu $hold_strip]}] [$box yMin] \
-    $strip_east [$box yMax]]
-  $blockage setSoft
-  set x [expr {[microns [$box xMin]] - $macro_halo - $hold_strip}]
+  puts [format "Floorplan: %s at (%.3f, %.3f) in %s" [$inst getName] [microns [$box xMin]] \
+    [microns [$box yMin]] $orientation]
 }
+set west_box [$west_ram getBBox]
+set east_box [$east_ram getBBox]
+keep_hold_strip $block [expr {[$west_box xMax] + [dbu $macro_halo]}] \
+  [expr {[$west_box xMax] + [dbu [expr {$macro_halo + $west_hold}]]}] $west_box
+keep_hold_strip $block [expr {[$east_box xMin] - [dbu [expr {$macro_halo + $east_hold}]]}] \
+  [expr {[$east_box xMin] - [dbu $macro_halo]}] $east_box
 
 # Place the pins
 # West and east pins lie along the strip on the horizontal layers, spread

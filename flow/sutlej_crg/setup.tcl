@@ -40,6 +40,8 @@ set macro_halo 2.6
 set hold_buffers_per_input 5
 set hold_buffer_density 0.60
 set port_register_density 0.50
+set east_column_units {u_packer u_cellbuf u_gntbuf}
+set east_column_density 0.55
 set pin_layers_vertical {M3 M5}
 set pin_layers_horizontal {M4 M6}
 
@@ -63,6 +65,20 @@ set tap_distance 25
 # The TAP flops use DFFASRHQNx1, which the swap leaves alone.
 set scan_exceptions {}
 
+# Chains 0 to 15 run through the partitions. The top's own flops form chain
+# 16 on clk and chain 17 on reg_clk.
+set scan_chains {
+  {scan_in[16] scan_out[16] clk}
+  {scan_in[17] scan_out[17] reg_clk}
+}
+
 # Placement
 set place_density 0.50
 set repair_vts {LVT}
+
+# Repair after the tree
+set setup_margin 0
+set hold_margin 10
+
+# Routing
+set route_adjustment 0.25
