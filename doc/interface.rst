@@ -397,6 +397,11 @@ Power controller
 While ``scan_mode`` is 1, ``pwr_sw_req`` is 1 whatever the sequencer's state,
 and the pair must be powered before ``scan_mode`` rises.
 
+Every scan flop passes its inverted output to the next, so a chain's
+``scan_out`` gives the bit shifted in at ``scan_in`` a chain length later,
+inverted when that length is odd. The lengths follow placement and are
+written by the scan trace of each build (``build/scan/shift/trace.log``).
+
 Test access port
 ~~~~~~~~~~~~~~~~
 
