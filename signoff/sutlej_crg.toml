@@ -1,10 +1,12 @@
-include = "signoff/sutlej_crg.limits.toml"
+include = ["signoff/sutlej_crg.limits.toml", "signoff/sutlej_crg.bumps.toml"]
 design = "designs/sutlej_crg.json"
 patience = 2
 
-# A trial run in another folder takes -D layout=FOLDER
+# A trial run in another folder takes -D layout=FOLDER, and -D views=FOLDER
+# for the partition's views
 [vars]
 layout = "build"
+views = "build/abstract"
 
 [files]
 synth = "$layout/sutlej_crg/1_synth.v"
@@ -39,9 +41,9 @@ model = ["macros/fakeram7_64x256.v"]
 
 [[macro]]
 name = "crg_part"
-lef = "build/abstract/crg_part.lef"
+lef = "$views/crg_part.lef"
 gds = "$layout/crg_part/6_final.gds"
-lib = { slow = "build/abstract/crg_part_SS.lib", typical = "build/abstract/crg_part_TT.lib", fast = "build/abstract/crg_part_FF.lib" }
+lib = { slow = "$views/crg_part_SS.lib", typical = "$views/crg_part_TT.lib", fast = "$views/crg_part_FF.lib" }
 
 # Resets
 [[crossing]]

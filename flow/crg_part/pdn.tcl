@@ -7,12 +7,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the cell grid
-# M6 straps are the block's supply pins, where the top lands its via stacks
-# from M8.
+# M6 straps are the block's supply pins, where the top lands its via stacks.
+# M5 straps stand at half the kit's 5.4 um pitch. The 18 nm rails of the rows
+# beside a macro end at its halo and are fed from one side only, and at 5.4 um
+# their cells dropped 3.2 mV.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -22,9 +24,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Upright, the macros' M4 supply bars run east and west under the M5 straps,
 # which join them. The grid's halo stays inside the placement halo, or the
 # top rail of the last row under a macro loses its vias.
+# A macro draws about 8 mW through bars only 96 nm wide, so five pairs of
+# 0.216 um straps cross it. With two pairs of 0.12 um straps, as in the
+# core, the macros dropped 4.8 mV.
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

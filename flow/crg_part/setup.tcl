@@ -80,5 +80,8 @@ set repair_vts {LVT}
 set setup_margin 20
 set hold_margin 15
 
+# Modes repaired after the functional one
+set repair_mode_sdcs {{constraints/crg_part/shift.sdc} {constraints/crg_part/mbist.sdc}}
+
 # Routing
 set route_adjustment 0.25

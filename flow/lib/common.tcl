@@ -86,6 +86,36 @@ proc restore_case_analysis {} {
   }
 }
 
+# Change to another mode's constraints
+# The case analysis of the current mode is lifted first, since a mode's file
+# sets only its own. Exceptions of the functional mode stay, which suits
+# repair but not sign-off.
+proc use_constraints {files} {
+  lift_case_analysis
+  set ::sdc_files $files
+  read_constraints
+}
+
+# Repair setup and hold in the functional mode, then in the other modes
+# The scan shift mode repairs the hold of the scan paths, which the
+# functional mode's case analysis turns off, and BIST mode its own paths at
+# the functional period.
+proc repair_every_mode {} {
+  set functional $::sdc_files
+  lift_case_analysis
+  repair_design
+  restore_case_analysis
+  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+  repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
+  foreach files $::repair_mode_sdcs {
+    puts "Repairing in the mode of $files"
+    use_constraints $files
+    repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
+    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
+  }
+  use_constraints $functional
+}
+
 # Set wire parasitics for estimates
 proc set_wire_parasitics {} {
   source $::rc_script

@@ -29,14 +29,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures 4_cts.tree
 
-# Repair setup and then hold in every mode
-# The case analysis is lifted, so that scan shift and BIST paths get hold
-# buffers in the same pass as functional ones.
-lift_case_analysis
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-restore_case_analysis
+# Repair in every mode
+repair_every_mode
 
 # Legalize and connect the new cells
 detailed_placement

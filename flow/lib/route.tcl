@@ -27,18 +27,12 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before_repair
 
 # Repair on global-route parasitics in every mode
-lift_case_analysis
-repair_design
+# Detailed placement after each repair needs the routes of the moved cells
+# redone.
 global_route -start_incremental
+repair_every_mode
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_design.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_timing.rpt
-restore_case_analysis
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair.rpt
 
 check_placement -verbose
 global_connect

@@ -10,6 +10,9 @@ set volts $corner_volts($corner)
 load_stage $stage $corner
 read_constraints
 set_wire_parasitics
+if {$stage ne "2_floorplan"} {
+  estimate_parasitics -placement
+}
 
 # Give M8 and M9 a resistance
 # The platform gives them none, and the solver stops (PSM-0021) without it.
@@ -26,8 +29,11 @@ set_pdnsim_net_voltage -net VSS -voltage 0
 # Each cell buffer macro draws its planned 5 mW, and each partition the
 # estimate written with its views. Placed cells draw what the timer gives at
 # the default activity. On the floorplan the logic is not placed yet, so the
-# top's logic estimate of the bump plan is spread evenly over the tap cells,
-# which stand at an even spacing in every row of the strip.
+# top's logic estimate is spread over the rows of the strip through the tap
+# cells, each tap taking the row length between it and its neighbours. The
+# short rows beside the macros hold a tap at each end, so an even share a tap
+# had put 27% of the top's power into 2% of the row length, and the port column
+# east of the macros read more than twice the drop of the placed design.
 source $partition_views/${partition_name}_power.tcl
 set partition_w [expr {($partition_power(logic_mw) + $partition_power(macro_mw)) / 1e3}]
 foreach inst [insts_of_master fakeram7_64x256] {
@@ -45,11 +51,40 @@ if {$stage eq "2_floorplan"} {
     }
   }
   set logic_w [expr {$partition_power(logic_mw) / $partition_power(cell_area_um2) * $cell_area / 1e3}]
-  set taps [insts_of_master $tap_cell]
-  foreach inst $taps {
-    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$logic_w / [llength $taps]}]
+
+  # Find the row length that each tap stands for
+  set row_taps [dict create]
+  foreach inst [insts_of_master $tap_cell] {
+    set box [$inst getBBox]
+    dict lappend row_taps [$box yMin] [list [$box xMin] $inst]
   }
-  puts [format "IR drop: top logic %.1f mW spread over %d tap cells" [expr {1e3 * $logic_w}] [llength $taps]]
+  set row_length 0.0
+  set shares {}
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {![dict exists $row_taps [$box yMin]]} {
+      continue
+    }
+    set taps {}
+    foreach item [dict get $row_taps [$box yMin]] {
+      if {[lindex $item 0] >= [$box xMin] && [lindex $item 0] < [$box xMax]} {
+        lappend taps $item
+      }
+    }
+    set taps [lsort -integer -index 0 $taps]
+    set count [llength $taps]
+    for {set i 0} {$i < $count} {incr i} {
+      set west [expr {$i == 0 ? [$box xMin] : ([lindex $taps $i-1 0] + [lindex $taps $i 0]) / 2.0}]
+      set east [expr {$i == $count - 1 ? [$box xMax] : ([lindex $taps $i 0] + [lindex $taps $i+1 0]) / 2.0}]
+      lappend shares [list [lindex $taps $i 1] [expr {$east - $west}]]
+    }
+    set row_length [expr {$row_length + [$box dx]}]
+  }
+  foreach share $shares {
+    lassign $share inst length
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {$logic_w * $length / $row_length}]
+  }
+  puts [format "IR drop: top logic %.1f mW spread over %d tap cells" [expr {1e3 * $logic_w}] [llength $shares]]
 }
 
 # Solve each rail fed at its bumps

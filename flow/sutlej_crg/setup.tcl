@@ -51,10 +51,13 @@ set max_signal_layer M7
 
 # Power
 # The bump plan reads the partitions' power estimate, written with their views.
+# VSS takes the bump sites whose column and row add up to an even number, the
+# better of the two checkerboards on the floorplan grid.
 set stage_inputs(2_floorplan) [list $partition_views/${partition_name}_power.tcl]
 set switched_partitions {u_part2 u_part3}
 set bump_pitch 50.0
 set pad_size 25.0
+set ground_site_parity 0
 set ram_mw 5.0
 
 # Taps
@@ -79,6 +82,9 @@ set repair_vts {LVT}
 # Repair after the tree
 set setup_margin 0
 set hold_margin 10
+
+# Modes repaired after the functional one
+set repair_mode_sdcs {{constraints/sutlej_crg/shift.sdc flow/sutlej_crg/gated_clocks.sdc} {constraints/sutlej_crg/mbist.sdc flow/sutlej_crg/gated_clocks.sdc}}
 
 # Routing
 set route_adjustment 0.25

@@ -36,7 +36,9 @@ module fourstate_tb;
       unknown_output(`"SIGNAL`", $sformatf("%b", SIGNAL));
 
   // Check the clk outputs in the middle of each cycle
-  // tap_tdo and scan_out change on no clk edge, and are checked here too.
+  // tap_tdo changes on no clk edge, and is checked here too. scan_out is a
+  // test output, not a control output: each bit is the last flop of a chain,
+  // which may be a data flop without a reset, so it is known only in shift.
   always @(negedge clk) begin
     if (checking) begin
       samples++;
@@ -48,7 +50,6 @@ module fourstate_tb;
       `CHECK_KNOWN(fab_gnt_credit)
       `CHECK_KNOWN(pwr_sw_req)
       `CHECK_KNOWN(tap_tdo)
-      `CHECK_KNOWN(scan_out)
       if (iqm_gnt0_valid === 1'b1)
         `CHECK_KNOWN(iqm_gnt0_data)
       if (iqm_gnt1_valid === 1'b1)

@@ -9,7 +9,8 @@ from collections import Counter
 # Flops that get a clock-to-output delay in scripts/sim/sim_cells.v
 # Every other sequential kit cell stops the run, so that none slips in
 # without its delay.
-WRAPPED = {"DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "DFFHQx4", "DFFASRHQNx1"}
+WRAPPED = {"DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "DFFHQx4", "DFFASRHQNx1",
+           "SDFHx1", "SDFHx2", "SDFHx3", "SDFHx4"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
 # Blocks that take a watched or forceable wrapper from the same file
 BLOCKS = {"fakeram7_64x256", "crg_part"}
@@ -35,6 +36,23 @@ def instance_blocks(lines):
             index = end + 1
         else:
             index += 1
+
+
+def one_pin_a_line(lines):
+    """Split OpenROAD's instances, which open and close on pin lines."""
+    result = []
+    for line in lines:
+        opened = re.match(r"^(\s+[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s+\()\s*(\..*)$", line)
+        if opened and not line.lstrip().startswith("module "):
+            result.append(opened.group(1))
+            line = "    " + opened.group(2)
+        closed = re.match(r"^(\s*\..*\))\);\s*$", line)
+        if closed:
+            result.append(closed.group(1))
+            result.append("  );")
+        else:
+            result.append(line)
+    return result
 
 
 def pin_net(lines, start, end, pin):
@@ -111,7 +129,7 @@ def main():
 
     try:
         with open(args.netlist) as handle:
-            lines = handle.read().split("\n")
+            lines = one_pin_a_line(handle.read().split("\n"))
     except OSError as error:
         fail(f"cannot read {args.netlist}: {error}")
 
@@ -154,12 +172,12 @@ def main():
     with open(args.output, "w") as handle:
         handle.write("\n".join(lines))
 
-    flops = sum(n for cell, n in counts.items() if cell.startswith("crg_sim_D"))
+    flops = sum(n for cell, n in counts.items() if cell.startswith(("crg_sim_D", "crg_sim_S")))
     if flops == 0 or resets == 0:
         fail(f"{args.netlist}: no kit flop, or none named as a flop with a reset")
     gates = sum(n for cell, n in counts.items() if cell.endswith("_ASAP7_75t_R"))
     others = ", ".join(f"{n} {cell}" for cell, n in sorted(counts.items())
-                       if not cell.endswith("_ASAP7_75t_R") and not cell.startswith("crg_sim_D"))
+                       if not cell.endswith("_ASAP7_75t_R") and not cell.startswith(("crg_sim_D", "crg_sim_S")))
     print(f"Wrote {args.output}: {flops} flops with a delay on Q ({resets} with a reset), "
           f"{gates} kit gates, {others}")
 

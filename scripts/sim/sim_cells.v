@@ -204,6 +204,128 @@ module crg_sim_DFFHQx4 #(
     crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
 endmodule
 
+// Scan flops of the final netlist
+module crg_sim_SDFHx1 #(
+  parameter bit HAS_RESET = 1'b0
+) (QN, D, SE, SI, CLK);
+  output QN;
+  input  D, SE, SI, CLK;
+
+  wire cell_out;
+  reg  state;
+
+  SDFHx1_ASAP7_75t_R u_cell (
+    .QN     (cell_out),
+    .D      (D),
+    .SE     (SE),
+    .SI     (SI),
+    .CLK    (CLK)
+  );
+
+  always @(cell_out)
+    state <= #20 cell_out;
+
+  assign QN = state;
+
+  always @(state)
+    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
+      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
+
+  always @(crg_watch.census)
+    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+endmodule
+
+module crg_sim_SDFHx2 #(
+  parameter bit HAS_RESET = 1'b0
+) (QN, D, SE, SI, CLK);
+  output QN;
+  input  D, SE, SI, CLK;
+
+  wire cell_out;
+  reg  state;
+
+  SDFHx2_ASAP7_75t_R u_cell (
+    .QN     (cell_out),
+    .D      (D),
+    .SE     (SE),
+    .SI     (SI),
+    .CLK    (CLK)
+  );
+
+  always @(cell_out)
+    state <= #20 cell_out;
+
+  assign QN = state;
+
+  always @(state)
+    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
+      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
+
+  always @(crg_watch.census)
+    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+endmodule
+
+module crg_sim_SDFHx3 #(
+  parameter bit HAS_RESET = 1'b0
+) (QN, D, SE, SI, CLK);
+  output QN;
+  input  D, SE, SI, CLK;
+
+  wire cell_out;
+  reg  state;
+
+  SDFHx3_ASAP7_75t_R u_cell (
+    .QN     (cell_out),
+    .D      (D),
+    .SE     (SE),
+    .SI     (SI),
+    .CLK    (CLK)
+  );
+
+  always @(cell_out)
+    state <= #20 cell_out;
+
+  assign QN = state;
+
+  always @(state)
+    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
+      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
+
+  always @(crg_watch.census)
+    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+endmodule
+
+module crg_sim_SDFHx4 #(
+  parameter bit HAS_RESET = 1'b0
+) (QN, D, SE, SI, CLK);
+  output QN;
+  input  D, SE, SI, CLK;
+
+  wire cell_out;
+  reg  state;
+
+  SDFHx4_ASAP7_75t_R u_cell (
+    .QN     (cell_out),
+    .D      (D),
+    .SE     (SE),
+    .SI     (SI),
+    .CLK    (CLK)
+  );
+
+  always @(cell_out)
+    state <= #20 cell_out;
+
+  assign QN = state;
+
+  always @(state)
+    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
+      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
+
+  always @(crg_watch.census)
+    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+endmodule
+
+
 // Set and reset flop of the TAP
 module crg_sim_DFFASRHQNx1 #(
   parameter bit HAS_RESET = 1'b0
