@@ -210,10 +210,12 @@ signoff: layouts
 # The project's own sign-off scripts, each with the bad case that must fail it
 # The Icarus checks read the top's final netlist here.
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
-  check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad
+  check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
+  check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/ir.mk
+include scripts/timing.mk
 
 FORCE:

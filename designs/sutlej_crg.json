@@ -28,7 +28,8 @@
       "+test=reset_transfer",
       "+test=random_start",
       "+test=power",
-      "+test=bist"
+      "+test=bist",
+      "+test=clear_and_repeat"
     ]
   },
   "spec": "doc/specification.rst",

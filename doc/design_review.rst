@@ -4,7 +4,8 @@ Design review
 This table keeps every fault found in the review of the plan, with the case
 that fails, its fix and the test or run that covers it. Rows R16 to R20 come
 from the review of the power, register and grant-copy rules that the fixes
-introduced.
+introduced. Rows R21 and R22 come from the testbench runs against the
+specification, and each changed the specification or the RTL.
 
 Bench runs are named as ``+test=NAME``. Every bench run ends by draining the
 block and checking its counters, a sample of queue counts and that no
@@ -195,3 +196,27 @@ marked planned has no run yet.
        the pair and for its queues and pipelines to empty, and only then
        tests the pending total and the last increment.
      - ``+test=power``, whose drains start under full traffic to the pair
+   * - R21
+     - The specification had the packer add an increment into the slot that
+       its queue already holds in the open cell. The RTL closes the cell
+       instead, and a cell that a single request credit sends carries only
+       the first increment of such a queue.
+     - minor
+     - The specification now states the RTL's rule: a second increment for a
+       queue closes the cell and starts the next one. Adding would put twelve
+       28-bit adders in the packer's one-cycle loop. A closed partial cell
+       costs fabric bandwidth only when a queue repeats within a cell, and
+       the workload still sends 250 cells per kcycle.
+     - ``+test=clear_and_repeat``, which repeats a queue inside one cell and
+       checks both cells and the byte total
+   * - R22
+     - A write to ``u_part0`` or ``u_part1`` in the first cycles after
+       ``rst_n``, while the bank clear still runs, took effect, though the
+       interface completes such accesses in the top.
+     - minor
+     - The top keeps a flag per partition that rises with the partition's
+       first ``stat_ready`` after its reset, and passes register accesses
+       only once it is set. The clear after a BIST run does not lower it,
+       so ``BIST_RESULT`` stays readable.
+     - ``+test=clear_and_repeat`` (a QSEL write during the clear reads back 0) and
+       ``+test=bist`` (``BIST_RESULT`` read right after a run)

@@ -382,8 +382,10 @@ finished any abandoned one.
 
 An access to a partition is passed to it in the on and drain states. An
 access to a partition that is off, whose clamps are closed, whose reset is
-asserted or whose bank clear has not finished is completed by the top: a
-read returns 0 and a write is ignored. The power sequencer does not leave
+asserted or whose bank clear after that reset has not finished is completed
+by the top: a read returns 0 and a write is ignored. The clear after a BIST
+run does not hold accesses, so ``BIST_RESULT`` can be read as soon as the
+run is done. The power sequencer does not leave
 the drain while an access to the pair is being decoded or is in flight, so
 the clamps never close on one. CTRL.PAIR_OFF is acted on only in the on and off states, so a change
 written during a sequence takes effect when that sequence ends.

@@ -308,9 +308,10 @@ Packer and request cells
 The top keeps an increment FIFO of 8 entries per partition and returns an
 ``inc_credit`` pulse as each entry leaves. The packer takes up to one
 increment per partition per cycle into a 12-slot cell under assembly. An
-increment for a queue that already has a slot merges into it, or closes the
-cell when the sum would not fit in 28 bits, so a cell never holds two slots
-for one queue. A cell is closed when it is full, or when the sender has a
+increment for a queue that already has a slot in that cell closes the cell
+and starts the next one, so a cell never holds two slots for one queue. The
+packer does not add increments together, which keeps every slot written
+once and the packer's loop free of adders. A cell is closed when it is full, or when the sender has a
 credit and a free start slot and no closed cell is waiting. The cell format
 is given in the interface document (Word formats).
 
@@ -489,8 +490,7 @@ when you write ``CTRL.PAIR_OFF``. It samples ``CTRL.PAIR_OFF`` in states 0 and
    * - 7
      - clear wait
      - releases the reset
-     - 160 cycles have passed and both ``stat_ready`` are 1, then the
-       clamps open and routing resumes
+     - 160 cycles have passed, then the clamps open and routing resumes
 
 After ``rst_n`` the sequencer starts in state 5, so the pair is powered up and
 reset as at any turn-on.
@@ -667,7 +667,10 @@ partition after the gate's enable register (1 cycle), and the reset passes
 the sequencer, the two edge registers and up to two fan-out stages
 (5 cycles). 16 cycles gives every flop of the partition more than eight edges
 in reset. State 7 then waits 160 cycles, longer than the 128-row bank clear
-and its pipeline and edge stages.
+and its pipeline and edge stages. The top sends nothing on a partition's
+lanes while its ``stat_ready`` is 0, and completes register accesses to a
+partition itself until the partition's first ``stat_ready`` after its reset,
+so a clear that took longer would still lose nothing.
 
 The testbench asserts each reset at its minimum length, alone in mid-traffic
 (``+test=resets``), in each cycle of a register transfer
@@ -819,8 +822,13 @@ Placement
 
 In the top, the enqueue router and the grant merger sit at the west end by
 the ``iqm_`` pins. The packer, the cell buffer macros and the grant splitter
-sit at the east end by the ``fab_`` pins, with the macros' pin edges toward
-the packer and sender. The register port, TAP and sequencer sit in the middle
+sit at the east end by the ``fab_`` pins. The eastern cell buffer macro
+stands in R0 and the western one is mirrored (MY), so that both pin edges
+face a column between them that holds the packer, the cell buffer logic and
+the grant buffer, sized from their cell area at 55% density. The macros fill
+the strip's height, and over a macro only M6 runs east and west (about 465
+tracks after the global router's adjustment), so only the ``fab_`` nets,
+about 330, cross the eastern macro on their way to the port column. The register port, TAP and sequencer sit in the middle
 of the south edge, and the clamps along the strip's north edge under the
 pair's pins. The edge registers of each partition lane lie along the strip's
 north edge under that partition's pins.
@@ -867,6 +875,16 @@ The two limits of 245 ps and 350 ps add up to the block's 595 ps, so each level
 can be closed on its own. Keeping port registers within 55 ps of the mean
 arrival loses no port more than 5% of the period. Flat timing checks the
 arrivals on both sides of every partition edge.
+
+The partition's tree is built from LVT buffers with leaves of at most 14
+flops within 30 um, which keeps clock slews under 60 ps at TT. The bank
+macros are hung on the nearest leaves once the tree is built, so they are
+clocked with the flops around them. At the top, each partition gate is
+placed at its partition's clock pin and the top's own tree is built without
+the gates, which then join the clock port's net. The partition's insertion
+is read from its timing view, and delay buffers at the root of the earlier
+side bring the mean arrival at the top's sinks and at each partition's flops
+within 10 ps of each other.
 
 Power grid and IR drop
 ----------------------

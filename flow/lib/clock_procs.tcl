@@ -26,23 +26,30 @@ proc detach_macro_clocks {masters} {
   return $detached
 }
 
-# Hang each detached pin on the nearest leaf of a tree
+# Give each detached macro a leaf of its own beside the nearest leaf
 # A leaf is a clock buffer whose output net matches leaf_nets and drives
-# flops. The pin joins the leaf net whose driver is closest to it.
+# flops. A copy of the nearest leaf, fed from the same net, drives the
+# macro's clock pins, so the macro is clocked at the depth of the flops
+# around it and its pin capacitance slows no flop's edge.
 proc attach_macro_clocks {detached leaf_nets} {
   set block [ord::get_db_block]
+  set pins_of {}
   foreach entry $detached {
     lassign $entry iterm root_net
+    dict lappend pins_of [[$iterm getInst] getName] $entry
+  }
+  dict for {macro_name entries} $pins_of {
+    lassign [lindex $entries 0] iterm root_net
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       set box [[$iterm getInst] getBBox]
       set x [$box xMin]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    set best_net NULL
+    set best NULL
     set best_distance 1e30
     foreach inst [$block getInsts] {
-      if {![string match clkbuf* [$inst getName]] && ![string match *clkbuf* [$inst getName]]} {
+      if {![string match *clkbuf* [$inst getName]]} {
         continue
       }
       set output [$inst findITerm Y]
@@ -54,7 +61,7 @@ proc attach_macro_clocks {detached leaf_nets} {
       }
       set leaf 0
       foreach load [[$output getNet] getITerms] {
-        if {[[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isSequential]} {
+        if {[[[$load getInst] getMaster] isSequential]} {
           set leaf 1
           break
         }
@@ -66,17 +73,31 @@ proc attach_macro_clocks {detached leaf_nets} {
       set distance [expr {abs($bx - $x) + abs($by - $y)}]
       if {$distance < $best_distance} {
         set best_distance $distance
-        set best_net [$output getNet]
+        set best $inst
       }
     }
-    if {$best_net eq "NULL"} {
-      puts "Clock: no leaf found for [[$iterm getInst] getName]/[[$iterm getMTerm] getName], kept on [$root_net getName]"
-      $iterm connect $root_net
+    if {$best eq "NULL"} {
+      puts "Clock: no leaf found for $macro_name, kept on [$root_net getName]"
+      foreach entry $entries {
+        [lindex $entry 0] connect [lindex $entry 1]
+      }
       continue
     }
-    $iterm connect $best_net
-    puts [format "Clock: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-      [[$iterm getMTerm] getName] [$best_net getName] [microns $best_distance]]
+
+    # Copy the leaf next to the macro's clock pins
+    set name [string map {. _ / _ [ _ ] _ \\ {}} $macro_name]_clkbuf
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $buffer setPlacementStatus PLACED
+    foreach entry $entries {
+      [lindex $entry 0] connect $net
+    }
+    puts [format "Clock: %s on its own leaf %s beside %s, %.1f um away" $macro_name $name \
+      [$best getName] [microns $best_distance]]
   }
 }
 

@@ -97,13 +97,15 @@ proc use_constraints {files} {
 }
 
 # Repair setup and hold in the functional mode, then in the other modes
+# Slew and capacitance keep a fifth in hand, since the first routed top had
+# 74 pins over the slew limit once extracted.
 # The scan shift mode repairs the hold of the scan paths, which the
 # functional mode's case analysis turns off, and BIST mode its own paths at
 # the functional period.
 proc repair_every_mode {} {
   set functional $::sdc_files
   lift_case_analysis
-  repair_design
+  repair_design -slew_margin 20 -cap_margin 20
   restore_case_analysis
   repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations

@@ -14,3 +14,10 @@ foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
     }
   }
 }
+
+# Time through clock gates in scan shift
+# scan_en at 1 holds every gate's SE at 1, which stops the rising edge in
+# OpenSTA as a tied enable does, so the SE pins get a don't-care too.
+foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+  set_logic_dc [get_pins -of_objects $icg -filter "lib_pin_name == SE"]
+}

@@ -28,6 +28,7 @@ module crg_part_edge #(
   output logic             mbist_done,
   output logic [3:0]       mbist_fail,
   output logic             inc_lane_empty,
+  output logic             cleared,
 
   // Partition side
   output logic             part_rst_n,
@@ -215,6 +216,16 @@ module crg_part_edge #(
   always_ff @(posedge clk) begin
     part_rst_n <= part_rst_n_in;
     part_mbist_sel <= mbist_sel;
+  end
+
+  // Note the first finished bank clear since the partition's reset
+  // Register accesses wait for it. The clear after a BIST run does not count,
+  // so that BIST_RESULT can be read as soon as the run is done.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !part_rst_n_in)
+      cleared <= 1'b0;
+    else if (stat_ready)
+      cleared <= 1'b1;
   end
 
 endmodule

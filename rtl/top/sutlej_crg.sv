@@ -120,6 +120,7 @@ module sutlej_crg (
   logic [3:0][35:0]      edge_inc_data;
   logic [3:0]            edge_csr_ack;
   logic [3:0]            edge_stat_ready;
+  logic [3:0]            edge_cleared;
   logic [3:0]            edge_stat_idle;
   logic [3:0]            edge_mbist_done;
   logic [3:0][3:0]       edge_mbist_fail;
@@ -274,11 +275,13 @@ module sutlej_crg (
   // Decide which partitions take traffic
   // u_part0 and u_part1 follow the block reset. The pair follows the power
   // sequencer, and every lane stops while a BIST run owns the partitions.
+  // Register accesses also wait for a partition's first bank clear after its
+  // reset, and the top completes those made before it.
   assign part_open = {pair_on, pair_on, 2'b11};
   assign lane_hold = ~part_open | {4{bist_busy}};
   assign route_on = {pair_route, pair_route, 2'b11};
   assign copy_on = ~lane_hold & route_on;
-  assign part_access_ok = {pair_access_ok, pair_access_ok, 2'b11};
+  assign part_access_ok = {pair_access_ok, pair_access_ok, 2'b11} & edge_cleared;
   assign cfg_drain = {pair_drain, pair_drain, 2'b00} | {4{bist_hold}};
   assign part_rst_source = {pair_rst_n, pair_rst_n, core_rst_n, core_rst_n};
 
@@ -322,6 +325,7 @@ module sutlej_crg (
       .mbist_done      (edge_mbist_done[p]),
       .mbist_fail      (edge_mbist_fail[p]),
       .inc_lane_empty  (edge_inc_lane_empty[p]),
+      .cleared         (edge_cleared[p]),
       .part_rst_n      (part_rst_n[p]),
       .part_enq_valid  (part_enq_valid[p]),
       .part_enq_data   (part_enq_data[p]),
