@@ -134,7 +134,7 @@ CI_JOBS := 4
 CI_THREADS := 4
 CI_SIGNOFF := signoff run -j 2
 CI_SOURCES_SIGNOFF := signoff run -j 4
-CI_SOURCES := lock,design,bench,mutants
+CI_SOURCES := lock,design,bench,mutants,coverage
 CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top
 .PHONY: ci $(CI_STEPS)
 

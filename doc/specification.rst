@@ -977,3 +977,12 @@ the run records Partition floorplan and Top floorplan, grid and placement of sut
 above the plan's estimates, mostly because of the merging input queues of
 the partition and the grant buffer and packer of the top, and both are under
 their limits.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``4a794b8``. From there on a
+change to the design is made as an ECO: a script that edits the routed
+database, with any RTL or test change kept as a patch under ``eco/`` that
+make applies to a copy, and a sign-off configuration of its own with the same
+limits and a ``[frozen]`` table.

@@ -45,6 +45,17 @@ lef = "$views/crg_part.lef"
 gds = "$layout/crg_part/6_final.gds"
 lib = { slow = "$views/crg_part_SS.lib", typical = "$views/crg_part_TT.lib", fast = "$views/crg_part_FF.lib" }
 
+# Input bits that the block does not decode
+[[allow]]
+what = "unread_input"
+names = ["iqm_enq0_data[14]", "iqm_enq0_data[15]", "iqm_enq0_data[16]", "iqm_enq0_data[17]", "iqm_enq0_data[18]", "iqm_enq0_data[19]", "iqm_enq0_data[20]", "iqm_enq0_data[21]", "iqm_enq1_data[14]", "iqm_enq1_data[15]", "iqm_enq1_data[16]", "iqm_enq1_data[17]", "iqm_enq1_data[18]", "iqm_enq1_data[19]", "iqm_enq1_data[20]", "iqm_enq1_data[21]"]
+reason = "bits [21:14] of an enqueue report are reserved and ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words, so the two low address bits are never decoded"
+
 # Resets
 [[crossing]]
 scheme = "reset"
