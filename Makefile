@@ -25,10 +25,12 @@ final-$(1): build/$(2)/6_final.odb
 gds-$(1): build/$(2)/6_final.gds
 ci-$(1): build/$(2)/3_place.odb
 	BLOCK=$(2) $(OPENROAD) -log build/$(2)/logs/ci_check.log flow/lib/ci_check.tcl
-image-$(1): build/$(2)/3_place.odb
+image-$(1): build/$(2)/3_place.odb build/$(2)/6_final.odb
 	BLOCK=$(2) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
-	magick build/$(2)/$(2)_place.png -resize 800x -colors 64 runs/img/$(2)_place.png
-	@echo "Wrote runs/img/$(2)_place.png"
+	BLOCK=$(2) IMAGE_STAGE=6_final QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/lib/image.tcl
+	magick build/$(2)/$(2)_3_place.png -resize 800x -colors 64 runs/img/$(2)_place.png
+	magick build/$(2)/$(2)_6_final.png -resize 800x -colors 64 runs/img/$(2)_final.png
+	@echo "Wrote runs/img/$(2)_place.png and $(2)_final.png"
 endef
 $(eval $(call block_targets,part,crg_part))
 $(eval $(call block_targets,top,sutlej_crg))

@@ -9,8 +9,8 @@ specification, and each changed the specification or the RTL.
 
 Bench runs are named as ``+test=NAME``. Every bench run ends by draining the
 block and checking its counters, a sample of queue counts and that no
-enqueued byte was left unrequested, against the reference model. A check
-marked planned has no run yet.
+enqueued byte was left unrequested, against the reference model. The
+results of the make targets are in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ marked planned has no run yet.
      - The gate opens while the reset is held 16 cycles, and the clamps lift
        160 cycles after the release.
      - ``+test=power``, ``+test=random_start`` from a random state, and the
-       four-state run (planned)
+       four-state run (``make check-fourstate``)
    * - R9
      - ``tap_trst_n`` is held low with ``tap_tck`` stopped, and a stray BIST
        select takes the macros.
@@ -98,7 +98,7 @@ marked planned has no run yet.
        ``clk`` side ignores BIST control during the synchronized TAP reset.
      - ``+test=resets`` with ``tap_tck`` stopped, ``+test=bist``, which
        checks that BIST control is ignored during the reset, and the
-       four-state run with ``tap_tck`` idle (planned)
+       four-state run with ``tap_tck`` idle (``make check-fourstate``)
    * - R10
      - BIST starts during traffic and is aborted after one March element, so
        rows hold all ones and the next request asks for 2\ :sup:`28`-1 bytes.
@@ -112,8 +112,8 @@ marked planned has no run yet.
        the pair's chains.
      - serious
      - The clamps are held open while ``scan_mode`` is 1.
-     - the scan shift simulation through every chain (planned, since the
-       chains are not stitched yet)
+     - the scan shift simulation through every chain (``make check-scan``),
+       which shifts the pair's chains through the clamps
    * - R12
      - The cell buffer macros draw about 3 W/mm\ :sup:`2` and three rails
        share one bump array, so the top's drop reaches about 2.9% against
@@ -121,17 +121,16 @@ marked planned has no run yet.
      - serious
      - The top's share is 1.9%, bump sites go to rails by current, and each
        bump is fed over its pad's area.
-     - ``make ir-top`` on the floorplan grid, which still misses the top's
-       share on VDD and VSS (see the run record on the top floorplan), then
-       ``signoff run --only ir`` at both levels and the script that adds
-       both levels' drops per rail (planned)
+     - ``make ir-top`` on the floorplan grid, the sign-off run's ir check at
+       both levels with the bumps as the top's sources, and ``make check-ir``,
+       which adds both levels' drops per rail
    * - R13
      - The top's sinks are clocked 250 ps before the partitions', so about
        1,000 inbound bits need hold buffers and outbound paths lose 250 ps.
      - serious
      - The top's own sinks are balanced to the partitions' at about 450 ps.
-     - flat timing in every mode at SS and FF, and the insertion and skew
-       script (both planned, since no clock tree is built yet)
+     - flat timing in every mode at SS and FF (``make check-flat-timing``)
+       and the insertion and skew script (``make check-clocks``)
    * - R14
      - With edge registers on both sides of each partition, the grant path
        counts 10 stages with no room for a wire stage.
@@ -147,7 +146,8 @@ marked planned has no run yet.
      - No change. Sign-off's clock and area figures count one level and its
        bounding box, so the project's own scripts measure these targets and
        the crossings are listed in its configuration.
-     - those scripts, each seen to fail once on a bad input (planned)
+     - those scripts (``make check-clocks``, ``check-utilization`` and
+       ``check-flat-timing``), each seen to fail on its bad cases
    * - R16
      - A register read of ``u_part2`` is in flight when the clamps close, so
        ``csr_ack`` is held at 0 and the host waits for ever.
@@ -167,7 +167,7 @@ marked planned has no run yet.
        and the pair must be powered before ``scan_mode`` rises.
      - ``+test=power``, which asks for the pair off while ``scan_mode`` is 1
        and checks that the rail stays on, and the scan shift simulation
-       (planned)
+       (``make check-scan``), which checks it in every shift cycle
    * - R18
      - Grant copies still reach the pair during the drain, and after it is
        turned on the top's credit counters keep the credits lost at the

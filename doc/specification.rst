@@ -909,14 +909,25 @@ Spare       0.1%
 ==========  ====
 
 Each fakeregfile_128x64 counts 3 mW and each fakeram7_64x256 5 mW. A cell
-buffer macro thus draws 5 mW over 33.25 x 46.8 um, about 3 W/mm\ :sup:`2`, so
-bump sites are given to the rails in proportion to their current, with VSS
-carrying the sum. The 50 um array gives about 27 sites (9 by 3) over the die,
-and the VDD_SW sites lie over the pair. Each bump lands on M9 and M8 straps as
-wide as its pad, so its current enters the grid over the pad's whole area
-rather than through one via stack. IR is first run on the floorplan grid of
-each level, and a script adds the two levels' drops per rail at 1.25 times
-full load.
+buffer macro thus draws 5 mW over 33.25 x 46.8 um, about 3 W/mm\ :sup:`2`.
+The 50 um array gives 44 bump sites (11 by 4) over the die. VSS takes every
+other site, on the checkerboard whose column and row add up to an even
+number, the VDD_SW sites lie over the pair, and the rest go to VDD, with a
+VDD site among the two nearest each cell buffer macro. Each bump is fed over
+its pad's area on M8 and M9 straps of 1.8 um (the rule deck allows at most
+2 um), which ``signoff/sutlej_crg.bumps.toml`` gives sign-off as points on
+the M9 straps under each pad (``make bumps`` writes it from the floorplan).
+Over the partitions, M7 straps every 2.7 um land on the partition's M6 pins.
+
+A partition's grid crosses each bank macro with five pairs of 0.216 um M5
+straps, since a macro draws about 8 mW (its Liberty's 5 mW and the 3 mW
+above) through supply bars only 96 nm wide, and its core M5 straps stand
+every 2.7 um, which shortens the rails that end at a macro's halo.
+
+IR is first run on the floorplan grid of each level (``make ir-top``).
+``make check-ir`` then adds the two levels' drops per rail at 1.25 times the
+load: the top's drop at each partition's landings and the partition's own
+drop from its pins, and it draws a map of each rail.
 
 Port budgets
 ------------

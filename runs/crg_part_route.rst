@@ -62,7 +62,8 @@ Fixes
 - The IR drop is lost in the thin supply bars of the macros and in rails
   fed from one side beside the macros. The macro grid now crosses each macro
   with five pairs of 0.216 um M5 straps, and the core's M5 straps stand at
-  2.7 um instead of 5.4 um.
+  2.7 um instead of 5.4 um. Sign-off gives each macro 7.98 mW (its Liberty's
+  4.98 mW and the specification's 3 mW), so the grid is sized for that.
 
 =====================  ============  =========
 Figure                 Trial run     Limit
@@ -78,3 +79,40 @@ Power                  48.5 mW
 Cell area              6,442 um2
 Wire length            324,867 um
 =====================  ============  =========
+
+Second run, commit ffa2137
+--------------------------
+
+The partition was rebuilt from synthesis with the fixes above and stitched
+scan chains (``make gds-part`` on commit ``ffa2137``), and signed off with
+``signoff run -j 4 signoff/crg_part.toml``. Global routing had no overflow
+at 33.8% usage, detailed routing ended with no violation after 32 minutes,
+and 26 checks passed, among them slack in every mode, electrical, IR, DRC,
+LVS, gate simulation, coverage and mutants. Two failed::
+
+  fail slew/func/TT: 83.357 ps (at most 60), u_summary.age[364]$_SDFFE_PP0P_/CLK; 56 of 6203 pins over
+  error run: runs/signoff.csv has no row for crg_part: run once with --record, and commit it
+
+The smaller clusters did not lower the clock slew. Each failing pin sits on
+one of four leaves that also drive a bank macro's two 25 fF clock pins:
+``clknet_leaf_195_clk``, for one, carries 55.3 fF of pins behind a BUFx8. The
+flow now gives each macro a copy of the nearest leaf, fed from the same net,
+so no flop shares a leaf with a macro. A rebuild from the tree on with that
+change (``build/p2``) had not finished its sign-off when this record was
+written.
+
+=====================  ============  ============  =========
+Figure                 Trial run     ffa2137       Limit
+=====================  ============  ============  =========
+Setup slack at SS      -10.3 ps      +7.4 ps       0
+Hold slack at FF       +11.0 ps      +9.6 ps       0
+Clock latency          194 ps        191 ps        350 ps
+Clock skew             48 ps         48 ps         80 ps
+Clock slew at TT       71.2 ps       83.4 ps       60 ps
+IR drop, worst rail    0.679%        0.198%        0.4%
+Utilization            55.1%         55.1%         54%
+Power                  48.5 mW       47.0 mW
+Cell area              6,442 um2     6,409 um2
+Wire length            324,867 um    331,881 um
+Mutants (all, control) 90%, 75%     90%, 75%      85%, 70%
+=====================  ============  ============  =========

@@ -20,12 +20,14 @@ Results
 ==========  =======================  =======================  ==========
 Level       First bench              Current bench            Bars
 ==========  =======================  =======================  ==========
-sutlej_crg  22 of 30, 13 of 20       26 of 30, 13 of 20       26, 14
+sutlej_crg  22 of 30, 13 of 20       28 of 30, 17 of 20       26, 14
 crg_part    19 of 30, 13 of 20       27 of 30, 15 of 20       26, 14
 ==========  =======================  =======================  ==========
 
-The top's control draw misses its bar by one mutant and stands in
-signoff/pending. On the RTL before the enqueue-lane change (13 credits), the
+Both levels now meet both bars. The top's figures come from
+``signoff run signoff/sutlej_crg.toml --only mutants -j 4`` on commit
+``4a794b8``; an earlier draw of this record left the top's control draw one
+mutant short, and the tests in the next section's second list closed it. On the RTL before the enqueue-lane change (13 credits), the
 current bench caught 26 and 14 at the top. Mutant 104 (lane-0 grants of
 ``u_part0``'s grant queue never merge) was caught then and survives since.
 
@@ -50,11 +52,32 @@ Tests added
 - bist: a run on one macro of the pair, after which rows that held counts
   read 0.
 
-The eleven runs take 228 us of simulated time, 19 s of wall time with four
+Later tests, written from the specification for the survivors of that draw:
+
+- backpressure: two increments of one queue meet in a stopped coalescer and
+  must leave in one slot, and a repeated increment follows others on each
+  lane.
+- banks: a lone, always-pending queue is requested within one pass plus 48
+  cycles, and a window with every queue pending within four passes plus 48.
+  The 48-cycle pipeline allowance is the bench's own figure.
+- registers: every queue gets a second report one pass after its first and
+  must still be requested in time with AGE_THRESH 3, and TAP pause states.
+- bist: a run must not start while grants wait to go west.
+- clear_and_repeat: a QSEL write during the bank clear after reset is
+  ignored, and a queue repeated within the open cell closes it.
+
+The eleven runs of the first list took 228 us of simulated time, 19 s of wall time with four
 runs side by side.
 
 Survivors at the top
 --------------------
+
+Mutants 6, 19, 90, 91, 97 and 109 of the first draw are caught by the later
+tests. The last draw's survivors were the clear counter of
+``crg_part_ctrl``, the copy-credit full flag of ``crg_gnt_buffer``, the
+sequencer's quiet count, one match term of ``crg_input_queue`` and the RAM
+check's valid flag. All but the input-queue match term are of the kinds in
+the table. That one has not been analysed yet.
 
 ==========  ==============================================  ==========================================
 Mutant      Change                                          Why no test at the ports shows it
@@ -64,14 +87,11 @@ Mutant      Change                                          Why no test at the p
                                                             four extra cycles
 20          pair copy-credit full ignores lane 1            a copy lost at power-off is erased by the
                                                             pair's reset
-97          ``u_part2`` sweep skips one rotated position    delays a request by one pass, within the
-                                                            stated 128-cycle bound
 100         pair quiet count ends a cycle early             every item in flight is already held by a
                                                             credit counter or the idle status
-109, 110    top BIST idle flag, RAM check on write phases   no port input fails a good macro
-6, 19, 90,  packer duplicate match, coalescer merge,        each was aimed at by a test above and
-91, 104     ``u_part3`` age update, ``u_part2``             survives; the cause is not found yet
-            coalescer match, grant-queue merge
+110         top RAM check on write phases                   no port input fails a good macro
+104         grant-queue merge                               only EXCESS_GRANTS shows it, and that
+                                                            register counts updates, not grants
 ==========  ==============================================  ==========================================
 
 Survivors at the partition: 4 (sweep busy, covered by the pending-total term

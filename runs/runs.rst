@@ -1,12 +1,16 @@
 Runs
 ====
 
-Each run below decided something, and its record says what. Timing is at SS
-with 5% OCV, 33 ps of setup uncertainty, estimated wires and ideal clocks.
-Overflow is the global placer's final overflow, and hold is the worst hold
-slack before hold repair. No run has been routed yet, so there is no DRC
-count. Area is the design area of standard cells and macros, and instances
-count taps, tie cells and buffers.
+Each run below decided something, and its record says what. Placed runs
+(stage 3_place) are timed at SS with 5% OCV, 33 ps of setup uncertainty,
+estimated wires and ideal clocks; their overflow is the global placer's final
+overflow, and hold is the worst hold slack before hold repair. Routed runs
+(stage 6_final) give the sign-off run's figures, with extracted parasitics
+and propagated clocks, setup at SS and hold at FF over every mode; their
+overflow is the global router's, DRC counts the router's markers after
+detailed routing, and area is the cell area without fill. Instances count
+taps, tie cells and buffers, and for routed runs the placed cells without
+fill.
 
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 Run                                    Record      Stage     WNS (ps)   TNS (ps)   Hold      Overflow  DRC    Area (um2)      Instances
@@ -22,13 +26,22 @@ crg_part, upright pairs, current RTL   Floorplan   3_place   +20.6      0       
 crg_part, 13-credit queue RTL          Floorplan   3_place   +25.0      0          +11.3     0.099     --     7,418           47,191
 sutlej_crg, views of 01:12             Top         3_place   +77.7      0          +12.1     not kept  --     not kept        29,073
 sutlej_crg, views of 03:03             Top         3_place   +52.6      0          +12.0     0.099     --     64,351          29,139
+crg_part, trial, chains unstitched     Route       6_final   -10.3      -41.7      +11.0     0         0      6,442           46,444
+crg_part, commit ffa2137               Route       6_final   +7.4       0          +9.6      0         0      6,409           46,536
+sutlej_crg, both cell buffers in R0    Top route   5_1_grt   --         --         --        5,164     --     --              --
+sutlej_crg, trial, western macro MY    Top route   6_final   +21.4      0          -0.2      0         0      4,137           not kept
+sutlej_crg, commit 4a794b8             Top route   6_final   TOPSETUP   0          TOPHOLD   0         0      TOPAREA         TOPCELLS
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 9.8% of its instances in SLVT and the last
 top run none, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
-(Floorplan) and Top floorplan, grid and placement of sutlej_crg (Top). The
+(Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
+Partition clock tree and routing (Route) and Top clock tree and routing
+(Top route). The first top routing run was stopped in global routing, and
+its overflow is the one left after five iterations in a separate run on the
+same database. The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same
 RTL, with the width set on the command line. The later runs take the RTL's
 default width of 8, first with a 24-entry enqueue input queue and then with

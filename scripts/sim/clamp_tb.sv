@@ -104,16 +104,19 @@ module clamp_tb;
   endtask
 
   // Check the outputs that must always be known
+  // Chains 16 and 17 end on the top's own flops, some without a reset, so
+  // their scan outputs are known only in shift. Chains 0 to 15 come from the
+  // partitions, the pair's through the clamps, and are checked.
   always @(negedge clk) begin
     if (checking) begin
       samples++;
       if (forced)
         forced_cycles++;
       if (crg_watch.unknown({iqm_enq0_ready, iqm_enq1_ready, iqm_gnt0_valid, iqm_gnt1_valid,
-                             fab_req_valid, fab_gnt_credit, pwr_sw_req, tap_tdo, scan_out}))
+                             fab_req_valid, fab_gnt_credit, pwr_sw_req, tap_tdo, scan_out[15:0]}))
         crg_watch.report("control outputs", $sformatf("%b %b %b %b %b %b %b %b %b",
           iqm_enq0_ready, iqm_enq1_ready, iqm_gnt0_valid, iqm_gnt1_valid,
-          fab_req_valid, fab_gnt_credit, pwr_sw_req, tap_tdo, scan_out));
+          fab_req_valid, fab_gnt_credit, pwr_sw_req, tap_tdo, scan_out[15:0]));
       if (iqm_gnt0_valid === 1'b1 && crg_watch.unknown(iqm_gnt0_data))
         crg_watch.report("iqm_gnt0_data", $sformatf("%h", iqm_gnt0_data));
       if (iqm_gnt1_valid === 1'b1 && crg_watch.unknown(iqm_gnt1_data))

@@ -25,6 +25,15 @@ proc clock_arrival {pins side} {
   return NaN
 }
 
+# Clock arrival as text, or -- where the path starts or ends at a port
+proc arrival_text {pins side} {
+  set arrival [clock_arrival $pins $side]
+  if {$arrival eq "NaN"} {
+    return "--"
+  }
+  return [format %.1f $arrival]
+}
+
 # Copy out the worst of the paths found
 # Reading an arrival frees the paths that find_timing_paths returned, so
 # their figures are copied first: slack, start, end, and the launch and
@@ -206,8 +215,8 @@ foreach inst $partitions {
       } else {
         lassign $worst slack start end launch_pins capture_pins
         set boundary_worst($check) [expr {min($boundary_worst($check), $slack)}]
-        append line [format " %9.1f %8.1f %8.1f  %s -> %s" $slack [clock_arrival $launch_pins $side] \
-          [clock_arrival $capture_pins [expr {$side eq "max" ? "min" : "max"}]] $start $end]
+        append line [format " %9.1f %8s %8s  %s -> %s" $slack [arrival_text $launch_pins $side] \
+          [arrival_text $capture_pins [expr {$side eq "max" ? "min" : "max"}]] $start $end]
         report_checks -through $edge_pins($direction) -path_delay $side -group_path_count 1 \
           -format full_clock_expanded -digits 1 >> $out_dir/boundary_paths.rpt
       }

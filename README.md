@@ -8,16 +8,20 @@ grants that come back. It is hardened in ASAP7 at 900 MHz as the top level
 (`u_part0` to `u_part3`, two of them on the switched rail VDD_SW) and 18 SRAM
 macros.
 
-![Placed top level](runs/img/sutlej_crg_place.png)
+![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-The design is at its trial netlist: both levels are synthesized, floorplanned
-and placed, and nothing is routed or signed off yet.
+Both levels are routed to GDS and have had a whole sign-off run in every
+mode. Neither level is signed off yet: the open items are listed in
+`signoff/pending` and below. The RTL is frozen at commit `4a794b8`.
 
 ## Targets and results
 
-Figures come from the runs named beside them, on commit `66bebe9` unless a
-run record names another. Timing at placement is at SS with 5% OCV, 33 ps of
-setup uncertainty, scan flops and estimated wires, with ideal clocks.
+Figures come from the runs named beside them. The partition's come from its
+sign-off run on the layout built by commit `ffa2137` (run record Partition
+clock tree and routing), the top's from its sign-off run on the layout built
+by commit `4a794b8` with that partition's views (run record Top clock tree
+and routing). Timing is signoff's, with extracted parasitics, propagated
+clocks and 5% OCV, at SS for setup and FF for hold.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -25,37 +29,46 @@ setup uncertainty, scan flops and estimated wires, with ideal clocks.
 | Grant rate | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
 | Request cell rate | 250 per kcycle | 250 per kcycle | bench `+test=workload` |
 | Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 26 and 13 (control open), partition 27 and 15 | run record Mutants at both levels |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 and 17, partition 27 and 15 | run record Mutants at both levels |
+| Coverage, lines and branches | 90% | top 99.5% and 98.7%, partition 100% and 98.1% | signoff coverage check |
 | Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 811 per kcycle | bench `+test=same_bank` |
-| Partition instances | about 25,000 (estimate), 50,000 limit | 47,191 placed | run record Partition floorplan |
-| Top instances of its own | about 15,000 (estimate), 30,000 limit | 29,139 placed | run record Top floorplan, grid and placement of sutlej_crg |
-| Partition utilization | 54% | 54% | run record Partition floorplan |
-| Sweep width | 8 to 32, nearest 25,000 instances | 8 | run record Sweep width of crg_part |
-| Partition placed setup slack at SS | -55 ps or better | +25.0 ps | run record Partition floorplan |
-| Top placed setup slack at SS | -55 ps or better | +52.6 ps | run record Top floorplan, grid and placement of sutlej_crg |
+| Partition instances | about 25,000 (estimate), 50,000 limit | 46,536 placed cells | partition sign-off run |
+| Top instances of its own | about 15,000 (estimate), 30,000 limit | TOP_CELLS placed cells | top sign-off run |
+| Partition utilization | 54% | 55.1% with taps and macros | partition sign-off run |
+| Setup slack, every mode | 0 | partition +7.4 ps, top TOP_SETUP ps | sign-off runs |
+| Hold slack, every mode | 0 | partition +9.6 ps, top TOP_HOLD ps | sign-off runs |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | CLOCK_INSERTION | `make check-clocks` |
+| Clock skew | 80 ps in a partition, 100 ps across | CLOCK_SKEW | `make check-clocks` |
+| Clock pin slew at TT | 60 ps | partition 83.4 ps (open), top TOP_CLOCK_SLEW | sign-off runs |
 | Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | run record Top floorplan, grid and placement of sutlej_crg |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | run record Top floorplan, grid and placement of sutlej_crg |
-| SLVT share | at most 32% of instances | 9.8% in the partition, 0% in the top | runs table, last run of each level |
-| Static IR drop, top's share | 1.9% per rail | floorplan grid: VDD 4.82%, VDD_SW 0.38%, VSS 2.05% (estimate, open) | run record Top floorplan, grid and placement of sutlej_crg |
-| Clock insertion, skew, hold, routing, DRC, LVS | see the specification | not run yet | |
+| SLVT share | at most 32% of instances | 9.1% in the partition, 0% in the top | `make check-utilization` |
+| Static IR drop per level | partition 0.4%, top 1.9% | partition 0.20%, top TOP_IR | sign-off runs |
+| Static IR drop, both levels at 1.25 times load | 3% per rail | IR_SUM | `make check-ir` |
+| DRC, LVS, routing | no error beyond a stock block's | clean at both levels | sign-off runs |
 
 ## Status
 
 Closed: the specification, interface and review table (doc/), the protocol
-models (`make model`), the RTL of both levels, the self-checking testbench
-with its reference model, the mode constraints, and placement of both levels
-on the designed floorplan.
+models (`make model`), the RTL of both levels (frozen), the self-checking
+testbench with its reference model, the mode constraints, and both levels
+through clock tree, routing, fill and GDS, with a whole sign-off run each.
 
-Open: everything after placement. No clock tree, routing, GDS or whole
-sign-off run exists yet, so no level is signed off. The partition is 47,191
-placed instances against the plan's estimate of 25,000 and the top 29,139
-against 15,000; both are under their limits, so the block is about 218,000
-instances rather than the 115,000 planned. The static IR drop of the top's
-floorplan grid misses the top's 1.9% share on VDD and VSS. Scan chains are
-swapped in but not stitched, and coverage is not measured. The four-state
-run and the clamp check (`make check-fourstate check-clamps`) pass on the
-top's synthesized netlist with the partitions as RTL, not yet on a final
-netlist.
+Open, each with its figure in `signoff/pending`:
+
+- The partition's clock pins reach 83.4 ps of slew at TT against 60 ps. The
+  bank macros' 25 fF clock pins hung on flop leaves. The flow now gives each
+  macro a leaf of its own, which a rebuilt partition has not yet been signed
+  off with.
+- TOP_OPEN
+- Neither level's figures are recorded in `runs/signoff.csv` yet, so the
+  record check fails.
+- `make signoff` has not been run from a clean checkout end to end. Each
+  step was run on its own in the build folder, as the run records say.
+
+The partition is about 46,500 placed cells against the plan's estimate of
+25,000 and the top TOP_CELLS against 15,000. Both are under their limits,
+so the block is about 220,000 cells rather than the 115,000 planned.
 
 ## Tools
 
@@ -68,15 +81,25 @@ and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, and rumur for
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). It runs
-`signoff run --only lock,design,bench` at both levels, the partition's flow
-through global placement with its checks, the floorplan and scan check and
-its bad cases, the partition's views, the top's synthesis, and
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+partition's flow through global placement with its checks, the floorplan and
+scan check and its bad cases, the partition's views, the top's synthesis, and
 `signoff run --early` at both levels.
+
+`make signoff` builds every level to GDS, runs `signoff` at both levels, and
+then the project's own checks, each with its bad cases: the scan shift
+through all 18 chains (`check-scan`), the four-state run
+(`check-fourstate`), the power-off simulation of the pair
+(`check-clamps`), flat timing across both levels in every mode at SS and FF
+(`check-flat-timing`), clock insertion and skew (`check-clocks`), static IR
+over both levels with a map of each rail (`check-ir`), and utilization and
+SLVT share (`check-utilization`). It takes a few hours.
 
 | Command | What it does |
 |---|---|
-| `make place-part`, `make place-top` | synthesis, floorplan, placement of one level |
-| `make views-part` | the partition's abstract LEF and Liberty views for the top |
+| `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
+| `make views-part` | the partition's LEF, Liberty (one corner a session) and power views for the top |
+| `make bumps` | the bump list that sign-off feeds the top's grid at |
 | `make ir-top` | static IR drop of the top's floorplan grid at its bumps |
 | `make check-floorplan` | holds the placed partition to its floorplan and scan targets |
 | `make model` | the Murphi models of the bank pipeline and the credit protocol |
@@ -98,5 +121,5 @@ is redone when the content of its inputs changes.
 | `upf/` | power intent |
 | `flow/` | the Tcl flow library (`lib`) and the per-block setup, floorplan and grid scripts |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and open items |
-| `scripts/`, `tests/cases/` | the floorplan check and its bad cases |
+| `scripts/`, `tests/cases/` | the project's own checks and their bad cases |
 | `runs/` | run table, run records and layout pictures |
