@@ -98,8 +98,16 @@ one of four leaves that also drive a bank macro's two 25 fF clock pins:
 ``clknet_leaf_195_clk``, for one, carries 55.3 fF of pins behind a BUFx8. The
 flow now gives each macro a copy of the nearest leaf, fed from the same net,
 so no flop shares a leaf with a macro. A rebuild from the tree on with that
-change (``build/p2``) had not finished its sign-off when this record was
-written.
+change (``build/p2``, commit ``4a794b8``, six threads) was timed with
+``signoff run --only timing -D layout=build/p2``: the clock slew met its
+limit, and setup missed by 11.9 ps on one endpoint::
+
+  fail setup/func/SS: -0.011926 ns (at least 0), g_pend[0].u_increment_fifo.read_pointer[0]$_SDFFE_PP0P_/QN to g_outs[0].u_bank.issue_subtract[24]$_SDFF_PN0_/D; 1 of 12642 endpoints miss
+
+It is the same path as the trial's worst, from the pending bank's increment
+FIFO to the outstanding bank of the other parity. The run of commit
+``ffa2137`` stays the hand-off until a rebuild meets both, with this path
+repaired by an ECO on the routed database or by a larger setup margin.
 
 =====================  ============  ============  =========
 Figure                 Trial run     ffa2137       Limit

@@ -30,7 +30,7 @@ crg_part, trial, chains unstitched     Route       6_final   -10.3      -41.7   
 crg_part, commit ffa2137               Route       6_final   +7.4       0          +9.6      0         0      6,409           46,536
 sutlej_crg, both cell buffers in R0    Top route   5_1_grt   --         --         --        5,164     --     --              --
 sutlej_crg, trial, western macro MY    Top route   6_final   +21.4      0          -0.2      0         0      4,137           not kept
-sutlej_crg, commit 4a794b8             Top route   6_final   TOPSETUP   0          TOPHOLD   0         0      TOPAREA         TOPCELLS
+sutlej_crg, commit 4a794b8             Top route   6_final   +8.2       0          +4.4      0         0      4,310           31,403
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 9.8% of its instances in SLVT and the last

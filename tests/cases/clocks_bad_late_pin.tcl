@@ -19,7 +19,7 @@ while {[gets $in line] >= 0} {
     puts $out $line
     continue
   }
-  if {$slowed eq "" && $section eq "RES" && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+\S+$} $line -> id from to]} {
+  if {$slowed eq "" && $section eq "RES" && [regexp {^(\d+)\s+(\S+)\s+(\S+)\s+\S+\s*$} $line -> id from to]} {
     foreach node [list $from $to] {
       if {[string match *:CLK $node]} {
         set slowed $node
