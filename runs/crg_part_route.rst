@@ -109,18 +109,18 @@ FIFO to the outstanding bank of the other parity. The run of commit
 ``ffa2137`` stays the hand-off until a rebuild meets both, with this path
 repaired by an ECO on the routed database or by a larger setup margin.
 
-=====================  ============  ============  =========
-Figure                 Trial run     ffa2137       Limit
-=====================  ============  ============  =========
-Setup slack at SS      -10.3 ps      +7.4 ps       0
-Hold slack at FF       +11.0 ps      +9.6 ps       0
-Clock latency          194 ps        191 ps        350 ps
-Clock skew             48 ps         48 ps         80 ps
-Clock slew at TT       71.2 ps       83.4 ps       60 ps
-IR drop, worst rail    0.679%        0.198%        0.4%
-Utilization            55.1%         55.1%         54%
-Power                  48.5 mW       47.0 mW
-Cell area              6,442 um2     6,409 um2
-Wire length            324,867 um    331,881 um
-Mutants (all, control) 90%, 75%     90%, 75%      85%, 70%
-=====================  ============  ============  =========
+========================  ============  ============  =========
+Figure                    Trial run     ffa2137       Limit
+========================  ============  ============  =========
+Setup slack at SS         -10.3 ps      +7.4 ps       0
+Hold slack at FF          +11.0 ps      +9.6 ps       0
+Clock latency             194 ps        191 ps        350 ps
+Clock skew                48 ps         48 ps         80 ps
+Clock slew at TT          71.2 ps       83.4 ps       60 ps
+IR drop, worst rail       0.679%        0.198%        0.4%
+Utilization               55.1%         55.1%         54%
+Power                     48.5 mW       47.0 mW
+Cell area                 6,442 um2     6,409 um2
+Wire length               324,867 um    331,881 um
+Mutants (all, control)    90%, 75%      90%, 75%      85%, 70%
+========================  ============  ============  =========

@@ -123,6 +123,7 @@ check-clocks               fail    insertion 460.1 ps (595), partition insertion
                                    210.5 ps (350), partition skew 54.4 ps (80),
                                    block skew 188.6 ps (100), trunks 253 to 280 ps
                                    (245), port registers within 34.2 ps (55)
+check-clocks-bad           pass    a limit case and a clock pin behind 300 kohm fail
 check-flat-timing          fail    setup -60.8 ps at SS in func and mbist, -53.6 ps in
                                    pair_off, 37 endpoints, all from ``iqm_gnt0_ready``
                                    into the grant buffer's west read pointers; hold
@@ -139,4 +140,5 @@ settled yet, and the miss stands in signoff/pending.
 
 The first ``check-clocks-bad`` run failed because its SPEF edit found no
 clock pin: the extracted SPEF ends each resistor line with a space, which the
-case's pattern did not allow. The pattern was corrected.
+case's pattern did not allow. The pattern was corrected, and both cases then
+failed as they expect.
