@@ -19,4 +19,4 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [vt_cell BUFx12f LVT] \
   -repair_clock_nets -dont_use_dummy_load
 
 # Hang the bank macros on the nearest leaves
-attach_macro_clocks $macro_clocks clknet_leaf_*
+attach_macro_clocks $macro_clocks clknet_leaf_* [vt_cell BUFx12f LVT]

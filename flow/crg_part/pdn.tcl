@@ -24,12 +24,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Upright, the macros' M4 supply bars run east and west under the M5 straps,
 # which join them. The grid's halo stays inside the placement halo, or the
 # top rail of the last row under a macro loses its vias.
-# A macro draws about 8 mW through bars only 96 nm wide, so five pairs of
-# 0.216 um straps cross it. With two pairs of 0.12 um straps, as in the
-# core, the macros dropped 4.8 mV.
+# A macro draws about 8 mW through bars only 96 nm wide, so the straps stand
+# at 0.96 um, twice as dense as in the core. They keep the core's 0.12 um
+# width, whose via arrays have single-width M4 shapes. 0.216 um straps took
+# the kit's wide-strap rule, whose arrays filled the bar with M4 96 nm tall,
+# four times the minimum width, which M4.W.3 forbids.
 define_pdn_grid -name macros -macro -cells fakeregfile_128x64 -voltage_domains CORE \
   -halo {0.54 0.54 0.54 0.54}
-add_pdn_stripe -grid macros -layer M5 -width 0.216 -spacing 0.072 -pitch 1.8 -offset 0.3
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 0.96 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

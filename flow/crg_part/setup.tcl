@@ -80,6 +80,13 @@ set repair_vts {LVT}
 set setup_margin 20
 set hold_margin 15
 
+# Setup repair may use SLVT as well
+# With LVT alone, repair after global route stopped 8.9 ps short of its margin
+# on the increment FIFO's read pointer, whose path to the outstanding bank
+# runs through about twenty cells, and the routed partition then missed
+# setup by 11.9 ps. The partition's SLVT share was 9.4% against 32%.
+set setup_repair_vts {LVT SLVT}
+
 # Modes repaired after the functional one
 set repair_mode_sdcs {{constraints/crg_part/shift.sdc} {constraints/crg_part/mbist.sdc}}
 

@@ -26,20 +26,23 @@ proc detach_macro_clocks {masters} {
   return $detached
 }
 
-# Give each detached macro a leaf of its own beside the nearest leaf
+# Give each detached macro clock pin a leaf of its own beside the nearest leaf
 # A leaf is a clock buffer whose output net matches leaf_nets and drives
-# flops. A copy of the nearest leaf, fed from the same net, drives the
-# macro's clock pins, so the macro is clocked at the depth of the flops
-# around it and its pin capacitance slows no flop's edge.
-proc attach_macro_clocks {detached leaf_nets} {
+# flops. A buffer of the given master, fed from the nearest leaf's input net,
+# drives each clock pin alone, so the macro is clocked at the depth of the
+# flops around it and its pin capacitance slows no flop's edge. One copy of
+# the leaf for both 25 fF pins of a bank macro took 67 ps against the flop
+# leaves' 35 to 40, which put 73 ps of skew into the partition.
+proc attach_macro_clocks {detached leaf_nets buffer_name} {
   set block [ord::get_db_block]
-  set pins_of {}
+  set buffer_master [[ord::get_db] findMaster $buffer_name]
+  if {$buffer_master eq "NULL"} {
+    error "no clock buffer master $buffer_name"
+  }
   foreach entry $detached {
     lassign $entry iterm root_net
-    dict lappend pins_of [[$iterm getInst] getName] $entry
-  }
-  dict for {macro_name entries} $pins_of {
-    lassign [lindex $entries 0] iterm root_net
+    set macro_name [[$iterm getInst] getName]
+    set pin_name [[$iterm getMTerm] getName]
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       set box [[$iterm getInst] getBBox]
@@ -77,27 +80,23 @@ proc attach_macro_clocks {detached leaf_nets} {
       }
     }
     if {$best eq "NULL"} {
-      puts "Clock: no leaf found for $macro_name, kept on [$root_net getName]"
-      foreach entry $entries {
-        [lindex $entry 0] connect [lindex $entry 1]
-      }
+      puts "Clock: no leaf found for $macro_name/$pin_name, kept on [$root_net getName]"
+      $iterm connect $root_net
       continue
     }
 
-    # Copy the leaf next to the macro's clock pins
-    set name [string map {. _ / _ [ _ ] _ \\ {}} $macro_name]_clkbuf
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    # Put the pin's buffer next to it, on the leaf's input net
+    set name [string map {. _ / _ [ _ ] _ \\ {}} $macro_name]_${pin_name}_clkbuf
+    set buffer [odb::dbInst_create $block $buffer_master $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$best findITerm A] getNet]
     [$buffer findITerm Y] connect $net
-    $buffer setLocation [expr {$x - [[$buffer getMaster] getWidth]}] $y
+    $buffer setLocation [expr {$x - [$buffer_master getWidth]}] $y
     $buffer setPlacementStatus PLACED
-    foreach entry $entries {
-      [lindex $entry 0] connect $net
-    }
-    puts [format "Clock: %s on its own leaf %s beside %s, %.1f um away" $macro_name $name \
-      [$best getName] [microns $best_distance]]
+    $iterm connect $net
+    puts [format "Clock: %s/%s on its own leaf %s fed beside %s, %.1f um away" $macro_name $pin_name \
+      $name [$best getName] [microns $best_distance]]
   }
 }
 

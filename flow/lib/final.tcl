@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 
-load_stage 5_2_route {SS FF}
+load_stage 5_3_eco {SS FF}
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -68,10 +68,17 @@ switch -- $stage {
       $block_dir/setup.tcl $build_dir/5_1_grt.odb $build_dir/5_1_grt.guide]
     set settings [list [exec openroad -version]]
   }
+  5_3_eco {
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/eco.tcl \
+      flow/lib/floorplan_procs.tcl $block_dir/setup.tcl $block_dir/eco.tcl \
+      $constraint_files [corner_views $raw_macro_libs FF] $macro_libs $build_dir/5_2_route.odb]
+    lappend kit_files {*}[cell_libs FF $vts] $platform_dir/rcx_patterns.rules
+    set settings [list [exec openroad -version]]
+  }
   6_final {
     set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/final.tcl \
       $block_dir/setup.tcl $constraint_files [corner_views $raw_macro_libs FF] $macro_libs \
-      $build_dir/5_2_route.odb]
+      $build_dir/5_3_eco.odb]
     lappend kit_files {*}[cell_libs FF $vts] $platform_dir/rcx_patterns.rules
     set settings [list [exec openroad -version]]
   }

@@ -33,7 +33,21 @@ hierarchy -check -top $design
 # State machines keep their encoding, and memory read ports take no register,
 # so that every flop keeps its RTL name.
 puts "Synthesis of $design: optimizing"
-synth -top $design -flatten -nofsm -nordff -run :fine
+if {[info exists keep_register_wires]} {
+  synth -top $design -flatten -nofsm -nordff -run :coarse
+  yosys proc
+
+  # Keep the named registers apart
+  # Registers that drive a wire of keep_register_wires are marked, so that
+  # equal registers of different instances are not merged into one cell. The
+  # mark is lifted once the flops are mapped.
+  foreach pattern $keep_register_wires {
+    setattr -set keep 1 w:$pattern %ci1:+\[Q\] t:\$*dff* %i
+  }
+  synth -top $design -flatten -nofsm -nordff -run coarse:fine
+} else {
+  synth -top $design -flatten -nofsm -nordff -run :fine
+}
 chformal -remove
 delete t:\$print
 synth -top $design -noabc -extra-map +/choices/kogge-stone.v -run fine:check
@@ -52,6 +66,9 @@ foreach cell $synth_dont_use_cells {
   lappend dont_use_args -dont_use $cell
 }
 dfflibmap -liberty [seq_lib SS $flop_vt] {*}$dont_use_args
+if {[info exists keep_register_wires]} {
+  setattr -unset keep
+}
 opt
 setundef -zero
 

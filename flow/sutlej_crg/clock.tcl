@@ -1,5 +1,7 @@
 # sutlej_crg clock tree
 
+source flow/lib/balance_procs.tcl
+
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
 set_routing_layers -clock M4-M7
@@ -11,6 +13,15 @@ set tree_buffers [lmap cell {BUFx4 BUFx8 BUFx12f} {vt_cell $cell LVT}]
 
 # Stop balancing within half a delay buffer
 set balance_tolerance 10.0
+
+# Spread of the top's own leaves
+# The partitions' own sinks spread over about 60 ps around their middle, so
+# top leaves within 50 ps keep the block inside its 100 ps once both are
+# centred on one another.
+set leaf_spread 40.0
+
+# Widest group of sinks that one leaf keeps
+set leaf_diameter 40.0
 
 # Place each partition gate at its partition's clock pin
 # The gate then drives the pin over a few microns, and the trunk reaches the
@@ -67,7 +78,7 @@ puts "Clock: the top's own tree starts at $own_root"
 repair_clock_nets
 
 # Hang the cell buffer macros on the nearest leaves of the top's own tree
-attach_macro_clocks $macro_clocks clknet_leaf_*_clk
+attach_macro_clocks $macro_clocks clknet_leaf_*_clk [vt_cell BUFx12f LVT]
 
 # Balance the top's own sinks to the partitions' flops
 # A partition's flops are clocked later than its pin by the insertion that
@@ -78,23 +89,43 @@ read_constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Even out the top's own leaves
+# The east column's leaves came 35 ps after the strip's and the top's own
+# sinks spread over 126 ps, more than the block's skew limit alone.
+set own_leaves [lmap cell [concat [get_cells clkbuf_leaf_*_clk] [get_cells *_clk_clkbuf]] {get_full_name $cell}]
+lappend own_leaves {*}[split_spread_leaves $own_leaves $leaf_diameter]
+estimate_parasitics -placement
+balance_clock_leaves $own_leaves $delay_buffer $leaf_spread 3
+
 # Read the partition's insertion from its slow view
 set view [string map {%CORNER% SS} [lindex $macro_libs end]]
 set fh [open $view]
 set view_text [read $fh]
 close $fh
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.eE+-]+)"\)} $view_text -> partition_insertion]} {
-  error "$view gives no max_clock_tree_path for the clock pin"
+foreach kind {min max} {
+  if {![regexp "${kind}_clock_tree_path;\\s*cell_rise\\(scalar\\)\\s*\\x7b\\s*values\\(\"(\[0-9.eE+-\]+)\"\\)" \
+      $view_text -> insertion($kind)]} {
+    error "$view gives no ${kind}_clock_tree_path for the clock pin"
+  }
 }
-puts [format "Clock: partition insertion %.1f ps from %s" $partition_insertion $view]
+
+# Aim at the middle of the partition's sinks
+# Its earliest and latest sinks then lie as far before the top's sinks as
+# after them.
+set partition_insertion [expr {($insertion(min) + $insertion(max)) / 2.0}]
+puts [format "Clock: partition insertion %.1f to %.1f ps from %s, aiming at %.1f ps" \
+  $insertion(min) $insertion(max) $view $partition_insertion]
 
 # Clock arrival at a partition's clock pin, late as at the flops
 # The pin's own arrival property also holds data through the gate's enable,
 # so the clock is read from the capture path of a hold check into the
-# partition.
+# partition. The path is taken at SS, where the arrivals are compared: the
+# worst hold check is at FF, whose delays are about half, and balancing
+# against those left the partitions' flops 90 ps after the top's sinks once
+# routed.
 proc partition_arrival {inst} {
   set inputs [get_pins -of_objects [get_cells $inst] -filter "direction == input"]
-  set path_end [find_timing_paths -from [get_clocks clk] -to $inputs -path_delay min]
+  set path_end [find_timing_paths -from [get_clocks clk] -to $inputs -path_delay min -corner SS]
   set clock_path [$path_end target_clk_path]
   if {[get_full_name [$clock_path pin]] ne "$inst/clk"} {
     error "the clock of $inst arrives at [get_full_name [$clock_path pin]]"
@@ -120,7 +151,9 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 }
 
 # Delay the top's own root until its sinks meet the latest partition
-# A step that would overshoot by more than it gains is not taken.
+# A step that would overshoot by more than it gains is not taken. The root
+# takes the strong buffer, because a BUFx2 there drove the whole tree and
+# gave 65 ps with a slow edge.
 proc latest_partition {entries insertion} {
   set latest 0.0
   foreach entry $entries {
@@ -140,7 +173,7 @@ for {set step 0} {$step < $step_limit} {incr step} {
   }
   set root_net [get_nets -of_objects [get_pins $own_root/Y]]
   lassign [[sta::sta_to_db_inst [get_cells $own_root]] getLocation] x y
-  insert_buffer -buffer_cell $delay_buffer -net $root_net -location [list [microns $x] [microns $y]] \
+  insert_buffer -buffer_cell $gate_buffer -net $root_net -location [list [microns $x] [microns $y]] \
     -buffer_name clk_own_delay_$step -net_name clk_own_delay_$step
   estimate_parasitics -placement
   set step_delay [expr {[mean_arrival $own_sinks] - $own_mean}]

@@ -29,6 +29,12 @@ set synth_period_ps 1111
 set synth_abc_script flow/lib/abc_delay.script
 set synth_flatten 1
 
+# Keep each partition's edge registers apart
+# Flat synthesis merged equal edge registers of neighbouring partitions, such
+# as the grant copies of u_part0 and u_part1, so that one buffer drove pins
+# 130 um apart and 19 pins broke the slew limit.
+set keep_register_wires {gen_edge*}
+
 # Floorplan
 set die_margin 5.0
 set partition_channel 10.0
@@ -54,6 +60,7 @@ set max_signal_layer M7
 # VSS takes the bump sites whose column and row add up to an even number, the
 # better of the two checkerboards on the floorplan grid.
 set stage_inputs(2_floorplan) [list $partition_views/${partition_name}_power.tcl]
+set stage_inputs(4_cts) [list flow/lib/balance_procs.tcl]
 set switched_partitions {u_part2 u_part3}
 set bump_pitch 50.0
 set pad_size 25.0

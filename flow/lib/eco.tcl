@@ -1,0 +1,90 @@
+# ECO stage on the routed database
+
+source flow/lib/common.tcl
+source flow/lib/floorplan_procs.tcl
+
+load_stage 5_2_route {SS FF}
+source $block_dir/eco.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set_wire_parasitics
+
+set_dont_use $dont_use_cells
+foreach vt $vts {
+  if {$vt ni $repair_vts} {
+    set_dont_use [get_lib_cells */*_ASAP7_75t_$vt_suffix($vt)]
+  }
+}
+
+# Extract the routed wires
+# The kit has one set of extraction rules, so one SPEF serves SS and FF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.before.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/5_3_eco.before.spef
+}
+report_stage_timing 5_3_eco.before
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.before.checks.rpt
+
+# Swap threshold flavours on the extracted wires
+# A flavour swap keeps the cell's footprint and pins, so every wire stays as
+# routed and the layout needs no routing again. Detailed routing on top of the
+# routed partition after a repair that added buffers broke the connectivity of
+# unchanged nets and stopped the router, so the stage keeps to swaps.
+set swaps {}
+foreach vt $setup_repair_vts {
+  if {$vt ni $repair_vts} {
+    lappend swaps $vt
+  }
+}
+foreach vt $swaps {
+  unset_dont_use [get_lib_cells */*_ASAP7_75t_$vt_suffix($vt)]
+}
+set_dont_use $dont_use_cells
+set functional $sdc_files
+
+# Route globally, for the router's record of the nets
+# Each swap marks the cell's nets in the global router, which fails without a
+# global route. The detailed wires are not touched.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
+set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
+global_route -start_incremental
+
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+foreach files $repair_mode_sdcs {
+  puts "Repairing in the mode of $files"
+  use_constraints $files
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap
+}
+use_constraints $functional
+
+# Check that only flavours changed
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    error "ECO: the repair added $name, which has no wires"
+  }
+  set before [dict get $masters_before $name]
+  set after [[$inst getMaster] getName]
+  if {$before ne $after} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
+      error "ECO: $name changed from $before to $after, not only in flavour"
+    }
+    incr swapped
+    puts "ECO: $name from $before to $after"
+  }
+}
+puts "ECO: $swapped cells swapped to another flavour"
+
+report_stage_timing 5_3_eco
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.checks.rpt
+report_stage 5_3_eco
+write_stage 5_3_eco
+file delete $build_dir/5_3_eco.before.spef
