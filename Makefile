@@ -15,12 +15,13 @@ OPENROAD = openroad -exit -no_init -threads $(THREADS)
 # Targets of a hardened block: short name, design name
 # The picture is cut to 64 colours, which keeps it small for the documents.
 define block_targets
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) gds-$(1) ci-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) ci-$(1) image-$(1)
 synth-$(1): build/$(2)/1_synth.v
 floorplan-$(1): build/$(2)/2_floorplan.odb
 place-$(1): build/$(2)/3_place.odb
 cts-$(1): build/$(2)/4_cts.odb
 route-$(1): build/$(2)/5_2_route.odb
+eco-$(1): build/$(2)/5_3_eco.odb
 final-$(1): build/$(2)/6_final.odb
 gds-$(1): build/$(2)/6_final.gds
 ci-$(1): build/$(2)/3_place.odb
@@ -72,7 +73,13 @@ build/%/stamps/5_2_route.sha: build/%/5_1_grt.odb FORCE
 build/%/5_2_route.odb: build/%/stamps/5_2_route.sha
 	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_2_route.log flow/lib/detail_route.tcl
 
-build/%/stamps/6_final.sha: build/%/5_2_route.odb FORCE
+build/%/stamps/5_3_eco.sha: build/%/5_2_route.odb FORCE
+	@BLOCK=$* tclsh flow/lib/stamp.tcl 5_3_eco $@
+
+build/%/5_3_eco.odb: build/%/stamps/5_3_eco.sha
+	BLOCK=$* $(OPENROAD) -log build/$*/logs/5_3_eco.log flow/lib/eco.tcl
+
+build/%/stamps/6_final.sha: build/%/5_3_eco.odb FORCE
 	@BLOCK=$* tclsh flow/lib/stamp.tcl 6_final $@
 
 build/%/6_final.odb: build/%/stamps/6_final.sha
@@ -213,11 +220,14 @@ signoff: layouts
 # The Icarus checks read the top's final netlist here.
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
   check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
-  check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad
+  check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/ir.mk
 include scripts/timing.mk
+include scripts/upf.mk
+include scripts/report.mk
+include scripts/handoff.mk
 
 FORCE:

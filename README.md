@@ -88,6 +88,37 @@ cells) is under its limit of 30,000, and clock, hold and repair buffers
 bring it to 31,403 placed against the estimate of 15,000. The block is about 217,000 cells rather
 than the 115,000 planned.
 
+## Hand-off
+
+`make handoff` collects both levels from their final layouts in
+`build/handoff/crg_part` and `build/handoff/sutlej_crg`. `HANDOFF_DIR` names
+another folder, and `HANDOFF_PART_BUILD`, `HANDOFF_TOP_BUILD` and
+`HANDOFF_VIEWS` take the layouts and the partition's views from other runs.
+The chip places and times the block by the top's LEF and Liberty. The
+partition's LEF and Liberty are the ones that the top was built on.
+`manifest.txt` gives the checkout's commit, the date of each source and the
+SHA-256 of each file.
+
+| File | Made by | From |
+|---|---|---|
+| `<block>.gds`, `<block>.odb` | copy | `build/<block>/6_final.gds`, `6_final.odb` |
+| `<block>.v` | copy | `6_final.v`, without taps, fill and decaps |
+| `<block>.spef` | copy | `6_final.spef`, extracted at the only corner that the kit's rules hold, which serves SS, TT and FF |
+| `sdc/<mode>.sdc` | `tclsh scripts/handoff/sdc.tcl` | `constraints/<block>/<mode>.sdc` with `common.sdc` and sign-off's `sdc.tcl` copied in |
+| `crg_part.lef`, `crg_part_{SS,TT,FF}.lib` | `make views-part`, then copy | `build/abstract/` |
+| `sutlej_crg.lef` | `openroad flow/abstract/top_lef.tcl` | the top's final database |
+| `sutlej_crg_{SS,TT,FF}.lib` | `CORNER=SS VIEW_BLOCK=sutlej_crg openroad flow/abstract/liberty.tcl`, one corner a session | the top's final database and SPEF, the partition's views, `flow/abstract/sutlej_crg.sdc` |
+| `sutlej_crg.upf` | copy | `upf/sutlej_crg.upf` |
+
+The top's budgets count from the register nearest its mean clock arrival,
+which the view folds into its arcs. Timed with the same SDC, the view
+therefore differs from the layout by that arrival (245 to 288 ps at SS) at
+every `clk` port. `make handoff-check-views` compares one port of each
+interface class at SS, and `make handoff-check-views-bad` runs its bad case.
+The figures are in the run record Hand-off views of the top. No installed
+tool checks the design against the UPF (`make handoff-upf` shows OpenROAD's
+reader stopping at its first line).
+
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
