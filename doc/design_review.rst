@@ -220,3 +220,144 @@ results of the make targets are in the run records.
        so ``BIST_RESULT`` stays readable.
      - ``+test=clear_and_repeat`` (a QSEL write during the clear reads back 0) and
        ``+test=bist`` (``BIST_RESULT`` read right after a run)
+
+Review of the first full pass
+-----------------------------
+
+These rows come from flat timing of the first routed layout and from the
+change to the top's RTL that followed it, the two-entry skid buffer on each
+west grant port (see the specification, Grant path and RTL freeze).
+
+The change was read cycle by cycle against the cases below, and the grant
+buffer and merger were simulated alone for each of them with a scoreboard of
+every grant sent. That testbench is not kept in the repository. It was seen
+to fail on broken copies of the merger (skid valid set without the load
+enable, take held at 1, take gated by the ready, unmasked idle data, count
+taken from valid alone). No fault was shown in the cycle behaviour of the
+change. Rows F6 and F7 concern the timing it leaves and one sentence of the
+specification.
+
+- Ready 0 for one cycle in seven, 0 for 40 and 60 cycles of every 100, 0 in
+  every other cycle, random at 50%, 0 in each cycle in which a grant enters
+  an empty skid register, and different patterns on the two lanes.
+- Grant cells back to back at the full credit rate, and at 70% of it with
+  60% of the slots empty, so that empty slots are skipped on one lane while
+  the other takes.
+- ``rst_n`` asserted for three cycles while both skid registers hold a
+  grant, with the fabric clearing its credits.
+- The port rules of the interface: valid never falls and data never changes
+  while valid is 1 and ready is 0, data is 0 while valid is 0, and grants
+  leave in the order of the grant cells.
+- ``forwarded`` is 1 exactly one edge after each take, and its pulses add
+  up to the grants taken.
+- The grant buffer never holds more than 16 entries, and after a drain it is
+  empty and the fabric holds all 16 credits.
+- Latency without contention is 4 cycles (limit 10), and with no empty slots
+  the two lanes pass 2000 grants per kcycle.
+- The fan-out of ``iqm_gnt0_ready`` and ``iqm_gnt1_ready`` in the
+  synthesized grant buffer and merger reaches only ``out_valid``,
+  ``out_data``, ``skid_valid`` and the ``forwarded`` register of the merger,
+  where the frozen RTL also reached the west read pointers.
+- The merger takes neither the clear of a BIST run nor ``traffic_on``. As
+  before the change, ``block_idle`` tests the grant buffer and not the
+  merger, which now holds up to two grants per lane outside the buffer
+  instead of one. They leave whenever the port's ready is 1, and
+  ``+test=bist`` passes.
+
+Every bench run passes with the change, with ``gnt_latency_cycles`` 4 and
+``gnt_per_kcycle`` 2000.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Flat timing of the routed layout at SS misses setup at 37 endpoints
+       from ``iqm_gnt0_ready`` in ``func`` and ``mbist`` (WNS -60.8 ps) and
+       in ``pair_off`` (WNS -53.6 ps). Five of them, the worst, are the grant
+       buffer's west read pointer of slot 0, which the ready reached across
+       the strip through the merger's take. The other 32 are row F6.
+     - serious
+     - Each west grant port ends in a two-entry skid buffer in the merger,
+       the output register and one skid register. The take sent to the grant
+       buffer comes from the skid register's valid flop alone, so the ready
+       no longer reaches the read pointers.
+     - every bench run, with ``+test=backpressure``, which withholds the
+       west readies, ``+test=latency`` and ``+test=workload``, and flat
+       timing in every mode at SS and FF (``make check-flat-timing``) once
+       the layout is rebuilt from the changed RTL, since the present layout
+       predates it
+   * - F2
+     - One BUFx2 drives ``gin0_data[3]`` of ``u_part0`` and of ``u_part1``,
+       130 um apart, because flat synthesis merged the two partitions' equal
+       grant-copy edge registers. 19 pins exceed the 320 ps slew limit at
+       SS.
+     - serious
+     - Synthesis marks every flop of the ``gen_edge`` blocks to be kept
+       until the flops are mapped, so each partition keeps its own edge
+       registers under its own pins.
+     - the top's electrical check (slew, capacitance, fanout) in its
+       sign-off run
+   * - F3
+     - The top's own sinks start at 271.5 ps and a bank macro of
+       ``u_part1`` ends at 460.1 ps at SS, 188.6 ps of skew against 100 ps.
+       The balance read the partitions' arrival at FF and aimed the top's
+       mean at the partitions' latest flop.
+     - serious
+     - The balance reads every arrival at SS, aims the middle of the
+       partition's sink window at the top's mean, splits leaves whose sinks
+       lie far apart, lifts the latest leaves and delays the earliest. Each
+       macro clock pin has a leaf of its own.
+     - ``make check-clocks`` (insertion, skew and trunks), the clock slew
+       in both levels' sign-off runs, and the hold buffer counts in the run
+       record Closure of both levels
+   * - F4
+     - The partition's macro grid joins 0.216 um M5 straps to the bank
+       macros' M4 bars with via arrays whose M4 enclosures are 96 nm tall.
+       The top's DRC finds 740 M4.W.3 markers, which the partition's sampled
+       DRC did not meet.
+     - serious
+     - Pairs of 0.12 um straps every 0.96 um, whose via arrays have
+       single-width M4 shapes.
+     - the top's DRC, which reads the whole partition, and the IR drop of
+       both levels
+   * - F5
+     - The IR check at 1.25 times full load took the timer's default
+       activity rather than the sustained workload's.
+     - serious
+     - The workload run's switching activity is read onto the final
+       netlists and the resulting power is scaled by 1.25 per rail, both
+       levels added.
+     - ``make check-ir`` with its bad cases
+   * - F6
+     - In the same runs the other 32 endpoints are the data bits of lane
+       0's output register in the merger (``gen_lane[0].out_data``), down to
+       -31.3 ps in ``func``. The layout placed that register 130 to 140 um
+       from the ``iqm_`` pins, so it did not stand beside them, and nothing
+       in the floorplan holds the merger there. The change keeps the ready
+       on the load enable of these same flops, so it does not remove these
+       paths. The specification (RTL freeze) names only the read pointers.
+     - serious
+     - Open. The rebuilt layout must show these endpoints passing. If they
+       still fail, the merger's registers must be held beside the west pins,
+       because a registered grant must advance at the edge at which it is
+       taken and the load enable therefore stays on the ready. The RTL
+       freeze paragraph should name both groups of endpoints.
+     - flat timing of the rebuilt layout at SS in ``func``, ``mbist`` and
+       ``pair_off`` (``make check-flat-timing``), not yet run
+   * - F7
+     - The specification (Grant path) says a grant is counted in
+       ``GNT_FORWARDED`` at the edge at which the queue manager takes it. A
+       grant taken at edge T sets the merger's ``forwarded`` register at T
+       and the counter's event register at T+1, and the count rises at T+2,
+       so the count that a read returns lags the take by two cycles.
+     - minor
+     - The RTL is unchanged. The specification now says that the count
+       rises two edges after the take.
+     - no bench run, since every run reads the count after its drain. The
+       lag was seen in simulation of the merger with the event counter.

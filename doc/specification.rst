@@ -335,9 +335,9 @@ grant cell is written into the grant-cell buffer, 16 entries of flops, which
 has two read pointers.
 
 - The west pointer feeds the grant merger at the west end. Slot 0 goes to
-  ``iqm_gnt0`` and slot 1 to ``iqm_gnt1``, each through an output register and
-  a skid buffer for the registered ready. Empty slots (0 bytes) are skipped.
-  The west path never waits for a reconciler.
+  ``iqm_gnt0`` and slot 1 to ``iqm_gnt1``, each through a two-entry skid
+  buffer beside the ``iqm_`` pins. Empty slots (0 bytes) are skipped. The
+  west path never waits for a reconciler.
 - The copy pointer sends each grant to lane ``gin0`` or ``gin1`` (by slot) of
   the partition of its ``qid[9:8]``, with 8 credits per lane per partition. A
   copy for a partition that is draining, off, clamped or in reset is dropped.
@@ -348,9 +348,31 @@ sends 16 credit pulses, one per cycle. Because room is reserved in the buffer
 for every credit issued, grants concentrated on one bank slow the fabric
 through its credits, and no grant or copy is dropped.
 
-Without contention a grant takes five cycles from ``fab_gnt_valid`` to
-``iqm_gntk_valid``: the east pin register, the buffer, the merger, one wire
-stage along the strip and the west pin register. The limit is 10.
+Each skid buffer is made of the output register, which drives
+``iqm_gntk_valid`` and ``iqm_gntk_data``, and one skid register. The merger
+takes a grant from the buffer in every cycle in which its skid register is
+empty. That take is the one signal that goes back to the buffer, and it comes
+straight from the skid register's valid flop, so the queue manager's ready
+reaches only the merger's own flops at the west end. While the ready is 1 or
+the output register is empty, the output register loads the grant in the skid
+register if there is one, and otherwise the grant that the buffer offers. A
+grant taken while the port refuses goes into the skid register, and the take
+falls at the next edge.
+
+The buffer's west slot reaches the merger within the cycle in which it is
+taken, so the round trip from the take to the grant is one cycle and one skid
+entry covers it. Each lane therefore still passes one grant per cycle. A
+register stage between the buffer and the merger, in either direction, would
+lengthen the round trip by a cycle and need one more skid entry. The output
+register holds 0 whenever it holds no grant. A grant that the queue manager
+takes at one edge is counted in ``GNT_FORWARDED`` two edges later, after the
+merger's take register and the counter's event register.
+
+Without contention a grant takes four cycles from ``fab_gnt_valid`` to
+``iqm_gntk_valid``: the ``fab_gnt`` pin register, the wire stage behind it,
+the buffer entry and the merger's output register. A grant passes the skid
+register only while its port refuses, so the skid adds no cycle without
+contention. The limit is 10.
 
 Register port
 ~~~~~~~~~~~~~
@@ -878,13 +900,28 @@ arrivals on both sides of every partition edge.
 
 The partition's tree is built from LVT buffers with leaves of at most 14
 flops within 30 um, which keeps clock slews under 60 ps at TT. The bank
-macros are hung on the nearest leaves once the tree is built, so they are
-clocked with the flops around them. At the top, each partition gate is
-placed at its partition's clock pin and the top's own tree is built without
-the gates, which then join the clock port's net. The partition's insertion
-is read from its timing view, and delay buffers at the root of the earlier
-side bring the mean arrival at the top's sinks and at each partition's flops
-within 10 ps of each other.
+macros are taken off the tree while it is built, and each macro clock pin
+then gets a BUFx12f of its own beside it, fed from the input of the nearest
+flop leaf. The macro is thus clocked at the depth of the flops around it,
+and its 25 fF pins slow no flop's edge.
+
+At the top, each partition gate is placed at its partition's clock pin and
+the top's own tree is built without the gates, which then join the clock
+port's net. The top's own tree is then evened out at SS in three steps.
+
+1. A leaf whose sinks lie more than 40 um apart is split, and each distant
+   group of sinks gets a copy of the leaf buffer at its middle.
+2. A leaf more than 10 ps after the 98th percentile of the leaves is fed from
+   its driver's input, one level higher.
+3. Every leaf more than 40 ps before that percentile gets a chain of BUFx2
+   delay buffers ahead of it.
+
+The partition's earliest and latest sinks are read from its slow timing view
+(``min_clock_tree_path`` and ``max_clock_tree_path``), and the middle of that
+window is aimed at the mean arrival of the top's sinks. Strong buffers at
+the top's root or BUFx2 delay buffers at a partition's gate, whichever side
+is earlier, bring the two within 10 ps. All arrivals in these steps are read
+at SS, the corner at which the limits are set.
 
 Power grid and IR drop
 ----------------------
@@ -919,10 +956,13 @@ its pad's area on M8 and M9 straps of 1.8 um (the rule deck allows at most
 the M9 straps under each pad (``make bumps`` writes it from the floorplan).
 Over the partitions, M7 straps every 2.7 um land on the partition's M6 pins.
 
-A partition's grid crosses each bank macro with five pairs of 0.216 um M5
-straps, since a macro draws about 8 mW (its Liberty's 5 mW and the 3 mW
-above) through supply bars only 96 nm wide, and its core M5 straps stand
-every 2.7 um, which shortens the rails that end at a macro's halo.
+A partition's grid crosses each bank macro with pairs of 0.12 um M5 straps
+every 0.96 um, twice as dense as the core's, since a macro draws about 8 mW
+(its Liberty's 5 mW and the 3 mW above) through supply bars only 96 nm wide.
+The straps keep the core's width because the kit's via rule for 0.216 um
+straps fills the 96 nm bar with an M4 enclosure four times the minimum width,
+which the rule M4.W.3 forbids. The core's M5 straps stand every 2.7 um, which
+shortens the rails that end at a macro's halo.
 
 IR is first run on the floorplan grid of each level (``make ir-top``).
 ``make check-ir`` then adds the two levels' drops per rail at 1.25 times the
@@ -932,10 +972,14 @@ drop from its pins, and it draws a map of each rail.
 Port budgets
 ------------
 
-A port budget is the block's share of the cycle, counted from the mean clock
-arrival at the port registers, so the external delay is the period minus the
-budget. Every functional top port is registered next to its pin, every input
-is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
+A port budget is the block's share of the cycle, so the external delay is the
+period minus the budget. Budgets count from a reference register of the port's
+clock, chosen at each corner among the top's own registers with the partitions
+and macros left out. Each register's clock arrival is taken midway between its
+early and late value, and the register nearest the mean of these arrivals is
+the reference, which flat timing across the partitions uses as well. Every
+functional top port is registered next to its pin, every input is driven by
+``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 
 =================================  =====  ===========  ===============  ===============
 Ports                              Side   Clock        Budget           External delay
@@ -945,6 +989,41 @@ Ports                              Side   Clock        Budget           External
 ``reg_``                           south  ``reg_clk``  1.6 ns           2.4 ns
 any other, and all in ``shift``    south  its clock    half the period  half the period
 =================================  =====  ===========  ===============  ===============
+
+The budgets assume that a port's first or last flop stands beside its pins.
+For every functional port the RTL puts that flop in the unit beside its
+pins: the router and the merger for ``iqm_``, the cell buffer and the grant
+buffer's pin and credit registers for ``fab_``, the register port for
+``reg_``, the TAP for ``tap_`` and the sequencer and its synchronizer for
+``pwr_``. ``rst_n`` and ``reg_rst_n`` are taken by synchronizers beside their
+pins, and ``tap_trst_n`` by the TAP's flops and a synchronizer. The ports
+below are the exceptions, whose path from the pin to the first flop, or from
+the last flop to the pin, crosses the strip.
+
+.. list-table:: Ports whose path crosses the strip
+   :header-rows: 1
+
+   * - Port
+     - Path
+     - Problem
+   * - ``scan_en``
+     - from the middle of the south edge to the enable of each partition's
+       clock gate, which stands at that partition's clock pin, to every
+       partition and to the top's scan flops along the whole strip
+     - No. Every mode holds it constant, and it changes only between shift
+       and capture, at the 200 MHz scan clock.
+   * - ``scan_mode``
+     - to the clamp enables under the pair's pins, to the OR gate of
+       ``pwr_sw_req`` and to every partition
+     - No. Every mode holds it constant.
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - straight between the pins and the ends of each partition's chains,
+       with no flop in the top, about 200 um to ``u_part0`` and ``u_part3``,
+       and through the clamps for the pair
+     - Not in ``shift``, which gives them half of the 5 ns period. In
+       ``func`` they keep half of the 1,111 ps period over the same wire and
+       have the least margin of the block's outputs, although nothing uses
+       them in ``func``.
 
 The partition's port budgets are derived from the top's floorplan. Every
 partition port is registered on both sides of the edge. The top's edge
@@ -997,3 +1076,13 @@ change to the design is made as an ECO: a script that edits the routed
 database, with any RTL or test change kept as a patch under ``eco/`` that
 make applies to a copy, and a sign-off configuration of its own with the same
 limits and a ``[frozen]`` table.
+
+One change was made to the top's RTL after the freeze. Flat timing of the
+routed layout showed ``iqm_gnt0_ready`` and ``iqm_gnt1_ready`` crossing the
+strip. Each ready drove the merger's take combinationally, and the take had
+to reach the grant buffer's west read pointers within the port's 450 ps
+budget, which those paths missed. The merger now ends each ready in a
+two-entry skid buffer beside the ``iqm_`` pins and takes grants from the
+buffer by the state of its skid register alone (see Grant path). The change
+adds 33 flops to each west lane, so it is made in the RTL rather than as an
+ECO. ``crg_part`` is unchanged.

@@ -23,9 +23,20 @@ set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
-set clk_arrival [at_mean_arrival clk]
-set reg_clk_arrival [at_mean_arrival reg_clk]
-set tck_arrival [at_mean_arrival tap_tck]
+
+# Take the reference registers from port_reference_pins where it is set
+# Flat timing across the partitions names the registers that the top's own run
+# chose, because flat the mean would take in the partitions' registers. The
+# top's own run never sets the variable.
+if {[info exists ::port_reference_pins]} {
+  set clk_arrival [list -clock clk -reference_pin [get_pins [dict get $::port_reference_pins clk]]]
+  set reg_clk_arrival [list -clock reg_clk -reference_pin [get_pins [dict get $::port_reference_pins reg_clk]]]
+  set tck_arrival [list -clock tap_tck -reference_pin [get_pins [dict get $::port_reference_pins tap_tck]]]
+} else {
+  set clk_arrival [at_mean_arrival clk]
+  set reg_clk_arrival [at_mean_arrival reg_clk]
+  set tck_arrival [at_mean_arrival tap_tck]
+}
 set clk_half [expr {ceil($clk_period / 2.0)}]
 set reg_clk_half [expr {ceil($reg_clk_period / 2.0)}]
 set tck_half [expr {ceil($tap_tck_period / 2.0)}]

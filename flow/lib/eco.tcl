@@ -47,7 +47,7 @@ set functional $sdc_files
 
 # Route globally, for the router's record of the nets
 # Each swap marks the cell's nets in the global router, which fails without a
-# global route. The detailed wires are not touched.
+# global route.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock M4-$max_signal_layer
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $route_adjustment
 global_route -start_incremental
@@ -64,8 +64,8 @@ foreach files $repair_mode_sdcs {
 }
 use_constraints $functional
 
-# Check that only flavours changed
-set swapped 0
+# Collect the swaps
+set swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
@@ -77,14 +77,45 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {[regsub {_ASAP7_75t_[A-Z]+$} $before {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $after {}]} {
       error "ECO: $name changed from $before to $after, not only in flavour"
     }
-    incr swapped
+    lappend swaps [list $name $after]
     puts "ECO: $name from $before to $after"
   }
 }
-puts "ECO: $swapped cells swapped to another flavour"
-
+puts "ECO: [llength $swaps] cells to swap to another flavour"
 report_stage_timing 5_3_eco
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/5_3_eco.checks.rpt
-report_stage 5_3_eco
-write_stage 5_3_eco
+
+# Apply the swaps to a fresh copy of the routed database
+# The resizer's session drops the wires of some nets that it tried, so its
+# database is not written. The swaps go into the routed database as read,
+# where a swap keeps every wire, and every net must keep its wires.
+proc wired_nets {block} {
+  set wired {}
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      lappend wired [$net getName]
+    }
+  }
+  return [lsort $wired]
+}
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $build_dir/5_2_route.odb
+set routed_block [[$routed getChip] getBlock]
+set wired_before [wired_nets $routed_block]
+foreach swap $swaps {
+  lassign $swap name master_name
+  set inst [$routed_block findInst $name]
+  set master [$routed findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+}
+if {[wired_nets $routed_block] ne $wired_before} {
+  error "ECO: the swaps changed which nets have wires"
+}
+puts "ECO: [llength $swaps] swaps applied, [llength $wired_before] nets keep their wires"
+odb::write_db $routed $build_dir/5_3_eco.odb.tmp
+file rename -force $build_dir/5_3_eco.odb.tmp $build_dir/5_3_eco.odb
+puts "Wrote $build_dir/5_3_eco.odb"
 file delete $build_dir/5_3_eco.before.spef

@@ -86,6 +86,9 @@ if {[info exists ::env(TIMING_CASE)] && $::env(TIMING_CASE) ne ""} {
 
 # Check the inputs
 set inputs [list $top_netlist $part_netlist $top_spef $part_spef $sdc_file]
+if {[info exists reference_file]} {
+  lappend inputs $reference_file
+}
 set missing {}
 foreach path $inputs {
   if {![file readable $path]} {
@@ -93,7 +96,7 @@ foreach path $inputs {
   }
 }
 verdict inputs [expr {[llength $missing] == 0}] \
-  [expr {[llength $missing] ? "missing [join $missing {, }]" : "netlists, parasitics and constraints found"}]
+  [expr {[llength $missing] ? "missing [join $missing {, }]" : "all [llength $inputs] inputs found"}]
 if {[llength $missing]} {
   finish
 }
@@ -128,6 +131,50 @@ link_design $design_of(sutlej_crg)
 set partitions [lsort [lmap inst [get_cells -filter "ref_name == $design_of(crg_part)" *] {get_full_name $inst}]]
 progress "Partition instances: [join $partitions {, }]"
 
+# Read the port reference registers that the top's own run chose
+if {[info exists reference_file]} {
+  progress "Reading $reference_file"
+  set port_reference_pins {}
+  set problems {}
+  set found {}
+  set file [open $reference_file]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+  foreach line $lines {
+    if {![string is list $line]} {
+      lappend problems "unparsed line: $line"
+      continue
+    }
+    lassign $line key value name
+    if {$key in {mode corner} && [llength $line] == 2} {
+      dict set found $key $value
+    } elseif {$key eq "reference" && [llength $line] == 3} {
+      if {[llength [get_pins -quiet $name]] != 1} {
+        lappend problems "$value: no pin $name in the flat design"
+      }
+      dict set port_reference_pins $value $name
+    } else {
+      lappend problems "unparsed line: $line"
+    }
+  }
+  foreach key {mode corner} {
+    if {![dict exists $found $key]} {
+      lappend problems "no $key"
+    } elseif {[dict get $found $key] ne [set $key]} {
+      lappend problems "written for $key [dict get $found $key]"
+    }
+  }
+  if {![dict size $port_reference_pins]} {
+    lappend problems "no reference register"
+  }
+  verdict port_reference [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems {; }] : \
+    "[dict size $port_reference_pins] reference registers found in the flat design"}]
+  if {[llength $problems]} {
+    finish
+  }
+  note "Port budgets of $session count from [join [lmap {clock name} $port_reference_pins {string cat "$clock at $name"}] {, }]."
+}
+
 # Read the parasitics, the top's first
 # OpenSTA joins a partition's port nets to the top's nets only in this order.
 # The other way round the top's nets replace them, and loads inside the
@@ -145,8 +192,8 @@ foreach inst $partitions {
 # don't-care on the enables tied high (ENA of u_icg0 and u_icg1) and on every
 # test enable SE, which only ever opens a gate, lets the gates pass both
 # edges, as they do in silicon. An enable held at 0 still stops its clock.
-# This comes before the constraints, so that the port budgets count every
-# register.
+# This comes before the constraints, so that a session without port
+# references counts every register in the mean clock arrival.
 set open_enables {}
 set tied 0
 foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -166,8 +213,9 @@ if {[llength $open_enables]} {
 }
 
 # Read the mode's constraints and count names that match nothing
-# Clocks are propagated, as on a built tree, before the port budgets are
-# measured from the mean arrival.
+# With port references, the budgets count from the registers that they name.
+# Without, at_mean_arrival propagates the clocks, as on a built tree, and
+# measures the mean over every register of the flat design.
 set ::clock_tree_built 1
 set sdc_misses {}
 rename ::sta::sta_warn ::sta::sta_warn_plain
@@ -178,7 +226,37 @@ proc ::sta::sta_warn {id msg} {
   ::sta::sta_warn_plain $id $msg
 }
 progress "Reading $sdc_file"
-read_sdc $sdc_file
+set sdc_error ""
+if {[catch {read_sdc $sdc_file} message]} {
+  set sdc_error $message
+}
+
+# Check that each clock has its reference register
+if {[info exists reference_file]} {
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set problems {}
+  foreach clock $clocks {
+    if {![dict exists $port_reference_pins $clock]} {
+      lappend problems "no reference register for $clock"
+    }
+  }
+  dict for {clock name} $port_reference_pins {
+    if {$clock ni $clocks} {
+      lappend problems "no clock $clock"
+    } elseif {![get_property [get_pins $name] is_register_clock]} {
+      lappend problems "$name is no register clock pin"
+    }
+  }
+  verdict port_reference_clocks [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join $problems {; }] : \
+    "a reference register for each of [join $clocks {, }]"}]
+}
+verdict constraints_read [expr {$sdc_error eq ""}] [expr {$sdc_error eq "" ? "$sdc_file read" : "$sdc_file: $sdc_error"}]
+if {$sdc_error ne ""} {
+  finish
+}
+
+# Propagate every clock, as on a built tree
+set_propagated_clock [all_clocks]
 
 # Derate the bank macros by 10%, because their only view is typical
 # The top's constraints derate only its own macros.

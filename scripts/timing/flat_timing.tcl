@@ -8,6 +8,9 @@ array set stopped_partitions {pair_off {u_part2 u_part3}}
 # Paths listed in each report
 set report_paths 10
 
+# Registers that the port budgets count from, as the top's own run chose them
+set reference_file $::env(PORT_REFERENCE)
+
 source scripts/timing/flat_design.tcl
 set stopped [expr {[info exists stopped_partitions($mode)] ? $stopped_partitions($mode) : {}}]
 
@@ -231,5 +234,30 @@ foreach check {setup hold} {
   figure boundary_${check}_ps [expr {$worst < 1e29 ? [format %.1f $worst] : "none"}] ">= 0" \
     "worst $check slack across an edge (ps)"
 }
+
+# Time the paths from and to the top's ports
+progress "Timing the paths at the top's ports"
+file delete -force $out_dir/port_paths.rpt
+set out [open $out_dir/port.rpt w]
+puts $out [format "%-9s %-6s %9s  %s" direction check slack path]
+foreach {direction through ports} [list in -from [all_inputs -no_clocks] out -to [all_outputs]] {
+  foreach {check side} {setup max hold min} {
+    set worst [worst_path [find_timing_paths $through $ports -path_delay $side -group_path_count 1 -sort_by_slack]]
+    set line [format "%-9s %-6s" ${direction}bound $check]
+    if {$worst eq ""} {
+      verdict port_paths 0 "no $check path ${direction}bound at the ports"
+      append line "      none"
+    } else {
+      lassign $worst slack start end
+      append line [format " %9.1f  %s -> %s" $slack $start $end]
+      figure port_${direction}_${check}_ps [format %.1f $slack] ">= 0" "worst $check slack ${direction}bound at a port (ps)"
+      report_checks $through $ports -path_delay $side -group_path_count 1 \
+        -format full_clock_expanded -digits 1 >> $out_dir/port_paths.rpt
+    }
+    progress "  $line"
+    puts $out $line
+  }
+}
+close $out
 
 finish
