@@ -5,6 +5,7 @@ set -u -o pipefail
 
 out=${IR_OUT:-build/checks/ir}
 bumps=${IR_BUMPS:-signoff/sutlej_crg.bumps.toml}
+activity=${IR_ACTIVITY:-build/checks/activity/workload.saif}
 threads=${THREADS:-2}
 mkdir -p "$out"
 
@@ -29,12 +30,22 @@ for input in "$top_db" "$part_db" "$bumps"; do
 done
 echo "IR check: top $top_db, partition $part_db, bumps $bumps"
 
+# Take the load from the workload's activity
+# A bad case may name another activity file in the top's session, which
+# checks the file again.
+if [ ! -s "$activity" ]; then
+  echo "FAIL ACTIVITY: $activity is missing or empty, make it with 'make activity'"
+  exit 1
+fi
+echo "IR check: activity $activity"
+
 # Run one OpenROAD session and stop on its failure
 run_session() {
   local name=$1 script=$2
   shift 2
   echo "IR check: running $name"
   if ! env "$@" IR_OUT="$out" IR_TOP_DB="$top_db" IR_PART_DB="$part_db" IR_BUMPS="$bumps" \
+      IR_ACTIVITY="$activity" THREADS="$threads" \
       openroad -exit -no_init -threads "$threads" "$script" > "$out/$name.log" 2>&1 \
       || grep -q "^\[ERROR\|^Error" "$out/$name.log"; then
     tail -n 5 "$out/$name.log"

@@ -9,6 +9,11 @@ set out_dir $::env(IR_OUT)
 set corner TT
 set volts $corner_volts($corner)
 set regfile_mw 3.0
+set load_scale 1.25
+set activity_file $::env(IR_ACTIVITY)
+set activity_scope sutlej_crg_tb/dut
+set activity_floor_pct 95
+source scripts/ir/activity.tcl
 
 # Load the partition at the typical corner
 puts "IR check: reading $part_db"
@@ -18,25 +23,55 @@ read_constraints
 set_wire_parasitics
 estimate_parasitics -placement
 
-# Count the partition's power
-# Cells draw what the timer gives at the default activity, and each regfile
-# draws its planned 3 mW.
-set logic_w 0.0
+# Count the partition's power at the timer's default activity
+# It is kept for comparison only.
 set regfiles [insts_of_master fakeregfile_128x64]
-foreach inst [get_cells *] {
-  if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
-    set logic_w [expr {$logic_w + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
-  }
+set default_mw [cell_power_mw]
+puts [format "IR check: partition cells draw %.2f mW at the default activity" $default_mw]
+
+# Read the copies from the top's landings
+set landings [dict create]
+set fh [open $out_dir/landings.tsv]
+while {[gets $fh line] >= 0} {
+  lassign [split $line \t] inst pin top_net x y
+  dict lappend landings [list $inst $pin $top_net] [list $x $y]
 }
+close $fh
+set copies [lsort -unique [lmap key [dict keys $landings] {lindex $key 0}]]
+
+# Count each copy's power at its own workload activity
+# Every copy is the same netlist, so each annotation covers the same pins
+# and replaces the one before.
+set rtl_files [glob rtl/*/*.sv]
+set copy_mw [dict create]
+foreach copy $copies {
+  annotate_workload $activity_file $activity_scope/$copy $rtl_files $activity_floor_pct
+  set cells_mw [cell_power_mw]
+  dict set copy_mw $copy [expr {$cells_mw + [llength $regfiles] * $regfile_mw}]
+  puts [format "IR check: %s draws %.2f mW at the workload (cells %.2f, %d regfiles)" \
+    $copy [dict get $copy_mw $copy] $cells_mw [llength $regfiles]]
+}
+
+# Load the solver with the busiest copy's activity
+# The copies share this one analysis, so the busiest sets each copy's drop.
+set busiest [lindex [lsort -real -decreasing -stride 2 -index 1 $copy_mw] 0]
+if {$busiest ne [lindex $copies end]} {
+  annotate_workload $activity_file $activity_scope/$busiest $rtl_files $activity_floor_pct
+}
+set macro_mw [dict create]
 foreach inst $regfiles {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$regfile_mw / 1e3}]
+  dict set macro_mw [$inst getName] $regfile_mw
 }
-set total_mw [expr {1e3 * $logic_w + [llength $regfiles] * $regfile_mw}]
+draw_load $load_scale $macro_mw
+puts [format "IR check: solving at %.2f times %s's %.2f mW, %.2f mW" $load_scale $busiest \
+  [dict get $copy_mw $busiest] [expr {$load_scale * [dict get $copy_mw $busiest]}]]
 set out [open $out_dir/partition_power.tsv w]
-puts $out [format "%.3f" $total_mw]
+puts $out "# default_cells_mw [format %.3f $default_mw]"
+puts $out "# busiest $busiest"
+dict for {copy mw} $copy_mw {
+  puts $out [join [list $copy [format "%.3f" $mw]] \t]
+}
 close $out
-puts [format "IR check: partition draws %.2f mW (cells %.2f, %d regfiles)" $total_mw \
-  [expr {1e3 * $logic_w}] [llength $regfiles]]
 
 # Record the macros' outlines for the maps
 set out [open $out_dir/partition_outlines.tsv w]
@@ -46,15 +81,6 @@ foreach inst $regfiles {
     [microns [$box xMax]] [microns [$box yMax]]] \t]
 }
 close $out
-
-# Read the landings of every copy
-set landings [dict create]
-set fh [open $out_dir/landings.tsv]
-while {[gets $fh line] >= 0} {
-  lassign [split $line \t] inst pin top_net x y
-  dict lappend landings [list $inst $pin $top_net] [list $x $y]
-}
-close $fh
 
 # Check that every landing meets an M6 pin strap of its net
 # The solver moves a source that misses its net's wires to the nearest node,

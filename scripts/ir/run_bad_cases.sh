@@ -9,12 +9,12 @@ if [ -z "$cases" ]; then
   echo "No bad case for the $check check in tests/cases"
   exit 1
 fi
-out=build/checks/${check}_bad
+out=${CASES_OUT:-build/checks/${check}_bad}
 mkdir -p "$out"
 
 # Run the IR check once on the design, for the partition's results
-# The bad cases change only the top's sources and loads, so they reuse the
-# partition's solution instead of solving it again for each case.
+# The bad cases change only the top's sources, loads and activity, so they
+# reuse the partition's solution instead of solving it again for each case.
 if [ "$check" = ir ]; then
   echo "Running the IR check on the design, for the partition's results"
   IR_OUT=$out/design scripts/ir/check_ir.sh > "$out/design.log" 2>&1

@@ -105,7 +105,6 @@ class Map:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("out_dir")
-    parser.add_argument("--scale", type=float, default=1.25)
     parser.add_argument("--limit", type=float, default=3.0)
     parser.add_argument("--top-share", type=float, default=1.9)
     parser.add_argument("--partition-share", type=float, default=0.4)
@@ -114,14 +113,24 @@ def main():
     out = args.out_dir
 
     # Read both levels' results
+    # The solvers ran at the scaled load, so the drops are taken as they are.
     volts = None
+    scale = None
+    rail_mw = {}
     with open(os.path.join(out, "top_ir.tsv")) as handle:
         for line in handle:
+            fields = line.split()
             if line.startswith("# volts"):
-                volts = float(line.split()[2])
-    if volts is None:
-        print("IR check: FAIL, top_ir.tsv names no supply voltage")
+                volts = float(fields[2])
+            elif line.startswith("# scale"):
+                scale = float(fields[2])
+            elif line.startswith("# power"):
+                rail_mw[fields[2]] = float(fields[3])
+    if volts is None or scale is None or sorted(rail_mw) != sorted(RAILS):
+        print("IR check: FAIL, top_ir.tsv names no supply voltage, load scale or power of each rail")
         return 1
+    with open(os.path.join(out, "partition_power.tsv")) as handle:
+        header = dict(line[2:].split(None, 1) for line in handle if line.startswith("# "))
     top = {(rail, where): float(mv) for rail, where, mv, x, y in read_tsv(os.path.join(out, "top_ir.tsv"))}
     partition = {}
     for inst, pin, top_net, mv, x, y in read_tsv(os.path.join(out, "partition_ir.tsv")):
@@ -141,10 +150,15 @@ def main():
         return 100.0 * mv / 1e3 / volts
 
     # Add the levels at every partition and judge each rail
-    print("IR check: static drop at %.2f times the estimated load, against %.1f%% of %.2f V"
-          % (args.scale, args.limit, volts))
-    print("IR check: note: cells draw the timer's power at its default activity, not the workload's")
-    print("%-7s %-8s %9s %13s %8s %10s" % ("rail", "where", "top_mv", "partition_mv", "sum_mv", "scaled"))
+    print("IR check: static drop at %.2f times the workload's power, against %.1f%% of %.2f V"
+          % (scale, args.limit, volts))
+    print("IR check: cells draw the timer's power at the workload's activity, and the partition's "
+          "analysis takes its busiest copy, %s" % header.get("busiest", "unknown").strip())
+    for rail in RAILS:
+        print("IR check: %s carries %.2f mW at the workload, %.2f mW as loaded"
+              % (rail, rail_mw[rail], scale * rail_mw[rail]))
+    print("%-7s %-8s %9s %13s %8s %9s %7s" % ("rail", "where", "top_mv", "partition_mv", "sum_mv",
+                                              "sum", "limit"))
     failures = []
     for rail in RAILS:
         items = []
@@ -164,18 +178,19 @@ def main():
             continue
         worst = None
         for where, top_mv, part_mv in items:
-            scaled = args.scale * pct(top_mv + part_mv)
-            print("%-7s %-8s %9.2f %13.2f %8.2f %9.2f%%" % (rail, where, top_mv, part_mv, top_mv + part_mv, scaled))
-            if worst is None or scaled > worst[0]:
-                worst = (scaled, where, top_mv, part_mv)
+            total = pct(top_mv + part_mv)
+            print("%-7s %-8s %9.2f %13.2f %8.2f %8.2f%% %6.1f%%"
+                  % (rail, where, top_mv, part_mv, top_mv + part_mv, total, args.limit))
+            if worst is None or total > worst[0]:
+                worst = (total, where, top_mv, part_mv)
         verdict = "PASS" if worst[0] <= args.limit else "FAIL"
         if verdict == "FAIL":
             failures.append(rail)
-        print("%s %s: worst %.2f%% at %s (top %.2f%%, partition %.2f%%, times %.2f), limit %.1f%%"
-              % (verdict, rail, worst[0], worst[1], pct(worst[2]), pct(worst[3]), args.scale, args.limit))
-        parts = [pct(part_mv) for where, _, part_mv in items if where != "top"]
-        print("  %s unscaled: top up to %.2f%% (share %.1f%%), partition up to %s (share %.1f%%)"
-              % (rail, max(pct(top_mv) for _, top_mv, _ in items), args.top_share,
+        print("%s %s: worst %.2f%% at %s (top %.2f%% plus partition %.2f%%), limit %.1f%%"
+              % (verdict, rail, worst[0], worst[1], pct(worst[2]), pct(worst[3]), args.limit))
+        parts = [pct(part_mv) / scale for where, _, part_mv in items if where != "top"]
+        print("  %s at the workload's power: top up to %.2f%% (share %.1f%%), partition up to %s (share %.1f%%)"
+              % (rail, max(pct(top_mv) for _, top_mv, _ in items) / scale, args.top_share,
                  "%.2f%%" % max(parts) if parts else "none", args.partition_share))
         if not args.maps:
             continue
@@ -188,11 +203,11 @@ def main():
         for inst, x, y, drop in read_voltages(os.path.join(out, "top_%s.csv" % rail), supply):
             if (rail, inst) in top:
                 continue
-            scaled = args.scale * 100.0 * drop / volts
+            drop_pct = 100.0 * drop / volts
             if inst in boxes:
-                picture.box(boxes[inst], scaled)
+                picture.box(boxes[inst], drop_pct)
             else:
-                picture.point(x, y, scaled)
+                picture.point(x, y, drop_pct)
         for (net, inst), (pin, mv) in partition.items():
             if net != rail:
                 continue
@@ -201,15 +216,15 @@ def main():
             part_supply = 0.0 if pin == "VSS" else volts
             path = os.path.join(out, "partition_%s_%s.csv" % (inst, pin))
             for name, x, y, drop in read_voltages(path, part_supply):
-                scaled = args.scale * 100.0 * (drop + pin_drop) / volts
+                drop_pct = 100.0 * (drop + pin_drop) / volts
                 if name in partition_macros:
                     mx0, my0, mx1, my1 = partition_macros[name]
-                    picture.box((x0 + mx0, y0 + my0, x0 + mx1, y0 + my1), scaled)
+                    picture.box((x0 + mx0, y0 + my0, x0 + mx1, y0 + my1), drop_pct)
                 else:
-                    picture.point(x0 + x, y0 + y, scaled)
+                    picture.point(x0 + x, y0 + y, drop_pct)
         path = os.path.join(args.maps, "sutlej_crg_ir_%s.png" % rail)
-        picture.write(path, args.limit, "%s, both levels at %.2f times the load: worst %.2f%% (limit %.1f%%)"
-                      % (rail, args.scale, worst[0], args.limit))
+        picture.write(path, args.limit, "%s, both levels at %.2f times the workload: worst %.2f%% (limit %.1f%%)"
+                      % (rail, scale, worst[0], args.limit))
         print("IR check: wrote %s" % path)
 
     if failures:

@@ -11,6 +11,11 @@ set corner TT
 set volts $corner_volts($corner)
 set rails {VDD VDD_SW VSS}
 set source_size 2.0
+set load_scale 1.25
+set activity_file $::env(IR_ACTIVITY)
+set activity_scope sutlej_crg_tb/dut
+set activity_floor_pct 95
+source scripts/ir/activity.tcl
 
 # Read the bump list
 # Each rail's points stand in a list under its name.
@@ -85,31 +90,82 @@ set_layer_rc -layer M8 -resistance 1.0e-2 -capacitance 1.0e-10
 set_layer_rc -layer M9 -resistance 1.0e-2 -capacitance 1.0e-10
 
 # Apply a bad case, when one is given
-# A case can change the bump list or the cell buffer macros' power.
+# A case can change the bump list, the cell buffer macros' power or the
+# activity file and its scope.
 if {[info exists ::env(IR_CASE)] && $::env(IR_CASE) ne ""} {
   puts "IR check: applying $::env(IR_CASE)"
   source $::env(IR_CASE)
 }
 
-# Draw the power
-# Cells draw what the timer gives at the default activity. Each cell buffer
-# macro draws its planned 5 mW, and each partition what its own analysis
-# counted.
+# Count the top's power at the timer's default activity
+# It is kept for comparison only.
+set default_mw [cell_power_mw]
+puts [format "IR check: top cells draw %.2f mW at the default activity" $default_mw]
+
+# Count the top's power at the workload's activity
+annotate_workload $activity_file $activity_scope [glob rtl/*/*.sv] $activity_floor_pct
+set cells_mw [cell_power_mw]
+puts [format "IR check: top cells draw %.2f mW at the workload" $cells_mw]
+
+# Read each partition's power and rail
+# A partition's power is that of its own copy at the workload.
+set partition_mw [dict create]
 set fh [open $out_dir/partition_power.tsv]
-set partition_mw [string trim [read $fh]]
+while {[gets $fh line] >= 0} {
+  if {![string match "#*" $line]} {
+    dict set partition_mw {*}[split $line \t]
+  }
+}
 close $fh
-foreach inst [insts_of_master fakeram7_64x256] {
-  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$ram_mw / 1e3}]
+set partition_rail [dict create]
+set fh [open $out_dir/landings.tsv]
+while {[gets $fh line] >= 0} {
+  lassign [split $line \t] inst pin top_net
+  if {$pin eq "VDD"} {
+    dict set partition_rail $inst $top_net
+  }
 }
+close $fh
+
+# Draw the power at load_scale times the workload's
+# Cells draw what the timer gives at the workload's activity, each cell
+# buffer macro its planned 5 mW and each partition what its own analysis
+# counted for its copy.
+set rams [insts_of_master fakeram7_64x256]
 set partitions [lmap inst [insts_of_master $partition_name] {$inst getName}]
-foreach name $partitions {
-  set_pdnsim_inst_power -inst $name -power [expr {$partition_mw / 1e3}]
+set macro_mw [dict create]
+foreach inst $rams {
+  dict set macro_mw [$inst getName] $ram_mw
 }
-puts "IR check: cell buffer macros at $ram_mw mW, partitions at $partition_mw mW"
+set rail_mw(VDD) [expr {$cells_mw + [llength $rams] * $ram_mw}]
+set rail_mw(VDD_SW) 0.0
+set rail_mw(VSS) $rail_mw(VDD)
+foreach name $partitions {
+  if {![dict exists $partition_mw $name] || ![dict exists $partition_rail $name]} {
+    error "IR check: the partition's analysis gives no power for $name"
+  }
+  set mw [dict get $partition_mw $name]
+  dict set macro_mw $name $mw
+  set rail [dict get $partition_rail $name]
+  set rail_mw($rail) [expr {$rail_mw($rail) + $mw}]
+  set rail_mw(VSS) [expr {$rail_mw(VSS) + $mw}]
+  puts [format "IR check: %s on %s at %.2f mW" $name $rail $mw]
+}
+draw_load $load_scale $macro_mw
+puts "IR check: cell buffer macros at $ram_mw mW"
+foreach rail $rails {
+  puts [format "IR check: %s carries %.2f mW at the workload, %.2f mW at %.2f times" \
+    $rail $rail_mw($rail) [expr {$load_scale * $rail_mw($rail)}] $load_scale]
+}
 
 # Solve each rail fed at its bumps
 set out [open $out_dir/top_ir.tsv w]
 puts $out "# volts $volts"
+puts $out "# scale $load_scale"
+puts $out "# cells_mw [format %.3f $cells_mw] default [format %.3f $default_mw]"
+foreach rail $rails {
+  puts $out "# power $rail [format %.3f $rail_mw($rail)]"
+}
 foreach rail $rails {
   set supply [expr {$rail eq "VSS" ? 0.0 : $volts}]
   set_pdnsim_net_voltage -net $rail -voltage $supply
