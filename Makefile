@@ -220,7 +220,8 @@ signoff: layouts
 # The Icarus checks read the top's final netlist here.
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
   check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
-  check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad
+  check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad \
+  check-bist check-bist-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk

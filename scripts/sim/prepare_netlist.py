@@ -12,8 +12,8 @@ from collections import Counter
 WRAPPED = {"DFFHQNx1", "DFFHQNx2", "DFFHQNx3", "DFFHQx4", "DFFASRHQNx1",
            "SDFHx1", "SDFHx2", "SDFHx3", "SDFHx4"}
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG)")
-# Blocks that take a watched or forceable wrapper from the same file
-BLOCKS = {"fakeram7_64x256", "crg_part"}
+# Blocks that take a watched, forceable or faulty wrapper from the same file
+BLOCKS = {"fakeram7_64x256", "fakeregfile_128x64", "crg_part"}
 HEADER = re.compile(r"^(\s+)([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+\s|[A-Za-z_][A-Za-z0-9_$]*\s)\s*\($")
 KIT_CELL = re.compile(r"^(.+)_ASAP7_75t_(R|L|SL)$")
 
@@ -120,23 +120,8 @@ def apply_edits(lines, edits):
     return added
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("netlist")
-    parser.add_argument("output")
-    parser.add_argument("--case", default="")
-    args = parser.parse_args()
-
-    try:
-        with open(args.netlist) as handle:
-            lines = one_pin_a_line(handle.read().split("\n"))
-    except OSError as error:
-        fail(f"cannot read {args.netlist}: {error}")
-
-    # Apply the bad case on the kit's names
-    added = apply_edits(lines, read_edits(args.case)) if args.case else []
-
-    # Map cells onto the kit's models and the delayed flops
+def map_cells(lines, in_partition):
+    """Map cells onto the kit's models and the delayed flops."""
     # The kit ships Verilog for RVT only. The LVT and SLVT cells have the same
     # function, so they take the RVT models. Yosys names each flop after its
     # register and its internal cell type, and the $_SDFF types are the ones
@@ -144,42 +129,77 @@ def main():
     counts = Counter()
     resets = 0
     for start, end, cell, name in list(instance_blocks(lines)):
-        parameters = ""
+        settings = [".IN_PARTITION(1'b1)"] if in_partition else []
         match = KIT_CELL.match(cell)
         if match:
             base = match.group(1)
             if base in WRAPPED:
                 new = f"crg_sim_{base}"
                 if "$_SDFF" in name:
-                    parameters = "#(.HAS_RESET(1'b1)) "
+                    settings.insert(0, ".HAS_RESET(1'b1)")
                     resets += 1
             elif SEQUENTIAL.match(base) and not base.startswith("ICG"):
                 fail(f"{name}: no delayed model for {cell}")
             else:
                 new = f"{base}_ASAP7_75t_R"
+                settings = []
         elif cell in BLOCKS:
             new = f"crg_sim_{cell}"
+            settings = []
         else:
             new = cell
+            settings = []
         counts[new] += 1
+        parameters = f"#({', '.join(settings)}) " if settings else ""
         lines[start] = lines[start].replace(f" {cell} ", f" {new} {parameters}", 1)
-
-    # Put the edit's wires before the end of the module
-    if added:
-        last = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
-        lines[last:last] = added
-
-    with open(args.output, "w") as handle:
-        handle.write("\n".join(lines))
-
     flops = sum(n for cell, n in counts.items() if cell.startswith(("crg_sim_D", "crg_sim_S")))
     if flops == 0 or resets == 0:
-        fail(f"{args.netlist}: no kit flop, or none named as a flop with a reset")
+        fail("no kit flop, or none named as a flop with a reset")
     gates = sum(n for cell, n in counts.items() if cell.endswith("_ASAP7_75t_R"))
     others = ", ".join(f"{n} {cell}" for cell, n in sorted(counts.items())
                        if not cell.endswith("_ASAP7_75t_R") and not cell.startswith(("crg_sim_D", "crg_sim_S")))
-    print(f"Wrote {args.output}: {flops} flops with a delay on Q ({resets} with a reset), "
-          f"{gates} kit gates, {others}")
+    return f"{flops} flops with a delay on Q ({resets} with a reset), {gates} kit gates, {others}"
+
+
+def read_netlist(path):
+    try:
+        with open(path) as handle:
+            return one_pin_a_line(handle.read().split("\n"))
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--partition", default="")
+    parser.add_argument("--case", default="")
+    args = parser.parse_args()
+
+    lines = read_netlist(args.netlist)
+    if args.partition:
+        part_lines = read_netlist(args.partition)
+        if not any(re.match(r"^module crg_part\b", line) for line in part_lines):
+            fail(f"{args.partition} holds no module crg_part")
+
+    # Apply the bad case on the kit's names of the top
+    added = apply_edits(lines, read_edits(args.case)) if args.case else []
+
+    # Map both levels, with the edit's wires before the end of the top
+    summary = map_cells(lines, in_partition=False)
+    if added:
+        last = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
+        lines[last:last] = added
+    print(f"Top {args.netlist}: {summary}")
+    if args.partition:
+        summary = map_cells(part_lines, in_partition=True)
+        print(f"Partition {args.partition}: {summary}")
+        lines += part_lines
+
+    with open(args.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print(f"Wrote {args.output}")
 
 
 if __name__ == "__main__":

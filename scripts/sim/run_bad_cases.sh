@@ -4,7 +4,16 @@
 set -u -o pipefail
 
 check=${1:-}
-netlist=${2:-build/sutlej_crg/1_synth.v}
+shift || true
+netlists=()
+out_dir=build/checks
+while [ $# -gt 0 ]; do
+  case $1 in
+    --netlist|--partition) netlists+=("$1" "$2"); shift 2 ;;
+    --out) out_dir=$2; shift 2 ;;
+    *) echo "usage: $0 fourstate|clamp|bist [--netlist FILE] [--partition FILE] [--out DIR]"; exit 2 ;;
+  esac
+done
 cases=$(ls tests/cases/${check}_bad_*.edit 2> /dev/null)
 if [ -z "$cases" ]; then
   echo "No bad case for the $check check in tests/cases"
@@ -13,9 +22,10 @@ fi
 
 for case_file in $cases; do
   echo "Running $case_file, expecting a failure"
-  out=build/checks/$(basename "$case_file" .edit)
-  if scripts/sim/run_check.sh "$check" --netlist "$netlist" --case "$case_file" --out "$out"; then
-    echo "$case_file: the check passed a bad netlist"
+  out=$out_dir/$(basename "$case_file" .edit)
+  rm -f "$out/sim.log"
+  if scripts/sim/run_check.sh "$check" "${netlists[@]}" --case "$case_file" --out "$out"; then
+    echo "$case_file: the check passed a bad case"
     exit 1
   fi
 
@@ -26,7 +36,7 @@ for case_file in $cases; do
   while read -r word text; do
     [ "$word" = expect ] || continue
     expected=$((expected + 1))
-    if ! grep -qF -- "$text" "$out/sim.log"; then
+    if ! grep -qF -- "$text" "$out/sim.log" 2> /dev/null; then
       echo "$case_file: the check failed, but its log has no '$text'"
       exit 1
     fi

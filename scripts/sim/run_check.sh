@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Icarus four-state and clamp checks
+# Icarus four-state, clamp and BIST checks
 
 set -u -o pipefail
 
@@ -8,16 +8,19 @@ shift || true
 case $check in
   fourstate) verdict=FOURSTATE ;;
   clamp) verdict=CLAMP ;;
-  *) echo "usage: $0 fourstate|clamp [--netlist FILE | --rtl] [--case FILE] [--out DIR]"; exit 2 ;;
+  bist) verdict=BIST ;;
+  *) echo "usage: $0 fourstate|clamp|bist [--netlist FILE [--partition FILE] | --rtl] [--case FILE] [--out DIR]"; exit 2 ;;
 esac
 
 netlist=build/sutlej_crg/1_synth.v
+partition=
 rtl=0
 case_file=
 out=
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
+    --partition) partition=$2; shift 2 ;;
     --rtl) rtl=1; shift ;;
     --case) case_file=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
@@ -50,29 +53,58 @@ kit_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 kit_files="$kit_dir/asap7sc7p5t_AO_RVT_TT_201020.v $kit_dir/asap7sc7p5t_INVBUF_RVT_TT_201020.v
   $kit_dir/asap7sc7p5t_OA_RVT_TT_201020.v $kit_dir/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
   $kit_dir/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-part_files="$(ls rtl/part/*.sv) rtl/common/crg_regfile_wrap.sv macros/fakeregfile_128x64.v"
 bench_files="scripts/sim/${check}_tb.sv scripts/sim/sim_cells.v"
+if [ -n "$partition" ]; then
+  part_files=macros/fakeregfile_128x64.v
+else
+  part_files="$(ls rtl/part/*.sv) rtl/common/crg_regfile_wrap.sv macros/fakeregfile_128x64.v"
+fi
 if [ $rtl = 1 ]; then
-  [ $check = fourstate ] || fail "the clamp check forces the pair's outputs through the netlist's wrappers, so it runs on a netlist only"
+  [ $check = fourstate ] || fail "the $check check works through the netlists' wrappers, so it runs on netlists only"
   [ -z "$case_file" ] || fail "bad cases edit a netlist"
+  [ -z "$partition" ] || fail "--rtl takes no partition netlist"
   top_files="$(ls rtl/common/*.sv | grep -v crg_regfile_wrap) $(ls rtl/top/*.sv) macros/fakeram7_64x256.v"
   design="the RTL"
 else
   top_files="$out/netlist.v macros/fakeram7_64x256.v"
   design=$netlist
+  if [ -n "$partition" ]; then
+    design="$netlist with every partition as $partition"
+  elif [ $check = bist ]; then
+    fail "the BIST check gives the bank macros their faults through the partition netlist's wrappers, so it needs --partition"
+  else
+    design="$netlist with the partitions as RTL"
+  fi
 fi
-for file in $kit_files $part_files $bench_files scripts/sim/sim_env.svh \
-            macros/fakeram7_64x256.v ${case_file:+"$case_file"} $( [ $rtl = 1 ] || echo "$netlist" ); do
+for file in $kit_files $part_files $bench_files scripts/sim/sim_env.svh macros/fakeram7_64x256.v \
+            ${case_file:+"$case_file"} $( [ $rtl = 1 ] || echo "$netlist" ) ${partition:+"$partition"}; do
   [ -f "$file" ] || fail "missing $file"
 done
+
+# Turn a BIST case into plusargs, since its faults sit in the macro wrappers
+plusargs=
+edit_case=$case_file
+if [ $check = bist ] && [ -n "$case_file" ]; then
+  while read -r word path row index value rest; do
+    case $word in
+      ''|'#'*|expect) ;;
+      stuck_regfile|stuck_ram)
+        [ -n "$value" ] && [ -z "$rest" ] || fail "$case_file: cannot read '$word $path $row $index $value $rest'"
+        plusargs="$plusargs +$word=$path:$row:$index:$value" ;;
+      *) fail "$case_file: cannot read '$word'" ;;
+    esac
+  done < "$case_file"
+  [ -n "$plusargs" ] || fail "$case_file holds no fault"
+  edit_case=
+fi
 mkdir -p "$out"
 echo "Running the $check check on $design in $out"
 begin=$(date +%s)
 
-# Map the netlist onto the kit's models, with the bad case if one is given
+# Map the netlists onto the kit's models, with the bad case if one is given
 if [ $rtl = 0 ]; then
-  python3 scripts/sim/prepare_netlist.py "$netlist" "$out/netlist.v" ${case_file:+--case "$case_file"} \
-    || fail "could not prepare $netlist"
+  python3 -B scripts/sim/prepare_netlist.py "$netlist" "$out/netlist.v" ${partition:+--partition "$partition"} \
+    ${edit_case:+--case "$edit_case"} || fail "could not prepare $design"
 fi
 
 # Compile
@@ -89,7 +121,8 @@ echo "Compiled in $((compiled - begin)) s"
 
 # Simulate
 # stdbuf keeps the progress lines flowing through the pipe.
-stdbuf -oL vvp -n "$out/sim.vvp" 2>&1 | tee "$out/sim.log"
+[ -z "$plusargs" ] || echo "Plusargs:$plusargs"
+stdbuf -oL vvp -n "$out/sim.vvp" $plusargs 2>&1 | tee "$out/sim.log"
 status=${PIPESTATUS[0]}
 finished=$(date +%s)
 echo "Simulated in $((finished - compiled)) s"

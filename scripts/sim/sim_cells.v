@@ -6,18 +6,23 @@
 // The clamp check arms it. A flop or macro output that changes to a value
 // with an X or Z bit while it is armed is reported here. Flops with a reset
 // are watched from the end of reset on (reset_armed), the others only once
-// traffic has written known data into them (armed).
+// traffic has written known data into them (armed). Once every flop of the
+// top holds a known value, the value at each top flop's input at its clock
+// edge is watched too (inputs_armed).
 module crg_watch;
 
   reg     armed = 1'b0;
   reg     reset_armed = 1'b0;
+  reg     inputs_armed = 1'b0;
   integer events = 0;
+  integer faults = 0;
   integer known_flops = 0;
   integer unknown_flops = 0;
   integer reset_flops = 0;
   integer unknown_reset_flops = 0;
   integer listed = 0;
   event   census;
+  event   rail_off;
   string  names [$];
   int     counts [$];
 
@@ -55,6 +60,63 @@ module crg_watch;
       $display("  and %0d more signals", names.size() - 40);
   endtask
 
+  // Name a block as in the design
+  // Icarus gives escaped names with their backslash and closing space, and
+  // the testbench adds its own top, dut and the partition wrapper's u_core.
+  function automatic string design_path(input string scope);
+    string plain;
+    int    dots;
+    plain = "";
+    dots = 0;
+    for (int i = 0; i < scope.len(); i++) begin
+      if (dots < 2) begin
+        if (scope[i] == ".")
+          dots++;
+      end else if (scope[i] != "\\" && scope[i] != " ")
+        plain = $sformatf("%s%c", plain, scope[i]);
+    end
+    if (plain.len() > 14 && plain.substr(7, 13) == ".u_core")
+      plain = {plain.substr(0, 6), plain.substr(14, plain.len() - 1)};
+    return plain;
+  endfunction
+
+  // Tell whether a scope lies in u_part2 or u_part3
+  function automatic bit on_switched_rail(input string scope);
+    for (int i = 0; i + 8 < scope.len(); i++)
+      if (scope.substr(i, i + 8) == ".u_part2." || scope.substr(i, i + 8) == ".u_part3.")
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Read a stuck-at fault given as PATH:ROW:BIT:VALUE
+  task automatic read_fault(input string spec, output string path, output int row,
+                            output int index, output bit value);
+    int    colon [3];
+    int    found;
+    string field;
+    found = 0;
+    for (int i = 0; i < spec.len() && found < 3; i++)
+      if (spec[i] == ":") begin
+        colon[found] = i;
+        found++;
+      end
+    if (found < 3) begin
+      $display("ERROR: cannot read the fault '%s', expected PATH:ROW:BIT:VALUE", spec);
+      path = "";
+      row = 0;
+      index = 0;
+      value = 1'b0;
+      return;
+    end
+    path = spec.substr(0, colon[0] - 1);
+    field = spec.substr(colon[0] + 1, colon[1] - 1);
+    row = field.atoi();
+    field = spec.substr(colon[1] + 1, colon[2] - 1);
+    index = field.atoi();
+    field = spec.substr(colon[2] + 1, spec.len() - 1);
+    value = field.atoi() != 0;
+  endtask
+
   // Count the flops that hold a known value
   // Flops with a reset must all be known once the reset has acted, so a few
   // of those that are not are named.
@@ -88,17 +150,67 @@ endmodule
 
 // Give each flop 20 ps from clock to output
 // The kit's models switch Q in the same time step as the clock edge, while
-// the partitions' RTL flops are clocked a few delta cycles later through the
-// clock gates. The delay keeps them from taking the value of an edge that
-// they should miss, whatever order Icarus evaluates the two in.
+// RTL flops elsewhere in the testbench are clocked a few delta cycles later
+// through the clock gates. The delay keeps them from taking the value of an
+// edge that they should miss, whatever order Icarus evaluates the two in.
+module crg_sim_flop #(
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
+) (out, cell_out, clock, data, scan_enable, scan_data);
+  output out;
+  input  cell_out, clock, data, scan_enable, scan_data;
+
+  reg state;
+
+  always @(cell_out)
+    state <= #20 cell_out;
+
+  assign out = state;
+
+  generate
+    if (IN_PARTITION) begin : g_rail
+      // Lose the value while VDD_SW is off
+      // A flop of u_part2 or u_part3 reads X from the rail's turn-off until
+      // its next clock edge, which is the first one after the turn-on. The
+      // kit's model inside keeps its old value, so the edge's value is taken
+      // from it afterwards even when it did not change.
+      bit switched;
+
+      initial switched = crg_watch.on_switched_rail($sformatf("%m"));
+
+      always begin
+        @(crg_watch.rail_off);
+        if (switched) begin
+          state = 1'bx;
+          @(posedge clock);
+          #20 state = cell_out;
+        end
+      end
+    end else begin : g_watch
+      always @(state)
+        if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
+          crg_watch.report($sformatf("%m"), $sformatf("%b", state));
+
+      // Check the value taken at each clock edge
+      always @(posedge clock)
+        if (crg_watch.inputs_armed && crg_watch.unknown({scan_enable, scan_enable ? scan_data : data}))
+          crg_watch.report($sformatf("%m input"), $sformatf("D %b SE %b SI %b", data, scan_enable, scan_data));
+
+      always @(crg_watch.census)
+        crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+    end
+  endgenerate
+endmodule
+
+// Kit flops with the delay
 module crg_sim_DFFHQNx1 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
 
   wire cell_out;
-  reg  state;
 
   DFFHQNx1_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -106,28 +218,24 @@ module crg_sim_DFFHQNx1 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (1'b0),
+    .scan_data   (1'b0)
+  );
 endmodule
 
-// Other drive strengths
 module crg_sim_DFFHQNx2 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
 
   wire cell_out;
-  reg  state;
 
   DFFHQNx2_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -135,27 +243,24 @@ module crg_sim_DFFHQNx2 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (1'b0),
+    .scan_data   (1'b0)
+  );
 endmodule
 
 module crg_sim_DFFHQNx3 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
 
   wire cell_out;
-  reg  state;
 
   DFFHQNx3_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -163,27 +268,24 @@ module crg_sim_DFFHQNx3 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (1'b0),
+    .scan_data   (1'b0)
+  );
 endmodule
 
 module crg_sim_DFFHQx4 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (Q, D, CLK);
   output Q;
   input  D, CLK;
 
   wire cell_out;
-  reg  state;
 
   DFFHQx4_ASAP7_75t_R u_cell (
     .Q      (cell_out),
@@ -191,28 +293,25 @@ module crg_sim_DFFHQx4 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign Q = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (Q),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (1'b0),
+    .scan_data   (1'b0)
+  );
 endmodule
 
-// Scan flops of the final netlist
+// Scan flops of the final netlists
 module crg_sim_SDFHx1 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
 
   wire cell_out;
-  reg  state;
 
   SDFHx1_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -222,27 +321,24 @@ module crg_sim_SDFHx1 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (SE),
+    .scan_data   (SI)
+  );
 endmodule
 
 module crg_sim_SDFHx2 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
 
   wire cell_out;
-  reg  state;
 
   SDFHx2_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -252,27 +348,24 @@ module crg_sim_SDFHx2 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (SE),
+    .scan_data   (SI)
+  );
 endmodule
 
 module crg_sim_SDFHx3 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
 
   wire cell_out;
-  reg  state;
 
   SDFHx3_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -282,27 +375,24 @@ module crg_sim_SDFHx3 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (SE),
+    .scan_data   (SI)
+  );
 endmodule
 
 module crg_sim_SDFHx4 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
 
   wire cell_out;
-  reg  state;
 
   SDFHx4_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -312,29 +402,25 @@ module crg_sim_SDFHx4 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (SE),
+    .scan_data   (SI)
+  );
 endmodule
-
 
 // Set and reset flop of the TAP
 module crg_sim_DFFASRHQNx1 #(
-  parameter bit HAS_RESET = 1'b0
+  parameter bit HAS_RESET = 1'b0,
+  parameter bit IN_PARTITION = 1'b0
 ) (QN, D, RESETN, SETN, CLK);
   output QN;
   input  D, RESETN, SETN, CLK;
 
   wire cell_out;
-  reg  state;
 
   DFFASRHQNx1_ASAP7_75t_R u_cell (
     .QN     (cell_out),
@@ -344,22 +430,21 @@ module crg_sim_DFFASRHQNx1 #(
     .CLK    (CLK)
   );
 
-  always @(cell_out)
-    state <= #20 cell_out;
-
-  assign QN = state;
-
-  always @(state)
-    if ((crg_watch.armed || HAS_RESET && crg_watch.reset_armed) && crg_watch.unknown(state))
-      crg_watch.report($sformatf("%m"), $sformatf("%b", state));
-
-  always @(crg_watch.census)
-    crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+    .out         (QN),
+    .cell_out    (cell_out),
+    .clock       (CLK),
+    .data        (D),
+    .scan_enable (1'b0),
+    .scan_data   (1'b0)
+  );
 endmodule
 
-// Watch the cell buffer RAM
+// Watch the cell buffer RAM, and give it a stuck cell on request
 // A write with an unknown enable, address or word, and read data that
-// changes to unknown, both leave unknown state in the top.
+// changes to unknown, both leave unknown state in the top. The plusarg
+// +stuck_ram=PATH:ROW:BIT:VALUE names the macro by its design path and
+// holds one bit of one word at VALUE after every write to that word.
 module crg_sim_fakeram7_64x256 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output [255:0] rd_out;
   input [5:0] addr_in;
@@ -377,6 +462,35 @@ module crg_sim_fakeram7_64x256 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
     .ce_in   (ce_in)
   );
 
+  bit     stuck = 1'b0;
+  string  path;
+  string  spec;
+  string  target;
+  int     row;
+  int     index;
+  bit     value;
+  reg [255:0] word;
+
+  initial begin
+    path = crg_watch.design_path($sformatf("%m"));
+    if ($value$plusargs("stuck_ram=%s", spec)) begin
+      crg_watch.read_fault(spec, target, row, index, value);
+      if (target == path) begin
+        stuck = 1'b1;
+        crg_watch.faults = crg_watch.faults + 1;
+        $display("Fault: %s word %0d bit %0d stuck at %0d", path, row, index, value);
+      end
+    end
+  end
+
+  always @(posedge clk)
+    if (stuck) begin
+      #1;
+      word = u_model.memory[row];
+      word[index] = value;
+      u_model.memory[row] = word;
+    end
+
   always @(rd_out)
     if (crg_watch.armed && crg_watch.unknown(rd_out))
       crg_watch.report($sformatf("%m.rd_out"), $sformatf("%h", rd_out));
@@ -387,9 +501,78 @@ module crg_sim_fakeram7_64x256 (rd_out, addr_in, we_in, wd_in, clk, ce_in);
       crg_watch.report($sformatf("%m write"), $sformatf("ce %b we %b address %b", ce_in, we_in, addr_in));
 endmodule
 
+// Bank macro of the partition netlist
+// The plusarg +stuck_regfile=PATH:ROW:BIT:VALUE gives one macro a stuck
+// cell as for the cell buffer. The macro of u_part2 or u_part3 loses its
+// words and its read register when VDD_SW goes off.
+module crg_sim_fakeregfile_128x64 (rdata_out, wdata_in, raddr_in, waddr_in, wmask_in, wen_in, ren_in, wclk, rclk);
+  output [63:0] rdata_out;
+  input [63:0] wdata_in;
+  input [6:0] raddr_in;
+  input [6:0] waddr_in;
+  input [63:0] wmask_in;
+  input wen_in;
+  input ren_in;
+  input wclk;
+  input rclk;
+
+  fakeregfile_128x64 u_model (
+    .rdata_out (rdata_out),
+    .wdata_in  (wdata_in),
+    .raddr_in  (raddr_in),
+    .waddr_in  (waddr_in),
+    .wmask_in  (wmask_in),
+    .wen_in    (wen_in),
+    .ren_in    (ren_in),
+    .wclk      (wclk),
+    .rclk      (rclk)
+  );
+
+  bit     stuck = 1'b0;
+  bit     switched;
+  string  path;
+  string  spec;
+  string  target;
+  int     row;
+  int     index;
+  bit     value;
+  reg [63:0] word;
+
+  initial begin
+    path = crg_watch.design_path($sformatf("%m"));
+    switched = crg_watch.on_switched_rail($sformatf("%m"));
+    if ($value$plusargs("stuck_regfile=%s", spec)) begin
+      crg_watch.read_fault(spec, target, row, index, value);
+      if (target == path) begin
+        stuck = 1'b1;
+        crg_watch.faults = crg_watch.faults + 1;
+        $display("Fault: %s row %0d bit %0d stuck at %0d", path, row, index, value);
+      end
+    end
+  end
+
+  always @(posedge wclk)
+    if (stuck) begin
+      #1;
+      word = u_model.memory[row];
+      word[index] = value;
+      u_model.memory[row] = word;
+    end
+
+  always begin
+    @(crg_watch.rail_off);
+    if (switched) begin
+      for (int i = 0; i < 128; i++)
+        u_model.memory[i] = {64{1'bx}};
+      u_model.rdata_out = {64{1'bx}};
+    end
+  end
+endmodule
+
 // Partition with forceable outputs
 // Icarus cannot force the partition's output variables, which its RTL
-// drives from processes, so the clamp check forces these nets instead.
+// drives from processes, so the clamp check forces these nets instead. The
+// partition inside is its RTL or its netlist.
 module crg_sim_crg_part (
   input  wire        clk,
   input  wire        rst_n,

@@ -70,6 +70,7 @@
   // data_x drives X on every data input whose valid or request is 0.
   logic         data_x = 1'b0;
   logic [3:0]   enq_targets = 4'b0000;
+  logic [7:0]   enq_classes [4] = '{8'hFF, 8'hFF, 8'hFF, 8'hFF};
   logic [3:0]   gnt_targets = 4'b0000;
   int           enq_percent = 0;
   int           gnt_percent = 0;
@@ -207,6 +208,15 @@
     return {part, 8'($urandom)};
   endfunction
 
+  // Pick a queue for a report, of a class that its partition takes
+  function automatic logic [9:0] pick_report_queue;
+    logic [9:0] qid;
+    qid = pick_queue(enq_targets);
+    while (!enq_classes[qid[9:8]][qid[2:0]])
+      qid[2:0] = 3'($urandom);
+    return qid;
+  endfunction
+
   // Offer enqueue reports
   logic [1:0] enq_taken;
   always @(posedge clk)
@@ -220,7 +230,7 @@
     end
     if (!valid && enq_targets != 0 && $urandom_range(99) < enq_percent) begin
       valid = 1'b1;
-      data = {pick_queue(enq_targets), 8'($urandom), 14'($urandom_range(16383))};
+      data = {pick_report_queue(), 8'($urandom), 14'($urandom_range(16383))};
     end
     if (!valid)
       data = data_x ? 'x : $urandom;
