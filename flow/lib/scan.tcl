@@ -343,13 +343,23 @@ proc stitch_scan_chains {chains buffer_cell} {
   }
 
   # Pair each synchronizer's first stage with its second
+  # The scan flop has only QN, so the stages are joined directly or through
+  # the inverter that restores the bit. Without following the inverter, the
+  # top's chain 16 ended on a first stage.
   set first_stage_of [dict create]
   set first_stages {}
   foreach inst $scan_insts {
     if {![string match *u_*sync* [$inst getName]]} {
       continue
     }
-    foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    set loads [[[$inst findITerm QN] getNet] getITerms]
+    foreach iterm $loads {
+      set gate [$iterm getInst]
+      if {[string match INV* [[$gate getMaster] getName]] && [[$gate findITerm Y] getNet] ne "NULL"} {
+        lappend loads {*}[[[$gate findITerm Y] getNet] getITerms]
+      }
+    }
+    foreach iterm $loads {
       set load [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "D" && [dict exists $flops $load] &&
           [string match *u_*sync* [$load getName]] &&

@@ -1,4 +1,4 @@
-# sutlej_crg flow timing through tied clock gates
+# sutlej_crg flow timing through tied clock gates, and slew repair
 
 # Time through clock gates whose enable is tied high
 # OpenSTA passes no rising edge through an ICG whose enable is a constant 1,
@@ -21,3 +21,10 @@ foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 foreach icg [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set_logic_dc [get_pins -of_objects $icg -filter "lib_pin_name == SE"]
 }
+
+# Repair slews to 250 ps in the flow
+# The kit's limit is 320 ps, which sign-off checks. Placement left BUFx5
+# cells driving 118 cell buffer read-mux inputs across the east column, which
+# estimated under the limit and extracted at 352 ps, so the flow repairs to a
+# tighter limit of its own.
+set_max_transition 250 [current_design]
