@@ -3,7 +3,7 @@ Sutlej-CRG integration
 
 ``sutlej_crg`` is the hardened Sutlej-CRG block, built in ASAP7 for 900 MHz.
 You place it as one macro of 532.278 x 178.610 um (sign-off run of the layout
-built by commit ``4a794b8``). It holds four copies of the partition
+built by commit ``fc40054``). It holds four copies of the partition
 ``crg_part`` in a row along its north side and a strip along its south side,
 which carries every signal pin. The queue manager connects on the west end of
 the strip (``iqm_``), the fabric interface on the east end (``fab_``), and the
@@ -14,10 +14,10 @@ block's request. Everything else is on VDD, and VSS is common.
 
 The ports, registers and word formats are given in the Sutlej-CRG interface,
 and the behaviour behind them in the Sutlej-CRG specification. This guide
-gives what the chip needs around the block. The layouts it describes are the
-top built by commit ``4a794b8`` on the partition built by commit ``ffa2137``.
-Each figure names the run that gave it, so that it can be renewed from a
-later run. Neither level is signed off yet (see Open items).
+gives what the chip needs around the block. The layouts it describes are
+those of both levels built by commit ``fc40054`` (run record Closure of both
+levels). Each figure names the run that gave it, so that it can be renewed
+from a later run. Neither level is signed off yet (see Open items).
 
 Pins
 ----
@@ -27,7 +27,7 @@ a partition on its lower layers. The supply pins are the bump pads on M9
 (see Supply bumps). The block's signals use M2 to M7 and its supplies reach
 M9, so keep your own routing off the block's outline.
 
-.. list-table:: Signal pins (layout built by commit ``4a794b8``)
+.. list-table:: Signal pins (layout built by commit ``fc40054``)
    :header-rows: 1
 
    * - Edge
@@ -54,7 +54,7 @@ Clocks
 The block has three clock pins, each on the south edge. They are
 asynchronous to each other.
 
-.. list-table:: Clock pins (positions from the layout built by commit ``4a794b8``)
+.. list-table:: Clock pins (positions from the layout built by commit ``fc40054``)
    :header-rows: 1
 
    * - Pin
@@ -78,26 +78,26 @@ asynchronous to each other.
      - x = 268.749 um, M3
      - test access port
 
-Every port budget counts from a reference arrival of its clock. The
-constraints state that budgets count from the mean clock arrival at the port
-registers, and they take that arrival from sign-off's ``at_mean_arrival``. It
-averages every register of the top on the clock, not only the port registers
-(the partitions and the RAMs are not counted), and sets each port's delay
-against the register nearest that mean at every corner. This mean is the
-reference.
+Every port budget counts from a reference register of its clock. At each
+corner the constraints take the clock arrival of every one of the top's own
+registers, midway between its early and late value, with the partitions and
+the macros left out. The register nearest the mean of these arrivals is the
+reference. The constraints find it with sign-off's ``at_mean_arrival``, and
+flat timing across both levels counts from the same register.
 
 Your registers that face the block must be clocked at the reference, that is,
-at the arrival of your clock at the block's pin plus the reference in the
-table below. The queue manager's registers on ``iqm_`` and the fabric
+at the arrival of your clock at the block's pin plus the reference arrival
+of the table below. The queue manager's registers on ``iqm_`` and the fabric
 interface's registers on ``fab_`` must match the ``clk`` reference. The
 register host must match the ``reg_clk`` reference, and the test controller
 the ``tap_tck`` reference. In clock tree terms, balance each clock pin of the
 block as a sink whose insertion is its reference.
 
 Every arrival counts from the clock edge at the block's pin, with the pin
-driven by ``BUFx2_ASAP7_75t_R`` as the constraints assume. The port
-registers lie close to the reference, and the latest ``clk`` sink lies well
-behind it.
+driven by ``BUFx2_ASAP7_75t_R`` as the constraints assume. The table gives
+the mean arrival of each clock, and at SS and FF the reference register lies
+within 0.1 ps of it (``make check-flat-timing``). The port registers lie close
+to the reference, and the latest ``clk`` sink lies well behind it.
 
 .. list-table:: Clock figures (ps)
    :header-rows: 1
@@ -108,66 +108,71 @@ behind it.
      - FF
      - Limit
      - Run
-   * - ``clk`` reference, the mean arrival at the top's registers
-     - 298.8
-     - 224.8
-     - 184.0
+   * - ``clk`` mean arrival at the top's own registers
+     - 325.8
+     - 244.4
+     - 199.4
      -
-     - sign-off run of the layout built by commit ``4a794b8``
-   * - ``reg_clk`` reference
-     - 70.3
-     - 50.7
-     - 40.0
+     - sign-off run of the layout built by commit ``fc40054``
+   * - ``reg_clk`` mean arrival
+     - 69.2
+     - 50.0
+     - 39.3
      -
-     - sign-off run of the layout built by commit ``4a794b8``
-   * - ``tap_tck`` reference
-     - 82.5
-     - 58.9
-     - 45.8
+     - sign-off run of the layout built by commit ``fc40054``
+   * - ``tap_tck`` mean arrival
+     - 81.1
+     - 57.9
+     - 45.0
      -
-     - sign-off run of the layout built by commit ``4a794b8``
-   * - ``clk`` port registers (457), farthest from the reference
-     - 34.0
-     - 29.6
-     - 27.6
+     - sign-off run of the layout built by commit ``fc40054``
+   * - ``clk`` port registers (449 in ``func``), farthest from the mean
+     - 48.5
+     - 40.5
+     - 36.1
      - 55.6
-     - sign-off run of the layout built by commit ``4a794b8``
-   * - ``reg_clk`` port registers (81), farthest from the reference
-     - 1.6
-     - 1.2
-     - 1.1
+     - sign-off run of the layout built by commit ``fc40054``
+   * - ``reg_clk`` port registers (81), farthest from the mean
+     - 1.9
+     - 1.7
+     - 1.7
      - 200
-     - sign-off run of the layout built by commit ``4a794b8``
-   * - ``tap_tck`` port registers (9), farthest from the reference
-     - 7.4
-     - 6.8
-     - 6.6
+     - sign-off run of the layout built by commit ``fc40054``
+   * - ``tap_tck`` port registers (9), farthest from the mean
+     - 6.9
+     - 6.0
+     - 5.6
      - 1,000
-     - sign-off run of the layout built by commit ``4a794b8``
+     - sign-off run of the layout built by commit ``fc40054``
    * - ``clk`` insertion, latest sink
-     - 460.1
-     - 336.1
-     - 269.0
+     - 402.7
+     - 306.2
+     - 253.0
      - 595
      - ``make check-clocks`` on the final netlists of the layouts built by
-       commits ``4a794b8`` and ``ffa2137`` (run record Top clock tree and
-       routing)
+       commit ``fc40054`` (run record Closure of both levels)
    * - ``clk`` skew across the block
-     - 188.6
-     - 133.6
-     - 104.5
+     - 82.5
+     - 68.5
+     - 60.9
      - 100
-     - ``make check-clocks``, as above (open)
+     - ``make check-clocks``, as above
+   * - Trunk to a partition clock pin, longest of the four
+     - 249.8
+     - 185.3
+     - 149.7
+     - 345
+     - ``make check-clocks``, as above
    * - Partition insertion from its clock pin, largest of the four
-     - 210.5
-     - 156.3
-     - 126.5
+     - 177.7
+     - 134.1
+     - 109.7
      - 350
      - ``make check-clocks``, as above
    * - ``reg_clk`` insertion, latest sink
-     - 79.0
-     - 56.7
-     - 44.5
+     - 78.3
+     - 56.5
+     - 44.6
      - 595
      - ``make check-clocks``, as above
 
@@ -242,16 +247,20 @@ TAP keeps its 10 ns. ``tap_tdo`` is launched on the falling edge of
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Every clock has 33 ps of setup uncertainty and 8 ps of hold uncertainty, with
 5% OCV. Setup is timed at SS and hold at FF. The sign-off run of the layout
-built by commit ``4a794b8`` met these budgets with +8.2 ps of setup slack and
-+4.4 ps of hold slack over every mode.
+built by commit ``fc40054`` met these budgets with +20.4 ps of setup slack and
++1.1 ps of hold slack over every mode. Flat timing across both levels met
+them with +7.4 ps of setup slack at SS and +1.1 ps of hold slack at FF
+(``make check-flat-timing``, run record Closure of both levels).
 
-Every functional port is registered beside its pin, with two exceptions.
+Every functional port is registered beside its pin, with one exception.
 ``pwr_sw_req`` passes an always-on OR gate with ``scan_mode`` after its
-register. In the layout built by commit ``4a794b8``, ``iqm_gnt0_ready`` and
-``iqm_gnt1_ready`` also drive the load enables of their grant output
-registers directly. The scan ports ``scan_in[15:0]`` and ``scan_out[15:0]``
-run straight to the partitions with no flop in the top, about 200 um to
-``u_part0`` and ``u_part3``.
+register. ``iqm_gnt0_ready`` and ``iqm_gnt1_ready`` end in the grant
+merger's two-entry skid buffers beside the ``iqm_`` pins, where each drives
+the load enable of its grant output register, and neither reaches the grant
+buffer. In flat timing ``iqm_gnt0_ready`` has the least setup slack of the
+block's inputs, +88.3 ps at SS (``make check-flat-timing``). The scan ports
+``scan_in[15:0]`` and ``scan_out[15:0]`` run straight to the partitions with
+no flop in the top, about 200 um to ``u_part0`` and ``u_part3``.
 
 Resets
 ------
@@ -421,7 +430,7 @@ the die, with 25 um pads. The first site is at (16.139, 14.305) um from the
 block's lower left corner. Each pad lands on the M9 straps of its rail under
 it. The counts below are those of the bump list ``signoff/sutlej_crg.bumps.toml``
 (written by ``make bumps`` from the top's floorplan), at which the sign-off
-run of the layout built by commit ``4a794b8`` fed the block's grid.
+run of the layout built by commit ``fc40054`` fed the block's grid.
 
 .. list-table:: Bumps on the 50 um array
    :header-rows: 1
@@ -451,11 +460,10 @@ the east half of the upper three rows, and the two cell buffer macros at the
 strip's east end each have a VDD site among their two nearest sites.
 
 Sign-off feeds the block's grid at these pads as ideal sources. The drop
-inside the block at 1.25 times the load is VDD 1.15%, VDD_SW 0.79% and VSS
-2.15% against a limit of 3% a rail (``make check-ir`` on the layouts built by
-commits ``4a794b8`` and ``ffa2137``, run record Top clock tree and routing,
-an estimate at the timer's default activity). The drop of your grid and
-package up to the bumps comes on top of these.
+inside the block at 1.25 times the workload's power is VDD 0.73%, VDD_SW
+0.47% and VSS 0.75% against a limit of 3% a rail (``make check-ir`` on the
+layouts built by commit ``fc40054``, run record Closure of both levels). The
+drop of your grid and package up to the bumps comes on top of these.
 
 Test
 ----
@@ -507,8 +515,7 @@ flops are on no chain.
      - 1,550
      - as shifted in
      - ``make check-scan`` on the final netlists of the layouts built by
-       commits ``4a794b8`` and ``ffa2137`` (run record Top clock tree and
-       routing)
+       commit ``fc40054`` (run record Closure of both levels)
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk``
      - 1,551
@@ -516,7 +523,7 @@ flops are on no chain.
      - ``make check-scan``, as above
    * - 16
      - ``clk``
-     - 4,867
+     - 5,353
      - inverted
      - ``make check-scan``, as above
    * - 17
@@ -637,39 +644,21 @@ Open items
 ----------
 
 These items are open, and each one can change the hand-off files or the
-figures above. They are also listed in ``signoff/pending``.
+figures above.
 
-- Neither level is signed off. The top's levels check fails because the
-  partition is not signed off, and the record check of both levels fails
-  because neither run is recorded in ``runs/signoff.csv`` yet.
-- The partition's clock pins reach 83.4 ps of slew at TT against 60 ps
-  (sign-off run of the layout built by commit ``ffa2137``). A partition
-  rebuilt to meet the slew missed setup by 11.9 ps on one endpoint (run
-  record Partition clock tree and routing). The next partition will bring
-  new partition files and a new balance of the top's clock, so the clock
-  figures above will change.
-- The top's DRC finds 740 M4.W.3 markers over the partitions' bank macros
-  (sign-off run of the layout built by commit ``4a794b8``). They come from
-  wide via arrays in the partition's macro grid, so your chip DRC will show
-  them until the partition's grid is changed.
-- 19 pins inside the top exceed the 320 ps slew limit at SS, the worst at
-  364 ps, because synthesis merged equal edge registers of neighbouring
-  partitions (sign-off run of the layout built by commit ``4a794b8``). None
-  of them is a block port.
-- The top's clock slew reaches 89.5 ps at TT at 6 flops of the enqueue
-  router against 60 ps (sign-off run of the layout built by commit
-  ``4a794b8``). ``make check-clocks`` measures 188.6 ps of skew across the
-  block at SS against 100 ps and partition trunks of 253 to 280 ps against
-  245 ps (run record Top clock tree and routing).
-- Flat timing across both levels (``make check-flat-timing``, run record Top
-  clock tree and routing) misses setup by 60.8 ps at SS on 37 paths from
-  ``iqm_gnt0_ready`` into the grant buffer's west read pointers. The same
-  paths pass the top's own sign-off, because the flat check takes the port
-  reference over the registers of both levels. The specification (RTL
-  freeze) describes a change to the grant merger that ends each
-  ``iqm_gntk_ready`` at the merger's own flops beside the pins, and the
-  layout built by commit ``4a794b8`` does not have it. Until a layout with
-  it is signed off, treat the 450 ps budget of ``iqm_gnt0_ready`` and
-  ``iqm_gnt1_ready`` as unproven.
+- Neither level is signed off. The partition's one open sign-off item is
+  its ``rtl`` check, which leaves 787 registers of the final netlist without
+  a partner and then finds 812 registers differing from the RTL, while
+  ``equiv`` proves that netlist equal to the synthesized one (run record
+  Closure of both levels). The item stands in ``signoff/pending`` as a fault
+  of the check, and it holds the top's ``levels`` check open.
+- In the top built by commit ``fc40054``, scan chain 16 ends on the first
+  stage of the ``pwr_sw_ack`` synchronizer, which sign-off's ``crossings``
+  check rejects. Sign-off's ``electrical`` check finds 66 pins over the
+  320 ps slew limit at SS, the worst at 389 ps, and 43 at TT, mostly inputs
+  of the cell buffer's read multiplexer behind one buffer from placement
+  (sign-off run of the layout built by commit ``fc40054``). The scripts of
+  commit ``11cb068`` fix both. A top built from them will bring new
+  hand-off files, a different chain 16 and new timing and clock figures.
 - ``make signoff`` has not been run end to end from a clean checkout. Each
   step was run on its own in the build folder.

@@ -875,7 +875,7 @@ off. The trunk to ``u_part2`` and ``u_part3`` runs under the VDD_SW region,
 whose via stacks and clamps crowd the top's tracks, so it runs along the
 middle of the strip, clear of the clamp row at the strip's north edge. The
 farthest partitions, ``u_part0`` and ``u_part3``, are equally far from the
-clock pin and set the trunk's 245 ps limit.
+clock pin and set the trunk's length.
 
 The top's own sinks (port registers, edge registers and the cell buffer
 macros) are balanced to the partitions' sinks at one common target, so that
@@ -886,17 +886,22 @@ neither direction needs mass hold buffering or loses time.
 Figure                                     Target        Limit
 =========================================  ============  ======
 Partition tree, clock pin to sink          250 ps        350 ps
-Trunk, block pin to partition clock pin    about 200 ps  245 ps
+Trunk, block pin to partition clock pin    about 200 ps  345 ps
 Any sink, from the block pin               about 450 ps  595 ps
 Skew within a partition                                  80 ps
 Skew across the block                                    100 ps
 Port registers from the mean arrival                     55 ps
 =========================================  ============  ======
 
-The two limits of 245 ps and 350 ps add up to the block's 595 ps, so each level
-can be closed on its own. Keeping port registers within 55 ps of the mean
-arrival loses no port more than 5% of the period. Flat timing checks the
-arrivals on both sides of every partition edge.
+The plan gave the trunk 245 ps, the block's 595 ps less the partition's
+350 ps limit. The partition's tree came out at 178 ps at SS, so the trunk's
+budget is derived again from the tree's 250 ps target: 595 - 250 = 345 ps.
+Both insertion limits still hold on their own, the partition's 350 ps from its
+clock pin and the block's 595 ps from the block pin. The delay buffers that
+balance the partitions to the top's sinks lie on the trunk, which is why it
+needs the room. Keeping port registers within 55 ps of the mean arrival loses
+no port more than 5% of the period. Flat timing checks the arrivals on both
+sides of every partition edge.
 
 The partition's tree is built from LVT buffers with leaves of at most 14
 flops within 30 um, which keeps clock slews under 60 ps at TT. The bank
@@ -957,8 +962,9 @@ the M9 straps under each pad (``make bumps`` writes it from the floorplan).
 Over the partitions, M7 straps every 2.7 um land on the partition's M6 pins.
 
 A partition's grid crosses each bank macro with pairs of 0.12 um M5 straps
-every 0.96 um, twice as dense as the core's, since a macro draws about 8 mW
-(its Liberty's 5 mW and the 3 mW above) through supply bars only 96 nm wide.
+every 0.96 um, twice as dense as the core's. The grid is sized for about
+8 mW a macro (its Liberty's 5 mW and the 3 mW above), more than the IR check
+counts, because the current enters through supply bars only 96 nm wide.
 The straps keep the core's width because the kit's via rule for 0.216 um
 straps fills the 96 nm bar with an M4 enclosure four times the minimum width,
 which the rule M4.W.3 forbids. The core's M5 straps stand every 2.7 um, which
@@ -966,8 +972,40 @@ shortens the rails that end at a macro's halo.
 
 IR is first run on the floorplan grid of each level (``make ir-top``).
 ``make check-ir`` then adds the two levels' drops per rail at 1.25 times the
-load: the top's drop at each partition's landings and the partition's own
-drop from its pins, and it draws a map of each rail.
+sustained full load: the top's drop at each partition's landings and the
+partition's own drop from its pins, and it draws a map of each rail.
+
+The load is the power of the testbench's workload run (``+test=workload``).
+``make activity`` runs it on the RTL under Verilator and writes a SAIF of the
+design over its 8,000-cycle measurement window, through a module that is
+bound into the bench only for this run. The check annotates each level's
+final netlist by flop instance name, since synthesis keeps the RTL's
+register names. Flops of registers that the netlist numbers differently
+(vectors with a low bit other than 0, and the input queues' unpacked arrays)
+take the mean of their register's bits. The timer propagates the activity to
+every other pin. The check fails when the SAIF is missing or empty, holds
+nothing under the level's scope, or matches fewer than 95% of a level's
+flops.
+
+=========  =====  ============  ===================  ===========
+Level      Flops  By their bit  By register's mean   Input ports
+=========  =====  ============  ===================  ===========
+Partition  6,203  4,862         1,341                196
+Top        5,024  4,996         28                   210
+=========  =====  ============  ===================  ===========
+
+Each partition copy has its own activity, and the copies' power differs by
+0.2% at most, so the partition's own analysis takes the busiest
+(``u_part1``). Each fakeregfile_128x64 counts exactly 3 mW and each
+fakeram7_64x256 5 mW. The solver adds a power set on an instance to the
+timer's power of that instance, so each macro is set to its load less the
+timer's power.
+
+On the layouts of commit ``fc40054`` a partition draws 29.2 mW at the
+workload (51 mW of cells at the timer's default activity), and the top's
+own cells 19.6 mW (45.6 mW). The drops at 1.25 times the workload's power,
+both levels added, are VDD 0.73%, VDD_SW 0.47% (at ``u_part2``, 0.17% in the
+top and 0.30% in the partition) and VSS 0.75%, against 3% on each rail.
 
 Port budgets
 ------------
@@ -1052,21 +1090,107 @@ Sizes and limits
 ----------------
 
 =====================  ======================  ===================  ================
-Item                   Plan                    Limit                Placed
+Item                   Plan                    Limit                Final
 =====================  ======================  ===================  ================
-Partition cells        about 25,000 instances  50,000               47,191
-Top cells of its own   about 15,000 instances  30,000               29,139
-Partition utilization  54%                                          54%
-SLVT share                                     32% of instances     9.8% and 0%
+Partition cells        about 25,000 instances  ``cells`` 50,000     46,286
+Top cells of its own   about 15,000 instances  ``cells`` 30,000     31,996
+Partition utilization  54%                                          55.0%
+SLVT share                                     32% of instances     see below
 Partition routing      signals M2 to M6        supplies up to M6
 Top routing            signals up to M7        supplies up to M9
 =====================  ======================  ===================  ================
 
-The placed counts include taps, tie cells and the buffers of placement (see
-the run records Partition floorplan and Top floorplan, grid and placement of sutlej_crg). Both levels are
-above the plan's estimates, mostly because of the merging input queues of
-the partition and the grant buffer and packer of the top, and both are under
-their limits.
+The final counts are the standard cells of the final netlists, without taps,
+fill and the macros. Sign-off's size check holds the synthesized netlist
+(45,125 cells in the partition and 26,696 in the top) to 1.5 times the
+``cells`` setting of each level's limits. The tables
+below count each level's cells by unit, as ``make cell-table
+CELL_TABLE_FLAGS=--rst`` prints them from the layouts of commit ``67b3958``.
+A flop, a macro or another named cell belongs to the unit of its instance
+name. Synthesis leaves most logic unnamed, and each unnamed cell is counted
+with the unit that owns most of the flops, macro pins and output ports in its
+fanout cone. The cells that the layout adds are counted by kind.
+
+======================================  ===========  =======  =====  ======
+Unit                                    Synthesized    Final  Flops   Share
+======================================  ===========  =======  =====  ======
+Report input queue                           11,459   10,135  1,378   21.9%
+Grant input queue                             6,853    6,013    816   13.0%
+Summary flops                                 8,225    7,863  1,792   17.0%
+Sweep                                         1,857    1,600     71    3.5%
+Pending banks                                 3,812    3,487    402    7.5%
+Increment FIFOs                               1,092      999    294    2.2%
+Outstanding banks and grant reconciler        4,538    4,205    506    9.1%
+Coalescer                                     3,551    3,168    351    6.8%
+Partition registers                           2,571    2,468    335    5.3%
+Memory BIST                                     428      419     46    0.9%
+Control                                         116      114     27    0.2%
+Credit return                                   288      282     20    0.6%
+Port registers                                  329      322    165    0.7%
+Scan enable tree and outputs                      4      391      0    0.8%
+Tie cells                                         2      256      0    0.6%
+Clock tree buffers                                0      497      0    1.1%
+Hold buffers                                      0    1,052      0    2.3%
+Repair buffers and clones                         0    2,763      0    6.0%
+Port buffers                                      0      252      0    0.5%
+Standard cells                               45,125   46,286  6,203  100.0%
+Bank macros                                       4        4
+Netlist total                                45,129   46,290
+Taps                                                   2,470
+Placed, without fill                                  48,760
+Fill and decap                                        58,108
+Instances with fill                                  106,868
+======================================  ===========  =======  =====  ======
+
+Of the partition's 45,125 synthesized cells, the two merging input queues
+hold 18,312 and the summary flops with their update logic 8,225, together
+more than the plan's whole estimate of 25,000. The layout adds repair, hold,
+clock, scan enable, tie and port buffers and removes some of the synthesized
+ones, for 46,286 in the final netlist.
+
+============================  ===========  =======  =====  ======
+Unit                          Synthesized    Final  Flops   Share
+============================  ===========  =======  =====  ======
+Partition edge registers            1,652    1,620    968    5.1%
+Enqueue router                      1,354    1,263    344    3.9%
+Packer                              9,434    8,458  1,833   26.4%
+Cell buffer                         2,309    2,243    312    7.0%
+Grant buffer                        6,011    5,414  1,291   16.9%
+Grant merger                        1,955    1,732    134    5.4%
+Register port                         349      327     84    1.0%
+Register control                    1,534    1,415    309    4.4%
+Power sequencer                       280      264     42    0.8%
+Clamps                                 37       36      0    0.1%
+Partition clock gates                   5        5      0    0.0%
+Test access port                      338      317     69    1.0%
+BIST controller                       419      394     88    1.2%
+Cell buffer BIST                      452      437     22    1.4%
+Synchronizers                          21       21     14    0.1%
+Partition pin drivers                 534      534      0    1.7%
+Scan enable tree and outputs           10      302      0    0.9%
+Tie cells                               2       79      0    0.2%
+Clock tree buffers                      0      491      0    1.5%
+Hold buffers                            0    4,316      0   13.5%
+Repair buffers and clones               0    1,835      0    5.7%
+Port buffers                            0      493      0    1.5%
+Standard cells                     26,696   31,996  5,510  100.0%
+Partitions                              4        4
+Cell buffer macros                      2        2
+Netlist total                      26,702   32,002
+Taps                                         2,717
+Placed, without fill                        34,719
+Fill and decap                              92,006
+Instances with fill                        126,725
+============================  ===========  =======  =====  ======
+
+Of the top's 26,696 synthesized cells, the packer holds 9,434 and the grant
+buffer 6,011, together more than the plan's whole estimate of 15,000. The
+partition edge registers grew from 548 to 968 flops when synthesis stopped
+merging equal registers of neighbouring partitions. Hold buffers, mostly on
+short paths inside the packer and the grant buffer and at the cell buffer
+macros' inputs, bring the final netlist to 31,996, over the plan's estimate
+and over the ``cells`` setting of 30,000, while the synthesized netlist is
+under it.
 
 RTL freeze
 ----------

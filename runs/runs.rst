@@ -31,15 +31,21 @@ crg_part, commit ffa2137               Route       6_final   +7.4       0       
 sutlej_crg, both cell buffers in R0    Top route   5_1_grt   --         --         --        5,164     --     --              --
 sutlej_crg, trial, western macro MY    Top route   6_final   +21.4      0          -0.2      0         0      4,137           not kept
 sutlej_crg, commit 4a794b8             Top route   6_final   +8.2       0          +4.4      0         0      4,310           31,403
+crg_part, macros on copied leaves      Closure     6_final   -11.9      -11.9      +6.8      0         0      not kept        not kept
+crg_part, commit fc40054               Closure     6_final   +7.4       0          +11.1     0         0      6,392           46,286
+sutlej_crg, trial, balanced leaves     Closure     5_1_grt   +26.0      0          +14.4     0         --     --              --
+sutlej_crg, commit fc40054             Closure     6_final   +20.4      0          +1.1      0         0      4,492           31,996
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The last partition run places 9.8% of its instances in SLVT and the last
-top run none, against the limit of 32%.
+The last partition run places 9.6% of its instances in SLVT and the last
+top run one instance, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
-Partition clock tree and routing (Route) and Top clock tree and routing
-(Top route). The first top routing run was stopped in global routing, and
+Partition clock tree and routing (Route), Top clock tree and routing
+(Top route) and Closure of both levels (Closure). The trial top of the
+Closure record was timed at global route with estimated parasitics, after
+its repair there. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the
 same database. The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same

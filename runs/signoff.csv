@@ -1,0 +1,48 @@
+name,figure,value
+crg_part,bench_cell_per_kcycle,250
+crg_part,bench_cycles,13255
+crg_part,bench_enq_per_kcycle,2000
+crg_part,bench_gnt_latency_cycles,4
+crg_part,bench_gnt_per_kcycle,2000
+crg_part,bench_one_bank_gnt_per_kcycle,1073.3
+crg_part,bench_one_class_enq_per_kcycle,2000
+crg_part,bench_one_queue_gnt_per_kcycle,2000
+crg_part,bench_same_bank_enq_per_kcycle,811.2
+crg_part,bench_window_end_ns,10933.4
+crg_part,bench_window_start_ns,2044.2
+crg_part,cell_area_um2,6392.46
+crg_part,core_area_um2,13808.7
+crg_part,die_area_um2,14321.2
+crg_part,excepted_endpoints,0
+crg_part,exceptions,8
+crg_part,hold_slack_ns,0.011084
+crg_part,period_ns,1.111
+crg_part,power_mw,47.0637
+crg_part,setup_slack_ns,0.00738
+crg_part,synth_cells,45125
+crg_part,timed_endpoints,38345
+crg_part,wire_length_um,331278
+sutlej_crg,bench_cell_per_kcycle,250
+sutlej_crg,bench_cycles,13255
+sutlej_crg,bench_enq_per_kcycle,2000
+sutlej_crg,bench_gnt_latency_cycles,4
+sutlej_crg,bench_gnt_per_kcycle,2000
+sutlej_crg,bench_one_bank_gnt_per_kcycle,1073.3
+sutlej_crg,bench_one_class_enq_per_kcycle,2000
+sutlej_crg,bench_one_queue_gnt_per_kcycle,2000
+sutlej_crg,bench_same_bank_enq_per_kcycle,811.2
+sutlej_crg,bench_window_end_ns,10933.4
+sutlej_crg,bench_window_start_ns,2044.2
+sutlej_crg,cell_area_um2,4492.48
+sutlej_crg,core_area_um2,91461.3
+sutlej_crg,die_area_um2,95070.2
+sutlej_crg,excepted_endpoints,1544
+sutlej_crg,exceptions,24
+sutlej_crg,hold_slack_ns,0.001055
+sutlej_crg,max_delays_ns,1.111
+sutlej_crg,period_ns,1.111
+sutlej_crg,power_mw,218.966
+sutlej_crg,setup_slack_ns,0.020422
+sutlej_crg,synth_cells,26696
+sutlej_crg,timed_endpoints,49921
+sutlej_crg,wire_length_um,365310

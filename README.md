@@ -10,18 +10,21 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-Both levels are routed to GDS and have had a whole sign-off run in every
-mode. Neither level is signed off yet: the open items are listed in
-`signoff/pending` and below. The RTL is frozen at commit `4a794b8`.
+Both levels are routed to GDS from the scripts of commit `fc40054` and have
+had a whole sign-off run in every mode and every project check. Neither level
+is signed off. The partition fails only sign-off's `rtl` check, which this
+project takes for a fault of the command (a `tool:` row in `signoff/pending`),
+and the top fails on two items that the scripts of commit `11cb068` fix, on a
+layout that was still being rebuilt when these figures were taken. The RTL is
+frozen at commit `4a794b8`, with one change after it: a skid buffer on each
+west grant port (specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the runs named beside them. The partition's come from its
-sign-off run on the layout built by commit `ffa2137` (run record Partition
-clock tree and routing), the top's from its sign-off run on the layout built
-by commit `4a794b8` with that partition's views (run record Top clock tree
-and routing). Timing is signoff's, with extracted parasitics, propagated
-clocks and 5% OCV, at SS for setup and FF for hold.
+Figures come from the runs named beside them, on the layouts built by the
+scripts of commit `fc40054` (run record Closure of both levels). Timing is
+sign-off's, with extracted parasitics, propagated clocks and 5% OCV, at SS
+for setup and FF for hold.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -29,64 +32,59 @@ clocks and 5% OCV, at SS for setup and FF for hold.
 | Grant rate | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
 | Request cell rate | 250 per kcycle | 250 per kcycle | bench `+test=workload` |
 | Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 and 17, partition 27 and 15 | run record Mutants at both levels |
-| Coverage, lines and branches | 90% | top 99.5% and 98.7%, partition 100% and 98.1% | signoff coverage check |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 and 17, partition 27 and 15 | sign-off runs |
+| Coverage, lines and branches | 90% | top 99.5% and 98.8%, partition 100% and 98.1% | sign-off runs |
 | Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 811 per kcycle | bench `+test=same_bank` |
-| Partition instances | about 25,000 (estimate), 50,000 limit | 46,536 placed cells | partition sign-off run |
-| Top instances of its own | about 15,000 (estimate), 30,000 limit | 31,403 placed cells | top sign-off run |
-| Partition utilization | 54% | 55.1% with taps and macros | partition sign-off run |
-| Setup slack, every mode | 0 | partition +7.4 ps, top +8.2 ps | sign-off runs |
-| Hold slack, every mode | 0 | partition +9.6 ps, top +4.4 ps | sign-off runs |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 460 ps from the pin at SS, 210 ps inside a partition | `make check-clocks` |
-| Clock skew | 80 ps in a partition, 100 ps across | 54 ps inside a partition, 189 ps across the block at SS (open) | `make check-clocks` |
-| Clock pin slew at TT | 60 ps | partition 83.4 ps (open), top 89.5 ps at 6 pins (open) | sign-off runs |
+| Partition cells | about 25,000 (estimate) | 45,125 synthesized, 46,286 final | `make cell-table` |
+| Top cells of its own | about 15,000 (estimate) | 26,696 synthesized, 31,996 final | `make cell-table` |
+| Outline | partition 14,620 um2, top 96,600 um2 | 14,321 and 95,070 um2 | sign-off goals |
+| Partition utilization | 54% | 55.0% | `make check-utilization` |
+| Setup slack, every mode | 0 | partition +7.4 ps, top +20.4 ps | sign-off runs |
+| Hold slack, every mode | 0 | partition +11.1 ps, top +1.1 ps | sign-off runs |
+| Flat timing across both levels | 0 | setup +7.4 ps, hold +1.1 ps | `make check-flat-timing` |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 177.7 ps and 402.7 ps at SS | `make check-clocks` |
+| Clock skew | 80 ps in a partition, 100 ps across | 20.0 ps and 82.5 ps at SS, macro clock pins included | `make check-clocks` |
+| Clock pin slew at TT | 60 ps | partition 22.4 ps, top 57.5 ps | sign-off runs |
 | Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | run record Top floorplan, grid and placement of sutlej_crg |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | run record Top floorplan, grid and placement of sutlej_crg |
-| SLVT share | at most 32% of instances | 9.4% in the partition, 0% in the top | `make check-utilization` |
-| Static IR drop per level | partition 0.4%, top 1.9% | partition 0.20%, top 0.85% | sign-off runs |
-| Static IR drop, both levels at 1.25 times load | 3% per rail | VDD 1.15%, VDD_SW 0.79%, VSS 2.15% (estimate at the timer's default activity) | `make check-ir` |
-| DRC, LVS, routing | no error beyond a stock block's | LVS and routing clean at both levels; DRC clean in the partition's 36 sampled windows, 740 M4.W.3 markers at the top (open) | sign-off runs |
+| SLVT share | at most 32% of instances | 9.6% in the partition, 0.0% in the top | `make check-utilization` |
+| Static IR drop per level | partition 0.4%, top 1.9% | partition 0.39%, top 0.85% | sign-off runs |
+| Static IR drop, both levels at 1.25 times the workload's power | 3% per rail | VDD 0.73%, VDD_SW 0.47%, VSS 0.75% | `make check-ir` |
+| DRC, LVS, routing | no error beyond a stock block's | clean at both levels (the partition's deck on 36 of 156 windows, the top's on 195 of 972) | sign-off runs |
 
 ## Status
 
-Closed: the specification, interface and review table (doc/), the protocol
-models (`make model`), the RTL of both levels (frozen), the self-checking
-testbench with its reference model, the mode constraints, and both levels
-through clock tree, routing, fill and GDS, with a whole sign-off run each.
+Closed since the first full pass: the partition's clock slew (macro clock
+pins on leaves of their own), its setup path (SLVT in setup repair and the
+ECO stage `5_3_eco`), the M4.W.3 markers of its macro grid, the top's clock
+balance (82.5 ps across the block against 188.6 ps), the west grant ready
+(skid buffer, flat timing passes), one port reference for flat timing and
+sign-off, the IR load from the workload's activity, and the top's merged edge
+registers. The power-off, four-state, BIST and scan simulations run on the
+final netlists of both levels, and a UPF check holds the power intent to the
+top's layout.
 
-Open, each with its figure in `signoff/pending`:
+Open, each in `signoff/pending` or below:
 
-- The partition's clock pins reach 83.4 ps of slew at TT against 60 ps. The
-  bank macros' 25 fF clock pins hung on flop leaves. The flow now gives each
-  macro a leaf of its own. A partition rebuilt so met the slew limit but
-  missed setup by 11.9 ps on one endpoint, so it is not the hand-off yet.
-- The top's DRC finds 740 M4.W.3 markers (an M4 shape whose width is an
-  even multiple of the minimum) over the partitions' bank macros. They come
-  from the wide M4-M5 via arrays that the partition's macro grid got with
-  its 0.216 um straps. The partition's own DRC ran on 36 sampled windows and
-  did not meet them.
-- 19 pins of the top exceed the 320 ps slew limit at SS (worst 364 ps).
-  Synthesis merged the equal edge registers of neighbouring partitions, so a
-  BUFx2 drives two partition pins 130 um apart.
-- The top's clock slew reaches 89.5 ps at TT at 6 flops of the enqueue
-  router, and `make check-clocks` measures 189 ps of skew across the block
-  at SS against 100 ps and trunks of 253 to 280 ps against 245 ps, the delay
-  buffers of the balance included.
-- The top's levels check fails because the partition is not signed off.
-- `make check-flat-timing` misses setup by 60.8 ps at SS on 37 input paths
-  from `iqm_gnt0_ready`, which pass the top's own sign-off run, because the
-  flat port reference differs from sign-off's. Hold and every path across a
-  partition edge pass.
-- Neither level's figures are recorded in `runs/signoff.csv` yet, so the
-  record check fails.
-- `make signoff` has not been run from a clean checkout end to end. Each
-  step was run on its own in the build folder, as the run records say.
+- The partition's `rtl` check leaves 787 registers of the final netlist
+  without a partner and then finds 812 differing, while `equiv` proves that
+  netlist equal to the synthesized one and the first pass's netlist of the
+  same synthesis passes `rtl`. It stands as a `tool:` row, and the top's
+  `levels` check fails on it.
+- On the layout of commit `fc40054`, the top's scan chain 16 ends on the first
+  stage of the `pwr_sw_ack` synchronizer (sign-off's `crossings`), because the
+  stitcher did not follow the inverter between the stages, and 43 to 66 pins
+  exceed the 320 ps slew limit, mostly cell buffer read-mux inputs behind one
+  BUFx5 from placement. Commit `11cb068` fixes both in the scripts, and the
+  top is being rebuilt on them.
+- `make signoff` has not run from a clean checkout in one invocation. Its
+  stages were run in the build cache, each stage redone when its inputs'
+  content changed, as the run record says. Both levels' figures of the runs
+  above are in `runs/signoff.csv`.
 
-The partition is about 46,500 placed cells against the plan's estimate of
-25,000, under its limit of 50,000. The top's synthesized netlist (25,707
-cells) is under its limit of 30,000, and clock, hold and repair buffers
-bring it to 31,403 placed against the estimate of 15,000. The block is about 217,000 cells rather
-than the 115,000 planned.
+The partition is 46,286 final cells against the plan's estimate of 25,000,
+and the top 31,996 against 15,000. The specification's section Sizes and
+limits counts both by unit.
 
 ## Hand-off
 
@@ -117,7 +115,9 @@ every `clk` port. `make handoff-check-views` compares one port of each
 interface class at SS, and `make handoff-check-views-bad` runs its bad case.
 The figures are in the run record Hand-off views of the top. No installed
 tool checks the design against the UPF (`make handoff-upf` shows OpenROAD's
-reader stopping at its first line).
+reader stopping at its first line), so `make check-upf` stands in: it reads
+the UPF, fails on any command it does not know, and holds the domains'
+supplies, the clamps and the switch ports to the top's final layout.
 
 ## Tools
 
@@ -135,18 +135,26 @@ partition's flow through global placement with its checks, the floorplan and
 scan check and its bad cases, the partition's views, the top's synthesis, and
 `signoff run --early` at both levels.
 
-`make signoff` builds every level to GDS, runs `signoff` at both levels, and
-then the project's own checks, each with its bad cases: the scan shift
-through all 18 chains (`check-scan`), the four-state run
-(`check-fourstate`), the power-off simulation of the pair
-(`check-clamps`), flat timing across both levels in every mode at SS and FF
-(`check-flat-timing`), clock insertion and skew (`check-clocks`), static IR
-over both levels with a map of each rail (`check-ir`), and utilization and
-SLVT share (`check-utilization`). It takes a few hours.
+`make signoff` builds every level to GDS, ECO stage included, runs
+`signoff` at both levels, and then the project's own checks, each with its
+bad cases: the scan shift through all 18 chains (`check-scan`), the
+four-state run (`check-fourstate`), the power-off simulation of the pair
+(`check-clamps`) and memory BIST through the TAP (`check-bist`), all on the
+final netlists of both levels, flat timing across both levels in every mode
+at SS and FF (`check-flat-timing`), clock insertion and skew
+(`check-clocks`), static IR over both levels at 1.25 times the workload's
+power with a map of each rail (`check-ir`), utilization and SLVT share
+(`check-utilization`) and the UPF against the layout (`check-upf`). It takes
+several hours at 8 threads, and a second invocation resumes from the build
+cache, since a stage is redone only when its inputs' content changes.
 
 | Command | What it does |
 |---|---|
 | `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
+| `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on setup misses, on the extracted routed database |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make cell-table` | cells of both levels by unit |
+| `make activity` | the workload's switching activity for the IR check |
 | `make views-part` | the partition's LEF, Liberty (one corner a session) and power views for the top |
 | `make bumps` | the bump list that sign-off feeds the top's grid at |
 | `make ir-top` | static IR drop of the top's floorplan grid at its bumps |
