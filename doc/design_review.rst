@@ -343,13 +343,12 @@ Every bench run passes with the change, with ``gnt_latency_cycles`` 4 and
        on the load enable of these same flops, so it does not remove these
        paths. The specification (RTL freeze) names only the read pointers.
      - serious
-     - Open. The rebuilt layout must show these endpoints passing. If they
-       still fail, the merger's registers must be held beside the west pins,
-       because a registered grant must advance at the edge at which it is
-       taken and the load enable therefore stays on the ready. The RTL
-       freeze paragraph should name both groups of endpoints.
-     - flat timing of the rebuilt layout at SS in ``func``, ``mbist`` and
-       ``pair_off`` (``make check-flat-timing``), not yet run
+     - No change. In the layout built by commit ``fc40054`` the worst input
+       path from an ``iqm_`` port has +88.3 ps of setup slack at SS in flat
+       timing, once both runs count from one reference register, so the
+       merger's registers need no placement constraint.
+     - ``make check-flat-timing`` in every mode at SS and FF (run record
+       Closure of both levels)
    * - F7
      - The specification (Grant path) says a grant is counted in
        ``GNT_FORWARDED`` at the edge at which the queue manager takes it. A

@@ -1209,4 +1209,12 @@ budget, which those paths missed. The merger now ends each ready in a
 two-entry skid buffer beside the ``iqm_`` pins and takes grants from the
 buffer by the state of its skid register alone (see Grant path). The change
 adds 33 flops to each west lane, so it is made in the RTL rather than as an
-ECO. ``crg_part`` is unchanged.
+ECO. ``crg_part`` is unchanged. Of the 37 endpoints that missed, 5 were the
+read pointers and 32 the data bits of lane 0's output register, whose load
+enable the ready still drives, because a registered grant must advance at the
+edge at which it is taken. In the layout rebuilt with the change, the worst
+``iqm_`` input path has +88.3 ps of setup slack in flat timing.
+
+The flow stage ``5_3_eco`` is part of every build, not an ECO in this sense.
+It swaps threshold flavours on the routed database of the frozen design and
+changes no function.

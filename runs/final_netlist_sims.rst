@@ -7,25 +7,26 @@ partition's final netlist, every kit cell on the kit's RVT Verilog model (an
 LVT or SLVT cell takes the RVT model of the same function), and the two
 macro models behind testbench wrappers. The runs below used Icarus Verilog
 13.0 on the netlists in the tables, which are named by their SHA-256 sums.
-The commit of the layout that wrote them is entered in the second table when
-this record is committed.
+They were first run on the layouts of commits ``4a794b8`` (top) and
+``ffa2137`` (partition), and then again, with the same cycle counts, checks
+and results, on the layouts of commit ``fc40054`` named here.
 
 ==========  ==========================  ===============  =========  ==============================
 Level       Netlist                     Flops (reset)    Kit gates  Blocks
 ==========  ==========================  ===============  =========  ==============================
-sutlej_crg  build/sutlej_crg/6_final.v  5,024 (1,317)    26,379     4 ``crg_part``,
+sutlej_crg  build/sutlej_crg/6_final.v  5,510 (1,321)    26,486     4 ``crg_part``,
                                                                     2 ``fakeram7_64x256``
-crg_part    build/crg_part/6_final.v    6,203 (2,926)    40,333     4 ``fakeregfile_128x64``
+crg_part    build/crg_part/6_final.v    6,203 (2,926)    40,083     4 ``fakeregfile_128x64``
 ==========  ==========================  ===============  =========  ==============================
 
 ==========  ================================================================  =============
 Level       SHA-256                                                           Layout commit
 ==========  ================================================================  =============
-sutlej_crg  f1a60ba26a88f9a4f9bae249c93075979220c6e13c9ffc34b6caff65f5931b14
-crg_part    92149222663cc9c701e3f2c598b6815c5490344b797e6d5c3ed658e94b6ddf68
+sutlej_crg  c77294a81bb0a374578c9e72db51dfd0279811668cd2be4d551d82280cb0d2ba  ``fc40054``
+crg_part    7076a44c16535112ce7323b1aba2f424ee2731b9ebd8361edaac9b6982bd96a2  ``fc40054``
 ==========  ================================================================  =============
 
-The simulation holds 217,547 cells and 18 macros. Icarus compiles them in 51
+The simulation holds 217,140 standard cells and 18 macros. Icarus compiles them in 51
 to 81 s with a peak of 4.0 GB and simulates 5 to 6 ``clk`` cycles a second
 in 2.0 GB, so each run is kept to a few thousand cycles.
 

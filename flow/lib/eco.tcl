@@ -64,6 +64,72 @@ foreach files $repair_mode_sdcs {
 }
 use_constraints $functional
 
+# Slow the cells of the last hold misses
+# A combinational cell on a path that misses hold is swapped to a slower
+# flavour of hold_swap_vts while its setup slack keeps 20 ps over the setup
+# margin, one cell a path in each pass. The swap keeps every wire, as those
+# for setup do.
+proc swap_hold_paths {flavours margin setup_margin} {
+  set swapped 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 1000 \
+      -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set progress 0
+    foreach path_end $ends {
+      foreach point [lreverse [get_property $path_end points]] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master] ||
+            [string match *clkbuf* [get_full_name $cell]]} {
+          continue
+        }
+        if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
+          continue
+        }
+        if {[get_property $pin slack_max] < $setup_margin + 20.0} {
+          continue
+        }
+        set slower {}
+        foreach vt $flavours {
+          set slower [get_lib_cells -quiet */${base}_ASAP7_75t_$::vt_suffix($vt)]
+          if {$slower ne ""} {
+            break
+          }
+        }
+        if {$slower eq ""} {
+          continue
+        }
+        replace_cell $cell [lindex $slower 0]
+        incr swapped
+        set progress 1
+        break
+      }
+    }
+    puts "ECO: hold pass $pass, [llength $ends] endpoints under $margin ps, $swapped swaps so far"
+    if {!$progress} {
+      break
+    }
+  }
+}
+if {[info exists hold_swap_vts]} {
+  foreach vt $hold_swap_vts {
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_$vt_suffix($vt)]
+  }
+  swap_hold_paths $hold_swap_vts $eco_hold_margin $eco_setup_margin
+  foreach files $repair_mode_sdcs {
+    use_constraints $files
+    swap_hold_paths $hold_swap_vts $eco_hold_margin $eco_setup_margin
+  }
+  use_constraints $functional
+}
+
 # Collect the swaps
 set swaps {}
 foreach inst [[ord::get_db_block] getInsts] {
