@@ -184,6 +184,24 @@ check-bist            pass     March C- on 18 macros, TAP fail bits 00000
 check-clamps          CLAMPS   see the run record Final netlist simulations
 ====================  =======  ==========================================================
 
+IR maps
+-------
+
+``make check-ir`` drew these maps of the top's drop on each rail at 1.25
+times the workload's power, on the layouts of commit ``fc40054``. The worst
+drops, with the partition's own drop added where it lands, were VDD 0.73%
+(in the top's own cells), VDD_SW 0.47% (``u_part2``, 0.17% in the top and
+0.30% in the partition) and VSS 0.75% (in the top's own cells), against 3%.
+
+.. image:: img/sutlej_crg_ir_VDD.png
+   :alt: Static drop of VDD over the top
+
+.. image:: img/sutlej_crg_ir_VDD_SW.png
+   :alt: Static drop of VDD_SW over the pair
+
+.. image:: img/sutlej_crg_ir_VSS.png
+   :alt: Static drop of VSS over the top
+
 Not done
 --------
 

@@ -65,10 +65,12 @@ foreach files $repair_mode_sdcs {
 use_constraints $functional
 
 # Slow the cells of the last hold misses
-# A combinational cell on a path that misses hold is swapped to a slower
-# flavour of hold_swap_vts while its setup slack keeps 20 ps over the setup
-# margin, one cell a path in each pass. The swap keeps every wire, as those
-# for setup do.
+# A cell on a path that misses hold, its launching flop included, is swapped
+# to a slower flavour of hold_swap_vts while its setup slack keeps 20 ps over
+# the setup margin, one cell a path in each pass. Clock gates and clock
+# buffers are left alone. The swap keeps every wire, as those for setup do.
+# On the top's routed cell buffer inputs the two gates of a path gave 9 of
+# the 12 ps missing, so the launching flop may take the rest.
 proc swap_hold_paths {flavours margin setup_margin} {
   set swapped 0
   for {set pass 0} {$pass < 6} {incr pass} {
@@ -86,8 +88,7 @@ proc swap_hold_paths {flavours margin setup_margin} {
         }
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[string match SDF* $master] || [string match DFF* $master] || [string match ICG* $master] ||
-            [string match *clkbuf* [get_full_name $cell]]} {
+        if {[string match ICG* $master] || [string match *clkbuf* [get_full_name $cell]]} {
           continue
         }
         if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
