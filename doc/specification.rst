@@ -1093,7 +1093,7 @@ Sizes and limits
 Item                   Plan                    Limit                Final
 =====================  ======================  ===================  ================
 Partition cells        about 25,000 instances  ``cells`` 50,000     46,286
-Top cells of its own   about 15,000 instances  ``cells`` 30,000     31,996
+Top cells of its own   about 15,000 instances  ``cells`` 30,000     33,537
 Partition utilization  54%                                          55.0%
 SLVT share                                     32% of instances     see below
 Partition routing      signals M2 to M6        supplies up to M6
@@ -1105,7 +1105,8 @@ fill and the macros. Sign-off's size check holds the synthesized netlist
 (45,125 cells in the partition and 26,696 in the top) to 1.5 times the
 ``cells`` setting of each level's limits. The tables
 below count each level's cells by unit, as ``make cell-table
-CELL_TABLE_FLAGS=--rst`` prints them from the layouts of commit ``67b3958``.
+CELL_TABLE_FLAGS=--rst`` prints them from the partition's layout of commit
+``fc40054`` and the top's of commit ``990ad18``.
 A flop, a macro or another named cell belongs to the unit of its instance
 name. Synthesis leaves most logic unnamed, and each unnamed cell is counted
 with the unit that owns most of the flops, macro pins and output ports in its
@@ -1151,36 +1152,36 @@ ones, for 46,286 in the final netlist.
 ============================  ===========  =======  =====  ======
 Unit                          Synthesized    Final  Flops   Share
 ============================  ===========  =======  =====  ======
-Partition edge registers            1,652    1,620    968    5.1%
-Enqueue router                      1,354    1,263    344    3.9%
-Packer                              9,434    8,458  1,833   26.4%
-Cell buffer                         2,309    2,243    312    7.0%
-Grant buffer                        6,011    5,414  1,291   16.9%
-Grant merger                        1,955    1,732    134    5.4%
+Partition edge registers            1,652    1,620    968    4.8%
+Enqueue router                      1,354    1,263    344    3.8%
+Packer                              9,434    8,458  1,833   25.2%
+Cell buffer                         2,309    2,243    312    6.7%
+Grant buffer                        6,011    5,414  1,291   16.1%
+Grant merger                        1,955    1,731    134    5.2%
 Register port                         349      327     84    1.0%
-Register control                    1,534    1,415    309    4.4%
+Register control                    1,534    1,415    309    4.2%
 Power sequencer                       280      264     42    0.8%
 Clamps                                 37       36      0    0.1%
 Partition clock gates                   5        5      0    0.0%
-Test access port                      338      317     69    1.0%
+Test access port                      338      317     69    0.9%
 BIST controller                       419      394     88    1.2%
-Cell buffer BIST                      452      437     22    1.4%
+Cell buffer BIST                      452      437     22    1.3%
 Synchronizers                          21       21     14    0.1%
-Partition pin drivers                 534      534      0    1.7%
+Partition pin drivers                 534      534      0    1.6%
 Scan enable tree and outputs           10      302      0    0.9%
 Tie cells                               2       79      0    0.2%
-Clock tree buffers                      0      491      0    1.5%
-Hold buffers                            0    4,316      0   13.5%
-Repair buffers and clones               0    1,835      0    5.7%
-Port buffers                            0      493      0    1.5%
-Standard cells                     26,696   31,996  5,510  100.0%
+Clock tree buffers                      0      503      0    1.5%
+Hold buffers                            0    4,970      0   14.8%
+Repair buffers and clones               0    2,716      0    8.1%
+Port buffers                            0      488      0    1.5%
+Standard cells                     26,696   33,537  5,510  100.0%
 Partitions                              4        4
 Cell buffer macros                      2        2
-Netlist total                      26,702   32,002
+Netlist total                      26,702   33,543
 Taps                                         2,717
-Placed, without fill                        34,719
-Fill and decap                              92,006
-Instances with fill                        126,725
+Placed, without fill                        36,260
+Fill and decap                              92,548
+Instances with fill                        128,808
 ============================  ===========  =======  =====  ======
 
 Of the top's 26,696 synthesized cells, the packer holds 9,434 and the grant
@@ -1188,9 +1189,9 @@ buffer 6,011, together more than the plan's whole estimate of 15,000. The
 partition edge registers grew from 548 to 968 flops when synthesis stopped
 merging equal registers of neighbouring partitions. Hold buffers, mostly on
 short paths inside the packer and the grant buffer and at the cell buffer
-macros' inputs, bring the final netlist to 31,996, over the plan's estimate
-and over the ``cells`` setting of 30,000, while the synthesized netlist is
-under it.
+macros' inputs, and the repair buffers of the flow's 250 ps slew target bring
+the final netlist to 33,537, over the plan's estimate and over the ``cells``
+setting of 30,000, while the synthesized netlist is under it.
 
 RTL freeze
 ----------

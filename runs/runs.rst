@@ -35,10 +35,11 @@ crg_part, macros on copied leaves      Closure     6_final   -11.9      -11.9   
 crg_part, commit fc40054               Closure     6_final   +7.4       0          +11.1     0         0      6,392           46,286
 sutlej_crg, trial, balanced leaves     Closure     5_1_grt   +26.0      0          +14.4     0         --     --              --
 sutlej_crg, commit fc40054             Closure     6_final   +20.4      0          +1.1      0         0      4,492           31,996
+sutlej_crg, commit 990ad18             Closure     6_final   +7.1       0          +4.8      0         0      4,621           33,537
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 9.6% of its instances in SLVT and the last
-top run one instance, against the limit of 32%.
+top run none, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),

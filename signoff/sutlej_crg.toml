@@ -133,3 +133,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in at floorplan and stitched after global placement, so the RTL ties the top's chains 16 and 17 low and leaves their inputs unread"
+
+# Registers that synthesis folds
+[[retimed]]
+registers = ["u_packer.candidate_queue*"]
+reason = "bits 9:8 of each packer lane's candidate_queue are loaded only with the lane's own partition number and have no reset, so synthesis holds them as constants and the bits that are 1 (18, 29, 38, 39) have no flop"
