@@ -153,7 +153,7 @@ cache, since a stage is redone only when its inputs' content changes.
 | Command | What it does |
 |---|---|
 | `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
-| `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on setup misses, on the extracted routed database |
+| `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on setup misses, and at the top on its last hold misses, on the extracted routed database |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make cell-table` | cells of both levels by unit |
 | `make activity` | the workload's switching activity for the IR check |
