@@ -1095,7 +1095,7 @@ Item                   Plan                    Limit                Final
 Partition cells        about 25,000 instances  ``cells`` 50,000     46,286
 Top cells of its own   about 15,000 instances  ``cells`` 30,000     33,537
 Partition utilization  54%                                          55.0%
-SLVT share                                     32% of instances     see below
+SLVT share                                     32% of instances     9.6% and 0.0%
 Partition routing      signals M2 to M6        supplies up to M6
 Top routing            signals up to M7        supplies up to M9
 =====================  ======================  ===================  ================
