@@ -156,3 +156,37 @@ the behaviour that the rules describe, from their own lists of ports.
      - none
    * - Port states, and the PST with ALL_ON and PAIR_OFF
      - sign-off timing of the modes func and pair_off
+
+The same power intent is now read against the top's final layout by
+``make check-upf``, an own check that fails on any UPF command it does not
+know. It passes on the top of commit ``990ad18`` (13 checks, 34 clamps, the
+pair on VDD_SW), and ten bad cases fail it.
+
+Final layouts
+-------------
+
+``make handoff`` and ``make handoff-check-views`` ran again on the partition
+of commit ``fc40054`` and the top of commit ``990ad18``. The check passed.
+Its table, in ps at SS in ``func``, gives the view's slack with its budgets
+moved to the layout's reference register.
+
+==========  =======================  ======  ========  ========  ========  ==========
+Class       Port                     Check   Layout    View      Moved     Difference
+==========  =======================  ======  ========  ========  ========  ==========
+fab_in      ``fab_gnt_data[18]``     hold    229.1     -43.3     266.9     +37.8
+fab_in      ``fab_gnt_data[18]``     setup   107.6     499.4     137.8     +30.2
+fab_out     ``fab_req_data[131]``    hold    247.0     572.8     262.6     +15.6
+fab_out     ``fab_req_data[131]``    setup   219.3     -132.6    229.0     +9.7
+iqm_in      ``iqm_gnt1_ready``       hold    49.5      -230.9    79.3      +29.8
+iqm_in      ``iqm_gnt1_ready``       setup   78.8      465.5     103.9     +25.1
+iqm_out     ``iqm_gnt1_data[19]``    hold    250.4     574.2     264.0     +13.6
+iqm_out     ``iqm_gnt1_data[19]``    setup   122.6     -229.4    132.2     +9.6
+reg_in      ``reg_wdata[22]``        hold    57.8      21.3      70.3      +12.5
+reg_in      ``reg_wdata[22]``        setup   1438.2    1504.4    1442.9    +4.7
+reg_out     ``reg_rdata[28]``        hold    144.3     197.9     148.9     +4.6
+reg_out     ``reg_rdata[28]``        setup   1389.9    1336.7    1398.2    +8.3
+==========  =======================  ======  ========  ========  ========  ==========
+
+The limit on the difference is 55.6 ps on ``clk`` and 200 ps on ``reg_clk``.
+The view stays optimistic by 4.6 to 37.8 ps, for the reasons given above.
+

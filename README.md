@@ -81,8 +81,8 @@ Open, each in `signoff/pending` or below:
   stages were run in the build cache, each stage redone when its inputs'
   content changed, as the run record says. Both levels' figures of the runs
   above are in `runs/signoff.csv`.
-- Release 1.0 waits for both levels to sign off, and `make handoff` has not
-  been run on the final layouts.
+- Release 1.0 waits for both levels to sign off. `make handoff` and its view
+  check ran on the final layouts (run record Hand-off views of the top).
 
 The partition is 46,286 final cells against the plan's estimate of 25,000,
 and the top 33,537 against 15,000. The specification's section Sizes and
