@@ -201,11 +201,13 @@ SIGNOFF_STEPS = signoff-part signoff-top $(OWN_CHECKS)
 
 layouts: gds-part views-part gds-top
 
+# Give SIGNOFF_ARGS=--record to renew the run table's figures
+SIGNOFF_ARGS ?=
 signoff-part: gds-part
-	signoff run -j $(THREADS) signoff/crg_part.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/crg_part.toml
 
 signoff-top: gds-top
-	signoff run -j $(THREADS) signoff/sutlej_crg.toml
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg.toml
 
 signoff: layouts
 	@failed=""; \

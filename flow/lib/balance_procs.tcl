@@ -139,6 +139,34 @@ proc split_spread_leaves {leaves max_diameter} {
     set inst [$block findInst $leaf]
     set output [$inst findITerm Y]
     set net [$output getNet]
+
+    # Take repair buffers off the leaf
+    # A wire buffer that repair put on a long leaf net would be grouped at
+    # its own place, and a split leaf there then drove its flops from 80 um
+    # away with a 65 ps edge. Its loads join the leaf and are grouped where
+    # they stand.
+    foreach iterm [$net getITerms] {
+      set sink_inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || ![string match wire* [$sink_inst getName]]} {
+        continue
+      }
+      set wire_net [[$sink_inst findITerm Y] getNet]
+      set loads {}
+      foreach load [$wire_net getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          lappend loads $load
+        }
+      }
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      puts [format "Clock: repair buffer %s taken off %s, its %d loads moved to the leaf" \
+        [$sink_inst getName] $leaf [llength $loads]]
+      odb::dbInst_destroy $sink_inst
+      odb::dbNet_destroy $wire_net
+    }
+
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal] || [$iterm getIoType] eq "INPUT"} {
