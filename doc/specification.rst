@@ -1106,7 +1106,7 @@ fill and the macros. Sign-off's size check holds the synthesized netlist
 ``cells`` setting of each level's limits. The tables
 below count each level's cells by unit, as ``make cell-table
 CELL_TABLE_FLAGS=--rst`` prints them from the partition's layout of commit
-``fc40054`` and the top's of commit ``990ad18``.
+``fc40054`` and the top's of commit ``233d806``.
 A flop, a macro or another named cell belongs to the unit of its instance
 name. Synthesis leaves most logic unnamed, and each unnamed cell is counted
 with the unit that owns most of the flops, macro pins and output ports in its
@@ -1170,18 +1170,18 @@ Synchronizers                          21       21     14    0.1%
 Partition pin drivers                 534      534      0    1.6%
 Scan enable tree and outputs           10      302      0    0.9%
 Tie cells                               2       79      0    0.2%
-Clock tree buffers                      0      503      0    1.5%
-Hold buffers                            0    4,970      0   14.8%
-Repair buffers and clones               0    2,716      0    8.1%
+Clock tree buffers                      0      515      0    1.5%
+Hold buffers                            0    4,967      0   14.8%
+Repair buffers and clones               0    2,729      0    8.1%
 Port buffers                            0      488      0    1.5%
-Standard cells                     26,696   33,537  5,510  100.0%
+Standard cells                     26,696   33,559  5,510  100.0%
 Partitions                              4        4
 Cell buffer macros                      2        2
-Netlist total                      26,702   33,543
+Netlist total                      26,702   33,565
 Taps                                         2,717
-Placed, without fill                        36,260
-Fill and decap                              92,548
-Instances with fill                        128,808
+Placed, without fill                        36,282
+Fill and decap                              92,721
+Instances with fill                        129,003
 ============================  ===========  =======  =====  ======
 
 Of the top's 26,696 synthesized cells, the packer holds 9,434 and the grant
@@ -1190,7 +1190,7 @@ partition edge registers grew from 548 to 968 flops when synthesis stopped
 merging equal registers of neighbouring partitions. Hold buffers, mostly on
 short paths inside the packer and the grant buffer and at the cell buffer
 macros' inputs, and the repair buffers of the flow's 250 ps slew target bring
-the final netlist to 33,537, over the plan's estimate and over the ``cells``
+the final netlist to 33,559, over the plan's estimate and over the ``cells``
 setting of 30,000, while the synthesized netlist is under it.
 
 RTL freeze

@@ -192,8 +192,9 @@ wires``), with setup at +7.1 ps. The top's sign-off run on this layout passed
     note: 4 registers of the RTL have no partner: u_packer.candidate_queue[18], [38], [29], [39]
 
 The three flops are fed by ``wire6877``, a repair buffer beside the split
-leaf ``clkbuf_leaf_378_clk_split_0``, which legalization put at x = 391 um,
-80 um west of the flops, beside the cell buffer macros. The four registers
+leaf ``clkbuf_leaf_378_clk_split_0`` at x = 391 um, 80 um west of the flops,
+beside the cell buffer macros (section Split leaf at its flops gives the
+cause). The four registers
 are bits 9:8 of the packer's ``candidate_queue``, which are loaded only with
 the lane's own partition number and have no reset, so synthesis holds them as
 constants. The same synthesized netlist passed ``rtl`` on the earlier layout.
@@ -213,6 +214,56 @@ Crossings                                  pass            chain 16 fails   pass
 Final standard cells                       31,403          31,996           33,537
 Hold buffers in the final netlist          4,878           4,316            4,970
 =========================================  ==============  ===============  ===============
+
+Split leaf at its flops
+-----------------------
+
+The clock balance splits a leaf whose sinks lie more than 40 um apart and
+places the new leaf at the middle of the group that it takes. On the top of
+commit ``990ad18`` it read the sinks of ``clkbuf_leaf_378_clk`` as eleven
+flops at x = 254 um and one more sink at x = 391 um. That sink was
+``wire6877``, a buffer that repair had put on the leaf's long net toward three
+``u_cellbuf.sequence_number`` flops at x = 472 um. The split leaf therefore
+went to the buffer's place, and the buffer drove the flops from 80 um away::
+
+  Clock: clkbuf_leaf_378_clk split, 1 sinks moved to clkbuf_leaf_378_clk_split_0 at (391.0, 2.5)
+
+Legalization had not moved the leaf, as the record above first read it. The
+balance now takes such repair buffers off the leaf before it groups the
+sinks, so their loads are grouped where they stand (commit ``233d806``)::
+
+  Clock: repair buffer wire6877 taken off clkbuf_leaf_378_clk, its 3 loads moved to the leaf
+  Clock: clkbuf_leaf_378_clk split, 3 sinks moved to clkbuf_leaf_378_clk_split_0 at (473.6, 1.7)
+
+No other leaf carried a repair buffer. The new leaf came late (426.5 ps at
+the tree stage) and was lifted one level, as other late leaves are. At global
+route the worst clock pin slew at TT was 36.8 ps with estimated wires. The
+top was rebuilt from its clock tree stage, and the ECO stage found nothing to
+swap. ``make check-clocks`` on the final netlists gives 67.4 ps of skew
+across the block at SS, with every partition trunk between 241.7 and
+254.3 ps. Its sign-off run (``--record``) passed 28 checks, among them
+``clocks``, ``slack``, ``crossings``, ``rtl``, ``lvs``, ``drc``, ``ir``,
+``bench``, ``coverage`` and ``mutants``. Only ``levels`` stays open, on the
+partition's run::
+
+  PASS  clocks       44 of 44 items passed, 876 s
+  OPEN  levels       0 of 1 items passed, 0 s
+  SIGNOFF OPEN sutlej_crg (not signed off): 28 passed; open: levels
+
+=========================================  ===============  ===============
+Figure                                     Commit 990ad18   Commit 233d806
+=========================================  ===============  ===============
+Clock slew at TT, worst pin                65.1 ps          30.1 ps
+Pins over the slew limit                   3                0
+Clock skew across the block, SS            81.4 ps          67.4 ps
+Clock insertion from the pin, SS           437.6 ps         404.6 ps
+Setup slack, every mode                    +7.1 ps          +10.7 ps
+Hold slack, every mode                     +4.8 ps          +3.7 ps
+ECO swaps                                  3                0
+Final standard cells                       33,537           33,559
+Clock tree buffers                         503              515
+Hold buffers in the final netlist          4,970            4,967
+=========================================  ===============  ===============
 
 Own checks
 ----------

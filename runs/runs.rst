@@ -36,6 +36,7 @@ crg_part, commit fc40054               Closure     6_final   +7.4       0       
 sutlej_crg, trial, balanced leaves     Closure     5_1_grt   +26.0      0          +14.4     0         --     --              --
 sutlej_crg, commit fc40054             Closure     6_final   +20.4      0          +1.1      0         0      4,492           31,996
 sutlej_crg, commit 990ad18             Closure     6_final   +7.1       0          +4.8      0         0      4,621           33,537
+sutlej_crg, commit 233d806             Closure     6_final   +10.7      0          +3.7      0         0      4,624           33,559
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 9.6% of its instances in SLVT and the last

@@ -33,16 +33,16 @@ sutlej_crg,bench_one_queue_gnt_per_kcycle,2000
 sutlej_crg,bench_same_bank_enq_per_kcycle,811.2
 sutlej_crg,bench_window_end_ns,10933.4
 sutlej_crg,bench_window_start_ns,2044.2
-sutlej_crg,cell_area_um2,4621.45
+sutlej_crg,cell_area_um2,4624.15
 sutlej_crg,core_area_um2,91461.3
 sutlej_crg,die_area_um2,95070.2
 sutlej_crg,excepted_endpoints,1544
 sutlej_crg,exceptions,24
-sutlej_crg,hold_slack_ns,0.004842
+sutlej_crg,hold_slack_ns,0.003733
 sutlej_crg,max_delays_ns,1.111
 sutlej_crg,period_ns,1.111
-sutlej_crg,power_mw,219.186
-sutlej_crg,setup_slack_ns,0.007098
+sutlej_crg,power_mw,219.161
+sutlej_crg,setup_slack_ns,0.010733
 sutlej_crg,synth_cells,26696
 sutlej_crg,timed_endpoints,49921
-sutlej_crg,wire_length_um,368937
+sutlej_crg,wire_length_um,368641

@@ -12,18 +12,18 @@ macros.
 
 Both levels are routed to GDS and have had a sign-off run in every mode and
 every project check: the partition from the scripts of commit `fc40054` and
-the top from those of commit `990ad18`, whose stage stamps equal the
+the top from those of commit `233d806`, whose stage stamps equal the
 layouts'. Neither level is signed off. The partition fails only sign-off's
 `rtl` check, which this project takes for a fault of the command (a `tool:`
-row in `signoff/pending`), and the top's `levels` check follows from it. The
-top also misses the clock slew limit at 3 of its 5,510 clock pins. The RTL is
+row in `signoff/pending`). The top passes every check but `levels`, which
+follows from the partition's run. The RTL is
 frozen at commit `4a794b8`, with one change after it: a skid buffer on each
 west grant port (specification, RTL freeze).
 
 ## Targets and results
 
 Figures come from the runs named beside them, on the partition built by the
-scripts of commit `fc40054` and the top built by those of commit `990ad18`
+scripts of commit `fc40054` and the top built by those of commit `233d806`
 on that partition's views (run record Closure of both levels). Timing is
 sign-off's, with extracted parasitics, propagated clocks and 5% OCV, at SS
 for setup and FF for hold.
@@ -38,15 +38,15 @@ for setup and FF for hold.
 | Coverage, lines and branches | 90% | top 99.5% and 98.8%, partition 100% and 98.1% | sign-off runs |
 | Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 811 per kcycle | bench `+test=same_bank` |
 | Partition cells | about 25,000 (estimate) | 45,125 synthesized, 46,286 final | `make cell-table` |
-| Top cells of its own | about 15,000 (estimate) | 26,696 synthesized, 33,537 final | `make cell-table` |
+| Top cells of its own | about 15,000 (estimate) | 26,696 synthesized, 33,559 final | `make cell-table` |
 | Outline | partition 14,620 um2, top 96,600 um2 | 14,321 and 95,070 um2 | sign-off goals |
 | Partition utilization | 54% | 55.0% | `make check-utilization` |
-| Setup slack, every mode | 0 | partition +7.4 ps, top +7.1 ps | sign-off runs |
-| Hold slack, every mode | 0 | partition +11.1 ps, top +4.8 ps | sign-off runs |
+| Setup slack, every mode | 0 | partition +7.4 ps, top +10.7 ps | sign-off runs |
+| Hold slack, every mode | 0 | partition +11.1 ps, top +3.7 ps | sign-off runs |
 | Flat timing across both levels | 0 | setup +7.1 ps, hold +4.8 ps | `make check-flat-timing` |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 177.6 ps and 437.6 ps at SS | `make check-clocks` |
-| Clock skew | 80 ps in a partition, 100 ps across | 20.0 ps and 81.4 ps at SS, macro clock pins included | `make check-clocks` |
-| Clock pin slew at TT | 60 ps | partition 22.4 ps, top 65.1 ps at 3 of 5,510 pins (open) | sign-off runs |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 177.7 ps and 404.6 ps at SS | `make check-clocks` |
+| Clock skew | 80 ps in a partition, 100 ps across | 20.0 ps and 67.4 ps at SS, macro clock pins included | `make check-clocks` |
+| Clock pin slew at TT | 60 ps | partition 22.4 ps, top 30.1 ps | sign-off runs |
 | Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | run record Top floorplan, grid and placement of sutlej_crg |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | run record Top floorplan, grid and placement of sutlej_crg |
 | SLVT share | at most 32% of instances | 9.6% in the partition, 0.0% in the top | `make check-utilization` |
@@ -59,10 +59,12 @@ for setup and FF for hold.
 Closed since the first full pass: the partition's clock slew (macro clock
 pins on leaves of their own), its setup path (SLVT in setup repair and the
 ECO stage `5_3_eco`), the M4.W.3 markers of its macro grid, the top's clock
-balance (81.4 ps across the block against 188.6 ps), the west grant ready
-(skid buffer, flat timing passes), one port reference for flat timing and
-sign-off, the IR load from the workload's activity, the top's merged edge
-registers, its scan chain that ended on a synchronizer and its slew misses. The power-off, four-state, BIST and scan simulations run on the
+balance (67.4 ps across the block against 188.6 ps), the top's clock slew
+(a split leaf now stands at its flops, 30.1 ps at TT against 60), the west
+grant ready (skid buffer, flat timing passes), one port reference for flat
+timing and sign-off, the IR load from the workload's activity, the top's
+merged edge registers, its scan chain that ended on a synchronizer and its
+slew misses. The power-off, four-state, BIST and scan simulations run on the
 final netlists of both levels, and a UPF check holds the power intent to the
 top's layout.
 
@@ -73,10 +75,6 @@ Open, each in `signoff/pending` or below:
   netlist equal to the synthesized one and the first pass's netlist of the
   same synthesis passes `rtl`. It stands as a `tool:` row, and the top's
   `levels` check fails on it.
-- Three `u_cellbuf.sequence_number` flops of the top see 65.1 ps of clock
-  slew at TT against 60 ps. Legalization put the leaf that the clock balance
-  split off for them 80 um away, beside the cell buffer macros, and a repair
-  buffer drives them over that distance.
 - `make signoff` has not run from a clean checkout in one invocation. Its
   stages were run in the build cache, each stage redone when its inputs'
   content changed, as the run record says. Both levels' figures of the runs
@@ -85,7 +83,7 @@ Open, each in `signoff/pending` or below:
   check ran on the final layouts (run record Hand-off views of the top).
 
 The partition is 46,286 final cells against the plan's estimate of 25,000,
-and the top 33,537 against 15,000. The specification's section Sizes and
+and the top 33,559 against 15,000. The specification's section Sizes and
 limits counts both by unit.
 
 ## Hand-off
