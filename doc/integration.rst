@@ -16,10 +16,11 @@ The ports, registers and word formats are given in the Sutlej-CRG interface,
 and the behaviour behind them in the Sutlej-CRG specification. This guide
 gives what the chip needs around the block. The figures below are those of
 both levels built by commit ``fc40054`` (run record Closure of both levels).
-The top has since been rebuilt by commit ``990ad18`` with the same pins,
-outline and bumps. Its clock and timing figures moved by a few picoseconds
-(insertion 437.6 ps and skew 81.4 ps at SS, setup +7.1 ps and hold +4.8 ps),
-and the README and the run record give them.
+The top has since been rebuilt by commit ``233d806`` with the same pins,
+outline and bumps. Its clock and timing figures moved by a few tens of
+picoseconds at most (insertion 404.6 ps and skew 67.4 ps at SS from ``make
+check-clocks``, setup +10.7 ps and hold +3.7 ps from its sign-off run), and
+the README and the run record give them.
 Each figure names the run that gave it, so that it can be renewed from a
 later run. Neither level is signed off yet (see Open items).
 
