@@ -166,27 +166,27 @@ Final layouts
 -------------
 
 ``make handoff`` and ``make handoff-check-views`` ran again on the partition
-of commit ``fc40054`` and the top of commit ``990ad18``. The check passed.
+of commit ``fc40054`` and the top of commit ``233d806``. The check passed.
 Its table, in ps at SS in ``func``, gives the view's slack with its budgets
 moved to the layout's reference register.
 
 ==========  =======================  ======  ========  ========  ========  ==========
 Class       Port                     Check   Layout    View      Moved     Difference
 ==========  =======================  ======  ========  ========  ========  ==========
-fab_in      ``fab_gnt_data[18]``     hold    229.1     -43.3     266.9     +37.8
-fab_in      ``fab_gnt_data[18]``     setup   107.6     499.4     137.8     +30.2
-fab_out     ``fab_req_data[131]``    hold    247.0     572.8     262.6     +15.6
-fab_out     ``fab_req_data[131]``    setup   219.3     -132.6    229.0     +9.7
-iqm_in      ``iqm_gnt1_ready``       hold    49.5      -230.9    79.3      +29.8
-iqm_in      ``iqm_gnt1_ready``       setup   78.8      465.5     103.9     +25.1
-iqm_out     ``iqm_gnt1_data[19]``    hold    250.4     574.2     264.0     +13.6
-iqm_out     ``iqm_gnt1_data[19]``    setup   122.6     -229.4    132.2     +9.6
-reg_in      ``reg_wdata[22]``        hold    57.8      21.3      70.3      +12.5
-reg_in      ``reg_wdata[22]``        setup   1438.2    1504.4    1442.9    +4.7
-reg_out     ``reg_rdata[28]``        hold    144.3     197.9     148.9     +4.6
-reg_out     ``reg_rdata[28]``        setup   1389.9    1336.7    1398.2    +8.3
+fab_in      ``fab_gnt_data[54]``     hold    216.5     -42.0     252.9     +36.4
+fab_in      ``fab_gnt_data[54]``     setup   128.6     499.8     156.7     +28.1
+fab_out     ``fab_gnt_credit``       hold    262.5     573.5     278.6     +16.1
+fab_out     ``fab_gnt_credit``       setup   207.2     -126.4    216.7     +9.5
+iqm_in      ``iqm_gnt1_ready``       hold    43.3      -223.3    71.6      +28.3
+iqm_in      ``iqm_gnt1_ready``       setup   50.1      418.5     75.4      +25.3
+iqm_out     ``iqm_gnt1_data[15]``    hold    247.3     555.9     261.0     +13.7
+iqm_out     ``iqm_gnt1_data[15]``    setup   120.9     -212.6    130.5     +9.6
+reg_in      ``reg_wdata[22]``        hold    57.4      20.9      69.8      +12.4
+reg_in      ``reg_wdata[22]``        setup   1438.7    1504.9    1443.4    +4.7
+reg_out     ``reg_rdata[28]``        hold    143.8     197.3     148.4     +4.6
+reg_out     ``reg_rdata[28]``        setup   1390.5    1337.3    1398.8    +8.3
 ==========  =======================  ======  ========  ========  ========  ==========
 
 The limit on the difference is 55.6 ps on ``clk`` and 200 ps on ``reg_clk``.
-The view stays optimistic by 4.6 to 37.8 ps, for the reasons given above.
+The view stays optimistic by 4.6 to 36.4 ps, for the reasons given above.
 
