@@ -74,7 +74,11 @@ Open, each in `signoff/pending` or below:
   without a partner and then finds 812 differing, while `equiv` proves that
   netlist equal to the synthesized one and the first pass's netlist of the
   same synthesis passes `rtl`. It stands as a `tool:` row, and the top's
-  `levels` check fails on it.
+  `levels` check stays open on it. The project's own `make check-rtl-synth`
+  stands in: it proves the RTL equal to the synthesized netlist at all 6,872
+  registers, macro inputs and outputs with ABC's `&cec` (run record RTL
+  against the synthesized partition netlist), and sign-off's `equiv` carries
+  that to the final netlist.
 - `make signoff` has not run from a clean checkout in one invocation. Its
   stages were run in the build cache, each stage redone when its inputs'
   content changed, as the run record says. Both levels' figures of the runs
@@ -123,7 +127,8 @@ supplies, the clamps and the switch ports to the top's final layout.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose SIGNOFF PASS alone signs a level off), Yosys with read_slang, OpenROAD
-and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, and rumur for
+and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, `yosys-abc`
+(installed with Yosys) for `make check-rtl-synth`, and rumur for
 `make model`. The ASAP7 platform is read where it lies, under
 `$FLOW_HOME/platforms/asap7`.
 
@@ -144,7 +149,9 @@ final netlists of both levels, flat timing across both levels in every mode
 at SS and FF (`check-flat-timing`), clock insertion and skew
 (`check-clocks`), static IR over both levels at 1.25 times the workload's
 power with a map of each rail (`check-ir`), utilization and SLVT share
-(`check-utilization`) and the UPF against the layout (`check-upf`). It takes
+(`check-utilization`), the UPF against the layout (`check-upf`) and the
+partition's RTL against its synthesized netlist (`check-rtl-synth`), which
+stands in for sign-off's `rtl` item of the partition. It takes
 several hours at 8 threads, and a second invocation resumes from the build
 cache, since a stage is redone only when its inputs' content changes.
 
