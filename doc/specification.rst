@@ -915,7 +915,9 @@ the top's own tree is built without the gates, which then join the clock
 port's net. The top's own tree is then evened out at SS in three steps.
 
 1. A leaf whose sinks lie more than 40 um apart is split, and each distant
-   group of sinks gets a copy of the leaf buffer at its middle.
+   group of sinks gets a copy of the leaf buffer at its middle. A wire buffer
+   that repair put on the leaf's net is taken out first, so that its loads
+   are grouped where they stand.
 2. A leaf more than 10 ps after the 98th percentile of the leaves is fed from
    its driver's input, one level higher.
 3. Every leaf more than 40 ps before that percentile gets a chain of BUFx2
