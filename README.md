@@ -10,15 +10,17 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-Both levels are routed to GDS and have had a sign-off run in every mode and
-every project check: the partition from the scripts of commit `fc40054` and
-the top from those of commit `233d806`, whose stage stamps equal the
-layouts'. Neither level is signed off. The partition fails only sign-off's
+This is release 1.0 of the block, made from the partition built by the
+scripts of commit `fc40054` and the top built by those of commit `233d806`.
+The release commit's stage stamps equal those of both layouts, so `make`
+rebuilds them byte for byte at 8 threads. Both levels are routed to GDS and
+have had a sign-off run in every mode, a release run and every project
+check. Neither level is signed off. The partition fails only sign-off's
 `rtl` check, which this project takes for a fault of the command (a `tool:`
-row in `signoff/pending`). The top passes every check but `levels`, which
-follows from the partition's run. The RTL is
-frozen at commit `4a794b8`, with one change after it: a skid buffer on each
-west grant port (specification, RTL freeze).
+row in `signoff/pending`, with the own check `make check-rtl-synth` in its
+place). The top passes every check but `levels`, which follows from the
+partition's verdict. The RTL is frozen at commit `4a794b8`, with one change
+after it: a skid buffer on each west grant port (specification, RTL freeze).
 
 ## Targets and results
 
@@ -83,8 +85,12 @@ Open, each in `signoff/pending` or below:
   stages were run in the build cache, each stage redone when its inputs'
   content changed, as the run record says. Both levels' figures of the runs
   above are in `runs/signoff.csv`.
-- Release 1.0 waits for both levels to sign off. `make handoff` and its view
-  check ran on the final layouts (run record Hand-off views of the top).
+- `signoff run --release` gives FAIL at both levels: the partition on its
+  `rtl` item (28 passed) and the top on `levels` (29 passed), since a
+  release allows no open item (run record Clean sign-off run and release
+  1.0). Release 1.0 is therefore a hand-off of layouts that are not signed
+  off. `make handoff` and its view check ran on the final layouts (run record
+  Hand-off views of the top).
 
 The partition is 46,286 final cells against the plan's estimate of 25,000,
 and the top 33,559 against 15,000. The specification's section Sizes and
