@@ -270,13 +270,15 @@ Own checks
 
 Each ran with its bad cases on the layouts of commit ``fc40054``, and again
 without them on the partition of that commit and the top of commit
-``990ad18``, with these results.
+``990ad18``. On the final top of commit ``233d806`` every check ran again
+with its bad cases, and every bad case failed its check (run record Clean
+sign-off run and release 1.0).
 
-====================  =======  ==========================================================
-Check                 Result   Figures on the top of commit 990ad18
-====================  =======  ==========================================================
-check-clocks          pass     skew 81.4 ps across the block, 20.0 ps in a partition (SS)
-check-flat-timing     pass     setup +7.1 ps (SS), hold +4.8 ps (FF), ``iqm_`` inputs +78.8 ps
+====================  =======  ====================================================================
+Check                 Result   Figures on the top of commit 233d806 (commit 990ad18)
+====================  =======  ====================================================================
+check-clocks          pass     skew 67.4 ps (81.4 ps) across the block, 20.0 ps in a partition (SS)
+check-flat-timing     pass     setup +4.6 ps (+7.1 ps) at SS, hold +3.7 ps (+4.8 ps) at FF
 check-ir              pass     VDD 0.73%, VDD_SW 0.47%, VSS 0.70% at 1.25 times the workload
 check-utilization     pass     55.0% of the partition's core, SLVT 9.6% and 0.0%
 check-upf             pass     13 checks, 34 clamps, 2 instances on VDD_SW
@@ -284,16 +286,19 @@ check-scan            pass     18 chains, ``pwr_sw_req`` held at 1
 check-fourstate       pass     no control output unknown after reset
 check-bist            pass     March C- on 18 macros, TAP fail bits 00000
 check-clamps          pass     nothing past the clamps unknown, every byte requested
-====================  =======  ==========================================================
+check-rtl-synth       pass     6,872 points of the partition's RTL and synthesized netlist equal
+====================  =======  ====================================================================
 
 IR maps
 -------
 
 ``make check-ir`` drew these maps of the top's drop on each rail at 1.25
-times the workload's power, on the layouts of commit ``fc40054``. The worst
-drops, with the partition's own drop added where it lands, were VDD 0.73%
-(in the top's own cells), VDD_SW 0.47% (``u_part2``, 0.17% in the top and
-0.30% in the partition) and VSS 0.75% (in the top's own cells), against 3%.
+times the workload's power, on the partition of commit ``fc40054`` and the
+top of commit ``233d806``. The worst drops, with the partition's own drop
+added where it lands, were VDD 0.73% (in the top's own cells), VDD_SW 0.47%
+(``u_part2``, 0.17% in the top and 0.30% in the partition) and VSS 0.70% (in
+the top's own cells), against 3%. The layouts of commit ``fc40054`` gave the
+same figures, with VSS at 0.75% in its map.
 
 .. image:: img/sutlej_crg_ir_VDD.png
    :alt: Static drop of VDD over the top
@@ -307,9 +312,9 @@ drops, with the partition's own drop added where it lands, were VDD 0.73%
 Not done
 --------
 
-The top's clock slew at three pins stands in ``signoff/pending``. The
-partition's ``rtl`` item stands there as a fault of the command. The
-``[[retimed]]`` entry for the top was run with ``--only rtl`` after the
-top's run and passed, with 27 of 18,197 compare points resting on 20,000
-random cycles. ``make handoff`` was not run on these layouts. ``make signoff`` did not run in one invocation from a clean
-checkout; each stage ran in the build cache.
+The partition's ``rtl`` item stands in ``signoff/pending`` as a fault of
+the command, with ``make check-rtl-synth`` in its place, and the top's
+``levels`` item follows from it. The top's ``rtl`` item passes with the
+``[[retimed]]`` entry, with 27 of 18,197 compare points resting on 20,000
+random cycles. The top's clock slew at three pins, open after the run of
+commit ``990ad18``, is closed by commit ``233d806``.
