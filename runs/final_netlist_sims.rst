@@ -9,7 +9,11 @@ macro models behind testbench wrappers. The runs below used Icarus Verilog
 13.0 on the netlists in the tables, which are named by their SHA-256 sums.
 They were first run on the layouts of commits ``4a794b8`` (top) and
 ``ffa2137`` (partition), and then again, with the same cycle counts, checks
-and results, on the layouts of commit ``fc40054`` named here.
+and results, on the layouts of commit ``fc40054`` named here. The top of
+commit ``233d806`` (the release's) was simulated again with the partition of
+commit ``fc40054``: ``check-fourstate`` and ``check-clamps`` in the clean
+``make signoff`` run, ``check-scan`` and ``check-bist`` in the build cache,
+each with its bad cases, with the same checks and results.
 
 ==========  ==========================  ===============  =========  ==============================
 Level       Netlist                     Flops (reset)    Kit gates  Blocks
@@ -23,6 +27,7 @@ crg_part    build/crg_part/6_final.v    6,203 (2,926)    40,083     4 ``fakeregf
 Level       SHA-256                                                           Layout commit
 ==========  ================================================================  =============
 sutlej_crg  c77294a81bb0a374578c9e72db51dfd0279811668cd2be4d551d82280cb0d2ba  ``fc40054``
+sutlej_crg  7e9c3aca7e68b312cd318a95989343386d68133a6d65f1e29e55f212c95238a6  ``233d806``
 crg_part    7076a44c16535112ce7323b1aba2f424ee2731b9ebd8361edaac9b6982bd96a2  ``fc40054``
 ==========  ================================================================  =============
 

@@ -45,7 +45,9 @@ top run none, against the limit of 32%.
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
 Partition clock tree and routing (Route), Top clock tree and routing
-(Top route) and Closure of both levels (Closure). The trial top of the
+(Top route) and Closure of both levels (Closure). Clean sign-off run and
+release 1.0 records the clean ``make signoff`` and the release runs on the
+last layouts of both levels. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
 its repair there. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the

@@ -81,10 +81,14 @@ Open, each in `signoff/pending` or below:
   registers, macro inputs and outputs with ABC's `&cec` (run record RTL
   against the synthesized partition netlist), and sign-off's `equiv` carries
   that to the final netlist.
-- `make signoff` has not run from a clean checkout in one invocation. Its
-  stages were run in the build cache, each stage redone when its inputs'
-  content changed, as the run record says. Both levels' figures of the runs
-  above are in `runs/signoff.csv`.
+- `make signoff` ran once from a clean checkout of commit `233d806` at 8
+  threads. It built both levels to GDS (partition 57 minutes, top 50),
+  byte for byte equal to the build cache's layouts, and ran `signoff` at
+  both levels (OPEN on the two pending rows alone). Its own checks, which
+  run one after another, had not all finished when the session ended
+  (run record Clean sign-off run and release 1.0). Every own check ran with
+  its bad cases on the same layouts in the build cache and passed. Both
+  levels' figures are in `runs/signoff.csv`.
 - `signoff run --release` gives FAIL at both levels: the partition on its
   `rtl` item (28 passed) and the top on `levels` (29 passed), since a
   release allows no open item (run record Clean sign-off run and release
