@@ -216,7 +216,7 @@ signoff: layouts
 	  $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+	echo "signoff: every step ran without an error; a level is signed off only where signoff printed SIGNOFF PASS"
 
 # The project's own sign-off scripts, each with the bad case that must fail it
 # The Icarus checks read the top's final netlist here.

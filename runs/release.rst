@@ -25,7 +25,7 @@ Partition views                        17:09       17:11     done
 Top to GDS                             17:11       18:01     done
 ``signoff`` of ``crg_part``            18:01       18:16     OPEN, 26 passed, open: ``rtl``
 ``signoff`` of ``sutlej_crg``          18:16       18:44     OPEN, 27 passed, open: ``levels``
-Own checks with their bad cases        18:45       --        see below
+Own checks with their bad cases        18:45       21:12     every check passed, see below
 =====================================  ==========  ========  ===================================
 
 The run is deterministic at a fixed thread count. Its partition matches the
@@ -33,32 +33,35 @@ build cache's layout byte for byte from synthesis to the routed and ECO
 databases and the final netlist. Its top matches at the synthesized netlist,
 the placed, clock tree and routed databases and the final netlist, while the
 global route database differs in its bytes. The GDS and SPEF files differ
-only in the dates that they carry. In the clone, ``lock`` is not applicable, because the
-locked limits are compared only where the lock folder stands beside the
-project, and ``record`` writes the figures (``--record``) without comparing
-them.
+only in the dates that they carry. In the clone, ``lock`` is not
+applicable, because the locked limits are compared only where the lock
+folder stands beside the project, and ``record`` writes the figures
+(``--record``) without comparing them.
 
-The own checks run one after another and are mostly single-threaded
-simulations, so the clean run had not finished them when the session's time
-ran out. Every check ran with its bad cases on the same layouts in the build
-cache as well (2 to 4 threads each, side by side). The clean run's own
-``make signoff`` at commit ``233d806`` did not yet hold ``check-rtl-synth``,
-which ran in the build cache alone.
+The run took 300 minutes and ended with ``signoff: every step passed``.
+That line only says that no step ended in an error, because ``signoff``
+exits without an error on OPEN, and both runs end OPEN on the rows of
+``signoff/pending`` alone. The Makefile now says so in that line. Its ``--record``
+wrote the same figures as the top's run in the build cache, which
+``runs/signoff.csv`` holds. The own checks ran one after another, and each
+ran with its bad cases on the same layouts in the build cache as well (2 to 4
+threads each, side by side). ``make signoff`` at commit ``233d806`` did not
+yet hold ``check-rtl-synth``, which ran in the build cache alone.
 
-=================  =======================  ====================  ======================================================
-Check              Clean run                Build cache           Figures
-=================  =======================  ====================  ======================================================
-check-fourstate    pass, bad case fails     not repeated          no control output unknown after reset
-check-clamps       pass, bad case fails     not repeated          nothing past the clamps unknown, every byte requested
-check-scan         pass, bad case fails     pass, bad case fails  18 chains, ``pwr_sw_req`` held at 1
-check-ir           pass, bad cases fail     pass, bad cases fail  VDD 0.73%, VDD_SW 0.47%, VSS 0.70% (limit 3%)
-check-utilization  pass, bad cases fail     pass, bad cases fail  55.0% of the partition's core, SLVT 9.6% and 0.0%
-check-flat-timing  pass, bad cases running  pass, bad cases fail  setup +4.6 ps (SS), hold +3.7 ps (FF), every mode
-check-clocks       not reached yet          pass, bad cases fail  skew 67.4 ps across the block, insertion 404.6 ps (SS)
-check-upf          not reached yet          pass, bad cases fail  13 checks
-check-bist         not reached yet          pass, bad cases fail  March C- on 18 macros through the TAP
-check-rtl-synth    not in that commit       pass, bad cases fail  6,872 points equal
-=================  =======================  ====================  ======================================================
+=================  ====================  ====================  ======================================================
+Check              Clean run             Build cache           Figures
+=================  ====================  ====================  ======================================================
+check-fourstate    pass, bad case fails  not repeated          no control output unknown after reset
+check-clamps       pass, bad case fails  not repeated          nothing past the clamps unknown, every byte requested
+check-scan         pass, bad case fails  pass, bad case fails  18 chains, ``pwr_sw_req`` held at 1
+check-ir           pass, bad cases fail  pass, bad cases fail  VDD 0.73%, VDD_SW 0.47%, VSS 0.70% (limit 3%)
+check-utilization  pass, bad cases fail  pass, bad cases fail  55.0% of the partition's core, SLVT 9.6% and 0.0%
+check-flat-timing  pass, bad cases fail  pass, bad cases fail  setup +4.6 ps (SS), hold +3.7 ps (FF), every mode
+check-clocks       pass, bad cases fail  pass, bad cases fail  skew 67.4 ps across the block, insertion 404.6 ps (SS)
+check-upf          pass, bad cases fail  pass, bad cases fail  13 checks
+check-bist         pass, bad cases fail  pass, bad cases fail  March C- on 18 macros through the TAP
+check-rtl-synth    not in that commit    pass, bad cases fail  6,872 points equal
+=================  ====================  ====================  ======================================================
 
 Release runs
 ------------

@@ -82,13 +82,12 @@ Open, each in `signoff/pending` or below:
   against the synthesized partition netlist), and sign-off's `equiv` carries
   that to the final netlist.
 - `make signoff` ran once from a clean checkout of commit `233d806` at 8
-  threads. It built both levels to GDS (partition 57 minutes, top 50),
-  byte for byte equal to the build cache's layouts, and ran `signoff` at
-  both levels (OPEN on the two pending rows alone). Its own checks, which
-  run one after another, had not all finished when the session ended
-  (run record Clean sign-off run and release 1.0). Every own check ran with
-  its bad cases on the same layouts in the build cache and passed. Both
-  levels' figures are in `runs/signoff.csv`.
+  threads, in 300 minutes. It built both levels to GDS (partition 57
+  minutes, top 50), equal to the build cache's layouts byte for byte, ran
+  `signoff` at both levels (OPEN on the two pending rows alone) and passed
+  every own check with its bad cases (run record Clean sign-off run and
+  release 1.0). `check-rtl-synth`, added later, ran in the build cache.
+  Both levels' figures are in `runs/signoff.csv`.
 - `signoff run --release` gives FAIL at both levels: the partition on its
   `rtl` item (28 passed) and the top on `levels` (29 passed), since a
   release allows no open item (run record Clean sign-off run and release
