@@ -136,5 +136,5 @@ reason = "scan flops are swapped in at floorplan and stitched after global place
 
 # Registers that synthesis folds
 [[retimed]]
-registers = ["u_packer.candidate_queue*"]
-reason = "bits 9:8 of each packer lane's candidate_queue are loaded only with the lane's own partition number and have no reset, so synthesis holds them as constants and the bits that are 1 (18, 29, 38, 39) have no flop"
+registers = ["u_packer.candidate_queue[8]", "u_packer.candidate_queue[9]", "u_packer.candidate_queue[18]", "u_packer.candidate_queue[19]", "u_packer.candidate_queue[28]", "u_packer.candidate_queue[29]", "u_packer.candidate_queue[38]", "u_packer.candidate_queue[39]"]
+reason = "bits 9:8 of each packer lane's candidate_queue (lane p holds bits 10p+9:10p) are loaded only with the lane's own partition number and have no reset, so synthesis holds them as constants and these eight bits have no flop; the other 32 bits keep their flops and names"

@@ -29,6 +29,17 @@ if {[info exists ::env(SYNTH_PARAMS)]} {
 read_slang --top $design {*}$params {*}$rtl_files
 hierarchy -check -top $design
 
+# Map register arrays to flops, one word per RTL element
+# Yosys's memory passes would otherwise join the entries of an array into wider
+# words (memory_share, opt_mem_widen), and the flops would then be named after
+# the widened word: entry_bytes[1][0] would hold a bit of another entry. Mapping
+# each array as the RTL declares it names every flop after its element and bit,
+# entry_bytes[e][b], as the equivalence checks read the RTL. The design's RAMs
+# are macros, so no array here is meant for a memory.
+yosys proc
+memory_collect
+memory_map
+
 # Optimize at word level
 # State machines keep their encoding, and memory read ports take no register,
 # so that every flop keeps its RTL name.

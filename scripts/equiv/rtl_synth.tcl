@@ -67,6 +67,9 @@ run "RTL reading" {
   }
   read_slang --top $design {*}$params {*}$rtl_files
   hierarchy -check -top $design
+  yosys proc
+  memory_collect
+  memory_map
 }
 
 # Repeat the word-level steps of synthesis
