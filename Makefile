@@ -144,7 +144,7 @@ CI_THREADS := 4
 CI_SIGNOFF := signoff run -j 2
 CI_SOURCES_SIGNOFF := signoff run -j 4
 CI_SOURCES := lock,design,bench,mutants,coverage
-CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top
+CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top ci-register-names
 .PHONY: ci $(CI_STEPS)
 
 # Run a step with its output in its log, and show the log's end if it fails
@@ -188,6 +188,10 @@ ci-early-top: ci-place-part
 	$(call ci_step,$(MAKE) --no-print-directory ABSTRACT_STAGE=3_place synth-top && \
 	  $(CI_SIGNOFF) signoff/sutlej_crg.toml --early build/sutlej_crg/1_synth.v --out build/signoff_ci/sutlej_crg.early)
 
+# Every flop of both synthesized netlists carries an RTL register name
+ci-register-names: ci-early-top
+	$(call ci_step,$(MAKE) --no-print-directory REGISTER_NAMES_STAGES=1_synth check-register-names check-register-names-bad)
+
 model:
 	$(MAKE) -C model
 
@@ -223,7 +227,7 @@ signoff: layouts
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
   check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
   check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad \
-  check-bist check-bist-bad check-rtl-synth check-rtl-synth-bad
+  check-bist check-bist-bad check-rtl-synth check-rtl-synth-bad check-register-names check-register-names-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk
