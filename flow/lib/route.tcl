@@ -29,7 +29,11 @@ report_stage_timing 5_1_grt.before_repair
 # Repair on global-route parasitics in every mode
 # Detailed placement after each repair needs the routes of the moved cells
 # redone.
+# Nets of more than 40 loads are split by location first. The repair judges
+# slew on its own wire estimate, which put a 50-load net of the partition's
+# enqueue queue at 163 ps when its routed wires gave 369 ps.
 global_route -start_incremental
+set_max_fanout 40 [current_design]
 repair_every_mode
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair.rpt

@@ -1,0 +1,127 @@
+RTL register names through synthesis
+====================================
+
+Sign-off's ``rtl`` item of the partition failed on release 1.0, and the
+project had listed it as a fault of the command. The cause was in the
+project's synthesis. Yosys joined the entries of several register arrays
+into wider memory words before it mapped them to flops, so the flops took
+the names of the widened words. A flop named ``u_enq_queue.entry_bytes[1][0]``
+held entry 16, bit 0, while the RTL's element of that name is entry 1, bit 0.
+Since commit ``254c334`` synthesis maps every array to flops as the RTL
+declares it, and every flop carries its RTL element's name.
+
+Failure on release 1.0
+----------------------
+
+The partition was rebuilt from commit ``03ded0a`` (release 1.0's scripts) at
+8 threads in a clone, and ``signoff run --only rtl`` ran on its final
+database with signoff 1.6d::
+
+  OPEN  rtl          4 of 6 items passed, 300 s
+        fail registers: 812 of 5519 registers' next states differ from the RTL: u_enq_queue.entry_bytes[1][0], ...
+        fail macros: 176 of 584 macro inputs differ from the RTL: g_pend[1].u_bank.u_regfile.u_macro/wdata_in[0], ...
+        note: 970 registers of the RTL have no partner: g_outs[1].u_bank.forward_word[42], ...
+        note: 787 registers of the final netlist have no partner: g_credit[0].u_enq_credit.count[0], ...
+
+Its ``points.txt`` holds 2,745 lines. The figures equal those that the run
+record Closure of both levels gives for the same layout.
+
+Cause
+-----
+
+``synth -run :coarse`` runs Yosys's ``memory -nomap``, whose
+``memory_share`` and ``opt_mem_widen`` join consecutive entries of an array
+into one word when every port reads or writes them together. ``memory_map``
+then maps each word to flops, and ``splitnets`` names the flops
+``ARRAY[word][bit]``. The equivalence checks read the RTL as
+``ARRAY[entry][bit]``, so the two names agree only for word 0 of an array
+that was not widened. A dump of the memory cells ahead of ``memory_map``
+(``scripts/equiv/widened/memories.tcl``) gives the arrays that were widened:
+
+=================================  ================  ===================
+Array                              RTL (entries x    Flops named after
+                                   bits)             (words x bits)
+=================================  ================  ===================
+``u_enq_queue.entry_bytes``        26 x 18           2 x 288
+``u_enq_queue.entry_queue``        26 x 8            2 x 128
+``u_gin_queue.entry_bytes``        16 x 26           2 x 208
+``u_gin_queue.entry_queue``        16 x 8            2 x 64
+``enq_data_q``                     2 x 22            1 x 44
+``gin_data_q``                     2 x 30            1 x 60
+``enq_valid_q``, ``gin_valid_q``   2 x 1             1 x 2
+=================================  ================  ===================
+
+The coalescer's arrays, the increment FIFOs' storage and the arbiters'
+request rows kept their shape. Of the 1,328 flops of the widened arrays,
+1,216 carried another element's name or none, and the command's matching by
+behaviour left 787 netlist registers unpaired.
+
+Renamed release 1.0
+-------------------
+
+The diagnosis was checked before any rebuild, on release 1.0's own
+netlists. ``scripts/equiv/widened/name_map.py`` reads the two memory dumps
+and maps bit ``j`` of word ``w`` of a widened array to entry ``w*f + j/W``,
+bit ``j mod W`` (``f`` entries of ``W`` bits to a word), 1,328 names in all,
+of which 1,216 change.
+
+- The map is proved. ``rename_netlist.py`` renamed the synthesized netlist
+  of ``03ded0a`` by it, and ``make check-rtl-synth`` (with the RTL read one
+  word per element) proved the renamed netlist equal to the RTL at all 6,872
+  points, 6,203 of them registers. The same netlist as synthesized fails
+  the check before the proof, with 2,312 unmatched names.
+- ``rename_db.tcl`` renamed the 1,328 flops in a copy of the final database,
+  and ``signoff run --only rtl -D layout=COPY --out OWN_FOLDER`` passed::
+
+    PASS  rtl          6 of 6 items passed, 130 s
+          note: compared only with scan_en = 0
+          note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3]
+          note: nothing fails under the pending row crg_part:rtl in signoff 1.6d: remove the row if its fault is mended
+
+  Its ``points.txt`` is empty. No point was left to explain.
+
+The renaming changed no cell and no connection, so the command was right on
+release 1.0's layout. The row in ``signoff/pending`` that called this a fault
+of the command was wrong.
+
+Fix
+---
+
+``flow/lib/synth.tcl`` runs ``proc``, ``memory_collect`` and ``memory_map``
+right after reading the RTL, before any memory pass can widen an array. The
+design's RAMs are macros, so no array of the RTL is meant for a memory. The
+own check ``scripts/equiv/rtl_synth.tcl`` reads its reference the same way.
+
+On the partition the netlist keeps 6,203 flops, and its cells go from
+45,129 to 45,122 (area 6,854 to 6,892 um2 at synthesis). ``make
+check-rtl-synth`` proves the new netlist equal to the RTL at 6,872 points.
+
+Registers without an RTL name
+-----------------------------
+
+``make check-register-names`` lists the RTL's register bits as synthesis
+names them (``scripts/report/rtl_registers.tcl``) and counts the flops of
+each level's synthesized and final netlists whose names are none of them. It
+fails above zero. On the synthesized netlists of commit ``254c334``:
+
+==========  ======  ===============  ==================  =========================
+Level       Flops   Without an RTL   RTL bits without    Those RTL bits
+                    name             a flop
+==========  ======  ===============  ==================  =========================
+crg_part    6,203   0                515                 banks' pipeline words
+                                                         merged or constant (176
+                                                         ``forward_word`` into
+                                                         ``result_word``), one
+                                                         ``pend_delta`` bit
+sutlej_crg  5,510   0                10                  eight constant
+                                                         ``candidate_queue`` bits,
+                                                         ``u_pwr_seq.pair_on``,
+                                                         one ``events_q`` bit
+==========  ======  ===============  ==================  =========================
+
+The 525 RTL bits without a flop are left to the command's matching by
+behaviour. The check would not catch a flop that carries another RTL
+register's name, as in release 1.0, where 5,047 of the 6,203 flops had an
+RTL name and 1,156 had none. ``make check-rtl-synth`` catches that case.
+A copy of the netlist in which one flop takes a widened word's name
+(``tests/cases/register_names_bad_widened.sed``) fails the check.
