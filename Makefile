@@ -227,7 +227,7 @@ signoff: layouts
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
   check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
   check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad \
-  check-bist check-bist-bad check-rtl-synth check-rtl-synth-bad check-register-names check-register-names-bad
+  check-bist check-bist-bad check-register-names check-register-names-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk
@@ -236,6 +236,5 @@ include scripts/timing.mk
 include scripts/upf.mk
 include scripts/report.mk
 include scripts/handoff.mk
-include scripts/equiv.mk
 
 FORCE:

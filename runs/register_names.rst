@@ -66,8 +66,8 @@ bit ``j mod W`` (``f`` entries of ``W`` bits to a word), 1,328 names in all,
 of which 1,216 change.
 
 - The map is proved. ``rename_netlist.py`` renamed the synthesized netlist
-  of ``03ded0a`` by it, and ``make check-rtl-synth`` (with the RTL read one
-  word per element) proved the renamed netlist equal to the RTL at all 6,872
+  of ``03ded0a`` by it, and the own check ``make check-rtl-synth`` of commit
+  ``254c334`` (with the RTL read one word per element) proved the renamed netlist equal to the RTL at all 6,872
   points, 6,203 of them registers. The same netlist as synthesized fails
   the check before the proof, with 2,312 unmatched names.
 - ``rename_db.tcl`` renamed the 1,328 flops in a copy of the final database,
@@ -89,12 +89,13 @@ Fix
 
 ``flow/lib/synth.tcl`` runs ``proc``, ``memory_collect`` and ``memory_map``
 right after reading the RTL, before any memory pass can widen an array. The
-design's RAMs are macros, so no array of the RTL is meant for a memory. The
-own check ``scripts/equiv/rtl_synth.tcl`` reads its reference the same way.
+design's RAMs are macros, so no array of the RTL is meant for a memory.
 
 On the partition the netlist keeps 6,203 flops, and its cells go from
 45,129 to 45,122 (area 6,854 to 6,892 um2 at synthesis). ``make
-check-rtl-synth`` proves the new netlist equal to the RTL at 6,872 points.
+check-rtl-synth`` of commit ``254c334``, which read its reference the same
+way, proved the new netlist equal to the RTL at 6,872 points. The check was
+removed once sign-off's ``rtl`` passed on the rebuilt partition (below).
 
 Registers without an RTL name
 -----------------------------
@@ -122,6 +123,6 @@ sutlej_crg  5,510   0                10                  eight constant
 The 525 RTL bits without a flop are left to the command's matching by
 behaviour. The check would not catch a flop that carries another RTL
 register's name, as in release 1.0, where 5,047 of the 6,203 flops had an
-RTL name and 1,156 had none. ``make check-rtl-synth`` catches that case.
+RTL name and 1,156 had none. Sign-off's ``rtl`` item catches that case.
 A copy of the netlist in which one flop takes a widened word's name
 (``tests/cases/register_names_bad_widened.sed``) fails the check.

@@ -1,9 +1,12 @@
 RTL against the synthesized partition netlist
 =============================================
 
-This check stands in for the sign-off ``rtl`` item of ``crg_part``, which
-compares the RTL with the final netlist and fails on the current layout. It
-proves that the partition's RTL equals its synthesized netlist
+This check stood in for the sign-off ``rtl`` item of ``crg_part`` while that
+item failed on the release 1.0 layout, and it was removed once the item
+passed. The failure came from the names that synthesis gave the flops of
+widened register arrays, not from the command (run record RTL register names
+through synthesis). The record below describes the check as it was at commit
+``03ded0a``. It proved that the partition's RTL equals its synthesized netlist
 ``build/crg_part/1_synth.v``. The sign-off ``equiv`` item proves the final
 netlist equal to that same synthesized netlist, so the two together cover the
 RTL against the final netlist.

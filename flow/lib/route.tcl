@@ -26,14 +26,23 @@ global_route -congestion_iterations 50 -verbose \
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before_repair
 
-# Repair on global-route parasitics in every mode
+# Repair slew and capacitance on global-route parasitics
+# This must come before the incremental window opens. Inside it the repair
+# judged a 50-load net of the partition's enqueue queue at 163 ps, the
+# placement estimate, while the global routes gave 274 ps and the routed
+# wires 369 ps, against 320.
+lift_case_analysis
+repair_design -slew_margin 20 -cap_margin 20
+restore_case_analysis
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair_design.rpt
+estimate_parasitics -global_routing
+
+# Repair timing on global-route parasitics in every mode
 # Detailed placement after each repair needs the routes of the moved cells
 # redone.
-# Nets of more than 40 loads are split by location first. The repair judges
-# slew on its own wire estimate, which put a 50-load net of the partition's
-# enqueue queue at 163 ps when its routed wires gave 369 ps.
 global_route -start_incremental
-set_max_fanout 40 [current_design]
 repair_every_mode
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair.rpt
