@@ -27,12 +27,11 @@ estimate_parasitics -global_routing
 report_stage_timing 5_1_grt.before_repair
 
 # Repair slew and capacitance on global-route parasitics
-# This must come before the incremental window opens. Inside it the repair
-# judged a 50-load net of the partition's enqueue queue at 163 ps, the
-# placement estimate, while the global routes gave 274 ps and the routed
-# wires 369 ps, against 320.
+# The global routes put a 50-load net of the partition's enqueue queue at
+# 255 ps, under the 20% margin, and its extracted wires gave 369 ps against
+# 320, 1.45 times the estimate. Slew keeps 35% in hand here, 208 ps.
 lift_case_analysis
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 35 -cap_margin 20
 restore_case_analysis
 global_route -start_incremental
 detailed_placement
