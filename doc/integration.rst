@@ -651,19 +651,16 @@ Open items
 These items are open, and each one can change the hand-off files or the
 figures above.
 
-- Neither level is signed off. The partition's one open sign-off item is
-  its ``rtl`` check, which leaves 787 registers of the final netlist without
-  a partner and then finds 812 registers differing from the RTL, while
-  ``equiv`` proves that netlist equal to the synthesized one (run record
-  Closure of both levels). The item stands in ``signoff/pending`` as a fault
-  of the check, and it holds the top's ``levels`` check open.
-- In the top built by commit ``fc40054``, scan chain 16 ends on the first
-  stage of the ``pwr_sw_ack`` synchronizer, which sign-off's ``crossings``
-  check rejects. Sign-off's ``electrical`` check finds 66 pins over the
-  320 ps slew limit at SS, the worst at 389 ps, and 43 at TT, mostly inputs
-  of the cell buffer's read multiplexer behind one buffer from placement
-  (sign-off run of the layout built by commit ``fc40054``). The scripts of
-  commit ``11cb068`` fix both. A top built from them will bring new
-  hand-off files, a different chain 16 and new timing and clock figures.
-- ``make signoff`` has not been run end to end from a clean checkout. Each
-  step was run on its own in the build folder.
+- Neither level of release 1.0 is signed off. The partition failed sign-off's
+  ``rtl`` check, and the top's ``levels`` check followed from it. The cause
+  was the project's synthesis, which named the flops of widened register
+  arrays after memory words (run record RTL register names through
+  synthesis), and it is fixed in the scripts since commit ``254c334``.
+- Release 1.1 is being built from those scripts. Its partition has a new
+  netlist and layout, and its top, hand-off files and the figures of this
+  guide will follow from a top rebuilt on it. The pins, outline and bumps
+  are set by the floorplan and do not change.
+- The signal pin, clock pin and budget figures above come from the layouts
+  built by commit ``fc40054``. The figures of the release 1.0 top, built by
+  commit ``233d806``, are in the README and the run record Clean sign-off
+  run and release 1.0.

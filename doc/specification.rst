@@ -970,7 +970,9 @@ counts, because the current enters through supply bars only 96 nm wide.
 The straps keep the core's width because the kit's via rule for 0.216 um
 straps fills the 96 nm bar with an M4 enclosure four times the minimum width,
 which the rule M4.W.3 forbids. The core's M5 straps stand every 2.7 um, which
-shortens the rails that end at a macro's halo.
+shortens the rails that end at a macro's halo. Such a rail is fed from one
+side only, so the two clock buffers of a bank macro, which stand beside its
+clock pins, are placed four rows apart, each on rails of its own.
 
 IR is first run on the floorplan grid of each level (``make ir-top``).
 ``make check-ir`` then adds the two levels' drops per rail at 1.25 times the

@@ -82,8 +82,11 @@ the same way on this run's database before the ECO stage and with its one
 swapped flop put back, so neither the ECO stage nor that flop is the cause.
 ``equiv`` (final netlist against synthesis) and ``gatesim`` pass, and the
 netlists of both runs hold the same 6,203 flop names with the same
-connections apart from clock leaves and scan. The cause is not found; the
-item stands in ``signoff/pending``.
+connections apart from clock leaves and scan. The cause was not found in
+this run, and the item was listed in ``signoff/pending`` as a fault of the
+command. It was later traced to synthesis, which named the flops of widened
+register arrays after memory words, so that some carried another element's
+name (run record RTL register names through synthesis).
 
 Top
 ---
@@ -312,9 +315,11 @@ same figures, with VSS at 0.75% in its map.
 Not done
 --------
 
-The partition's ``rtl`` item stands in ``signoff/pending`` as a fault of
-the command, with ``make check-rtl-synth`` in its place, and the top's
-``levels`` item follows from it. The top's ``rtl`` item passes with the
+At the end of these runs the partition's ``rtl`` item stood in
+``signoff/pending`` as a fault of the command, with ``make check-rtl-synth``
+in its place, and the top's ``levels`` item followed from it. Both were
+reopened as the project's own fault (run record RTL register names through
+synthesis). The top's ``rtl`` item passes with the
 ``[[retimed]]`` entry, with 27 of 18,197 compare points resting on 20,000
 random cycles. The top's clock slew at three pins, open after the run of
 commit ``990ad18``, is closed by commit ``233d806``.

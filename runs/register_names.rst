@@ -126,3 +126,49 @@ register's name, as in release 1.0, where 5,047 of the 6,203 flops had an
 RTL name and 1,156 had none. Sign-off's ``rtl`` item catches that case.
 A copy of the netlist in which one flop takes a widened word's name
 (``tests/cases/register_names_bad_widened.sed``) fails the check.
+
+Rebuilt partition
+-----------------
+
+The partition was rebuilt from the new netlist at 8 threads (commit
+``254c334``'s scripts), and its sign-off run passed 27 checks, ``rtl`` among
+them::
+
+  PASS  rtl          6 of 6 items passed, 1464 s
+        note: nothing fails under the pending row crg_part:rtl in signoff 1.6d: remove the row if its fault is mended
+
+So the ``tool:`` row is removed, and with it ``make check-rtl-synth``. Two
+checks failed that release 1.0 had passed::
+
+  FAIL  electrical   10 of 19 items passed, 750 s
+        fail slew/func/FF: 17 pins over; worst _52795_/B 0.3692 ns (at most 0.32), ...
+  FAIL  ir           1 of 2 items passed, 1619 s
+        fail drop/VSS: 0.519 % (at most 0.4), 3.63 mV at g_pend_1__u_bank_u_regfile_u_macro_rclk_clkbuf (80.352, 113.94)
+
+The 17 pins are loads of one net, ``net3441``, a BUFx10 at the west edge of
+the enqueue queue that drives 50 comparator inputs of ``enq_data_q[1][20]``
+across 50 um. Its routed wires gave 369 ps at FF, while the global routes put
+it at 255 ps and the placement estimate at 163 ps. The flow's repair after
+global routing ran inside the router's incremental window, where it judged
+slew on the placement estimate, and its 20% margin (256 ps) let 255 ps pass
+on the global routes too. The next nets were well under the limit (269 ps at
+most). Two changes to the global-route stage followed:
+
+- A fanout limit of 40 was tried first. The repair split the net into 11
+  and 40 loads and gave the 40 a BUFx2, and the routed partition then had
+  128 pins over the limit (117 in a run with the limit alone). It was
+  withdrawn.
+- Slew and capacitance are now repaired on the global routes before the
+  incremental window opens, as the kit's reference flow does, with 35% of
+  the slew limit in hand (208 ps), since the worst net's extracted slew was
+  1.45 times its global-route estimate. 34 nets stand above 200 ps on the
+  global routes.
+
+The IR drop sits at the read and write clock buffers of ``g_pend[1]``'s bank
+macro. Each bank macro's two clock pins have a BUFx12f of their own (run
+record Closure of both levels), placed beside the pins in neighbouring rows,
+which share one VSS rail. Rows beside a macro end at its halo and are fed
+from one side only (specification, Power grid and IR drop), and the two buffers there
+draw through the same short rail. The second buffer of a macro now stands
+four rows from the first, on rails of its own. The other three macros'
+buffers dropped 2.0 mV at most.

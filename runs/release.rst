@@ -5,9 +5,12 @@ These runs built both levels from a clean checkout and judged them by the
 release bars. Release 1.0 is the partition's layout of the scripts of commit
 ``fc40054`` and the top's of commit ``233d806``, whose stage stamps equal
 those of the release commit. Neither level is signed off, because sign-off's
-``rtl`` item of the partition fails on a fault of the command (a ``tool:``
-row in ``signoff/pending``), and the top's ``levels`` item follows from the
-partition's verdict. Every other check at both levels passes.
+``rtl`` item of the partition fails, and the top's ``levels`` item follows
+from the partition's verdict. Every other check at both levels passes. The
+``rtl`` failure was listed as a fault of the command (a ``tool:`` row in
+``signoff/pending``) when these runs were made. Its cause was later found in
+the project's synthesis, which named the flops of widened register arrays
+after memory words (run record RTL register names through synthesis).
 
 Clean run
 ---------

@@ -37,6 +37,7 @@ sutlej_crg, trial, balanced leaves     Closure     5_1_grt   +26.0      0       
 sutlej_crg, commit fc40054             Closure     6_final   +20.4      0          +1.1      0         0      4,492           31,996
 sutlej_crg, commit 990ad18             Closure     6_final   +7.1       0          +4.8      0         0      4,621           33,537
 sutlej_crg, commit 233d806             Closure     6_final   +10.7      0          +3.7      0         0      4,624           33,559
+crg_part, commit 254c334               Names       6_final   +5.1       0          +9.6      0         0      6,429           46,260
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 9.6% of its instances in SLVT and the last
@@ -45,7 +46,8 @@ top run none, against the limit of 32%.
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
 Partition clock tree and routing (Route), Top clock tree and routing
-(Top route) and Closure of both levels (Closure). Clean sign-off run and
+(Top route), Closure of both levels (Closure) and RTL register names through
+synthesis (Names). Clean sign-off run and
 release 1.0 records the clean ``make signoff`` and the release runs on the
 last layouts of both levels. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
