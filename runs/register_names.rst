@@ -172,3 +172,53 @@ from one side only (specification, Power grid and IR drop), and the two buffers 
 draw through the same short rail. The second buffer of a macro now stands
 four rows from the first, on rails of its own. The other three macros'
 buffers dropped 2.0 mV at most.
+
+The partition was built again with both changes (commit ``888b180``'s
+scripts, 8 threads). The repair on the global routes found 28 slew
+violations and inserted 41 buffers in 25 nets, setup before the ECO stage was
+-5.8 ps and 12 flavour swaps brought it to +5.4 ps, and the flow's own check
+of the final layout found no pin over a slew, capacitance or fanout limit.
+Its sign-off run (``--record``) gave::
+
+  PASS  electrical   19 of 19 items passed, 410 s
+  PASS  ir           2 of 2 items passed, 948 s
+  PASS  rtl          6 of 6 items passed, 1026 s
+  SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=====================================  ===============  ===============  ===============
+Figure (sign-off)                      Release 1.0      Commit 254c334   Commit 888b180
+=====================================  ===============  ===============  ===============
+Verdict                                OPEN (``rtl``)   FAIL             PASS
+``rtl``                                fail             pass             pass
+Setup slack, every mode                +7.4 ps          +5.1 ps          +5.4 ps
+Hold slack, every mode                 +11.1 ps         +9.6 ps          +9.4 ps
+Pins over the slew limit               0                17 (FF)          0
+Clock pin slew at TT                   22.4 ps          23.5 ps          23.0 ps
+Static IR drop (limit 0.4%)            0.39%            0.519%           0.297%
+Mutants caught (all, control)          27 and 15        27 and 15        27 and 15
+Synthesized cells                      45,125           45,118           45,118
+Placed cells                           46,286           46,260           46,308
+Die                                    14,321 um2       14,413 um2       14,413 um2
+=====================================  ===============  ===============  ===============
+
+The worst VSS drop is now 2.08 mV, at the same buffer, which stands four
+rows lower. ``signoff run --release`` then passed on the same layout, with
+every figure of ``runs/signoff.csv`` that the ``--record`` run wrote::
+
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The layout picture of this partition is ``runs/img/crg_part_final.png``.
+
+Not done
+--------
+
+- The die is 123.282 x 116.910 um against release 1.0's 123.066 x 116.370
+  um (14,413 against 14,321 um2, inside the outline goal of 14,620). The
+  floorplan sizes the core from the synthesized cell area at 54%, and the
+  netlist with element names maps to 0.6% more area. The die is meant to
+  stay as it was, so it is to be pinned to release 1.0's and the partition
+  rebuilt, which changes the top's die back as well.
+- The top has not been signed off on the new partition, and
+  ``sutlej_crg:levels`` stays in ``signoff/pending``.
+- The own checks that read both levels (flat timing, clocks, IR over both
+  levels, scan, four-state, clamps, BIST, UPF) did not run on the new
+  partition, and no clean ``make signoff`` was made.

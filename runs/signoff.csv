@@ -10,18 +10,18 @@ crg_part,bench_one_queue_gnt_per_kcycle,2000
 crg_part,bench_same_bank_enq_per_kcycle,811.2
 crg_part,bench_window_end_ns,10933.4
 crg_part,bench_window_start_ns,2044.2
-crg_part,cell_area_um2,6392.46
-crg_part,core_area_um2,13808.7
-crg_part,die_area_um2,14321.2
+crg_part,cell_area_um2,6436.34
+crg_part,core_area_um2,13898.7
+crg_part,die_area_um2,14412.9
 crg_part,excepted_endpoints,0
 crg_part,exceptions,8
-crg_part,hold_slack_ns,0.011084
+crg_part,hold_slack_ns,0.009365
 crg_part,period_ns,1.111
-crg_part,power_mw,47.0637
-crg_part,setup_slack_ns,0.00738
-crg_part,synth_cells,45125
+crg_part,power_mw,47.0451
+crg_part,setup_slack_ns,0.005427
+crg_part,synth_cells,45118
 crg_part,timed_endpoints,38345
-crg_part,wire_length_um,331278
+crg_part,wire_length_um,342219
 sutlej_crg,bench_cell_per_kcycle,250
 sutlej_crg,bench_cycles,13255
 sutlej_crg,bench_enq_per_kcycle,2000

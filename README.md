@@ -10,19 +10,31 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-This is release 1.0 of the block, made from the partition built by the
-scripts of commit `fc40054` and the top built by those of commit `233d806`.
-The release commit's stage stamps equal those of both layouts, so `make`
-rebuilds them byte for byte at 8 threads. Both levels are routed to GDS and
-have had a sign-off run in every mode, a release run and every project
-check. Neither level is signed off. The partition fails only sign-off's
-`rtl` check, which this project takes for a fault of the command (a `tool:`
-row in `signoff/pending`, with the own check `make check-rtl-synth` in its
-place). The top passes every check but `levels`, which follows from the
-partition's verdict. The RTL is frozen at commit `4a794b8`, with one change
-after it: a skid buffer on each west grant port (specification, RTL freeze).
+Release 1.0 of the block is the partition built by the scripts of commit
+`fc40054` and the top built by those of commit `233d806`, as recorded at
+commit `03ded0a`. Neither level of it is signed off. The partition failed
+sign-off's `rtl` check, and the top's `levels` check followed from that. The
+`rtl` failure was first listed as a fault of the command, but its cause was
+the project's synthesis, which named the flops of widened register arrays
+after memory words, so that some flops carried another element's name (run
+record RTL register names through synthesis). Synthesis now names every flop
+after its RTL element and bit (commit `254c334`). The current scripts
+therefore build different layouts from release 1.0's, which commit `03ded0a`
+rebuilds.
 
-## Targets and results
+Release 1.1 is being built from the current scripts and is not made yet.
+The partition built by the scripts of commit `888b180` is SIGNOFF PASS
+(setup +5.4 ps, hold +9.4 ps, static IR 0.297%, run record RTL register names
+through synthesis), and `signoff run --release` gives SIGNOFF PASS on it
+(29 passed, its 25 recorded figures within 2%). Its die grew by 0.6% with the new netlist (14,413 against 14,321 um2)
+and is to be pinned back to release 1.0's before release 1.1 is made. The
+top has not been signed off on the new partition, so its `levels` item
+stays open in `signoff/pending`, and no clean `make signoff` of these
+scripts has run.
+The RTL is frozen at commit `4a794b8`, with one change after it: a skid
+buffer on each west grant port (specification, RTL freeze).
+
+## Targets and results of release 1.0
 
 Figures come from the runs named beside them, on the partition built by the
 scripts of commit `fc40054` and the top built by those of commit `233d806`
@@ -58,47 +70,50 @@ for setup and FF for hold.
 
 ## Status
 
-Closed since the first full pass: the partition's clock slew (macro clock
-pins on leaves of their own), its setup path (SLVT in setup repair and the
-ECO stage `5_3_eco`), the M4.W.3 markers of its macro grid, the top's clock
-balance (67.4 ps across the block against 188.6 ps), the top's clock slew
-(a split leaf now stands at its flops, 30.1 ps at TT against 60), the west
-grant ready (skid buffer, flat timing passes), one port reference for flat
-timing and sign-off, the IR load from the workload's activity, the top's
-merged edge registers, its scan chain that ended on a synchronizer and its
-slew misses. The power-off, four-state, BIST and scan simulations run on the
+Closed for release 1.0: the partition's clock slew (macro clock pins on
+leaves of their own), its setup path (SLVT in setup repair and the ECO stage
+`5_3_eco`), the M4.W.3 markers of its macro grid, the top's clock balance
+(67.4 ps across the block against 188.6 ps), the top's clock slew (a split
+leaf now stands at its flops, 30.1 ps at TT against 60), the west grant
+ready (skid buffer, flat timing passes), one port reference for flat timing
+and sign-off, the IR load from the workload's activity, the top's merged
+edge registers, its scan chain that ended on a synchronizer and its slew
+misses. The power-off, four-state, BIST and scan simulations ran on the
 final netlists of both levels, and a UPF check holds the power intent to the
 top's layout.
 
+Since release 1.0:
+
+- Synthesis maps every register array to flops as the RTL declares it,
+  before Yosys can widen it, so every flop carries its RTL element's name.
+  Release 1.0's own final database with 1,216 flops renamed by the map from
+  Yosys passes sign-off's `rtl` item (6 of 6 items, no point left), and so
+  does the partition rebuilt from the new netlist. The `tool:` row and the
+  own stand-in `make check-rtl-synth` are removed. `make
+  check-register-names` now holds every flop of both levels to an RTL
+  register bit's name (run record RTL register names through synthesis).
+- The top's `[[retimed]]` entry names only the eight `candidate_queue`
+  bits that synthesis holds constant, where it named the whole bus. The
+  top's `rtl` item has not run with it yet.
+- The rebuild moved two figures of the partition over their limits, and
+  both are fixed in the flow: one 50-load net's slew (369 ps against 320),
+  which the repair after global routing now catches on the global routes
+  with 35% of the limit in hand, and the VSS drop at one bank macro's two
+  clock buffers (0.519% against 0.4%), which now stand on rails of their
+  own.
+
 Open, each in `signoff/pending` or below:
 
-- The partition's `rtl` check leaves 787 registers of the final netlist
-  without a partner and then finds 812 differing, while `equiv` proves that
-  netlist equal to the synthesized one and the first pass's netlist of the
-  same synthesis passes `rtl`. It stands as a `tool:` row, and the top's
-  `levels` check stays open on it. The project's own `make check-rtl-synth`
-  stands in: it proves the RTL equal to the synthesized netlist at all 6,872
-  registers, macro inputs and outputs with ABC's `&cec` (run record RTL
-  against the synthesized partition netlist), and sign-off's `equiv` carries
-  that to the final netlist.
-- `make signoff` ran once from a clean checkout of commit `233d806` at 8
-  threads, in 300 minutes. It built both levels to GDS (partition 57
-  minutes, top 50), equal to the build cache's layouts byte for byte, ran
-  `signoff` at both levels (OPEN on the two pending rows alone) and passed
-  every own check with its bad cases (run record Clean sign-off run and
-  release 1.0). `check-rtl-synth`, added later, ran in the build cache.
-  Both levels' figures are in `runs/signoff.csv`.
-- `signoff run --release` gives FAIL at both levels: the partition on its
-  `rtl` item (28 passed) and the top on `levels` (29 passed), since a
-  release allows no open item (run record Clean sign-off run and release
-  1.0). Release 1.0 is therefore a hand-off of layouts that are not signed
-  off. `make handoff` and its view check ran on the final layouts (run record
-  Hand-off views of the top).
-
-The partition is 46,286 final cells against the plan's estimate of 25,000,
-and the top 33,559 against 15,000. The specification's section Sizes and
-limits counts both by unit.
-
+- The top on the new partition. Its build in the build cache was still in
+  detailed routing when this was written, and it has had no sign-off run.
+  The top's `levels` item stands in `signoff/pending` until it has.
+- The partition's die, to be pinned to release 1.0's 123.066 x 116.370 um,
+  after which both levels are rebuilt.
+- The own checks over both levels (flat timing, clocks, IR of both levels,
+  scan, four-state, clamps, BIST, UPF), a clean `make signoff` at 8 threads,
+  the release runs of both levels and release 1.1.
+- The integration notes' pin, clock and budget tables still give the
+  figures of the layouts built by commit `fc40054`.
 ## Hand-off
 
 `make handoff` collects both levels from their final layouts in
@@ -136,9 +151,8 @@ supplies, the clamps and the switch ports to the top's final layout.
 
 The project needs these installed tools: `signoff` (the sign-off command,
 whose SIGNOFF PASS alone signs a level off), Yosys with read_slang, OpenROAD
-and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, `yosys-abc`
-(installed with Yosys) for `make check-rtl-synth`, and rumur for
-`make model`. The ASAP7 platform is read where it lies, under
+and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, and rumur
+for `make model`. The ASAP7 platform is read where it lies, under
 `$FLOW_HOME/platforms/asap7`.
 
 ## Use
@@ -146,8 +160,9 @@ and OpenSTA, Verilator 5, Icarus Verilog, KLayout, ImageMagick, `yosys-abc`
 The test command is `make ci` (run by `.ci/run`). It runs
 `signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 partition's flow through global placement with its checks, the floorplan and
-scan check and its bad cases, the partition's views, the top's synthesis, and
-`signoff run --early` at both levels.
+scan check and its bad cases, the partition's views, the top's synthesis,
+`signoff run --early` at both levels, and `make check-register-names` on
+both synthesized netlists with its bad case.
 
 `make signoff` builds every level to GDS, ECO stage included, runs
 `signoff` at both levels, and then the project's own checks, each with its
@@ -159,8 +174,8 @@ at SS and FF (`check-flat-timing`), clock insertion and skew
 (`check-clocks`), static IR over both levels at 1.25 times the workload's
 power with a map of each rail (`check-ir`), utilization and SLVT share
 (`check-utilization`), the UPF against the layout (`check-upf`) and the
-partition's RTL against its synthesized netlist (`check-rtl-synth`), which
-stands in for sign-off's `rtl` item of the partition. It takes
+RTL register names of every flop at both levels (`check-register-names`).
+It takes
 several hours at 8 threads, and a second invocation resumes from the build
 cache, since a stage is redone only when its inputs' content changes.
 
