@@ -218,7 +218,13 @@ Not done
   stay as it was, so it is to be pinned to release 1.0's and the partition
   rebuilt, which changes the top's die back as well.
 - The top has not been signed off on the new partition, and
-  ``sutlej_crg:levels`` stays in ``signoff/pending``.
+  ``sutlej_crg:levels`` stays in ``signoff/pending``. A top built on it by
+  the same scripts at 8 threads was in its ECO stage when this was written.
+  Its repair on the global routes, with the 35% margin against the flow's
+  own 250 ps target at the top, found 275 slew violations and inserted 402 buffers in 240
+  nets. Detailed routing ended with no violation, and setup stood at
+  +35.7 ps at SS before the ECO stage. The top's ``rtl`` item has not yet
+  run with the narrowed ``[[retimed]]`` entry.
 - The own checks that read both levels (flat timing, clocks, IR over both
   levels, scan, four-state, clamps, BIST, UPF) did not run on the new
   partition, and no clean ``make signoff`` was made.

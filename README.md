@@ -104,9 +104,10 @@ Since release 1.0:
 
 Open, each in `signoff/pending` or below:
 
-- The top on the new partition. Its build in the build cache was still in
-  detailed routing when this was written, and it has had no sign-off run.
-  The top's `levels` item stands in `signoff/pending` until it has.
+- The top on the new partition. Its build in the build cache was in the
+  ECO stage when this was written (routed with no violation, setup +35.7 ps
+  at SS before the stage), and it has had no sign-off run. The top's
+  `levels` item stands in `signoff/pending` until it has.
 - The partition's die, to be pinned to release 1.0's 123.066 x 116.370 um,
   after which both levels are rebuilt.
 - The own checks over both levels (flat timing, clocks, IR of both levels,
