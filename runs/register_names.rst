@@ -34,8 +34,8 @@ Cause
 into one word when every port reads or writes them together. ``memory_map``
 then maps each word to flops, and ``splitnets`` names the flops
 ``ARRAY[word][bit]``. The equivalence checks read the RTL as
-``ARRAY[entry][bit]``, so the two names agree only for word 0 of an array
-that was not widened. A dump of the memory cells ahead of ``memory_map``
+``ARRAY[entry][bit]``, so for a widened array the two names agree only on
+the bits of entry 0. A dump of the memory cells ahead of ``memory_map``
 (``scripts/equiv/widened/memories.tcl``) gives the arrays that were widened:
 
 =================================  ================  ===================
@@ -66,9 +66,10 @@ bit ``j mod W`` (``f`` entries of ``W`` bits to a word), 1,328 names in all,
 of which 1,216 change.
 
 - The map is proved. ``rename_netlist.py`` renamed the synthesized netlist
-  of ``03ded0a`` by it, and the own check ``make check-rtl-synth`` of commit
-  ``254c334`` (with the RTL read one word per element) proved the renamed netlist equal to the RTL at all 6,872
-  points, 6,203 of them registers. The same netlist as synthesized fails
+  of ``03ded0a`` by it, and the own check ``make check-rtl-synth`` of
+  commit ``254c334``, which reads the RTL one word per element, proved the
+  renamed netlist equal to the RTL at all 6,872 points, 6,203 of them
+  registers. The same netlist as synthesized fails
   the check before the proof, with 2,312 unmatched names.
 - ``rename_db.tcl`` renamed the 1,328 flops in a copy of the final database,
   and ``signoff run --only rtl -D layout=COPY --out OWN_FOLDER`` passed::
@@ -103,7 +104,10 @@ Registers without an RTL name
 ``make check-register-names`` lists the RTL's register bits as synthesis
 names them (``scripts/report/rtl_registers.tcl``) and counts the flops of
 each level's synthesized and final netlists whose names are none of them. It
-fails above zero. On the synthesized netlists of commit ``254c334``:
+fails above zero. On the partition's synthesized netlist of commit
+``254c334`` and the top's of commit ``888b180`` (on the new partition's
+views), and the same on the partition's final netlist of commit
+``888b180``:
 
 ==========  ======  ===============  ==================  =========================
 Level       Flops   Without an RTL   RTL bits without    Those RTL bits
