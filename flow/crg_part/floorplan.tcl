@@ -29,6 +29,16 @@ set linear [expr {$n * 2 * $core_margin + $top_added_width - $top_aspect * (2 * 
 set root [expr {(-$linear + sqrt($linear * $linear + 4 * $n * $top_aspect * $core_area)) / (2 * $n)}]
 set core_width [ceil_to $root $site_width]
 set core_height [ceil_to [expr {$core_area / $core_width}] $row_height]
+puts [format "Floorplan: core from utilization %.3f x %.3f um" $core_width $core_height]
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+      || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+    error "core_size $core_size is not on the site grid"
+  }
+  puts [format "Floorplan: core held at %.3f x %.3f um, utilization estimate %.3f" \
+    $core_width $core_height [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set top_width [expr {$n * $die_width + $top_added_width}]
