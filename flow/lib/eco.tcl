@@ -71,6 +71,12 @@ use_constraints $functional
 # buffers are left alone. The swap keeps every wire, as those for setup do.
 # On the top's routed cell buffer inputs the two gates of a path gave 9 of
 # the 12 ps missing, so the launching flop may take the rest.
+# A path end holds pointers into the search's path storage, which a swap or
+# a query that updates timing (a pin's setup slack) frees: reading a path end
+# after either stopped the top's ECO, once with a segmentation fault and once
+# with an assertion in Path::prevArc. Each pass therefore copies every path's
+# output pins (netlist objects, which only a swap changes) before it asks for
+# any slack, and makes its swaps only once it has chosen them all.
 proc swap_hold_paths {flavours margin setup_margin} {
   set swapped 0
   for {set pass 0} {$pass < 6} {incr pass} {
@@ -79,13 +85,21 @@ proc swap_hold_paths {flavours margin setup_margin} {
     if {[llength $ends] == 0} {
       break
     }
-    set progress 0
+    set paths {}
     foreach path_end $ends {
+      set outputs {}
       foreach point [lreverse [get_property $path_end points]] {
         set pin [get_property $point pin]
-        if {[get_property $pin direction] ne "output"} {
-          continue
+        if {[get_property $pin direction] eq "output"} {
+          lappend outputs $pin
         }
+      }
+      lappend paths $outputs
+    }
+    set ends {}
+    set chosen [dict create]
+    foreach outputs $paths {
+      foreach pin $outputs {
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
         if {[string match ICG* $master] || [string match *clkbuf* [get_full_name $cell]]} {
@@ -107,14 +121,16 @@ proc swap_hold_paths {flavours margin setup_margin} {
         if {$slower eq ""} {
           continue
         }
-        replace_cell $cell [lindex $slower 0]
-        incr swapped
-        set progress 1
+        dict set chosen [get_full_name $cell] [get_name [lindex $slower 0]]
         break
       }
     }
-    puts "ECO: hold pass $pass, [llength $ends] endpoints under $margin ps, $swapped swaps so far"
-    if {!$progress} {
+    dict for {name lib_cell} $chosen {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$lib_cell] 0]
+      incr swapped
+    }
+    puts "ECO: hold pass $pass, [dict size $chosen] cells swapped, $swapped so far"
+    if {[dict size $chosen] == 0} {
       break
     }
   }
