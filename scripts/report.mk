@@ -81,3 +81,55 @@ check-register-names-bad:
 	done; \
 	if [ -n "$$missed" ]; then echo "Bad cases that the check missed:$$missed"; exit 1; fi; \
 	echo "Every renamed netlist failed the check"
+
+# Figures of the integration guide
+# The top is read alone, with the partitions by their Liberty views, as in its
+# own sign-off run. The layout is read as it stands, so that a report never
+# starts a layout run. Each corner is a session of its own, and the last step
+# collects the sessions into one table.
+INTEGRATION_MK := $(lastword $(MAKEFILE_LIST))
+INTEGRATION_TOP_DB ?= build/sutlej_crg/6_final.odb
+INTEGRATION_TOP_SPEF ?= build/sutlej_crg/6_final.spef
+INTEGRATION_PART_VIEWS ?= build/abstract
+INTEGRATION_DIR ?= $(CHECK_DIR)/integration
+INTEGRATION_JOBS ?= 2
+INTEGRATION_THREADS ?= 2
+INTEGRATION_STEPS := geometry SS TT FF
+INTEGRATION_SCRIPT := scripts/report/integration_figures.tcl
+INTEGRATION_OPENROAD = openroad -exit -no_init -no_splash -threads $(INTEGRATION_THREADS)
+INTEGRATION_INPUTS = TOP_DB=$(INTEGRATION_TOP_DB) TOP_SPEF=$(INTEGRATION_TOP_SPEF) PART_VIEWS=$(INTEGRATION_PART_VIEWS)
+
+.PHONY: integration-figures integration-figures-bad integration-force
+
+# Run one step, showing its progress and keeping its log
+# A failed step leaves no result, and the table step then fails.
+$(INTEGRATION_DIR)/%.result: integration-force
+	@mkdir -p $(@D)
+	@echo "integration $*: started"
+	@FIGURES_STEP=$* FIGURES_OUT=$(@D) $(INTEGRATION_INPUTS) $(INTEGRATION_OPENROAD) $(INTEGRATION_SCRIPT) 2>&1 | \
+	  tee $(@D)/$*.log | grep --line-buffered -E '^ *[0-9]+ s|^(PASS|FAIL)' | sed -u 's|^|integration $*: |'
+
+integration-figures:
+	@echo "Integration figures: $(words $(INTEGRATION_STEPS)) sessions, $(INTEGRATION_JOBS) at a time"
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(INTEGRATION_MK) -j $(INTEGRATION_JOBS) \
+	  $(addprefix $(INTEGRATION_DIR)/,$(addsuffix .result,$(INTEGRATION_STEPS))); \
+	FIGURES_STEP=table FIGURES_OUT=$(INTEGRATION_DIR) $(INTEGRATION_INPUTS) $(INTEGRATION_OPENROAD) $(INTEGRATION_SCRIPT) || exit 1; \
+	echo "Integration figures written in $$(( $$(date +%s) - start )) s"
+
+# A session without its SPEF must fail
+integration-figures-bad:
+	@mkdir -p $(INTEGRATION_DIR)/bad
+	@rm -f $(INTEGRATION_DIR)/bad/missing.spef
+	@echo "Running the SS session without a SPEF, expecting: missing $(INTEGRATION_DIR)/bad/missing.spef"
+	@if output=$$(FIGURES_STEP=SS FIGURES_OUT=$(INTEGRATION_DIR)/bad TOP_DB=$(INTEGRATION_TOP_DB) \
+	    TOP_SPEF=$(INTEGRATION_DIR)/bad/missing.spef PART_VIEWS=$(INTEGRATION_PART_VIEWS) \
+	    $(INTEGRATION_OPENROAD) $(INTEGRATION_SCRIPT) 2>&1); then \
+	  echo "$$output"; echo "integration-figures-bad: the script passed without a SPEF"; exit 1; \
+	fi; \
+	echo "$$output" | grep "FAIL" || { echo "$$output"; echo "integration-figures-bad: the script failed without a FAIL line"; exit 1; }; \
+	echo "$$output" | grep -q "missing $(INTEGRATION_DIR)/bad/missing.spef" || \
+	  { echo "integration-figures-bad: the script failed for another reason"; exit 1; }; \
+	echo "The script failed on the missing SPEF"
+
+integration-force:
