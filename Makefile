@@ -196,11 +196,24 @@ model:
 	$(MAKE) -C model
 
 # Full sign-off
-# Every level is built to GDS, the partition is signed off before the top,
-# whose levels check reads the partition's run, and the project's own
-# scripts follow. Every step runs even when an earlier one fails, and the
-# summary lists each step's verdict.
-SIGNOFF_STEPS = signoff-part signoff-top $(OWN_CHECKS)
+# Every level is built to GDS first. The steps then run in four lanes side by
+# side, one step after another in each lane: the partition's sign-off run
+# before the top's, whose levels check reads it, and the own checks in three
+# lanes that share no files. Every step runs even when an earlier one fails,
+# and the summary lists each failed step. Each step's output is kept in
+# build/signoff_steps.
+SIGNOFF_LANES := signoff simulation structure timing
+SIGNOFF_LANE_signoff := signoff-part signoff-top
+SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
+  check-bist check-bist-bad
+SIGNOFF_LANE_structure := check-scan check-scan-bad check-register-names check-register-names-bad \
+  check-upf check-upf-bad check-utilization check-utilization-bad
+SIGNOFF_LANE_timing := check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
+  check-clocks check-clocks-bad
+SIGNOFF_STEPS_DIR := build/signoff_steps
+
+# Threads of each own check beside the sign-off runs, which take THREADS
+SIGNOFF_CHECK_THREADS ?= 2
 .PHONY: signoff signoff-part signoff-top layouts
 
 layouts: gds-part views-part gds-top
@@ -213,14 +226,33 @@ signoff-part: gds-part
 signoff-top: gds-top
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg.toml
 
-signoff: layouts
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAILED:$$failed"; exit 1; fi; \
+signoff: layouts signoff/sutlej_crg.bumps.toml
+	@lanes="$(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))"; \
+	for step in $(OWN_CHECKS); do \
+	  case " $$lanes " in *" $$step "*) ;; *) echo "signoff: $$step is in no lane"; exit 1;; esac; \
+	done
+	@rm -rf $(SIGNOFF_STEPS_DIR)
+	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) \
+	  $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane)
+	@failed=$$(cat $(SIGNOFF_STEPS_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: FAILED: $$failed"; exit 1; fi; \
 	echo "signoff: every step ran without an error; a level is signed off only where signoff printed SIGNOFF PASS"
+
+# Run one lane's steps in order
+$(SIGNOFF_STEPS_DIR)/%.lane:
+	@for step in $(SIGNOFF_LANE_$*); do \
+	  echo "signoff: $$step started at $$(date -u +%H:%M:%S)"; \
+	  if $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) \
+	      $(if $(filter signoff,$*),,THREADS=$(SIGNOFF_CHECK_THREADS)) $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
+	    result="ran without an error"; \
+	  else \
+	    result="FAILED"; echo $$step >> $(SIGNOFF_STEPS_DIR)/$*.failed; \
+	  fi; \
+	  grep -h "^SIGNOFF " $(SIGNOFF_STEPS_DIR)/$$step.log | sed 's/^/signoff: /'; \
+	  echo "signoff: $$step ended at $$(date -u +%H:%M:%S), $$result"; \
+	done; \
+	touch $@
 
 # The project's own sign-off scripts, each with the bad case that must fail it
 # The Icarus checks read the top's final netlist here.
