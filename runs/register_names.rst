@@ -210,7 +210,44 @@ rows lower. ``signoff run --release`` then passed on the same layout, with
 every figure of ``runs/signoff.csv`` that the ``--record`` run wrote::
 
   PASS  record       25 of 25 items passed, 0 s
-  SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults The layout picture of this partition is ``runs/img/crg_part_final.png``.
+  SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The layout picture of this partition is ``runs/img/crg_part_final.png``.
+
+Top on the new partition
+------------------------
+
+A top was built on the partition of commit ``888b180`` by the same scripts
+at 8 threads. Its repair on the global routes, with the 35% margin against
+the flow's own 250 ps target at the top, found 275 slew violations and
+inserted 402 buffers in 240 nets. Detailed routing ended with no violation,
+with setup at +35.7 ps and hold at -8.4 ps (FF) before the ECO stage.
+
+The ECO stage then stopped twice inside OpenSTA while it chose cells to slow
+for hold, once on an assertion in ``Path::prevArc`` and once with a
+segmentation fault in ``PathExpanded::expand``. Its loop held the path ends
+of ``find_timing_paths`` while it asked for each pin's setup slack and swapped
+cells, and both free the search's path storage that a path end points into.
+The loop now copies each path's output pins first and swaps only once it has
+chosen every cell of the pass (commit ``12756e1``). The stage then swapped
+four flops to RVT (three of the grant merger's ``out_data`` and one of the
+grant buffer), and hold at FF went from -8.4 to +2.5 ps, with setup at
++27.4 ps.
+
+A sign-off run of this top, without ``--record``, passed every item but two::
+
+  PASS  rtl          7 of 7 items passed, 2528 s
+  FAIL  levels       1 of 2 items passed, 0 s
+          fail pending/*: nothing fails under the pending row sutlej_crg:levels: remove the row
+  FAIL  record       25 of 26 items passed, 0 s
+          fail cell_area_um2: 4744.3, recorded as 4624.1 (within 92.5)
+  SIGNOFF FAIL sutlej_crg (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The ``rtl`` item passed with the narrowed ``[[retimed]]`` entry. The
+``levels`` row was removed from ``signoff/pending``. The top's cell area is
+2.6% over release 1.0's recorded figure, which its 402 repair buffers
+explain, and a ``--record`` run renews it. Setup was +27.5 ps and hold
++2.1 ps over every mode in this run.
 
 Not done
 --------
