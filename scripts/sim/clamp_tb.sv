@@ -176,6 +176,9 @@ module clamp_tb;
   end
 
   // Watch the data outputs and the other partitions' outputs change
+  // The scan_out of u_part0 and u_part1 is left out. It is the block's
+  // scan_out[7:0], counted above and not checked, since each chain ends on
+  // a data flop without a reset that shifting queues fill with X.
   `define WATCH(SIGNAL) \
     always @(SIGNAL) \
       if (crg_watch.armed && crg_watch.unknown(SIGNAL)) \
@@ -197,7 +200,6 @@ module clamp_tb;
   `WATCH(dut.u_part0.stat_idle)
   `WATCH(dut.u_part0.mbist_done)
   `WATCH(dut.u_part0.mbist_fail)
-  `WATCH(dut.u_part0.scan_out)
   `WATCH(dut.u_part1.enq0_credit)
   `WATCH(dut.u_part1.enq1_credit)
   `WATCH(dut.u_part1.inc_valid)
@@ -210,7 +212,6 @@ module clamp_tb;
   `WATCH(dut.u_part1.stat_idle)
   `WATCH(dut.u_part1.mbist_done)
   `WATCH(dut.u_part1.mbist_fail)
-  `WATCH(dut.u_part1.scan_out)
 
   // Watch the inputs of u_part0 and u_part1
   // They come from the top's edge registers and the sequencer, and are
