@@ -196,16 +196,16 @@ model:
 	$(MAKE) -C model
 
 # Full sign-off
-# Every level is built to GDS first. The steps then run in four lanes side by
+# Every level is built to GDS first. The steps then run in five lanes side by
 # side, one step after another in each lane: the partition's sign-off run
-# before the top's, whose levels check reads it, and the own checks in three
+# before the top's, whose levels check reads it, and the own checks in four
 # lanes that share no files. Every step runs even when an earlier one fails,
 # and the summary lists each failed step. Each step's output is kept in
 # build/signoff_steps.
-SIGNOFF_LANES := signoff simulation structure timing
+SIGNOFF_LANES := signoff power_off simulation structure timing
 SIGNOFF_LANE_signoff := signoff-part signoff-top
-SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
-  check-bist check-bist-bad
+SIGNOFF_LANE_power_off := check-clamps check-clamps-bad
+SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-bist check-bist-bad
 SIGNOFF_LANE_structure := check-scan check-scan-bad check-register-names check-register-names-bad \
   check-upf check-upf-bad check-utilization check-utilization-bad
 SIGNOFF_LANE_timing := check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
