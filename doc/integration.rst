@@ -2,8 +2,8 @@ Sutlej-CRG integration
 ======================
 
 ``sutlej_crg`` is the hardened Sutlej-CRG block, built in ASAP7 for 900 MHz.
-You place it as one macro of 532.278 x 178.610 um (sign-off run of the layout
-built by commit ``fc40054``). It holds four copies of the partition
+You place it as one macro of 532.278 x 178.610 um (``make
+integration-figures`` on the layout of release 1.1). It holds four copies of the partition
 ``crg_part`` in a row along its north side and a strip along its south side,
 which carries every signal pin. The queue manager connects on the west end of
 the strip (``iqm_``), the fabric interface on the east end (``fab_``), and the
@@ -15,14 +15,10 @@ block's request. Everything else is on VDD, and VSS is common.
 The ports, registers and word formats are given in the Sutlej-CRG interface,
 and the behaviour behind them in the Sutlej-CRG specification. This guide
 gives what the chip needs around the block. The figures below are those of
-both levels built by commit ``fc40054`` (run record Closure of both levels).
-The top has since been rebuilt by commit ``233d806`` with the same pins,
-outline and bumps. Its clock and timing figures moved by a few tens of
-picoseconds at most (insertion 404.6 ps and skew 67.4 ps at SS from ``make
-check-clocks``, setup +10.7 ps and hold +3.7 ps from its sign-off run), and
-the README and the run record give them.
-Each figure names the run that gave it, so that it can be renewed from a
-later run. Neither level is signed off yet (see Open items).
+release 1.1, whose two levels were built by the scripts of commit
+``12756e1`` in one clean ``make signoff`` (run record Clean sign-off run and
+release 1.1). Each figure names the run that gave it, so that it can be
+renewed from a later run.
 
 Pins
 ----
@@ -32,7 +28,7 @@ a partition on its lower layers. The supply pins are the bump pads on M9
 (see Supply bumps). The block's signals use M2 to M7 and its supplies reach
 M9, so keep your own routing off the block's outline.
 
-.. list-table:: Signal pins (layout built by commit ``fc40054``)
+.. list-table:: Signal pins (``make integration-figures`` on the layout of release 1.1)
    :header-rows: 1
 
    * - Edge
@@ -59,7 +55,7 @@ Clocks
 The block has three clock pins, each on the south edge. They are
 asynchronous to each other.
 
-.. list-table:: Clock pins (positions from the layout built by commit ``fc40054``)
+.. list-table:: Clock pins (``make integration-figures`` on the layout of release 1.1)
    :header-rows: 1
 
    * - Pin
@@ -100,8 +96,8 @@ block as a sink whose insertion is its reference.
 
 Every arrival counts from the clock edge at the block's pin, with the pin
 driven by ``BUFx2_ASAP7_75t_R`` as the constraints assume. The table gives
-the mean arrival of each clock, and at SS and FF the reference register lies
-within 0.1 ps of it (``make check-flat-timing``). The port registers lie close
+the mean arrival of each clock, and at every corner the reference register
+lies within 0.2 ps of it (``make integration-figures``). The port registers lie close
 to the reference, and the latest ``clk`` sink lies well behind it.
 
 .. list-table:: Clock figures (ps)
@@ -114,70 +110,69 @@ to the reference, and the latest ``clk`` sink lies well behind it.
      - Limit
      - Run
    * - ``clk`` mean arrival at the top's own registers
-     - 325.8
-     - 244.4
-     - 199.4
+     - 337.8
+     - 255.3
+     - 209.2
      -
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures`` on the layout of release 1.1
    * - ``reg_clk`` mean arrival
-     - 69.2
-     - 50.0
-     - 39.3
+     - 70.0
+     - 50.8
+     - 40.2
      -
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures``, as above
    * - ``tap_tck`` mean arrival
-     - 81.1
-     - 57.9
-     - 45.0
+     - 84.4
+     - 60.4
+     - 47.2
      -
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures``, as above
    * - ``clk`` port registers (449 in ``func``), farthest from the mean
-     - 48.5
-     - 40.5
-     - 36.1
+     - 46.6
+     - 42.4
+     - 40.4
      - 55.6
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures``, as above
    * - ``reg_clk`` port registers (81), farthest from the mean
-     - 1.9
-     - 1.7
+     - 2.0
+     - 1.8
      - 1.7
      - 200
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures``, as above
    * - ``tap_tck`` port registers (9), farthest from the mean
-     - 6.9
-     - 6.0
-     - 5.6
+     - 8.9
+     - 7.9
+     - 7.5
      - 1,000
-     - sign-off run of the layout built by commit ``fc40054``
+     - ``make integration-figures``, as above
    * - ``clk`` insertion, latest sink
-     - 402.7
-     - 306.2
-     - 253.0
+     - 414.6
+     - 320.7
+     - 268.5
      - 595
-     - ``make check-clocks`` on the final netlists of the layouts built by
-       commit ``fc40054`` (run record Closure of both levels)
+     - ``make check-clocks`` on the final netlists of release 1.1
    * - ``clk`` skew across the block
-     - 82.5
-     - 68.5
-     - 60.9
+     - 75.7
+     - 68.2
+     - 64.2
      - 100
      - ``make check-clocks``, as above
    * - Trunk to a partition clock pin, longest of the four
-     - 249.8
-     - 185.3
-     - 149.7
+     - 261.9
+     - 189.9
+     - 151.3
      - 345
      - ``make check-clocks``, as above
    * - Partition insertion from its clock pin, largest of the four
-     - 177.7
-     - 134.1
-     - 109.7
+     - 181.9
+     - 139.3
+     - 115.1
      - 350
      - ``make check-clocks``, as above
    * - ``reg_clk`` insertion, latest sink
-     - 78.3
-     - 56.5
-     - 44.6
+     - 78.6
+     - 56.9
+     - 45.1
      - 595
      - ``make check-clocks``, as above
 
@@ -251,11 +246,11 @@ TAP keeps its 10 ns. ``tap_tdo`` is launched on the falling edge of
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Every clock has 33 ps of setup uncertainty and 8 ps of hold uncertainty, with
-5% OCV. Setup is timed at SS and hold at FF. The sign-off run of the layout
-built by commit ``fc40054`` met these budgets with +20.4 ps of setup slack and
-+1.1 ps of hold slack over every mode. Flat timing across both levels met
-them with +7.4 ps of setup slack at SS and +1.1 ps of hold slack at FF
-(``make check-flat-timing``, run record Closure of both levels).
+5% OCV. Setup is timed at SS and hold at FF. The sign-off run of release
+1.1 met these budgets with +10.4 ps of setup slack and +3.6 ps of hold slack
+over every mode. Flat timing across both levels met them with +5.2 ps of
+setup slack at SS and +3.6 ps of hold slack at FF (``make
+check-flat-timing`` on the layouts of release 1.1).
 
 Every functional port is registered beside its pin, with one exception.
 ``pwr_sw_req`` passes an always-on OR gate with ``scan_mode`` after its
@@ -263,7 +258,7 @@ register. ``iqm_gnt0_ready`` and ``iqm_gnt1_ready`` end in the grant
 merger's two-entry skid buffers beside the ``iqm_`` pins, where each drives
 the load enable of its grant output register, and neither reaches the grant
 buffer. In flat timing ``iqm_gnt0_ready`` has the least setup slack of the
-block's inputs, +88.3 ps at SS (``make check-flat-timing``). The scan ports
+block's inputs, +76.6 ps at SS (``make check-flat-timing``). The scan ports
 ``scan_in[15:0]`` and ``scan_out[15:0]`` run straight to the partitions with
 no flop in the top, about 200 um to ``u_part0`` and ``u_part3``.
 
@@ -435,7 +430,7 @@ the die, with 25 um pads. The first site is at (16.139, 14.305) um from the
 block's lower left corner. Each pad lands on the M9 straps of its rail under
 it. The counts below are those of the bump list ``signoff/sutlej_crg.bumps.toml``
 (written by ``make bumps`` from the top's floorplan), at which the sign-off
-run of the layout built by commit ``fc40054`` fed the block's grid.
+run of release 1.1 fed the block's grid.
 
 .. list-table:: Bumps on the 50 um array
    :header-rows: 1
@@ -466,8 +461,8 @@ strip's east end each have a VDD site among their two nearest sites.
 
 Sign-off feeds the block's grid at these pads as ideal sources. The drop
 inside the block at 1.25 times the workload's power is VDD 0.73%, VDD_SW
-0.47% and VSS 0.75% against a limit of 3% a rail (``make check-ir`` on the
-layouts built by commit ``fc40054``, run record Closure of both levels). The
+0.50% and VSS 0.65% against a limit of 3% a rail (``make check-ir`` on the
+layouts of release 1.1). The
 drop of your grid and package up to the bumps comes on top of these.
 
 Test
@@ -519,8 +514,7 @@ flops are on no chain.
      - ``clk``
      - 1,550
      - as shifted in
-     - ``make check-scan`` on the final netlists of the layouts built by
-       commit ``fc40054`` (run record Closure of both levels)
+     - ``make check-scan`` on the final netlists of release 1.1
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk``
      - 1,551
@@ -648,19 +642,12 @@ Note the following when you use them.
 Open items
 ----------
 
-These items are open, and each one can change the hand-off files or the
-figures above.
+Release 1.1 has no open sign-off item. Note the following limits of the
+runs behind this guide.
 
-- Neither level of release 1.0 is signed off. The partition failed sign-off's
-  ``rtl`` check, and the top's ``levels`` check followed from it. The cause
-  was the project's synthesis, which named the flops of widened register
-  arrays after memory words (run record RTL register names through
-  synthesis), and it is fixed in the scripts since commit ``254c334``.
-- Release 1.1 is being built from those scripts. Its partition has a new
-  netlist and layout, and its top, hand-off files and the figures of this
-  guide will follow from a top rebuilt on it. The pins, outline and bumps
-  are set by the floorplan and do not change.
-- The signal pin, clock pin and budget figures above come from the layouts
-  built by commit ``fc40054``. The figures of the release 1.0 top, built by
-  commit ``233d806``, are in the README and the run record Clean sign-off
-  run and release 1.0.
+- Sign-off's DRC deck ran on sampled windows of each die (36 of the
+  partition's 156 and 195 of the top's 972), not on the whole layout.
+- Release 1.0 (the partition of commit ``fc40054`` and the top of commit
+  ``233d806``) was not signed off, and its figures are in the run record
+  Clean sign-off run and release 1.0. Release 1.1 keeps its outline, pins
+  and bumps.
