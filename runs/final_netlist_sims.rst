@@ -260,7 +260,11 @@ Limits
   ``scan_out[15:0]`` held an unknown bit in all 7,955 samples of the
   power-off run, also after every top flop was known. The run therefore
   holds only the pair's chains at 0 while the clamps are closed and chains
-  16 and 17 known from cycle 2,744, and counts the other samples.
+  16 and 17 known from cycle 2,744, and counts the other samples. The watch
+  of the outputs of ``u_part0`` and ``u_part1`` took in their ``scan_out``
+  too until the layouts of release 1.1, whose chains 1 and 2 end on flops
+  that change between known values and X, and it now leaves them out (run
+  record Clean sign-off run and release 1.1).
 - The inputs of ``u_part0`` and ``u_part1`` and of the top's flops are
   checked from cycle 2,744 only, because the top's data flops without a reset
   hold their power-up X before traffic writes them. The pair's first

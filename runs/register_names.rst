@@ -249,23 +249,11 @@ The ``rtl`` item passed with the narrowed ``[[retimed]]`` entry. The
 explain, and a ``--record`` run renews it. Setup was +27.5 ps and hold
 +2.1 ps over every mode in this run.
 
-Not done
---------
+Since this record
+-----------------
 
-- The die is 123.282 x 116.910 um against release 1.0's 123.066 x 116.370
-  um (14,413 against 14,321 um2, inside the outline goal of 14,620). The
-  floorplan sizes the core from the synthesized cell area at 54%, and the
-  netlist with element names maps to 0.6% more area. The die is meant to
-  stay as it was, so it is to be pinned to release 1.0's and the partition
-  rebuilt, which changes the top's die back as well.
-- The top has not been signed off on the new partition, and
-  ``sutlej_crg:levels`` stays in ``signoff/pending``. A top built on it by
-  the same scripts at 8 threads was in its ECO stage when this was written.
-  Its repair on the global routes, with the 35% margin against the flow's
-  own 250 ps target at the top, found 275 slew violations and inserted 402 buffers in 240
-  nets. Detailed routing ended with no violation, and setup stood at
-  +35.7 ps at SS before the ECO stage. The top's ``rtl`` item has not yet
-  run with the narrowed ``[[retimed]]`` entry.
-- The own checks that read both levels (flat timing, clocks, IR over both
-  levels, scan, four-state, clamps, BIST, UPF) did not run on the new
-  partition, and no clean ``make signoff`` was made.
+The items that this record left open were closed in release 1.1 (run record
+Clean sign-off run and release 1.1): the partition's core is held at
+release 1.0's size, both levels were built again and pass sign-off, the
+top's ``rtl`` item passes with the narrowed ``[[retimed]]`` entry, and the
+own checks over both levels pass.

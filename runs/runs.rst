@@ -38,18 +38,22 @@ sutlej_crg, commit fc40054             Closure     6_final   +20.4      0       
 sutlej_crg, commit 990ad18             Closure     6_final   +7.1       0          +4.8      0         0      4,621           33,537
 sutlej_crg, commit 233d806             Closure     6_final   +10.7      0          +3.7      0         0      4,624           33,559
 crg_part, commit 254c334               Names       6_final   +5.1       0          +9.6      0         0      6,429           46,260
+crg_part, commit 888b180               Names       6_final   +5.4       0          +9.4      0         0      6,436           46,308
+sutlej_crg, trial, partition 888b180   Names       6_final   +27.5      0          +2.1      0         0      4,744           34,882
+crg_part, commit 12756e1               Release     6_final   +6.0       0          +7.6      0         0      6,449           46,393
+sutlej_crg, commit 12756e1             Release     6_final   +10.4      0          +3.6      0         0      4,678           33,895
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The last partition run places 9.6% of its instances in SLVT and the last
-top run none, against the limit of 32%.
+The last partition run places 7.2% of its instances in SLVT and the last
+top run one instance, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
 Partition clock tree and routing (Route), Top clock tree and routing
-(Top route), Closure of both levels (Closure) and RTL register names through
-synthesis (Names). Clean sign-off run and
-release 1.0 records the clean ``make signoff`` and the release runs on the
-last layouts of both levels. The trial top of the
+(Top route), Closure of both levels (Closure), RTL register names through
+synthesis (Names) and Clean sign-off run and release 1.1 (Release). Clean
+sign-off run and release 1.0 records the clean ``make signoff`` and the
+release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
 its repair there. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the
