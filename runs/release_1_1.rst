@@ -156,7 +156,13 @@ Not done
   sign-off steps from the third, at a later checkout whose stage inputs are
   the same.
 - The partition's clock skew, macro clock pins included, is 47.1 ps at SS
-  against 20.0 ps in release 1.0 (limit 80 ps). The cause was not read from
-  the tree.
+  against 20.0 ps in release 1.0 (limit 80 ps). A session of ``make
+  check-clocks``'s script at SS, with the arrivals of ``u_part0`` listed,
+  shows one flop, ``u_enq_queue.entry_bytes[5][11]``, clocked at 357.8 ps
+  and the next at 381.6 ps, with the latest at 404.9 ps. That flop hangs on
+  ``clknet_5_0__leaf_clk``, a branch net that drives 13 leaf buffers, so its
+  clock passes one buffer fewer than any other flop's. It is also the pin of
+  the partition's worst clock slew at TT (29.0 ps). The tree was not rebuilt
+  for it, since every limit holds.
 - Sign-off's DRC deck ran on sampled windows, 36 of the partition's 156 and
   195 of the top's 972.

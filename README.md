@@ -105,8 +105,11 @@ written in the run record Clean sign-off run and release 1.1:
 - `make signoff` of release 1.1 ran in three invocations: the first built
   the layouts, and the third, in a fresh clone with those layouts copied in,
   ran every sign-off step. The checkouts differ in no stage input.
-- The partition's clock skew, macro clock pins included, rose from 20.0 to
-  47.1 ps at SS (limit 80 ps), and its cause has not been read.
+- The partition's clock skew rose from 20.0 to 47.1 ps at SS (limit 80
+  ps). One flop, `u_enq_queue.entry_bytes[5][11]`, hangs on a branch net of
+  the tree beside 13 leaf buffers, one buffer level above every other flop,
+  and its clock comes 23.8 ps before the next one. The others spread by
+  23.3 ps. The tree was not rebuilt for it.
 - Sign-off's DRC deck runs on sampled windows of each die.
 
 ## Hand-off
