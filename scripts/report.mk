@@ -133,3 +133,50 @@ integration-figures-bad:
 	echo "The script failed on the missing SPEF"
 
 integration-force:
+
+# Hold buffer census of both levels
+# Each level's final layout is read with sign-off's FF parasitics, and its
+# databases after the tree and after global route with the flow's estimates,
+# one session each. The summary attributes each buffer to the repair that
+# inserted it by the stage logs.
+HOLD_DIR ?= $(CHECK_DIR)/hold_buffers
+HOLD_BLOCKS := crg_part sutlej_crg
+HOLD_THREADS ?= 4
+HOLD_OPENROAD = openroad -exit -no_init -no_splash -threads $(HOLD_THREADS)
+hold_session = THREADS=$(HOLD_THREADS) HOLD_BLOCK=$(1) HOLD_DB=build/$(1)/$(2).odb HOLD_PARASITICS=$(3) \
+  HOLD_OUT=$(HOLD_DIR)/$(1)_$(2).tsv $(4) $(HOLD_OPENROAD) scripts/report/hold_buffers.tcl \
+  > $(HOLD_DIR)/$(1)_$(2).log 2>&1 || { tail -3 $(HOLD_DIR)/$(1)_$(2).log; exit 1; }
+
+.PHONY: hold-buffers hold-buffers-bad
+
+hold-buffers:
+	@mkdir -p $(HOLD_DIR)
+	@for block in $(HOLD_BLOCKS); do \
+	  echo "hold-buffers: $$block final layout"; \
+	  $(call hold_session,$${block},6_final,build/signoff/$$block/parasitics/FF.spef,); \
+	  echo "hold-buffers: $$block after the tree and after global route"; \
+	  ( $(call hold_session,$${block},4_cts,placement,HOLD_PINS=$(HOLD_DIR)/$${block}_6_final.tsv.pins) ) & \
+	  ( $(call hold_session,$${block},5_1_grt,global_routing,HOLD_PINS=$(HOLD_DIR)/$${block}_6_final.tsv.pins) ) & \
+	  wait; \
+	done
+	@status=0; \
+	for block in $(HOLD_BLOCKS); do \
+	  python3 scripts/report/hold_summary.py --block $$block --final $(HOLD_DIR)/$${block}_6_final.tsv \
+	    --cts $(HOLD_DIR)/$${block}_4_cts.tsv --grt $(HOLD_DIR)/$${block}_5_1_grt.tsv \
+	    --cts-log build/$$block/logs/4_cts.log --grt-log build/$$block/logs/5_1_grt.log || status=1; \
+	done; \
+	exit $$status
+
+# A census with an unparsed line must fail the summary
+hold-buffers-bad:
+	@mkdir -p $(HOLD_DIR)/bad
+	@cp $(HOLD_DIR)/crg_part_6_final.tsv $(HOLD_DIR)/bad/crg_part_6_final.tsv
+	@printf 'end\tbroken line\n' >> $(HOLD_DIR)/bad/crg_part_6_final.tsv
+	@echo "Running the summary on a census with a broken line, expecting: unparsed line"
+	@if output=$$(python3 scripts/report/hold_summary.py --block crg_part --final $(HOLD_DIR)/bad/crg_part_6_final.tsv \
+	    --cts $(HOLD_DIR)/crg_part_4_cts.tsv --grt $(HOLD_DIR)/crg_part_5_1_grt.tsv \
+	    --cts-log build/crg_part/logs/4_cts.log --grt-log build/crg_part/logs/5_1_grt.log 2>&1); then \
+	  echo "hold-buffers-bad: the summary passed a broken census"; exit 1; \
+	fi; \
+	echo "$$output" | grep "unparsed line" || { echo "$$output"; echo "hold-buffers-bad: failed for another reason"; exit 1; }; \
+	echo "The summary failed on the broken census"
