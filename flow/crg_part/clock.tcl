@@ -18,5 +18,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf [vt_cell BUFx12f LVT] \
   -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
+# Move sinks off branch nets
+# The release 1.1 tree left one flop on a branch net, 23.8 ps early, which set
+# the partition's skew at 47.1 ps.
+move_branch_sinks clknet_*
+
 # Hang the bank macros on the nearest leaves
 attach_macro_clocks $macro_clocks clknet_leaf_* [vt_cell BUFx12f LVT]

@@ -79,10 +79,8 @@ set repair_vts {LVT}
 
 # Repair after the tree
 # Setup keeps 20 ps in hand, because the first routed run lost 9 ps from
-# global route to extraction. Hold keeps 15 ps, because flat timing reads hold
-# inside a partition a few picoseconds worse than the partition alone.
+# global route to extraction.
 set setup_margin 20
-set hold_margin 15
 
 # Setup repair may use SLVT as well
 # With LVT alone, repair after global route stopped 8.9 ps short of its margin

@@ -115,6 +115,77 @@ proc attach_macro_clocks {detached leaf_nets buffer_name} {
   }
 }
 
+# Move every sink on a branch net of a tree to a leaf
+# The tree builder can leave a flop on a net that also drives the next level
+# of buffers, one level above every other flop, so that its clock comes early
+# by a buffer's delay. Such a sink goes to the nearest leaf of the buffers
+# that its net drives.
+proc move_branch_sinks {net_pattern} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match $net_pattern [$net getName]]} {
+      continue
+    }
+    set sinks {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        lappend sinks $iterm
+      } elseif {[regexp {^(BUF|INV|CKINV)} [$master getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL" && [clock_net_is_leaf $output]} {
+          lappend leaves [list $inst $output]
+        }
+      }
+    }
+    if {[llength $sinks] == 0 || [llength $leaves] == 0} {
+      continue
+    }
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      set best_distance 1e30
+      foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best [lindex $leaf 1]
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "Clock: %s/%s moved from branch net %s to leaf %s, %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$best getName] \
+        [microns $best_distance]]
+    }
+  }
+  puts "Clock: $moved sinks moved from branch nets to leaves"
+}
+
+# Whether a clock net drives flops or macros and no tree cell
+proc clock_net_is_leaf {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+      incr sinks
+    } else {
+      return 0
+    }
+  }
+  return [expr {$sinks > 0}]
+}
+
 # Report insertion and skew of every clock
 proc report_clock_tree_figures {name} {
   set rpt $::report_dir/$name.clock.rpt

@@ -96,52 +96,6 @@ proc use_constraints {files} {
   read_constraints
 }
 
-# Repair setup and hold in the functional mode, then in the other modes
-# Slew and capacitance keep a fifth in hand, since the first routed top had
-# 74 pins over the slew limit once extracted.
-# The scan shift mode repairs the hold of the scan paths, which the
-# functional mode's case analysis turns off, and BIST mode its own paths at
-# the functional period.
-proc repair_every_mode {} {
-  set functional $::sdc_files
-  lift_case_analysis
-  repair_design -slew_margin 20 -cap_margin 20
-  restore_case_analysis
-  repair_setup
-  repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
-  foreach files $::repair_mode_sdcs {
-    puts "Repairing in the mode of $files"
-    use_constraints $files
-    repair_setup
-    repair_timing -hold -hold_margin $::hold_margin -allow_setup_violations
-  }
-  use_constraints $functional
-}
-
-# Repair setup with the flavours of setup_repair_vts
-# Buffers and hold repair stay in the repair_vts, and setup repair may also
-# size and swap into the flavours named for it.
-proc repair_setup {} {
-  set extra {}
-  if {[info exists ::setup_repair_vts]} {
-    foreach vt $::setup_repair_vts {
-      if {$vt ni $::repair_vts} {
-        lappend extra $vt
-      }
-    }
-  }
-  foreach vt $extra {
-    unset_dont_use [get_lib_cells */*_ASAP7_75t_$::vt_suffix($vt)]
-  }
-  if {[llength $extra] > 0} {
-    set_dont_use $::dont_use_cells
-  }
-  repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
-  foreach vt $extra {
-    set_dont_use [get_lib_cells */*_ASAP7_75t_$::vt_suffix($vt)]
-  }
-}
-
 # Set wire parasitics for estimates
 proc set_wire_parasitics {} {
   source $::rc_script

@@ -2,7 +2,11 @@
 
 source flow/lib/common.tcl
 source flow/lib/floorplan_procs.tcl
+source flow/lib/repair_procs.tcl
+source $block_dir/repair.tcl
 source flow/lib/clock_procs.tcl
+source flow/lib/scan.tcl
+source flow/lib/scan_order.tcl
 
 # Load both corners, so that hold is repaired where it binds
 load_stage 3_place {SS FF}
@@ -29,8 +33,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_tree_figures 4_cts.tree
 
+# Order the scan links with the tree
+order_scan_chains_by_clock $scan_chains $scan_order_bin_ps
+estimate_parasitics -placement
+
 # Repair in every mode
-repair_every_mode
+repair_every_mode $hold_margin_cts
 
 # Legalize and connect the new cells
 detailed_placement

@@ -2,6 +2,8 @@
 
 source flow/lib/common.tcl
 source flow/lib/floorplan_procs.tcl
+source flow/lib/repair_procs.tcl
+source $block_dir/repair.tcl
 
 load_stage 4_cts {SS FF}
 set ::clock_tree_built 1
@@ -42,7 +44,7 @@ estimate_parasitics -global_routing
 # Detailed placement after each repair needs the routes of the moved cells
 # redone.
 global_route -start_incremental
-repair_every_mode
+repair_every_mode $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_grt.repair.rpt
 

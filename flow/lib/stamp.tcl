@@ -51,14 +51,15 @@ switch -- $stage {
   }
   4_cts {
     set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/cts.tcl \
-      flow/lib/floorplan_procs.tcl flow/lib/clock_procs.tcl $block_dir/setup.tcl $block_dir/clock.tcl \
+      flow/lib/floorplan_procs.tcl flow/lib/repair_procs.tcl flow/lib/clock_procs.tcl flow/lib/scan.tcl \
+      flow/lib/scan_order.tcl $block_dir/setup.tcl $block_dir/repair.tcl $block_dir/clock.tcl \
       $constraint_files [corner_views $raw_macro_libs FF] $macro_libs $build_dir/3_place.odb]
     lappend kit_files {*}[cell_libs FF $vts]
     set settings [list [exec openroad -version]]
   }
   5_1_grt {
     set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/route.tcl \
-      flow/lib/floorplan_procs.tcl $block_dir/setup.tcl \
+      flow/lib/floorplan_procs.tcl flow/lib/repair_procs.tcl $block_dir/setup.tcl $block_dir/repair.tcl \
       $constraint_files [corner_views $raw_macro_libs FF] $macro_libs $build_dir/4_cts.odb]
     lappend kit_files {*}[cell_libs FF $vts]
     set settings [list [exec openroad -version]]

@@ -87,10 +87,7 @@ set place_density 0.50
 set repair_vts {LVT}
 
 # Repair after the tree
-# Hold keeps 15 ps in hand, because with 10 the first routed top missed hold
-# at a cell buffer input by 0.2 ps at FF.
 set setup_margin 0
-set hold_margin 15
 
 # Modes repaired after the functional one
 set repair_mode_sdcs {{constraints/sutlej_crg/shift.sdc flow/sutlej_crg/gated_clocks.sdc} {constraints/sutlej_crg/mbist.sdc flow/sutlej_crg/gated_clocks.sdc}}

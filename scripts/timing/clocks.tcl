@@ -30,13 +30,10 @@ proc pin_name {object} {
   return [get_full_name $object]
 }
 
-# Collect the rising-edge arrival at every sink of a clock
-# An arrival is the latest one at the pin, with the mode's derates, counted
-# from the edge at the clock's port. Insertion is therefore read late and
-# skew is the spread of late arrivals. all_registers gives one clock pin of
-# each macro, so the macros' other clock pins are added. A sink that the
-# rising edge does not reach is kept apart.
-proc sink_arrivals {clock} {
+# Collect the flop and macro clock pins of a clock
+# all_registers gives one clock pin of each macro, so the macros' other clock
+# pins are added.
+proc clock_sinks {clock} {
   set pins [all_registers -clock_pins -clock $clock]
   foreach macro $::flat_macros {
     foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $macro"] -filter "is_clock == 1"] {
@@ -45,8 +42,17 @@ proc sink_arrivals {clock} {
       }
     }
   }
+  return $pins
+}
+
+# Collect the rising-edge arrival at every sink of a clock
+# An arrival is the latest one at the pin, with the mode's derates, counted
+# from the edge at the clock's port. Insertion is therefore read late and
+# skew is the spread of late arrivals. A sink that the rising edge does not
+# reach is kept apart.
+proc sink_arrivals {clock} {
   set arrivals {}
-  foreach pin $pins {
+  foreach pin [clock_sinks $clock] {
     set time [get_property $pin arrival_max_rise]
     if {abs($time) < 1e20} {
       dict set arrivals [pin_name $pin] $time
@@ -78,6 +84,54 @@ proc extreme {arrivals side} {
     }
   }
   return $best
+}
+
+# Tell a buffer, inverter or clock gate
+proc tree_cell {cell} {
+  set ref [get_property $cell ref_name]
+  if {![info exists ::tree_cell($ref)]} {
+    set lib_cell [get_lib_cells -of_objects $cell]
+    set ::tree_cell($ref) [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] ||
+      [string match ICG* $ref]}]
+  }
+  return $::tree_cell($ref)
+}
+
+# Find the net of every sink of a clock and whether it is a branch net
+# A branch net drives a buffer, inverter or clock gate. Its loads are read
+# through the partition pins, so a top net that feeds a partition's clk pin
+# counts the first cell inside, and a net inside a partition is named with
+# the instance.
+proc sink_nets {clock} {
+  set nets {}
+  foreach pin [clock_sinks $clock] {
+    set net [get_nets -of_objects $pin]
+    set name [get_full_name $net]
+    if {![info exists branch($name)]} {
+      set branch($name) 0
+      foreach load [sta::net_load_pins $net] {
+        if {[tree_cell [get_cells -of_objects $load]]} {
+          set branch($name) 1
+          break
+        }
+      }
+    }
+    dict set nets [pin_name $pin] [list $name $branch($name)]
+  }
+  return $nets
+}
+
+proc check_branch_sinks {name label nets} {
+  set branch [dict filter $nets script {pin entry} {lindex $entry 1}]
+  set detail "[dict size $branch] of [dict size $nets] $label on a branch net"
+  if {[dict size $branch]} {
+    set first [lindex [dict keys $branch] 0]
+    append detail ", first $first on [lindex [dict get $branch $first] 0]"
+  }
+  verdict $name [expr {[dict size $nets] > 0 && [dict size $branch] == 0}] $detail
+  foreach pin [lrange [dict keys $branch] 0 4] {
+    puts "  $pin on [lindex [dict get $branch $pin] 0]"
+  }
 }
 
 proc check_limit {name value limit label} {
@@ -117,6 +171,7 @@ proc port_offset {registers} {
 note "An arrival is the late arrival of the rising edge at a flop or macro clock pin, counted from the edge at the clock's port with the derates of func, so it holds the delay of the BUFx2 that drives the port."
 note "Insertion is the largest arrival, and skew is the largest less the smallest arrival in a group of sinks."
 note "A partition's insertion counts from the first cell behind its clk pin, where its trunk ends."
+note "Every flop and macro clock pin must hang on a leaf net of its tree, one that drives no buffer, inverter or clock gate."
 note "Port registers are those on paths from and to [join $clk_ports {, }] (clk) and reg_ (reg_clk), each held to its group's mean."
 
 # Time the clock network
@@ -173,6 +228,17 @@ foreach inst $partitions {
   check_limit ${inst}_skew [spread $sinks] $partition_skew_limit_ps "$inst skew"
 }
 
+# Check that the clk sinks hang on leaf nets
+progress "Finding clk sinks on branch nets"
+set clk_nets [sink_nets clk]
+set top_nets $clk_nets
+foreach inst $partitions {
+  set inst_nets [dict filter $clk_nets key $inst/*]
+  check_branch_sinks ${inst}_branch_sinks "sinks in $inst" $inst_nets
+  set top_nets [dict remove $top_nets {*}[dict keys $inst_nets]]
+}
+check_branch_sinks clk_branch_sinks "clk sinks at the top" $top_nets
+
 # Measure the port registers of clk
 set registers [port_registers $clk_ports clk]
 verdict clk_port_registers [expr {[dict size $registers] > 0}] "[dict size $registers] port registers on [join $clk_ports {, }]"
@@ -183,7 +249,7 @@ if {[dict size $registers]} {
   check_limit clk_port_offset $offset $port_offset_limit_ps "clk port registers from their mean"
 }
 
-# Measure reg_clk and its port registers
+# Measure reg_clk
 set reg_sinks [sink_arrivals reg_clk]
 set unclocked(reg_clk) [expr {[info exists unclocked(reg_clk)] ? $unclocked(reg_clk) : {}}]
 verdict reg_clk_sinks [expr {[dict size $reg_sinks] > 0 && [llength $unclocked(reg_clk)] == 0}] \
@@ -195,6 +261,11 @@ if {[dict size $reg_sinks]} {
   check_limit reg_clk_skew [spread $reg_sinks] $reg_clk_skew_limit_ps "reg_clk skew"
   lappend rows "latest reg_clk sink  [format %7.1f $latest]  $latest_pin"
 }
+
+# Check that the reg_clk sinks hang on leaf nets
+check_branch_sinks reg_clk_branch_sinks "reg_clk sinks" [sink_nets reg_clk]
+
+# Measure the port registers of reg_clk
 set registers [port_registers $reg_clk_ports reg_clk]
 verdict reg_clk_port_registers [expr {[dict size $registers] > 0}] "[dict size $registers] port registers on reg_"
 if {[dict size $registers]} {
