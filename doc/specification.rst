@@ -706,7 +706,11 @@ Scan
 ~~~~
 
 Scan uses ASAP7's SDFH flops. An odb script swaps them in at floorplan, and
-placement stitches the chains after global placement in placement order. Clock
+placement stitches the chains after global placement in placement order. Once
+the clock tree is built, each chain keeps its flops and ports and is ordered
+again by clock arrival, in 5 ps bins from the latest to the earliest, each
+bin in placement order, so that no link's capturing flop is clocked more
+than 5 ps after its launching flop. Clock
 gates are ICGx1 behind ``crg_icg`` with SE tied to ``scan_en``. Shift runs at
 200 MHz on ``clk`` and ``reg_clk``. The scan ports are declared in the RTL.
 
@@ -908,7 +912,10 @@ flops within 30 um, which keeps clock slews under 60 ps at TT. The bank
 macros are taken off the tree while it is built, and each macro clock pin
 then gets a BUFx12f of its own beside it, fed from the input of the nearest
 flop leaf. The macro is thus clocked at the depth of the flops around it,
-and its 25 fF pins slow no flop's edge.
+and its 25 fF pins slow no flop's edge. Every flop and macro clock pin hangs
+on a leaf net, one that drives no buffer, inverter or clock gate. A sink that
+the tree builder leaves on a branch net is moved to the nearest leaf that
+the branch net drives, because it would be clocked a buffer's delay early.
 
 At the top, each partition gate is placed at its partition's clock pin and
 the top's own tree is built without the gates, which then join the clock
@@ -929,6 +936,35 @@ window is aimed at the mean arrival of the top's sinks. Strong buffers at
 the top's root or BUFx2 delay buffers at a partition's gate, whichever side
 is earlier, bring the two within 10 ps. All arrivals in these steps are read
 at SS, the corner at which the limits are set.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired at FF in every mode, after the tree on placement estimates
+and after global route on the global routes. The margins come from the hold
+buffer census of release 1.1 (run record Hold buffers of release 1.1), which
+compared the flow's estimates with sign-off's slack at the end of every hold
+buffer chain.
+
+==========================  ===============  ===============  ========================================
+Repair                      Partition        Top              Derivation
+==========================  ===============  ===============  ========================================
+After the tree              0 ps             0 ps             placement estimates read hold 5 to 33 ps
+                                                              worse than sign-off (median by class)
+After global route          10 ps            8 ps             estimates within 8.3 ps (partition) and
+                                                              14.4 ps (top) of sign-off, and no chain
+                                                              end of release 1.1 missed by over 1 ps
+                                                              at 8 ps; the partition adds the 4 ps by
+                                                              which flat timing reads it worse
+ECO on extracted wires      5 ps             2 ps             swaps to RVT on the last misses
+==========================  ===============  ===============  ========================================
+
+The repair offers one buffer at a time, the kit's HB4xp67 and then HB2xp67 in
+RVT without breaking setup, and last an LVT BUFx2 that may. At FF an RVT
+HB4xp67 gives about 40 ps, three times an LVT BUFx2, for 1.4 times its area
+and a twenty-fifth of its leakage. The platform bars the kit's hold buffers
+with every xp cell, whose narrow footprints crowd pin access, but HB2xp67 to
+HB4xp67 are 5 to 7 sites wide with BUFx2's pin shapes.
 
 Power grid and IR drop
 ----------------------

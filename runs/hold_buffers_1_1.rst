@@ -61,18 +61,18 @@ What they are for
 Sign-off hold slack at FF of the pins at chain ends, in the worst mode, with
 the chain and without it (ps):
 
-==========  ==========  =====  =========  ===========  ============  ==========
-Level       Class       Pins   Slack,     Chain delay  Slack without  Negative
-                               median     median       chain, median  without
-==========  ==========  =====  =========  ===========  ============  ==========
-crg_part    SI          478    24.2       13.4         11.3          11
-crg_part    D           120    24.3       14.8         8.7           0
-crg_part    Gate input  202    22.8       27.9         -1.3          110
-sutlej_crg  SI          1,856  23.9       13.1         9.7           242
-sutlej_crg  D           57     32.6       15.1         15.5          0
-sutlej_crg  RAM input   281    25.7       18.0         7.3           3
-sutlej_crg  Gate input  1,052  25.7       15.9         8.5           400
-==========  ==========  =====  =========  ===========  ============  ==========
+==========  ==========  =====  ======  ============  =============  ========
+Level       Class       Pins   Slack,  Chain delay,  Slack without  Negative
+                               median  median        chain, median  without
+==========  ==========  =====  ======  ============  =============  ========
+crg_part    SI          478    24.2    13.4          11.3           11
+crg_part    D           120    24.3    14.8          8.7            0
+crg_part    Gate input  202    22.8    27.9          -1.3           110
+sutlej_crg  SI          1,856  23.9    13.1          9.7            242
+sutlej_crg  D           57     32.6    15.1          15.5           0
+sutlej_crg  RAM input   281    25.7    18.0          7.3            3
+sutlej_crg  Gate input  1,052  25.7    15.9          8.5            400
+==========  ==========  =====  ======  ============  =============  ========
 
 Most chains are there for the 15 ps hold margin, not for a miss. Without its
 chain the median scan input would still pass sign-off by about 10 ps, and of

@@ -6,7 +6,11 @@
 # keeps its flops, ports and length, and its flops are ordered by their
 # clock arrival in bins of bin_ps, from the latest bin to the earliest. In a
 # bin the flops keep their order by place, so the chain crosses its wedge
-# once a bin. A synchronizer's stages stay together, first stage first.
+# once a bin. A synchronizer's stages stay together, first stage first. The
+# first and last flops stay where placement put them, next to the chain's
+# ports: with the last flop taken from the earliest bin anywhere in its
+# wedge, a partition's scan_out came 415 ps after its clock pin, and the
+# top's functional path from it missed setup by 19.6 ps.
 proc order_scan_chains_by_clock {chains bin_ps} {
   set block [ord::get_db_block]
   foreach chain $chains {
@@ -17,56 +21,23 @@ proc order_scan_chains_by_clock {chains bin_ps} {
     }
 
     # Trace the chain from its scan_in port, through buffers
-    set net [$bterm getNet]
+    set next [scan_next_link [$bterm getNet]]
+    if {[llength [lindex $next 0]] != 1} {
+      error "scan_in port $in_port reaches [llength [lindex $next 0]] scan inputs"
+    }
+    set first_net [[lindex $next 0 0] getNet]
     set flops {}
     set link_buffers {}
-    set first_net ""
-    set end_iterm ""
-    for {set hops 0} {$hops < 100000} {incr hops} {
-      set scan_input ""
-      set buffers {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set master [[$iterm getInst] getMaster]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [$master getName]]} {
-          set scan_input $iterm
-        } elseif {[string match BUF* [$master getName]]} {
-          lappend buffers $iterm
-        }
-      }
-      if {$scan_input ne ""} {
-        if {$first_net eq ""} {
-          set first_net $net
-        }
-        set inst [$scan_input getInst]
-        lappend flops $inst
-        set net [[$inst findITerm QN] getNet]
-        continue
-      }
-      if {[llength $flops] > 0} {
-        foreach iterm $buffers {
-          if {[scan_leads_to $iterm $out_port]} {
-            set end_iterm $iterm
-          }
-        }
-        if {$end_iterm ne ""} {
-          break
-        }
-      }
-      if {[llength $buffers] != 1} {
-        error "chain $in_port breaks after [llength $flops] flops at net [$net getName]"
-      }
-      set buffer [[lindex $buffers 0] getInst]
-      if {[llength $flops] > 0} {
-        lappend link_buffers $buffer
-      }
-      set net [[$buffer findITerm Y] getNet]
+    while {[llength [lindex $next 0]] == 1} {
+      set inst [[lindex $next 0 0] getInst]
+      lappend flops $inst
+      set next [scan_next_link [[$inst findITerm QN] getNet]]
+      lappend link_buffers {*}[lindex $next 1]
     }
-    if {$end_iterm eq ""} {
-      error "chain $in_port does not reach $out_port"
+    if {[llength [lindex $next 0]] > 1} {
+      error "chain $in_port forks after [llength $flops] flops at [[[lindex $flops end] findITerm QN] getNet] getName]"
     }
+    set end_iterm [scan_port_input $out_port [[[lindex $flops end] findITerm QN] getNet]]
 
     # Group each synchronizer's stages
     set units {}
@@ -97,7 +68,10 @@ proc order_scan_chains_by_clock {chains bin_ps} {
       lappend keyed [list $unit [expr {int(floor($arrival / $bin_ps))}] $arrival]
     }
     set before [scan_link_figures $keyed $bin_ps]
-    set keyed [lsort -integer -decreasing -index 1 $keyed]
+    if {[llength $keyed] > 2} {
+      set keyed [concat [lrange $keyed 0 0] \
+        [lsort -integer -decreasing -index 1 [lrange $keyed 1 end-1]] [lrange $keyed end end]]
+    }
     set after [scan_link_figures $keyed $bin_ps]
 
     # Connect the chain in the new order
@@ -127,30 +101,57 @@ proc order_scan_chains_by_clock {chains bin_ps} {
   }
 }
 
-# Whether a pin's buffer chain reaches the given port
-proc scan_leads_to {iterm port_name} {
-  for {set hops 0} {$hops < 4} {incr hops} {
-    set net [[[$iterm getInst] findITerm Y] getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port_name} {
-        return 1
+# Scan inputs that a net reaches through buffers, and the buffers passed
+# Repair can put the link behind a wire buffer, or behind one of the
+# buffers that split a flop's loads.
+proc scan_next_link {net} {
+  set found {}
+  set buffers {}
+  set nets [list $net 0]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net depth]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+        lappend found $iterm
+      } elseif {[string match BUF* $master] && $depth < 4} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend buffers $inst
+          lappend nets $output [expr {$depth + 1}]
+        }
       }
     }
-    set next ""
-    foreach load [$net getITerms] {
-      if {![$load isOutputSignal] && [string match BUF* [[[$load getInst] getMaster] getName]]} {
-        set next $load
-      }
-    }
-    if {$next eq ""} {
-      return 0
-    }
-    set iterm $next
   }
-  return 0
+  return [list $found $buffers]
+}
+
+# Input pin that feeds a scan_out port from a net
+# The port's buffers are followed back while each drives nothing but the
+# next, so that the chain's end can move without taking other loads along.
+proc scan_port_input {port_name net} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port_name] getNet]
+  set input ""
+  for {set hops 0} {$hops < 6} {incr hops} {
+    set driver [$port_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set input [[$driver getInst] findITerm A]
+    set port_net [$input getNet]
+    if {$port_net eq $net || [llength [$port_net getITerms]] != 2 || [llength [$port_net getBTerms]] != 0} {
+      break
+    }
+  }
+  if {$input eq "" || [$input getNet] ne $net} {
+    error "$port_name is not fed by buffers from net [$net getName]"
+  }
+  return $input
 }
 
 # Whether a flop drives another's D, directly or through an inverter

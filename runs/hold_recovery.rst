@@ -1,0 +1,82 @@
+Hold recovery and the partition's leaf rule
+===========================================
+
+The census of release 1.1 (run record Hold buffers of release 1.1) found that
+most of its 1,070 and 4,763 hold buffers stood for the 15 ps margin, that
+placement estimates after the tree were pessimistic, and that the scan links
+with buffers were clocked later at capture by under a picosecond (median),
+with a tail of up to 35.6 ps. The partition's skew of 47.1 ps came from one
+flop on a branch net of its tree. This record follows the flow changes that
+answer these findings through trial builds of both levels.
+
+Changes
+-------
+
+The changes are in commits ``64bb011`` and the two after it.
+
+- Hold repair after the tree uses a margin of 0, and after global route 8 ps
+  at the top and 10 ps in the partition (specification, Hold repair).
+- Hold repair offers one cell at a time: the kit's HB4xp67 in RVT, then its
+  HB2xp67, neither allowed to break setup, and last an LVT BUFx2 that may.
+  The repair takes the buffer of most delay for its area among those it may
+  use, so offering all of them at once gave HB4xp67 alone.
+- The partition's ECO stage swaps cells on the last hold misses to RVT, with
+  5 ps in hand, as the top's did with 2.
+- Once the tree is built, each scan chain keeps its flops and is ordered by
+  clock arrival in 5 ps bins, from the latest to the earliest, each bin in
+  placement order (``flow/lib/scan_order.tcl``). The chain's first and last
+  flops keep their places next to its ports.
+- A sink that the partition's tree builder leaves on a branch net moves to
+  the nearest leaf that the net drives, and ``make check-clocks`` fails on a
+  sink on a branch net.
+
+Judged at the tree and at global route
+--------------------------------------
+
+The first runs started from release 1.1's placed databases at 4 threads, in
+a scratch folder, with the three hold cells offered at once and no last
+step. The trial builds then ran from synthesis at 8 threads.
+
+=============================  ==========  =============  =======  =======  ========
+Run                            Level       Hold buffers   Setup,   Hold,    Overflow
+                                           tree / GR      GR (ps)  GR (ps)
+=============================  ==========  =============  =======  =======  ========
+Release 1.1                    crg_part    984 / 86       +19.8    +15.0    0
+Release 1.1                    sutlej_crg  3,741 / 1,022  +1.9     +12.0    0
+First runs, release placement  crg_part    125 / 73       +20.0    +10.1    0
+First runs, release placement  sutlej_crg  356 / 524      +4.8     +7.1     0
+Trial 1                        crg_part    125 / 73       +20.0    +10.1    0
+Trial 1                        sutlej_crg  365 / 400      -19.6    -0.9     0
+=============================  ==========  =============  =======  =======  ========
+
+Every hold buffer that the repair inserted was an HB4xp67 in RVT. The scan
+order removed every link clocked later at capture by over 5 ps (10 to 55 in
+each partition chain, 418 in chain 16). It lengthened the wire between the
+flops of a partition chain from about 2.7 to 3.3 to 3.8 mm and of chain 16
+from 10.5 to 21.6 mm, with no overflow at either level.
+
+Trial 1
+-------
+
+The partition of trial 1 passed sign-off (``signoff run signoff/crg_part.toml``
+in the trial's own clone, where ``lock`` does not apply): 28 passed, setup
++7.7 ps, hold +6.0 ps, 198 hold buffers, no sink on a branch net, skew
+20.3 ps, clock pin slew 27.2 ps, IR drop 0.257%, ``power_mw`` 46.97 and cell
+area 6,391.1 um2. Its ECO stage found setup at -5.8 ps on the extracted
+wires and mended it with 11 swaps to SLVT, and found no hold miss under its
+5 ps margin.
+
+The top of trial 1 missed setup at global route by 19.6 ps, on the
+functional path from ``u_part3``'s ``scan_out[2]`` through the clamp to the
+block's ``scan_out[14]``, whose output delay is half the period::
+
+  252.1 ^ u_part3/clk (crg_part)
+  667.1 v u_part3/scan_out[2] (crg_part)
+  964.0 v scan_out[14] (out)
+  -19.6   slack (VIOLATED)
+
+The partition's view gave 414.9 ps from its clock pin to ``scan_out[2]``.
+The scan order had ended each chain on a flop of its earliest bin, which lies
+anywhere in the chain's wedge, where placement had ended it next to the
+port. The order now keeps each chain's first and last flops in place, and
+both levels were built again from the tree (trial 2).
