@@ -47,11 +47,15 @@ First runs, release placement  crg_part    125 / 73       +20.0    +10.1    0
 First runs, release placement  sutlej_crg  356 / 524      +4.8     +7.1     0
 Trial 1                        crg_part    125 / 73       +20.0    +10.1    0
 Trial 1                        sutlej_crg  365 / 400      -19.6    -0.9     0
+Trial 2                        crg_part    126 / 75       +20.1    +10.1    0
+Trial 2                        sutlej_crg  246 / 370      +12.6    +7.9     0
 =============================  ==========  =============  =======  =======  ========
 
-Every hold buffer that the repair inserted was an HB4xp67 in RVT. The scan
-order removed every link clocked later at capture by over 5 ps (10 to 55 in
-each partition chain, 418 in chain 16). It lengthened the wire between the
+Every hold buffer that the repair inserted was an HB4xp67 in RVT. In trial
+1 the scan order removed every link clocked later at capture by over 5 ps
+(10 to 55 in each partition chain, 418 in chain 16). With the chain's ends
+kept in place (trial 2), one or two such links remain in each chain, next to
+its ends. It lengthened the wire between the
 flops of a partition chain from about 2.7 to 3.3 to 3.8 mm and of chain 16
 from 10.5 to 21.6 mm, with no overflow at either level.
 
@@ -80,3 +84,40 @@ The scan order had ended each chain on a flop of its earliest bin, which lies
 anywhere in the chain's wedge, where placement had ended it next to the
 port. The order now keeps each chain's first and last flops in place, and
 both levels were built again from the tree (trial 2).
+
+Trial 2
+-------
+
+Trial 2 is both levels built by the scripts of commit ``0d15fc3`` at 8
+threads in a clone of their own. The partition passed sign-off: 28 passed,
+setup +8.1 ps and hold +6.7 ps in the worst mode, 201 hold buffers (all RVT
+HB4xp67), no sink on a branch net, skew 21.1 ps, clock pin slew 26.4 ps at
+TT, IR drop 0.256%, ``power_mw`` 46.98, 45,540 placed cells and 6,393.5 um2
+of cell area. Its ECO stage read hold at +4.9 ps on the extracted wires and
+swapped one cell to RVT, which gave +6.7 ps.
+
+==========================  ================  ================
+Partition                   Release 1.1       Trial 2
+==========================  ================  ================
+Hold buffers                1,070             201
+Placed cells                46,393            45,540
+Cell area (um2)             6,449.1           6,393.5
+``power_mw``                47.06             46.98
+Leakage (mW)                0.619             0.618
+Setup, func at SS (ps)      +6.0              +8.1
+Hold, func at FF (ps)       +7.6              +6.7
+Hold, shift at FF (ps)      +7.6              +6.7
+Hold, mbist at FF (ps)      +10.3             +6.7
+Skew, sign-off figure (ps)  43.3              21.1
+Clock pin slew at TT (ps)   29.0              26.4
+IR drop                     0.256%            0.256%
+Scan chain lengths (flops)  1,550, 3 x 1,551  1,550, 3 x 1,551
+==========================  ================  ================
+
+The power changes little because the partition's power is mostly its four
+bank macros (31.9 of 47 mW) and its flops and clock, and leakage hardly
+moves, since the removed buffers were 869 of about 46,000 cells.
+
+At the top, the order kept the chain's ends in place and the tree stage
+inserted 246 hold buffers with setup at +19.1 ps. Global route gave setup
++12.6 ps and hold +7.9 ps after 370 more.

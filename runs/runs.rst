@@ -42,6 +42,8 @@ crg_part, commit 888b180               Names       6_final   +5.4       0       
 sutlej_crg, trial, partition 888b180   Names       6_final   +27.5      0          +2.1      0         0      4,744           34,882
 crg_part, commit 12756e1               Release     6_final   +6.0       0          +7.6      0         0      6,449           46,393
 sutlej_crg, commit 12756e1             Release     6_final   +10.4      0          +3.6      0         0      4,678           33,895
+crg_part, hold recovery trial 1        Hold        6_final   +7.7       0          +6.0      0         0      6,391           45,530
+sutlej_crg, hold recovery trial 1      Hold        5_1_grt   -19.6      --         -0.9      0         --     --              --
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 7.2% of its instances in SLVT and the last
@@ -51,7 +53,8 @@ The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
 Partition clock tree and routing (Route), Top clock tree and routing
 (Top route), Closure of both levels (Closure), RTL register names through
-synthesis (Names) and Clean sign-off run and release 1.1 (Release). Clean
+synthesis (Names), Clean sign-off run and release 1.1 (Release) and Hold
+recovery and the partition's leaf rule (Hold). Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the
 release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after

@@ -112,6 +112,35 @@ written in the run record Clean sign-off run and release 1.1:
   23.3 ps. The tree was not rebuilt for it.
 - Sign-off's DRC deck runs on sampled windows of each die.
 
+## Toward release 1.2
+
+Release 1.2 recovers hold buffers and their power, and puts every flop of the
+partition on a leaf of its clock tree. A census of release 1.1 (run record
+Hold buffers of release 1.1) found that most of its hold buffers stood for
+the 15 ps margin rather than for a miss. The flow now repairs hold with the
+kit's RVT hold buffers, with margins derived from that census
+(specification, Hold repair), orders each scan chain by clock arrival once
+the tree is built, and moves any sink off a branch net of the partition's
+tree, which `make check-clocks` now also checks. Release 1.2 itself waits for
+one clean `make signoff` in one invocation and the release runs. Until then
+release 1.1 above is the signed-off release.
+
+The second trial build of both levels, from the scripts of commit `0d15fc3`
+at 8 threads in a clone of its own, gave these figures (run record Hold
+recovery and the partition's leaf rule). The partition's come from its
+sign-off run, which passed.
+
+| Figure | Release 1.1 | Trial 2 |
+|---|---|---|
+| Partition hold buffers | 1,070 LVT BUFx2 | 201 RVT HB4xp67 |
+| Partition cells, cell area | 46,393, 6,449.1 um2 | 45,540, 6,393.5 um2 |
+| Partition `power_mw` | 47.06 | 46.98 |
+| Partition setup, hold (worst mode) | +6.0, +7.6 ps | +8.1, +6.7 ps |
+| Partition skew (sign-off) | 43.3 ps | 21.1 ps |
+| Partition clock pin slew at TT | 29.0 ps | 26.4 ps |
+| Partition IR drop | 0.256% | 0.256% |
+| Top hold buffers after global route | 4,763 | 616 |
+
 ## Hand-off
 
 `make handoff` collects both levels from their final layouts in
@@ -173,7 +202,7 @@ four-state run (`check-fourstate`), the power-off simulation of the pair
 (`check-clamps`) and memory BIST through the TAP (`check-bist`), all on the
 final netlists of both levels, flat timing across both levels in every mode
 at SS and FF (`check-flat-timing`), clock insertion and skew
-(`check-clocks`), static IR over both levels at 1.25 times the workload's
+(`check-clocks`, which also fails on a flop or macro clock pin on a branch net of its tree), static IR over both levels at 1.25 times the workload's
 power with a map of each rail (`check-ir`), utilization and SLVT share
 (`check-utilization`), the UPF against the layout (`check-upf`) and the
 RTL register names of every flop at both levels (`check-register-names`).
@@ -185,9 +214,10 @@ since a stage is redone only when its inputs' content changes.
 | Command | What it does |
 |---|---|
 | `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
-| `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on setup misses, and at the top on its last hold misses, on the extracted routed database |
+| `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on the last setup and hold misses of the extracted routed database |
 | `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make cell-table` | cells of both levels by unit |
+| `make hold-buffers` | the hold buffers of both levels by the pin at the end of their chain, by unit and by repair, with the flow's estimates against sign-off's slack |
 | `make integration-figures` | the integration notes' outline, pin and clock reference figures from the top's final layout |
 | `make activity` | the workload's switching activity for the IR check |
 | `make views-part` | the partition's LEF, Liberty (one corner a session) and power views for the top |
