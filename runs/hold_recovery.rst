@@ -121,3 +121,26 @@ moves, since the removed buffers were 869 of about 46,000 cells.
 At the top, the order kept the chain's ends in place and the tree stage
 inserted 246 hold buffers with setup at +19.1 ps. Global route gave setup
 +12.6 ps and hold +7.9 ps after 370 more.
+The top's ECO stage read hold at -1.3 ps on the extracted wires and swapped
+five cells to RVT, and its final report gave setup +23.9 ps and hold
++2.1 ps. It holds 616 hold buffers, all RVT HB4xp67, against 4,763.
+
+``make check-clocks`` on both levels of trial 2 passed at SS, TT and FF:
+
+==================================  ===========  ==========  =====
+Figure at SS                        Release 1.1  Trial 2     Limit
+==================================  ===========  ==========  =====
+Skew in a partition                 47.1 ps      23.1 ps     80 ps
+Insertion in a partition            181.9 ps     180.7 ps    350 ps
+Skew across the block               75.7 ps      72.1 ps     100 ps
+Insertion from the block pin        414.6 ps     408.4 ps    595 ps
+clk port registers from their mean  39.2 ps      28.8 ps     55 ps
+Sinks on a branch net               1 in each    0
+                                    partition
+==================================  ===========  ==========  =====
+
+The rule's bad case (``tests/cases/clocks_bad_branch_sink.tcl``), which moves
+one flop's clock pin onto the branch net above its leaf, failed the check in
+each partition with that one pin, where on release 1.1 it could only add a
+second pin to the one already there.
+

@@ -128,7 +128,9 @@ release 1.1 above is the signed-off release.
 The second trial build of both levels, from the scripts of commit `0d15fc3`
 at 8 threads in a clone of its own, gave these figures (run record Hold
 recovery and the partition's leaf rule). The partition's come from its
-sign-off run, which passed.
+sign-off run, which passed, and the clock figures from `make check-clocks`
+on both levels, which passed. The branch-sink rule's bad case fails it on
+these layouts.
 
 | Figure | Release 1.1 | Trial 2 |
 |---|---|---|
@@ -139,7 +141,11 @@ sign-off run, which passed.
 | Partition skew (sign-off) | 43.3 ps | 21.1 ps |
 | Partition clock pin slew at TT | 29.0 ps | 26.4 ps |
 | Partition IR drop | 0.256% | 0.256% |
-| Top hold buffers after global route | 4,763 | 616 |
+| Top hold buffers | 4,763 LVT BUFx2 | 616 RVT HB4xp67 |
+| Top setup, hold by the flow's final report | +10.4, +3.6 ps (sign-off) | +23.9, +2.1 ps |
+| Skew in a partition, at SS | 47.1 ps | 23.1 ps |
+| Skew across the block, insertion, at SS | 75.7 ps, 414.6 ps | 72.1 ps, 408.4 ps |
+| Sinks on a branch net | 1 in each partition | none |
 
 ## Hand-off
 
