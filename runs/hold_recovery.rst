@@ -144,3 +144,24 @@ one flop's clock pin onto the branch net above its leaf, failed the check in
 each partition with that one pin, where on release 1.1 it could only add a
 second pin to the one already there.
 
+``make hold-buffers`` on trial 2, with each level's sign-off FF parasitics:
+
+==========  =======  =====================  =========================  ====================
+Level       Buffers  By class               By repair                  Ends that would miss
+                                                                       without their chain
+==========  =======  =====================  =========================  ====================
+crg_part    201      44 SI, 157 gate input  126 tree, 75 global route  121 gate inputs
+sutlej_crg  616      211 SI (8 shared with  246 tree, 370 global       8 SI, 288 gate inputs
+                     gates), 405 gate       route
+                     input
+==========  =======  =====================  =========================  ====================
+
+No data or RAM input carries a hold buffer any more, and the scan inputs that
+do have a median slack without their chain of 11.6 ps (partition) and
+9.1 ps (top), under the margin. The gate inputs behind the partition's input
+ports remain the partition's largest class, since they miss by 7.2 ps
+(median) without their chains. Replayed against sign-off as in the census of
+release 1.1, the top's 8 ps margin at global route would have left one end
+to miss by 2.8 ps; the ECO stage's five swaps and the routed result leave no
+miss.
+
