@@ -165,3 +165,13 @@ release 1.1, the top's 8 ps margin at global route would have left one end
 to miss by 2.8 ps; the ECO stage's five swaps and the routed result leave no
 miss.
 
+``make check-flat-timing`` on trial 2 passed in all four modes, with setup
++8.2 ps at SS and hold +2.1 ps at FF as the worst (release 1.1: +5.2 and
++3.6 ps). The top's sign-off run had passed every item that it had finished
+when this record was written (``slack`` in every mode, with hold +2.1 ps at
+FF, ``crossings``, ``lvs``, ``ir``, ``routing``, ``gatesim``, ``bench`` and
+``coverage``); its ``drc``, ``mutants``, ``rtl`` and ``power`` had not, so
+the top's ``power_mw`` is not given here. The scan shift, clamp, BIST,
+four-state, IR, utilization, UPF and register-name checks have not run on
+trial 2.
+

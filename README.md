@@ -130,9 +130,9 @@ at 8 threads in a clone of its own, gave these figures (run record Hold
 recovery and the partition's leaf rule). The partition's come from its
 sign-off run, which passed, and the clock figures from `make check-clocks`
 on both levels, which passed. The branch-sink rule's bad case fails it on
-these layouts. Flat timing had passed the functional mode when this was
-written, and the top's sign-off run had passed every item that it had
-finished, `slack` in every mode among them. The other own checks have not
+these layouts. `make check-flat-timing` passed in every mode. The top's
+sign-off run had passed every item that it had finished when this was
+written, `slack` in every mode among them. The other own checks have not
 run on trial 2.
 
 | Figure | Release 1.1 | Trial 2 |
@@ -149,7 +149,7 @@ run on trial 2.
 | Skew in a partition, at SS | 47.1 ps | 23.1 ps |
 | Skew across the block, insertion, at SS | 75.7 ps, 414.6 ps | 72.1 ps, 408.4 ps |
 | Sinks on a branch net | 1 in each partition | none |
-| Flat timing, setup at SS and hold at FF | +5.2, +3.6 ps in every mode | +8.2, +2.1 ps in func (other modes not finished) |
+| Flat timing, setup at SS and hold at FF | +5.2, +3.6 ps in every mode | +8.2, +2.1 ps in every mode |
 
 ## Hand-off
 
