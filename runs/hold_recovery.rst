@@ -167,11 +167,23 @@ miss.
 
 ``make check-flat-timing`` on trial 2 passed in all four modes, with setup
 +8.2 ps at SS and hold +2.1 ps at FF as the worst (release 1.1: +5.2 and
-+3.6 ps). The top's sign-off run had passed every item that it had finished
-when this record was written (``slack`` in every mode, with hold +2.1 ps at
-FF, ``crossings``, ``lvs``, ``ir``, ``routing``, ``gatesim``, ``bench`` and
-``coverage``); its ``drc``, ``mutants``, ``rtl`` and ``power`` had not, so
-the top's ``power_mw`` is not given here. The scan shift, clamp, BIST,
-four-state, IR, utilization, UPF and register-name checks have not run on
-trial 2.
++3.6 ps). The top's full sign-off run on trial 2 was stopped before it
+ended; every item that had finished passed (``slack`` in every mode, with
+hold +2.1 ps at FF, ``crossings``, ``bench``, ``lvs``, ``macros``,
+``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``ir``, ``routing``,
+``coverage``, ``gatesim`` and ``rtl``), and ``mutants`` and ``record`` had
+not run. ``signoff run --only power,drc`` on the same layout then passed
+both: the top's ``power_mw`` is 218.87 (release 1.1: 219.32), each
+partition counted with its own 46.98 mW, and the deck's sampled windows
+found no error.
 
+The other own checks ran once on trial 2, each with its own ``make``
+target at 2 threads, and passed: ``check-scan`` (18 chains of 1,550 and
+1,551 flops in a partition and 5,353 and 88 in the top, as in release 1.1),
+``check-clamps`` (0 unknown values past the clamps) and
+``check-clamps-bad`` (its bad case failed the check), ``check-fourstate``,
+``check-bist``, ``check-register-names`` (0 flops without an RTL name),
+``check-upf`` (13 checks), ``check-utilization`` (55.0% of the partition's
+core, SLVT 7.3% and 0.0%) and ``check-ir`` (VDD 0.72%, VDD_SW 0.50%, VSS
+0.65%, each against 3%). The other bad cases did
+not run on trial 2.

@@ -131,9 +131,10 @@ recovery and the partition's leaf rule). The partition's come from its
 sign-off run, which passed, and the clock figures from `make check-clocks`
 on both levels, which passed. The branch-sink rule's bad case fails it on
 these layouts. `make check-flat-timing` passed in every mode. The top's
-sign-off run had passed every item that it had finished when this was
-written, `slack` in every mode among them. The other own checks have not
-run on trial 2.
+sign-off run passed every item that it finished, `slack` in every mode
+among them, and a run of its `power` and `drc` alone passed both, with
+`power_mw` at 218.87 (219.32 in release 1.1). The other own checks passed
+on trial 2 as well, each run once by its own target.
 
 | Figure | Release 1.1 | Trial 2 |
 |---|---|---|
@@ -144,6 +145,7 @@ run on trial 2.
 | Partition skew (sign-off) | 43.3 ps | 21.1 ps |
 | Partition clock pin slew at TT | 29.0 ps | 26.4 ps |
 | Partition IR drop | 0.256% | 0.256% |
+| Top `power_mw` | 219.32 | 218.87 |
 | Top hold buffers | 4,763 LVT BUFx2 | 616 RVT HB4xp67 |
 | Top setup, hold by the flow's final report | +10.4, +3.6 ps (sign-off) | +23.9, +2.1 ps |
 | Skew in a partition, at SS | 47.1 ps | 23.1 ps |
