@@ -3,7 +3,7 @@ Sutlej-CRG integration
 
 ``sutlej_crg`` is the hardened Sutlej-CRG block, built in ASAP7 for 900 MHz.
 You place it as one macro of 532.278 x 178.610 um (``make
-integration-figures`` on the layout of release 1.1). It holds four copies of the partition
+integration-figures`` on the layout of release 1.2). It holds four copies of the partition
 ``crg_part`` in a row along its north side and a strip along its south side,
 which carries every signal pin. The queue manager connects on the west end of
 the strip (``iqm_``), the fabric interface on the east end (``fab_``), and the
@@ -15,9 +15,9 @@ block's request. Everything else is on VDD, and VSS is common.
 The ports, registers and word formats are given in the Sutlej-CRG interface,
 and the behaviour behind them in the Sutlej-CRG specification. This guide
 gives what the chip needs around the block. The figures below are those of
-release 1.1, whose two levels were built by the scripts of commit
-``12756e1`` in one clean ``make signoff`` (run record Clean sign-off run and
-release 1.1). Each figure names the run that gave it, so that it can be
+release 1.2, whose two levels were built by the scripts of commit
+``06cce66`` in one clean ``make signoff`` (run record Clean sign-off run and
+release 1.2). Each figure names the run that gave it, so that it can be
 renewed from a later run.
 
 Pins
@@ -28,7 +28,7 @@ a partition on its lower layers. The supply pins are the bump pads on M9
 (see Supply bumps). The block's signals use M2 to M7 and its supplies reach
 M9, so keep your own routing off the block's outline.
 
-.. list-table:: Signal pins (``make integration-figures`` on the layout of release 1.1)
+.. list-table:: Signal pins (``make integration-figures`` on the layout of release 1.2)
    :header-rows: 1
 
    * - Edge
@@ -55,7 +55,7 @@ Clocks
 The block has three clock pins, each on the south edge. They are
 asynchronous to each other.
 
-.. list-table:: Clock pins (``make integration-figures`` on the layout of release 1.1)
+.. list-table:: Clock pins (``make integration-figures`` on the layout of release 1.2)
    :header-rows: 1
 
    * - Pin
@@ -110,69 +110,69 @@ to the reference, and the latest ``clk`` sink lies well behind it.
      - Limit
      - Run
    * - ``clk`` mean arrival at the top's own registers
-     - 337.8
-     - 255.3
-     - 209.2
+     - 338.5
+     - 254.4
+     - 207.5
      -
-     - ``make integration-figures`` on the layout of release 1.1
+     - ``make integration-figures`` on the layout of release 1.2
    * - ``reg_clk`` mean arrival
-     - 70.0
-     - 50.8
-     - 40.2
+     - 69.3
+     - 50.3
+     - 39.8
      -
      - ``make integration-figures``, as above
    * - ``tap_tck`` mean arrival
-     - 84.4
-     - 60.4
-     - 47.2
+     - 83.5
+     - 59.5
+     - 46.2
      -
      - ``make integration-figures``, as above
    * - ``clk`` port registers (449 in ``func``), farthest from the mean
-     - 46.6
-     - 42.4
-     - 40.4
+     - 25.1
+     - 24.3
+     - 24.8
      - 55.6
      - ``make integration-figures``, as above
    * - ``reg_clk`` port registers (81), farthest from the mean
-     - 2.0
      - 1.8
-     - 1.7
+     - 1.8
+     - 1.8
      - 200
      - ``make integration-figures``, as above
    * - ``tap_tck`` port registers (9), farthest from the mean
-     - 8.9
-     - 7.9
-     - 7.5
+     - 6.7
+     - 5.9
+     - 5.6
      - 1,000
      - ``make integration-figures``, as above
    * - ``clk`` insertion, latest sink
-     - 414.6
-     - 320.7
-     - 268.5
+     - 408.4
+     - 303.0
+     - 249.9
      - 595
-     - ``make check-clocks`` on the final netlists of release 1.1
+     - ``make check-clocks`` on the final netlists of release 1.2
    * - ``clk`` skew across the block
-     - 75.7
-     - 68.2
-     - 64.2
+     - 72.1
+     - 47.4
+     - 44.3
      - 100
      - ``make check-clocks``, as above
    * - Trunk to a partition clock pin, longest of the four
-     - 261.9
-     - 189.9
-     - 151.3
+     - 258.1
+     - 186.4
+     - 149.0
      - 345
      - ``make check-clocks``, as above
    * - Partition insertion from its clock pin, largest of the four
-     - 181.9
-     - 139.3
-     - 115.1
+     - 180.7
+     - 137.9
+     - 114.0
      - 350
      - ``make check-clocks``, as above
    * - ``reg_clk`` insertion, latest sink
-     - 78.6
+     - 78.3
      - 56.9
-     - 45.1
+     - 45.2
      - 595
      - ``make check-clocks``, as above
 
@@ -247,10 +247,10 @@ TAP keeps its 10 ns. ``tap_tdo`` is launched on the falling edge of
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Every clock has 33 ps of setup uncertainty and 8 ps of hold uncertainty, with
 5% OCV. Setup is timed at SS and hold at FF. The sign-off run of release
-1.1 met these budgets with +10.4 ps of setup slack and +3.6 ps of hold slack
-over every mode. Flat timing across both levels met them with +5.2 ps of
-setup slack at SS and +3.6 ps of hold slack at FF (``make
-check-flat-timing`` on the layouts of release 1.1).
+1.2 met these budgets with +29.5 ps of setup slack and +2.1 ps of hold slack
+over every mode. Flat timing across both levels met them with +8.2 ps of
+setup slack at SS and +2.1 ps of hold slack at FF (``make
+check-flat-timing`` on the layouts of release 1.2).
 
 Every functional port is registered beside its pin, with one exception.
 ``pwr_sw_req`` passes an always-on OR gate with ``scan_mode`` after its
@@ -430,7 +430,7 @@ the die, with 25 um pads. The first site is at (16.139, 14.305) um from the
 block's lower left corner. Each pad lands on the M9 straps of its rail under
 it. The counts below are those of the bump list ``signoff/sutlej_crg.bumps.toml``
 (written by ``make bumps`` from the top's floorplan), at which the sign-off
-run of release 1.1 fed the block's grid.
+run of release 1.2 fed the block's grid.
 
 .. list-table:: Bumps on the 50 um array
    :header-rows: 1
@@ -460,9 +460,9 @@ the east half of the upper three rows, and the two cell buffer macros at the
 strip's east end each have a VDD site among their two nearest sites.
 
 Sign-off feeds the block's grid at these pads as ideal sources. The drop
-inside the block at 1.25 times the workload's power is VDD 0.73%, VDD_SW
+inside the block at 1.25 times the workload's power is VDD 0.72%, VDD_SW
 0.50% and VSS 0.65% against a limit of 3% a rail (``make check-ir`` on the
-layouts of release 1.1). The
+layouts of release 1.2). The
 drop of your grid and package up to the bumps comes on top of these.
 
 Test
@@ -514,7 +514,7 @@ flops are on no chain.
      - ``clk``
      - 1,550
      - as shifted in
-     - ``make check-scan`` on the final netlists of release 1.1
+     - ``make check-scan`` on the final netlists of release 1.2
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk``
      - 1,551
@@ -642,12 +642,14 @@ Note the following when you use them.
 Open items
 ----------
 
-Release 1.1 has no open sign-off item. Note the following limits of the
+Release 1.2 has no open sign-off item. Note the following limits of the
 runs behind this guide.
 
 - Sign-off's DRC deck ran on sampled windows of each die (36 of the
   partition's 156 and 195 of the top's 972), not on the whole layout.
 - Release 1.0 (the partition of commit ``fc40054`` and the top of commit
   ``233d806``) was not signed off, and its figures are in the run record
-  Clean sign-off run and release 1.0. Release 1.1 keeps its outline, pins
-  and bumps.
+  Clean sign-off run and release 1.0. Releases 1.1 and 1.2 keep its outline,
+  pins and bumps. Release 1.2 differs from release 1.1 in its hold buffers,
+  clock tree and scan order only (run record Clean sign-off run and release
+  1.2).

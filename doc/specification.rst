@@ -1041,10 +1041,10 @@ fakeram7_64x256 5 mW. The solver adds a power set on an instance to the
 timer's power of that instance, so each macro is set to its load less the
 timer's power.
 
-On the layouts of release 1.1 a partition draws 29.3 mW at the workload
-(51 mW of cells at the timer's default activity), and the top's own cells
-20.3 mW (45.7 mW). The drops at 1.25 times the workload's power, both levels
-added, are VDD 0.73%, VDD_SW 0.50% (at ``u_part2``, 0.17% in the top and
+On the layouts of release 1.2 a partition draws 29.1 mW at the workload
+(50.9 mW of cells at the timer's default activity), and the top's own cells
+20.1 mW (42.7 mW). The drops at 1.25 times the workload's power, both levels
+added, are VDD 0.72%, VDD_SW 0.50% (at ``u_part2``, 0.17% in the top and
 0.33% in the partition) and VSS 0.65%, against 3% on each rail (``make
 check-ir``).
 
@@ -1133,10 +1133,10 @@ Sizes and limits
 =====================  ======================  ===================  ================
 Item                   Plan                    Limit                Final
 =====================  ======================  ===================  ================
-Partition cells        about 25,000 instances  ``cells`` 50,000     46,393
-Top cells of its own   about 15,000 instances  ``cells`` 30,000     33,895
-Partition utilization  54%                                          55.4%
-SLVT share                                     32% of instances     7.2% and 0.0%
+Partition cells        about 25,000 instances  ``cells`` 50,000     45,540
+Top cells of its own   about 15,000 instances  ``cells`` 30,000     29,978
+Partition utilization  54%                                          55.0%
+SLVT share                                     32% of instances     7.3% and 0.0%
 Partition routing      signals M2 to M6        supplies up to M6
 Top routing            signals up to M7        supplies up to M9
 =====================  ======================  ===================  ================
@@ -1146,8 +1146,8 @@ fill and the macros. Sign-off's size check holds the synthesized netlist
 (45,118 cells in the partition and 26,968 in the top) to 1.5 times the
 ``cells`` setting of each level's limits. The tables
 below count each level's cells by unit, as ``make cell-table
-CELL_TABLE_FLAGS=--rst`` prints them from the layouts of release 1.1, built
-by the scripts of commit ``12756e1``.
+CELL_TABLE_FLAGS=--rst`` prints them from the layouts of release 1.2, built
+by the scripts of commit ``06cce66`` in its clean sign-off run.
 A flop, a macro or another named cell belongs to the unit of its instance
 name. Synthesis leaves most logic unnamed, and each unnamed cell is counted
 with the unit that owns most of the flops, macro pins and output ports in its
@@ -1156,83 +1156,84 @@ fanout cone. The cells that the layout adds are counted by kind.
 ======================================  ===========  =======  =====  ======
 Unit                                    Synthesized    Final  Flops   Share
 ======================================  ===========  =======  =====  ======
-Report input queue                           10,904    9,600  1,378   20.7%
-Grant input queue                             7,373    6,527    816   14.1%
-Summary flops                                 8,204    7,849  1,792   16.9%
-Sweep                                         1,856    1,599     71    3.4%
-Pending banks                                 3,867    3,505    402    7.6%
+Report input queue                           10,904    9,600  1,378   21.1%
+Grant input queue                             7,373    6,527    816   14.3%
+Summary flops                                 8,204    7,849  1,792   17.2%
+Sweep                                         1,856    1,599     71    3.5%
+Pending banks                                 3,867    3,505    402    7.7%
 Increment FIFOs                               1,104    1,002    294    2.2%
-Outstanding banks and grant reconciler        4,492    4,153    506    9.0%
-Coalescer                                     3,585    3,208    351    6.9%
-Partition registers                           2,547    2,461    335    5.3%
+Outstanding banks and grant reconciler        4,492    4,153    506    9.1%
+Coalescer                                     3,585    3,208    351    7.0%
+Partition registers                           2,547    2,461    335    5.4%
 Memory BIST                                     436      427     46    0.9%
 Control                                         119      116     27    0.3%
 Credit return                                   297      295     20    0.6%
 Port registers                                  328      328    165    0.7%
-Scan enable tree and outputs                      4      391      0    0.8%
+Scan enable tree and outputs                      4      391      0    0.9%
 Tie cells                                         2      256      0    0.6%
 Clock tree buffers                                0      496      0    1.1%
-Hold buffers                                      0    1,070      0    2.3%
-Repair buffers and clones                         0    2,857      0    6.2%
-Port buffers                                      0      253      0    0.5%
-Standard cells                               45,118   46,393  6,203  100.0%
+Hold buffers                                      0      201      0    0.4%
+Repair buffers and clones                         0    2,873      0    6.3%
+Port buffers                                      0      253      0    0.6%
+Standard cells                               45,118   45,540  6,203  100.0%
 Bank macros                                       4        4
-Netlist total                                45,122   46,397
+Netlist total                                45,122   45,544
 Taps                                                   2,470
-Placed, without fill                                  48,867
-Fill and decap                                        57,919
-Instances with fill                                  106,786
+Placed, without fill                                  48,014
+Fill and decap                                        57,881
+Instances with fill                                  105,895
 ======================================  ===========  =======  =====  ======
 
 Of the partition's 45,118 synthesized cells, the two merging input queues
 hold 18,277 and the summary flops with their update logic 8,204, together
 more than the plan's whole estimate of 25,000. The layout adds repair, hold,
 clock, scan enable, tie and port buffers and removes some of the synthesized
-ones, for 46,393 in the final netlist.
+ones, for 45,540 in the final netlist (46,393 in release 1.1, with 1,070
+hold buffers where release 1.2 has 201).
 
 ============================  ===========  =======  =====  ======
 Unit                          Synthesized    Final  Flops   Share
 ============================  ===========  =======  =====  ======
-Partition edge registers            1,649    1,620    968    4.8%
-Enqueue router                      1,356    1,264    344    3.7%
-Packer                              9,593    8,582  1,833   25.3%
-Cell buffer                         2,320    2,255    312    6.7%
-Grant buffer                        6,049    5,447  1,291   16.1%
-Grant merger                        1,955    1,738    134    5.1%
-Register port                         348      327     84    1.0%
-Register control                    1,591    1,474    309    4.3%
-Power sequencer                       291      273     42    0.8%
+Partition edge registers            1,649    1,620    968    5.4%
+Enqueue router                      1,356    1,264    344    4.2%
+Packer                              9,593    8,582  1,833   28.6%
+Cell buffer                         2,320    2,255    312    7.5%
+Grant buffer                        6,049    5,447  1,291   18.2%
+Grant merger                        1,955    1,738    134    5.8%
+Register port                         348      327     84    1.1%
+Register control                    1,591    1,474    309    4.9%
+Power sequencer                       291      273     42    0.9%
 Clamps                                 36       36      0    0.1%
 Partition clock gates                   5        5      0    0.0%
-Test access port                      344      319     69    0.9%
-BIST controller                       408      373     88    1.1%
-Cell buffer BIST                      457      441     22    1.3%
+Test access port                      344      319     69    1.1%
+BIST controller                       408      373     88    1.2%
+Cell buffer BIST                      457      441     22    1.5%
 Synchronizers                          21       21     14    0.1%
-Partition pin drivers                 533      533      0    1.6%
-Scan enable tree and outputs           10      302      0    0.9%
-Tie cells                               2       79      0    0.2%
-Clock tree buffers                      0      522      0    1.5%
-Hold buffers                            0    4,763      0   14.1%
-Repair buffers and clones               0    3,032      0    8.9%
-Port buffers                            0      489      0    1.4%
-Standard cells                     26,968   33,895  5,510  100.0%
+Partition pin drivers                 533      533      0    1.8%
+Scan enable tree and outputs           10      301      0    1.0%
+Tie cells                               2       79      0    0.3%
+Clock tree buffers                      0      658      0    2.2%
+Hold buffers                            0      616      0    2.1%
+Repair buffers and clones               0    3,127      0   10.4%
+Port buffers                            0      489      0    1.6%
+Standard cells                     26,968   29,978  5,510  100.0%
 Partitions                              4        4
 Cell buffer macros                      2        2
-Netlist total                      26,974   33,901
+Netlist total                      26,974   29,984
 Taps                                         2,717
-Placed, without fill                        36,618
-Fill and decap                              92,798
-Instances with fill                        129,416
+Placed, without fill                        32,701
+Fill and decap                              91,928
+Instances with fill                        124,629
 ============================  ===========  =======  =====  ======
 
 Of the top's 26,968 synthesized cells, the packer holds 9,593 and the grant
 buffer 6,049, together more than the plan's whole estimate of 15,000. The
 partition edge registers grew from 548 to 968 flops when synthesis stopped
-merging equal registers of neighbouring partitions. Hold buffers, mostly on
-short paths inside the packer and the grant buffer and at the cell buffer
-macros' inputs, and the repair buffers of the flow's 250 ps slew target bring
-the final netlist to 33,895, over the plan's estimate and over the ``cells``
-setting of 30,000, while the synthesized netlist is under it.
+merging equal registers of neighbouring partitions. The repair buffers of the
+flow's 250 ps slew target, the clock tree and the hold buffers bring the
+final netlist to 29,978, over the plan's estimate and under the ``cells``
+setting of 30,000. Release 1.1's final netlist held 33,895 cells, 4,763 of
+them hold buffers, where release 1.2 has 616 (Hold repair).
 
 RTL freeze
 ----------

@@ -44,17 +44,24 @@ crg_part, commit 12756e1               Release     6_final   +6.0       0       
 sutlej_crg, commit 12756e1             Release     6_final   +10.4      0          +3.6      0         0      4,678           33,895
 crg_part, hold recovery trial 1        Hold        6_final   +7.7       0          +6.0      0         0      6,391           45,530
 sutlej_crg, hold recovery trial 1      Hold        5_1_grt   -19.6      --         -0.9      0         --     --              --
+crg_part, hold recovery trial 2        Hold        6_final   +8.1       0          +6.7      0         0      6,393           45,540
+sutlej_crg, hold recovery trial 2      Hold        5_1_grt   +12.6      --         +7.9      0         --     --              --
+crg_part, commit 06cce66               Release 2   6_final   +8.1       0          +6.7      0         0      6,393           45,540
+sutlej_crg, commit 06cce66             Release 2   6_final   +29.5      0          +2.1      0         0      4,417           29,978
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The last partition run places 7.2% of its instances in SLVT and the last
-top run one instance, against the limit of 32%.
+The last partition run places 7.3% of its instances in SLVT and the last
+top run none, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
 (Floorplan), Top floorplan, grid and placement of sutlej_crg (Top),
 Partition clock tree and routing (Route), Top clock tree and routing
 (Top route), Closure of both levels (Closure), RTL register names through
-synthesis (Names), Clean sign-off run and release 1.1 (Release) and Hold
-recovery and the partition's leaf rule (Hold). Clean
+synthesis (Names), Clean sign-off run and release 1.1 (Release), Hold
+recovery and the partition's leaf rule (Hold) and Clean sign-off run and
+release 1.2 (Release 2). The top of hold recovery trial 2 is given at global
+route; its routed layout is the same as release 1.2's, built by the same
+scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the
 release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after

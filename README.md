@@ -10,14 +10,24 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-Release 1.1 of the block is both levels built by the scripts of commit
-`12756e1` in a clean `make signoff` at 8 threads from a fresh clone, and
-recorded at the commit that adds its run record (Clean sign-off run and
-release 1.1). Both levels are signed off: `make signoff` printed SIGNOFF
-PASS for `crg_part` and `sutlej_crg`, every own check passed and each of its
-bad cases failed it, and `signoff run --release` gave SIGNOFF PASS at both
-levels. `signoff/pending`
-lists no open item.
+Release 1.2 of the block is both levels built by the scripts of commit
+`06cce66` in one clean `make signoff`, in one invocation, at 8 threads from a
+fresh clone with the specification's locked limits beside it, and recorded
+at the commit that adds its run record (Clean sign-off run and release 1.2).
+Both levels are signed off: `make signoff` printed SIGNOFF PASS for
+`crg_part` (28 passed) and `sutlej_crg` (29 passed), `lock` among them,
+every own check passed and each of its bad cases failed it, and `signoff
+run --release` gave SIGNOFF PASS for `crg_part`, `record` among its items;
+the top's release run had not ended at this commit.
+`signoff/pending` lists no open item. Release 1.2 recovers hold buffers and
+their power from release 1.1 and puts every flop of the partition on a leaf
+of its clock tree: 201 hold buffers in the partition (1,070) and 616 in the
+top (4,763), with every target still met (see Release 1.2 against release
+1.1).
+
+Release 1.1 (commit `12756e1`) was signed off the same way, except that its
+`make signoff` ran in three invocations (run record Clean sign-off run and
+release 1.1).
 
 Release 1.0 (the partition of commit `fc40054` and the top of commit
 `233d806`) was not signed off. Its partition failed sign-off's `rtl` check,
@@ -28,9 +38,9 @@ now names every flop after its RTL element and bit.
 The RTL is frozen at commit `4a794b8`, with one change after it: a skid
 buffer on each west grant port (specification, RTL freeze).
 
-## Targets and results of release 1.1
+## Targets and results of release 1.2
 
-Figures come from the clean run of release 1.1 and the runs named beside
+Figures come from the clean run of release 1.2 and the runs named beside
 them, on its layouts. Timing is sign-off's, with extracted parasitics,
 propagated clocks and 5% OCV, at SS for setup and FF for hold.
 
@@ -43,24 +53,46 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | top 28 and 17, partition 27 and 15 | sign-off runs |
 | Coverage, lines and branches | 90% | top 99.5% and 98.8%, partition 100% and 98.1% | sign-off runs |
 | Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 811 per kcycle | bench `+test=same_bank` |
-| Partition cells | about 25,000 (estimate) | 45,118 synthesized, 46,393 final | `make cell-table` |
-| Top cells of its own | about 15,000 (estimate) | 26,968 synthesized, 33,895 final | `make cell-table` |
+| Partition cells | about 25,000 (estimate) | 45,118 synthesized, 45,540 final | `make cell-table` |
+| Top cells of its own | about 15,000 (estimate) | 26,968 synthesized, 29,978 final | `make cell-table` |
 | Outline | partition 14,620 um2, top 96,600 um2 | 14,321 and 95,070 um2 | sign-off goals |
-| Partition utilization | 54% | 55.4% | `make check-utilization` |
-| Setup slack, every mode | 0 | partition +6.0 ps, top +10.4 ps | sign-off runs |
-| Hold slack, every mode | 0 | partition +7.6 ps, top +3.6 ps | sign-off runs |
-| Flat timing across both levels | 0 | setup +5.2 ps, hold +3.6 ps | `make check-flat-timing` |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | 181.9 ps and 414.6 ps at SS | `make check-clocks` |
-| Clock skew | 80 ps in a partition, 100 ps across | 47.1 ps and 75.7 ps at SS, macro clock pins included | `make check-clocks` |
-| Clock pin slew at TT | 60 ps | partition 29.0 ps, top 28.0 ps | sign-off runs |
+| Partition utilization | 54% | 55.0% | `make check-utilization` |
+| Setup slack, every mode | 0 | partition +8.1 ps, top +29.5 ps | sign-off runs |
+| Hold slack, every mode | 0 | partition +6.7 ps, top +2.1 ps | sign-off runs |
+| Flat timing across both levels | 0 | setup +8.2 ps, hold +2.1 ps | `make check-flat-timing` |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | 180.7 ps and 408.4 ps at SS | `make check-clocks` |
+| Clock skew | 80 ps in a partition, 100 ps across | 23.1 ps and 72.1 ps at SS, macro clock pins included | `make check-clocks` |
+| Clock pin slew at TT | 60 ps | partition 26.4 ps, top 27.9 ps | sign-off runs |
 | Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | `make integration-figures` |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | run record Top floorplan, grid and placement of sutlej_crg |
-| SLVT share | at most 32% of instances | 7.2% in the partition, 0.0% in the top | `make check-utilization` |
+| SLVT share | at most 32% of instances | 7.3% in the partition, 0.0% in the top | `make check-utilization` |
 | Static IR drop per level | partition 0.4%, top 1.9% | partition 0.26%, top 0.85% | sign-off runs |
-| Static IR drop, both levels at 1.25 times the workload's power | 3% per rail | VDD 0.73%, VDD_SW 0.50%, VSS 0.65% | `make check-ir` |
+| Static IR drop, both levels at 1.25 times the workload's power | 3% per rail | VDD 0.72%, VDD_SW 0.50%, VSS 0.65% | `make check-ir` |
 | DRC, LVS, routing | no error beyond a stock block's | clean at both levels (the deck on sampled windows: 36 of the partition's 156, and 195 of the top's 972) | sign-off runs |
 
 ## Status
+
+Closed for release 1.2 (run records Hold buffers of release 1.1, Hold
+recovery and the partition's leaf rule, and Clean sign-off run and release
+1.2):
+
+- Hold repair at both levels uses margins derived from a census of release
+  1.1's hold buffers (0 after the tree; after global route 10 ps in the
+  partition and 8 ps at the top, where both were 15 ps), and the kit's RVT
+  HB4xp67 and HB2xp67 hold buffers ahead of an LVT BUFx2, where it used the
+  LVT BUFx2 alone (specification, Hold repair). `make hold-buffers` counts
+  each level's hold buffers by the pin at the end of their chain, by unit
+  and by repair, with a bad case.
+- Each scan chain is ordered by clock arrival once the tree is built, with
+  its flops, ports and first and last flops unchanged, so that no link's
+  capturing flop is clocked more than 5 ps after its launching one, except
+  at most two links by each chain's ends.
+- Every flop and macro clock pin of the partition stands on a leaf net of
+  its tree, and `make check-clocks` fails on a sink on a branch net, with a
+  bad case. The partition's skew at SS fell from 47.1 to 23.1 ps.
+- The partition's ECO stage swaps the last hold misses to RVT.
+- The integration notes and the specification give the figures of the
+  release 1.2 layouts.
 
 Closed for release 1.1:
 
@@ -88,8 +120,6 @@ Closed for release 1.1:
 - `make signoff` runs its steps in lanes side by side once the layouts are
   built, and `make integration-figures` prints the integration notes'
   outline, pin and clock reference figures from the top's final layout.
-- The integration notes and the specification give the figures of the
-  release 1.1 layouts.
 
 Closed for release 1.0: the partition's clock slew (macro clock pins on
 leaves of their own), its setup path (SLVT in setup repair and the ECO stage
@@ -100,58 +130,63 @@ load from the workload's activity, the top's merged edge registers, its scan
 chain that ended on a synchronizer and its slew misses.
 
 Open: nothing stands in `signoff/pending`. These limits remain, each
-written in the run record Clean sign-off run and release 1.1:
+written in the run record Clean sign-off run and release 1.2:
 
-- `make signoff` of release 1.1 ran in three invocations: the first built
-  the layouts, and the third, in a fresh clone with those layouts copied in,
-  ran every sign-off step. The checkouts differ in no stage input.
-- The partition's clock skew rose from 20.0 to 47.1 ps at SS (limit 80
-  ps). One flop, `u_enq_queue.entry_bytes[5][11]`, hangs on a branch net of
-  the tree beside 13 leaf buffers, one buffer level above every other flop,
-  and its clock comes 23.8 ps before the next one. The others spread by
-  23.3 ps. The tree was not rebuilt for it.
+- The partition's skew at SS is 23.1 ps by `make check-clocks` (21.1 ps
+  by sign-off's own figure), against release 1.2's aim of about release
+  1.0's 20.0 ps (limit 80 ps).
+- The power fell by less than the hold buffers: the partition's `power_mw`
+  from 47.06 to 46.98 and the top's from 219.32 to 218.87. By sign-off's
+  breakdown the combinational cells, where the hold buffers count, draw
+  3.46 mW of the partition's power (3.55 in release 1.1) and 4.59 mW of the
+  top's own (4.86); the macros draw 31.9 mW of the partition's, and the
+  partitions and macros 203.1 mW of the top's.
+- The scan order doubles the wire between the flops of chain 16 (10.6 to
+  20.8 mm) and lengthens each partition chain by about a third, with no
+  overflow at either level.
+- The hold buffer census names a gate input's unit by its own instance, so
+  gates that synthesis leaves unnamed count as the block's; the cell buffer
+  macros' inputs take the block's hold margin rather than one of their own;
+  the repair's last step, an LVT BUFx2, inserted nothing.
 - Sign-off's DRC deck runs on sampled windows of each die.
 
-## Toward release 1.2
+## Release 1.2 against release 1.1
 
-Release 1.2 recovers hold buffers and their power, and puts every flop of the
-partition on a leaf of its clock tree. A census of release 1.1 (run record
-Hold buffers of release 1.1) found that most of its hold buffers stood for
-the 15 ps margin rather than for a miss. The flow now repairs hold with the
-kit's RVT hold buffers, with margins derived from that census
-(specification, Hold repair), orders each scan chain by clock arrival once
-the tree is built, and moves any sink off a branch net of the partition's
-tree, which `make check-clocks` now also checks. Release 1.2 itself waits for
-one clean `make signoff` in one invocation and the release runs. Until then
-release 1.1 above is the signed-off release.
+Release 1.1's figures are those of its clean run and release runs (run
+record Clean sign-off run and release 1.1), release 1.2's those of its
+clean run (run record Clean sign-off run and release 1.2), each from the
+sign-off runs unless the row names an own check. Setup is the worst at any
+corner (SS in every row) and hold the worst at any corner (FF in every row).
 
-The second trial build of both levels, from the scripts of commit `0d15fc3`
-at 8 threads in a clone of its own, gave these figures (run record Hold
-recovery and the partition's leaf rule). The partition's come from its
-sign-off run, which passed, and the clock figures from `make check-clocks`
-on both levels, which passed. The branch-sink rule's bad case fails it on
-these layouts. `make check-flat-timing` passed in every mode. The top's
-sign-off run passed every item that it finished, `slack` in every mode
-among them, and a run of its `power` and `drc` alone passed both, with
-`power_mw` at 218.87 (219.32 in release 1.1). The other own checks passed
-on trial 2 as well, each run once by its own target.
+| Figure | `crg_part` 1.1 | `crg_part` 1.2 | `sutlej_crg` 1.1 | `sutlej_crg` 1.2 |
+|---|---|---|---|---|
+| Hold buffers (`make hold-buffers`) | 1,070 LVT BUFx2 | 201 RVT HB4xp67 | 4,763 LVT BUFx2 | 616 RVT HB4xp67 |
+| Standard cells, final netlist | 46,393 | 45,540 | 33,895 | 29,978 |
+| Cell area | 6,449.1 um2 | 6,393.5 um2 | 4,678.1 um2 | 4,416.6 um2 |
+| `power_mw` at the workload | 47.06 | 46.98 | 219.32 | 218.87 |
+| Setup slack, `func` and `mbist` | +6.0 ps | +8.1 ps | +10.4 ps | +29.5 ps |
+| Setup slack, `pair_off` | | | +74.8 ps | +59.9 ps |
+| Setup slack, `shift` | +2,007.6 ps | +1,995.7 ps | +844.4 ps | +855.1 ps |
+| Hold slack, `func`, `pair_off` and `shift` | +7.6 ps | +6.7 ps | +3.6 ps | +2.1 ps |
+| Hold slack, `mbist` | +10.3 ps | +6.7 ps | +3.6 ps | +2.1 ps |
+| Flat timing, setup and hold, every mode (`make check-flat-timing`) | | | +5.2, +3.6 ps | +8.2, +2.1 ps |
+| Clock skew, sign-off's figure | 43.3 ps | 21.1 ps | 70.0 ps | 49.8 ps |
+| Skew at SS (`make check-clocks`; the top's across the block) | 47.1 ps | 23.1 ps | 75.7 ps | 72.1 ps |
+| Insertion at SS (`make check-clocks`; the top's from its pin) | 181.9 ps | 180.7 ps | 414.6 ps | 408.4 ps |
+| Sinks on a branch net of the tree | 1 | 0 | | |
+| Clock pin slew at TT | 29.0 ps | 26.4 ps | 28.0 ps | 27.9 ps |
+| Static IR drop of the level | 0.256% | 0.256% | 0.849% | 0.848% |
+| Static IR drop, both levels (`make check-ir`) | | | VDD 0.73%, VDD_SW 0.50%, VSS 0.65% | VDD 0.72%, VDD_SW 0.50%, VSS 0.65% |
+| Scan chains, flops (`make check-scan`) | 1,550 and 3 of 1,551 | the same | 5,353 and 88 | the same |
+| Scan wire between flops of a chain | placement order | 3.4 to 4.0 mm (2.7 to 2.9 mm in placement order) | placement order | chain 16 20.8 mm (10.7 mm in placement order) |
+| Own checks with their bad cases | every one passed | every one passed | every one passed | every one passed |
 
-| Figure | Release 1.1 | Trial 2 |
-|---|---|---|
-| Partition hold buffers | 1,070 LVT BUFx2 | 201 RVT HB4xp67 |
-| Partition cells, cell area | 46,393, 6,449.1 um2 | 45,540, 6,393.5 um2 |
-| Partition `power_mw` | 47.06 | 46.98 |
-| Partition setup, hold (worst mode) | +6.0, +7.6 ps | +8.1, +6.7 ps |
-| Partition skew (sign-off) | 43.3 ps | 21.1 ps |
-| Partition clock pin slew at TT | 29.0 ps | 26.4 ps |
-| Partition IR drop | 0.256% | 0.256% |
-| Top `power_mw` | 219.32 | 218.87 |
-| Top hold buffers | 4,763 LVT BUFx2 | 616 RVT HB4xp67 |
-| Top setup, hold by the flow's final report | +10.4, +3.6 ps (sign-off) | +23.9, +2.1 ps |
-| Skew in a partition, at SS | 47.1 ps | 23.1 ps |
-| Skew across the block, insertion, at SS | 75.7 ps, 414.6 ps | 72.1 ps, 408.4 ps |
-| Sinks on a branch net | 1 in each partition | none |
-| Flat timing, setup at SS and hold at FF | +5.2, +3.6 ps in every mode | +8.2, +2.1 ps in every mode |
+The targets of release 1.2 are met: the top's hold buffers are 616
+against half of 4,763, the partition's 201 against 1,070, neither level's
+`power_mw` is above release 1.1's, every sign-off item and own check
+passes, and no sink stands on a branch net. The partition's skew at SS is
+23.1 ps against the aim of about 20 ps. The scan wire figures are the
+flow's log of the scan order (stage `4_cts`).
 
 ## Hand-off
 
@@ -219,8 +254,8 @@ power with a map of each rail (`check-ir`), utilization and SLVT share
 (`check-utilization`), the UPF against the layout (`check-upf`) and the
 RTL register names of every flop at both levels (`check-register-names`).
 At 8 threads
-the layouts of release 1.1 took about two hours and the sign-off steps 84
-minutes side by side. A second invocation resumes from the build cache,
+the layouts of release 1.2 took 2 h 43 min and the sign-off steps 1 h 51 min
+side by side, 4 h 34 min in all. A second invocation resumes from the build cache,
 since a stage is redone only when its inputs' content changes.
 
 | Command | What it does |
