@@ -150,8 +150,39 @@ which the top's ``levels`` check reads, stayed in place. The partition's, at
 
   SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with ``record`` at 25 of 25 figures within 2%. The top's started at 05:44
-at 8 threads and had not ended when this record was committed.
+with ``record`` at 25 of 25 figures within 2%; it ended at 05:31. The
+top's, at 8 threads from 05:44 to 06:33 beside the clean run's last own
+checks, gave::
+
+  SIGNOFF PASS sutlej_crg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with ``record`` at 26 of 26 figures within 2% and ``levels`` passed on the
+clean run's partition report.
+
+``make handoff`` then collected both levels from the same build folder, at
+the checkout of the commit before this record's, whose stage inputs are
+those of ``06cce66``. ``make handoff-check-views`` passed on them, with every
+moved slack of the top's view within 36.5 ps of the layout's against a limit
+of 55.6 ps, and ``make handoff-check-views-bad`` saw its bad case fail.
+``make integration-figures``, ``make cell-table`` and the layout pictures
+(``runs/img/crg_part_final.png`` and ``runs/img/sutlej_crg_final.png``)
+came from the same layouts.
+
+==========================  ==========================  ==========================
+Figure                      ``crg_part``                ``sutlej_crg``
+==========================  ==========================  ==========================
+Passed                      29                          30
+Record                      25 of 25 within 2%          26 of 26 within 2%
+Setup slack, every mode     +8.1 ps                     +29.5 ps
+Hold slack, every mode      +6.7 ps                     +2.1 ps
+Static IR drop              0.256% (limit 0.4%)         0.848% (limit 1.9%)
+Clock pin slew at TT        26.4 ps                     27.9 ps
+Mutants (all, control)      27 and 15 of 30 and 20      28 and 17 of 30 and 20
+Coverage, lines/branches    100% and 98.1%              99.5% and 98.8%
+Placed cells                45,540                      29,978
+Die                         14,321 um2                  95,070 um2
+DRC deck windows            36 of 156                   195 of 972
+==========================  ==========================  ==========================
 
 Weak points
 -----------

@@ -17,8 +17,7 @@ at the commit that adds its run record (Clean sign-off run and release 1.2).
 Both levels are signed off: `make signoff` printed SIGNOFF PASS for
 `crg_part` (28 passed) and `sutlej_crg` (29 passed), `lock` among them,
 every own check passed and each of its bad cases failed it, and `signoff
-run --release` gave SIGNOFF PASS for `crg_part`, `record` among its items;
-the top's release run had not ended at this commit.
+run --release` gave SIGNOFF PASS at both levels, `record` among its items.
 `signoff/pending` lists no open item. Release 1.2 recovers hold buffers and
 their power from release 1.1 and puts every flop of the partition on a leaf
 of its clock tree: 201 hold buffers in the partition (1,070) and 616 in the
