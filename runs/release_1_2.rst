@@ -32,8 +32,10 @@ Sign-off steps, five lanes   04:26     06:17     see below
 In the sign-off steps, the partition's sign-off run took 04:26 to 04:48
 and the top's 04:48 to 05:34; the lane of the timing checks, with
 ``check-clocks-bad`` last, ended at 06:17. The partition's ECO stage swapped
-one cell to RVT for hold and the top's five. Both levels came out the same as trial 2 of the hold recovery, built
-from the same scripts at the same thread count, figure for figure. Both
+one cell to RVT for hold and the top's five. Every figure of trial 2 of the
+hold recovery, built from the same scripts at the same thread count, came
+out the same in the clean run: hold buffers, cells, cell area, slack,
+``power_mw`` and the clock figures. Both
 sign-off runs passed, ``lock`` among their items (``record`` does not apply
 to a run that writes the figures)::
 
@@ -52,7 +54,7 @@ Check                 Result  Figures
 ====================  ======  =================================================
 check-fourstate       pass    0 unknown output samples after reset, 0 errors
 check-clamps          pass    0 unknown values past the clamps, 0 errors
-check-bist            pass    March C- on 18 macros through the TAP
+check-bist            pass    all 18 macros selected through the TAP, none fails
 check-scan            pass    18 chains: 1,550 and 1,551 flops in a partition,
                               5,353 and 88 in the top
 check-register-names  pass    0 flops without an RTL name (6,203 and 5,510)
