@@ -3,6 +3,8 @@
 source flow/lib/common.tcl
 source flow/lib/floorplan_procs.tcl
 source flow/lib/scan.tcl
+source flow/lib/spare.tcl
+source $block_dir/spare.tcl
 
 load_stage 2_floorplan SS
 read_constraints
@@ -20,6 +22,13 @@ foreach vt $vts {
 
 # Place globally, driven by routability and timing
 global_placement -routability_driven -timing_driven -density $place_density
+
+# Add the spare clusters
+# They come after global placement, so that the placer does not spread them,
+# and ahead of the stitch, which takes their scan flops into the chains. The
+# tie cells are RVT, so the tie repair below, which works on the first
+# flavour's ties, leaves them alone.
+insert_spare_cells $spare_pitch $spare_mix clk scan_en TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R
 
 # Stitch the scan chains by place
 stitch_scan_chains $scan_chains [vt_cell BUFx2 [lindex $vts 0]]

@@ -45,8 +45,8 @@ switch -- $stage {
   }
   3_place {
     set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/place.tcl \
-      flow/lib/floorplan_procs.tcl flow/lib/scan.tcl \
-      $block_dir/setup.tcl $constraint_files $macro_libs $build_dir/2_floorplan.odb]
+      flow/lib/floorplan_procs.tcl flow/lib/scan.tcl flow/lib/spare.tcl \
+      $block_dir/setup.tcl $block_dir/spare.tcl $constraint_files $macro_libs $build_dir/2_floorplan.odb]
     set settings [list [exec openroad -version]]
   }
   4_cts {
