@@ -37,6 +37,9 @@ $(eval $(call block_targets,part,crg_part))
 $(eval $(call block_targets,top,sutlej_crg))
 
 # Stages, each redone when the stamp of its inputs changes
+# CHECKS_ONLY=1 leaves the stages out, so that the own checks read layouts
+# that another folder holds, such as the ECO top's, and never rebuild them.
+ifneq ($(CHECKS_ONLY),1)
 build/%/stamps/1_synth.sha: FORCE
 	@BLOCK=$* tclsh flow/lib/stamp.tcl 1_synth $@
 
@@ -91,6 +94,7 @@ build/%/6_final.v build/%/6_final.def build/%/6_final.spef: build/%/6_final.odb
 
 build/%/6_final.gds: build/%/6_final.def flow/lib/gds.tcl
 	BLOCK=$* tclsh flow/lib/gds.tcl > build/$*/logs/6_final_gds.log 2>&1 || { tail -20 build/$*/logs/6_final_gds.log; exit 1; }
+endif
 
 # Hand-off views of the partition, one corner a session
 # They come from the final layout. CI, which stops at placement, takes them
@@ -203,20 +207,24 @@ model:
 # and the summary lists each failed step. Each step's output is kept in
 # build/signoff_steps.
 SIGNOFF_LANES := signoff power_off simulation structure timing
-SIGNOFF_LANE_signoff := signoff-part signoff-top
+SIGNOFF_LANE_signoff := signoff-part signoff-top signoff-eco
 SIGNOFF_LANE_power_off := check-clamps check-clamps-bad
 SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-bist check-bist-bad
 SIGNOFF_LANE_structure := check-scan check-scan-bad check-register-names check-register-names-bad \
-  check-upf check-upf-bad check-utilization check-utilization-bad
+  check-upf check-upf-bad check-utilization check-utilization-bad check-spares check-spares-bad
 SIGNOFF_LANE_timing := check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
   check-clocks check-clocks-bad
+
+# Each own-check lane then runs its steps again on the ECO top
+$(foreach lane,$(filter-out signoff,$(SIGNOFF_LANES)),\
+  $(eval SIGNOFF_LANE_$(lane) += $(addprefix eco-,$(SIGNOFF_LANE_$(lane)))))
 SIGNOFF_STEPS_DIR := build/signoff_steps
 
 # Threads of each own check beside the sign-off runs, which take THREADS
 SIGNOFF_CHECK_THREADS ?= 2
-.PHONY: signoff signoff-part signoff-top layouts
+.PHONY: signoff signoff-part signoff-top signoff-eco layouts
 
-layouts: gds-part views-part gds-top
+layouts: gds-part views-part gds-top synth-eco gds-eco
 
 # Give SIGNOFF_ARGS=--record to renew the run table's figures
 SIGNOFF_ARGS ?=
@@ -226,11 +234,15 @@ signoff-part: gds-part
 signoff-top: gds-top
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg.toml
 
+signoff-eco: gds-eco synth-eco eco-source
+	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg_eco.toml
+
 signoff: layouts signoff/sutlej_crg.bumps.toml
 	@lanes="$(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))"; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(OWN_CHECKS) $(addprefix eco-,$(OWN_CHECKS)); do \
 	  case " $$lanes " in *" $$step "*) ;; *) echo "signoff: $$step is in no lane"; exit 1;; esac; \
 	done
+	@$(MAKE) --no-print-directory eco-tree
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) \
@@ -243,8 +255,12 @@ signoff: layouts signoff/sutlej_crg.bumps.toml
 $(SIGNOFF_STEPS_DIR)/%.lane:
 	@for step in $(SIGNOFF_LANE_$*); do \
 	  echo "signoff: $$step started at $$(date -u +%H:%M:%S)"; \
-	  if $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) \
-	      $(if $(filter signoff,$*),,THREADS=$(SIGNOFF_CHECK_THREADS)) $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
+	  case $$step in \
+	    eco-*) where="-C $(ECO_TREE) CHECKS_ONLY=1 SPARES_ECO=1"; target=$${step#eco-};; \
+	    *) where=""; target=$$step;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory $$where CHECK_NETLIST=$(FINAL_NETLIST) \
+	      $(if $(filter signoff,$*),,THREADS=$(SIGNOFF_CHECK_THREADS)) $$target > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
 	    result="ran without an error"; \
 	  else \
 	    result="FAILED"; echo $$step >> $(SIGNOFF_STEPS_DIR)/$*.failed; \
@@ -259,7 +275,7 @@ $(SIGNOFF_STEPS_DIR)/%.lane:
 OWN_CHECKS = check-fourstate check-fourstate-bad check-clamps check-clamps-bad \
   check-scan check-scan-bad check-ir check-ir-bad check-utilization check-utilization-bad \
   check-flat-timing check-flat-timing-bad check-clocks check-clocks-bad check-upf check-upf-bad \
-  check-bist check-bist-bad check-register-names check-register-names-bad
+  check-bist check-bist-bad check-register-names check-register-names-bad check-spares check-spares-bad
 FINAL_NETLIST := build/sutlej_crg/6_final.v
 include scripts/checks.mk
 include scripts/scan.mk
@@ -268,5 +284,7 @@ include scripts/timing.mk
 include scripts/upf.mk
 include scripts/report.mk
 include scripts/handoff.mk
+include scripts/spares.mk
+include scripts/eco.mk
 
 FORCE:

@@ -30,6 +30,7 @@ cell-table-bad:
 	}; \
 	run tests/cases/cell_table_bad_unit.v "matches no unit" && \
 	run tests/cases/cell_table_bad_count.v "counts differ" && \
+	run tests/cases/cell_table_bad_spare.v "spare_0_flop is named as a spare" && \
 	echo "Every bad netlist failed the cell table"
 
 # Flops that carry no RTL register name
@@ -167,9 +168,26 @@ hold-buffers:
 	done; \
 	exit $$status
 
-# A census with an unparsed line must fail the summary
+# A census with an unparsed line must fail the summary, and each case in
+# tests/cases must stop the census of the partition's final layout with the
+# line that it expects
+HOLD_BAD_CASES := $(wildcard tests/cases/hold_bad_*.tcl)
+
 hold-buffers-bad:
+	@test -n "$(HOLD_BAD_CASES)" || { echo "No hold_bad_*.tcl case in tests/cases"; exit 1; }
 	@mkdir -p $(HOLD_DIR)/bad
+	@for case in $(HOLD_BAD_CASES); do \
+	  name=$$(basename $$case .tcl); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "Running the census with $$case, expecting: $$expect"; \
+	  if THREADS=$(HOLD_THREADS) HOLD_BLOCK=crg_part HOLD_DB=build/crg_part/6_final.odb \
+	      HOLD_PARASITICS=build/signoff/crg_part/parasitics/FF.spef HOLD_OUT=$(HOLD_DIR)/bad/$$name.tsv \
+	      HOLD_CASE=$$case $(HOLD_OPENROAD) scripts/report/hold_buffers.tcl > $(HOLD_DIR)/bad/$$name.log 2>&1; then \
+	    echo "$$case: the census passed"; exit 1; \
+	  fi; \
+	  grep -F -- "$$expect" $(HOLD_DIR)/bad/$$name.log || \
+	    { tail -3 $(HOLD_DIR)/bad/$$name.log; echo "$$case: failed for another reason"; exit 1; }; \
+	done
 	@cp $(HOLD_DIR)/crg_part_6_final.tsv $(HOLD_DIR)/bad/crg_part_6_final.tsv
 	@printf 'end\tbroken line\n' >> $(HOLD_DIR)/bad/crg_part_6_final.tsv
 	@echo "Running the summary on a census with a broken line, expecting: unparsed line"

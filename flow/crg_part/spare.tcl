@@ -8,7 +8,7 @@
 # 14-bit address mapped to these kinds takes six AND4 and eight inverters,
 # so a cluster holds two and three of them. The gates are RVT: a patched path
 # can spend their delay, and they leak a tenth of LVT.
-set spare_pitch 31
+set spare_pitch 30
 set spare_mix {
   {inv_0 INVx1_ASAP7_75t_R}
   {inv_1 INVx1_ASAP7_75t_R}

@@ -66,11 +66,13 @@ proc spare_sites {pitch} {
 # Insert the spare clusters
 # Each cluster holds the whole mix, {name master} pairs, with every input on
 # the cluster's own tie-low cell and every output open, and the async pins of
-# the flops on a tie-high cell of their own. A scan flop's clock goes to the net of
-# clock_port, so that the tree takes it as a sink, and its SE to the scan
-# enable; its SI takes its own QN until the chains are stitched. A flop that
-# is not a scan flop keeps its clock on the tie-low cell. Gates and ties get
-# dont_touch, flops do not, since the tree builder stops at a dont_touch sink.
+# the flops on a tie-high cell of their own. A tie net's name ends in _net,
+# since a Verilog netlist cannot give a net and a cell one name. A scan
+# flop's clock goes to the net of clock_port, so that the tree takes it as a
+# sink, and its SE to the scan enable; its SI takes its own QN until the
+# chains are stitched. A flop that is not a scan flop keeps its clock on the
+# tie-low cell. Gates and ties get dont_touch, flops do not, since the tree
+# builder stops at a dont_touch sink.
 proc insert_spare_cells {pitch mix clock_port enable_port tie_low tie_high} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -102,12 +104,12 @@ proc insert_spare_cells {pitch mix clock_port enable_port tie_low tie_high} {
 
     # Create the cluster's input ties
     set low_cell [odb::dbInst_create $block [$db findMaster $tie_low] ${prefix}_tie_low]
-    set low_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set low_net [odb::dbNet_create $block ${prefix}_tie_low_net]
     [$low_cell findITerm L] connect $low_net
     set cells [list $low_cell]
     if {$need_high} {
       set high_cell [odb::dbInst_create $block [$db findMaster $tie_high] ${prefix}_tie_high]
-      set high_net [odb::dbNet_create $block ${prefix}_tie_high]
+      set high_net [odb::dbNet_create $block ${prefix}_tie_high_net]
       [$high_cell findITerm H] connect $high_net
       lappend held $high_cell
       lappend cells $high_cell

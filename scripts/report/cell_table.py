@@ -2,9 +2,13 @@
 # Cell table by unit
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+from spare_rule import SpareError, SpareRule  # noqa: E402
 
 # Units of the partition, first match wins
 # The arbiters are counted with their bank pipelines, because their choice
@@ -86,6 +90,10 @@ FLOW_UNITS = [
     (r"scan_\w*tree\d*_|scan_\w+buffer$", "Scan enable tree and outputs"),
     (r"ANTENNA", "Antenna diodes"),
 ]
+
+# Spares are told by the rule of the level's mix, name and master together,
+# and get a row of their own ahead of the flow's cells.
+SPARE_UNIT = "Spare cells"
 
 FLOW_ORDER = ["Scan enable tree and outputs", "Tie cells"] + [unit for _, unit in FLOW_UNITS if unit != "Scan enable tree and outputs"]
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "H", "L", "CON", "SN"}
@@ -297,6 +305,10 @@ def attribute(netlist, depth):
     rules = LEVEL_UNITS.get(netlist.module)
     if rules is None:
         raise NetlistError(f"{netlist.path}: no unit map for module {netlist.module}")
+    try:
+        spares = SpareRule(netlist.module)
+    except SpareError as error:
+        raise NetlistError(str(error))
 
     # Merge assigned nets
     parent = {}
@@ -316,7 +328,13 @@ def attribute(netlist, depth):
     loads = defaultdict(list)
     for index, (master, name, pins) in enumerate(netlist.instances):
         anonymous = re.fullmatch(r"_\d+_", name) is not None
-        unit = flow_unit(master, name) if is_standard_cell(master) else None
+        misnamed = spares.misnamed(name, master)
+        if misnamed:
+            raise NetlistError(f"{netlist.path}: {misnamed}")
+        if spares.kind(name, master):
+            unit = SPARE_UNIT
+        else:
+            unit = flow_unit(master, name) if is_standard_cell(master) else None
         if unit is None and not anonymous:
             unit = rtl_unit(name, rules, depth)
             if unit is None:
@@ -336,7 +354,7 @@ def attribute(netlist, depth):
                     driver[net] = index
                 else:
                     loads[net].append(index)
-        if is_standard_cell(master) and not outputs:
+        if is_standard_cell(master) and not outputs and unit != SPARE_UNIT:
             raise NetlistError(f"{netlist.path}: {name} ({master}) has no output pin that the script knows")
 
     # Label the sinks of macro pins and output ports
@@ -458,8 +476,8 @@ def order(units, level):
             known.append(unit)
     ranked = [unit for unit in known if unit in units]
     ranked += sorted(unit for unit in units if unit not in known and unit not in FLOW_ORDER
-                     and unit != "Unconnected")
-    ranked += [unit for unit in ("Unconnected",) if unit in units]
+                     and unit not in ("Unconnected", SPARE_UNIT))
+    ranked += [unit for unit in ("Unconnected", SPARE_UNIT) if unit in units]
     ranked += [unit for unit in FLOW_ORDER if unit in units]
     return ranked
 

@@ -32,6 +32,34 @@ if {![file exists $db_file]} {
   stop "$db_file does not exist"
 }
 read_db $db_file
+if {[info exists ::env(HOLD_CASE)] && $::env(HOLD_CASE) ne ""} {
+  puts "Applying $::env(HOLD_CASE)"
+  source $::env(HOLD_CASE)
+}
+
+# Count the spares by the rule of the level's mix
+# A cell named as a spare that fails the rule stops the census, since it can
+# be neither counted as a spare nor left out as one.
+source scripts/spares/spare_rule.tcl
+if {[catch {spare_rule::read_mix $block} spare_mix]} {
+  stop $spare_mix
+}
+set spare_kinds [spare_rule::kinds $spare_mix]
+set spare_insts [dict create]
+set spare_buffers 0
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[spare_rule::kind_of $spare_kinds [$inst getName] [$master getName]] ne ""} {
+    dict set spare_insts [$inst getName] 1
+    incr spare_buffers [regexp {^(BUF|HB)} [$master getName]]
+    incr spare_flops [$master isSequential]
+  } elseif {[set reason [spare_rule::misnamed $spare_kinds [$inst getName] [$master getName]]] ne ""} {
+    stop $reason
+  }
+}
+progress "[dict size $spare_insts] spare cells, $spare_buffers buffers and $spare_flops flops among them"
+
 read_timing_views $corner
 set_wire_parasitics
 switch -glob -- $parasitics {
@@ -56,9 +84,13 @@ progress "read $db_file with $parasitics"
 
 # Name the unit of an instance
 # Units are the first level of the RTL hierarchy; the block's own registers
-# and the flow's cells without a hierarchical name count as the block's.
+# and the flow's cells without a hierarchical name count as the block's, and
+# spares as a unit of their own.
 proc unit_of {inst_name} {
   set name [string trimleft $inst_name \\]
+  if {[dict exists $::spare_insts $name]} {
+    return spares
+  }
   if {[regexp {^(gen_edge)\[} $name -> unit]} {
     return $unit
   }
@@ -150,6 +182,7 @@ proc end_unit {end} {
 }
 
 set out [open $out_file.tmp w]
+puts $out [join [list spares [dict size $spare_insts] $spare_buffers $spare_flops] \t]
 set end_pins {}
 dict for {name inst} $hold_insts {
   set ends [chain_ends $inst]

@@ -18,6 +18,7 @@ def fail(text):
 def read_census(path):
     buffers = {}
     ends = defaultdict(dict)
+    spares = None
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -41,11 +42,15 @@ def read_census(path):
                 "chain": fields[10].split(",") if len(fields) == 11 and fields[10] else [],
             }
             ends[pin][mode] = figures
+        elif fields[0] == "spares" and len(fields) == 4 and spares is None and all(f.isdigit() for f in fields[1:]):
+            spares = dict(zip(("cells", "buffers", "flops"), map(int, fields[1:])))
         elif fields[0] == "unmatched" and len(fields) == 3:
             print(f"{path}: {fields[2]} pins not found in mode {fields[1]}")
         else:
             fail(f"{path}:{number}: unparsed line: {line[:80]}")
-    return buffers, ends
+    if spares is None:
+        fail(f"{path}: no spares line")
+    return buffers, ends, spares
 
 
 # Hold buffer counts of each repair call in a stage log, in order
@@ -130,9 +135,9 @@ def main():
     parser.add_argument("--grt-log", required=True)
     args = parser.parse_args()
 
-    final_buffers, final_ends = read_census(args.final)
-    cts_buffers, cts_ends = read_census(args.cts)
-    grt_buffers, grt_ends = read_census(args.grt)
+    final_buffers, final_ends, spares = read_census(args.final)
+    cts_buffers, cts_ends, _ = read_census(args.cts)
+    grt_buffers, grt_ends, _ = read_census(args.grt)
     if not final_buffers:
         fail(f"{args.final} lists no hold buffer")
     origin = attribute(final_buffers, [
@@ -141,6 +146,8 @@ def main():
     ])
     print(f"{args.block}: {len(final_buffers)} hold buffers, "
           f"{Counter(b['master'] for b in final_buffers.values()).most_common()}")
+    print(f"{args.block}: {spares['cells']} spare cells by the mix's rule, not counted above, "
+          f"{spares['buffers']} buffers and {spares['flops']} flops among them")
     print()
 
     # Buffers by class and by the repair that inserted them

@@ -54,6 +54,16 @@ def loop_scan_input(text, name):
     return text[:start] + edited + text[end:]
 
 
+def rename_instance(text, name, new_name):
+    """Give an instance another name, keeping its cell and pins."""
+    start, end = find_instance(text, name)
+    statement = text[start:end]
+    found = re.match(r"(\s*\S+\s+)(\\\S+|[^\s(]+)", statement)
+    edited = found.group(1) + new_name + statement[found.end():]
+    print(f"Edit: {name} is renamed {new_name}")
+    return text[:start] + edited + text[end:]
+
+
 def read_case(path):
     edits = []
     with open(path) as handle:
@@ -62,7 +72,9 @@ def read_case(path):
             if not words or words[0].startswith("#") or words[0] == "expect":
                 continue
             if words[0] == "loop_si" and len(words) == 3 and words[1] in ("top", "partition"):
-                edits.append((words[1], words[2]))
+                edits.append((words[0], words[1], words[2:]))
+            elif words[0] == "rename" and len(words) == 4 and words[1] in ("top", "partition"):
+                edits.append((words[0], words[1], words[2:]))
             else:
                 fail(f"{path}:{number}: cannot read '{line.strip()}'")
     if not edits:
@@ -88,8 +100,11 @@ def main():
 
     # Apply the bad case
     if args.case:
-        for level, name in read_case(args.case):
-            texts[level] = loop_scan_input(texts[level], name)
+        for edit, level, names in read_case(args.case):
+            if edit == "loop_si":
+                texts[level] = loop_scan_input(texts[level], names[0])
+            else:
+                texts[level] = rename_instance(texts[level], *names)
 
     # Write the netlists and a model of each clock gate they use
     # The chain trace reads the netlists as they are, and the simulation a

@@ -91,7 +91,7 @@ finished=$(date +%s)
 echo "Simulated in $((finished - compiled)) s, $((finished - begin)) s in all"
 cat "$out/trace.log" "$out/sim.log" > "$out/scan.log"
 [ "$status" = 0 ] || fail "the simulation exited with status $status"
-[ "$traced" = 0 ] || fail "the chain trace found broken chains, see $out/trace.log"
+[ "$traced" = 0 ] || fail "the chain trace found problems, see $out/trace.log"
 if grep -qx "SCAN FAIL" "$out/sim.log" || ! grep -qx "SCAN PASS" "$out/sim.log"; then
   fail "the shift failed, see $out/sim.log"
 fi

@@ -2,10 +2,14 @@
 # Scan chains of the gate netlists
 
 import argparse
+import os
 import re
 import sys
 
 from netlist import NetlistError, read
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+from spare_rule import SpareError, SpareRule  # noqa: E402
 
 KIT_CELL = re.compile(r"^(.+)_ASAP7_75t_(R|L|SL)$")
 KIT_OUTPUTS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
@@ -14,6 +18,8 @@ INVERTING = re.compile(r"^INV")
 # The pair's clamps pass pin A while scan_mode holds their enable at 1
 CLAMP = re.compile(r"^u_clamp\d+\.")
 PARTITION_CHAINS = 4
+# The top's own chain of clk flops, which takes its spare scan flops
+TOP_CLK_CHAIN = 16
 
 
 class ChainError(Exception):
@@ -117,6 +123,51 @@ def scan_flops(module):
             if KIT_CELL.match(instance.cell) and instance.cell.startswith("SDFH")}
 
 
+# Spare flops of a module by the rule of its level's mix
+# Spare scan flops belong on the given chains and every other spare flop on
+# none. A cell named as a spare that fails the rule is a problem of its own.
+def spare_problems(module, chains, allowed):
+    try:
+        rule = SpareRule(module.name)
+    except SpareError as error:
+        return [str(error)]
+    problems = []
+    on_allowed = set()
+    on_any = set()
+    for chain, flops in chains.items():
+        on_any.update(flops)
+        if chain in allowed:
+            on_allowed.update(flops)
+    scan = []
+    other = []
+    for name, instance in module.instances.items():
+        reason = rule.misnamed(name, instance.cell)
+        if reason:
+            problems.append(f"{module.name}: {reason}")
+            continue
+        if not rule.kind(name, instance.cell):
+            continue
+        if instance.cell.startswith("SDFH"):
+            scan.append(name)
+        elif re.match(r"^(DFF|SDF|ASYNC_DFF)", instance.cell):
+            other.append(name)
+    # Leave the spare scan flops unjudged where a chain broke, which fails already
+    untraced = sorted(allowed - set(chains))
+    if untraced:
+        scan_text = f"{len(scan)} spare scan flops not judged, as {', '.join(untraced)} did not trace"
+    else:
+        off = sorted(name for name in scan if name not in on_allowed)
+        if off:
+            problems.append(f"{module.name}: {len(off)} spare scan flops are off {', '.join(sorted(allowed))}, "
+                            f"such as {off[0]}")
+        scan_text = f"{len(scan)} spare scan flops, {len(scan) - len(off)} of them on {', '.join(sorted(allowed))}"
+    on = sorted(name for name in other if name in on_any)
+    if on:
+        problems.append(f"{module.name}: {len(on)} spare flops without scan are on a chain, such as {on[0]}")
+    print(f"{module.name}: {scan_text}; {len(other)} other spare flops, {len(other) - len(on)} on no chain")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlists", nargs="+")
@@ -147,10 +198,12 @@ def main():
     # Trace the partition's own chains
     part_lengths = []
     on_chain = set()
+    part_chains = {}
     for c in range(PARTITION_CHAINS):
         try:
             start, length, inversions, flops, _ = tracer.trace(partition.name, f"scan_out[{c}]")
             on_chain.update(flops)
+            part_chains[f"scan_out[{c}]"] = flops
             part_lengths.append(length)
             print(f"{partition.name} scan_out[{c}]: {length} flops from {start}, {inversions} inversions")
             if start != f"scan_in[{c}]":
@@ -163,12 +216,15 @@ def main():
                         f"such as {sorted(missing)[0]}")
     if len(part_lengths) == PARTITION_CHAINS:
         print(f"{partition.name} chains differ by {max(part_lengths) - min(part_lengths)} flops")
+    spare_errors = spare_problems(partition, part_chains,
+                                  {f"scan_out[{c}]" for c in range(PARTITION_CHAINS)})
 
     # Trace the top's chains
     width = len(top.bits("scan_out"))
     lengths = [-1] * width
     inverts = [0] * width
     on_chain = set()
+    top_chains = {}
     for k in range(width):
         port = f"scan_out[{k}]"
         try:
@@ -178,6 +234,7 @@ def main():
             print(f"{port}: broken")
             continue
         on_chain.update(flops)
+        top_chains[port] = flops
         through = ", ".join(f"{name} {pin}" for name, pin, _, _ in passes) or "the top's own flops"
         print(f"{port}: {length} flops from {start} through {through}, {inversions} inversions")
         expected = [] if k >= 4 * PARTITION_CHAINS else [(f"u_part{k // PARTITION_CHAINS}",
@@ -191,6 +248,7 @@ def main():
     missing = scan_flops(top) - on_chain
     if missing:
         problems.append(f"{len(missing)} scan flops of {top.name} are on no chain, such as {sorted(missing)[0]}")
+    spare_errors += spare_problems(top, top_chains, {f"scan_out[{TOP_CLK_CHAIN}]"})
 
     # Write the lengths for the testbench
     # A broken chain gets length -1, which the testbench fails.
@@ -204,8 +262,10 @@ def main():
     problems = list(dict.fromkeys(problems))
     for problem in problems:
         print(f"CHAIN ERROR {problem}")
-    if problems:
-        print(f"Chain trace: {len(problems)} problems")
+    for problem in spare_errors:
+        print(f"SPARE ERROR {problem}")
+    if problems or spare_errors:
+        print(f"Chain trace: {len(problems) + len(spare_errors)} problems")
         sys.exit(1)
     print("Chain trace: every scan flop is on its chain")
 

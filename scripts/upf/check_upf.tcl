@@ -5,6 +5,7 @@ set odb_file [expr {[info exists ::env(UPF_ODB)] ? $::env(UPF_ODB) : "build/sutl
 set netlist_file [expr {[info exists ::env(UPF_NETLIST)] ? $::env(UPF_NETLIST) : "build/sutlej_crg/6_final.v"}]
 set case_file [expr {[info exists ::env(UPF_CASE)] ? $::env(UPF_CASE) : ""}]
 source [file join [file dirname [info script]] upf_reader.tcl]
+source [file join [file dirname [info script]] .. spares spare_rule.tcl]
 
 # Verdicts
 set failures {}
@@ -398,10 +399,44 @@ check supply_ports {
   list [expr {$ok && [dict size $upf::supply_ports] > 0}] "[dict size $upf::supply_ports] supply ports"
 }
 
+# Spares of the top by the rule of its mix
+# Spares are counted apart from the flow's cells, ties included. A cell named
+# as a spare that fails the rule is no spare and fails the check.
+set spare_kinds {}
+set spare_insts [dict create]
+check spare_cells {
+  set spare_kinds [spare_rule::kinds [spare_rule::read_mix [$block getName]]]
+  set misnamed {}
+  set by_kind [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set kind [spare_rule::kind_of $spare_kinds $name $master]
+    if {$kind ne ""} {
+      dict set spare_insts $name $kind
+      dict incr by_kind $kind
+    } elseif {[set reason [spare_rule::misnamed $spare_kinds $name $master]] ne ""} {
+      lappend misnamed $reason
+    }
+  }
+  foreach reason [lrange $misnamed 0 19] {
+    note $reason
+  }
+  set domains [lsort -unique [lmap {name kind} $spare_insts {domain_of [$block findInst $name]}]]
+  if {[llength $domains] > 0} {
+    note "spares in [join $domains {, }], kinds [join [lmap kind [lsort [dict keys $by_kind]] {expr {"$kind [dict get $by_kind $kind]"}}] {, }]"
+  }
+  list [expr {[llength $misnamed] == 0}] \
+    "[dict size $spare_insts] spare cells of [dict size $by_kind] kinds, [llength $misnamed] cells named as spares outside the rule"
+}
+
 # Supply pins of every instance against its domain's primary supply
 proc instance_class {inst} {
-  global clamp_names
+  global clamp_names spare_insts
   set master [$inst getMaster]
+  if {[dict exists $spare_insts [$inst getName]]} {
+    return "spare cell"
+  }
   switch -- [$master getType] {
     BLOCK { return "macro [$master getName]" }
     CORE_WELLTAP { return "tap cell" }

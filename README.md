@@ -270,6 +270,7 @@ since a stage is redone only when its inputs' content changes.
 | `make bumps` | the bump list that sign-off feeds the top's grid at |
 | `make ir-top` | static IR drop of the top's floorplan grid at its bumps |
 | `make check-floorplan` | holds the placed partition to its floorplan and scan targets |
+| `make check-spares` | holds each final layout's spare clusters to the level's mix, with inputs on the tie-low net and outputs open, and every cell to within 25 um of a full cluster (`SPARES_ECO=1` for a top whose spares an ECO used) |
 | `make model` | the Murphi models of the bank pipeline and the credit protocol |
 | `make image-part`, `make image-top` | layout pictures in runs/img |
 
