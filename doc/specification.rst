@@ -966,6 +966,78 @@ and a twenty-fifth of its leakage. The platform bars the kit's hold buffers
 with every xp cell, whose narrow footprints crowd pin access, but HB2xp67 to
 HB4xp67 are 5 to 7 sites wide with BUFx2's pin shapes.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made
+in the metal and via layers alone. Placement adds them after global
+placement, in clusters that each hold the whole mix of the level.
+
+================  ====================  =====  ===============================================
+Kind              Cell                  Count  Serves
+================  ====================  =====  ===============================================
+Inverter          INVx1                 3      inversion, and the inputs of a decode taken
+                                               from register QN pins
+Buffer            BUFx2                 1      buffering, or delay on a short patched path
+NAND2, NOR2       NAND2x1, NOR2x1       2, 2   decodes and small AND-OR terms
+NAND3, NOR3       NAND3x1, NOR3x1       1, 1   decodes
+AND4              AND4x1                2      wide decodes, such as a register address
+AOI21, OAI21      AOI21x1, OAI21x1      1, 1   set and clear terms of a sticky bit
+AOI22, OAI22      AOI22x1, OAI22x1      1, 1   AND-OR and OR-AND terms
+AO22              AO22x1                1      a mux, with an inverter for the select
+XOR2, XNOR2       XOR2x1, XNOR2x1       1, 1   compares and parity
+Tie-high, -low    TIEHIx1, TIELOx1      1, 1   constants
+Scan flop         SDFHx1                1      a new register of the ``clk`` domain
+Async flop (top)  DFFASRHQNx1           1      a new register of the TAP's kind
+================  ====================  =====  ===============================================
+
+The mix was sized from a register decode, the most common late change. The
+new register of revision 2, with its read and clear decoded from a 14-bit
+address, maps to 25 of these gates (six AND4 and eight inverters among them),
+which three clusters can give. Every cell is RVT. A spare gate leaks about a
+tenth of its LVT twin (NAND2x1 101 pW against 975 pW at TT, SDFHx1 220 pW
+against 2,098 pW), and a patched path is a register-to-register path that can
+spend the extra delay.
+
+Each cluster has a tie-low cell of its own, on which every spare input and
+each flop's data input sit, and at the top a tie-high cell for the async
+flop's SET and RESET pins. Spare outputs are open. The gates and ties carry
+dont_touch, so that no repair sizes or removes them, while the flops do not,
+because the clock tree builder stops at a dont_touch sink.
+
+The scan flop's clock is on the ``clk`` tree and the flop is stitched into the
+chains like any other, so its clock arrival is balanced and it shifts with its
+chain. A change that uses it rewires only D and the loads of QN, and the new
+register is scan-tested. A spare flop on the tree costs clock power: the 20
+of the partition and 36 of the top are 0.3% and 0.7% of their levels' flops.
+The async flop's clock stays on the cluster's tie-low cell and the flop is on
+no chain, so that the ``tap_tck`` tree stays in the TAP's corner. A change
+that uses it must also join its clock pin to a leaf net of the tree it needs,
+and check that tree's skew on the extracted layout.
+
+=========  ========  ===========  ===========  ===============
+Level      Clusters  Spare cells  Spare flops  Cells a cluster
+=========  ========  ===========  ===========  ===============
+Partition  20        460          20           23
+Top        36        900          72           25
+=========  ========  ===========  ===========  ===============
+
+The rows' bounding box is cut into squares of about 30 um (24.2 x 28.6 um in
+the partition, 29.4 x 26.1 um in the top's strip). The partition's pitch is
+30 um rather than the top's 31, because at 31 its top band of squares fell
+on the bank macros, and 12 cells between them lay up to 25.9 um from a
+cluster. A square whose rows cover
+at least a twentieth of it takes one cluster, at the row point nearest its
+centre, so that every standard cell lies within about 25 um of a full
+cluster. ``make check-spares`` measures it on the final layouts.
+
+An ECO uses a spare by lifting its dont_touch, moving each used input from
+the tie net to the patch's net and giving the output a new net, and then
+setting dont_touch again. No cell is added, removed or moved, so fill, taps
+and the power grid stay as they are, and only the changed nets are routed.
+The ECO script of revision 2 maps its logic to the spare kinds and takes,
+for each gate, the nearest free spare of its kind.
+
 Power grid and IR drop
 ----------------------
 
