@@ -993,8 +993,8 @@ Async flop (top)  DFFASRHQNx1           1      a new register of the TAP's kind
 
 The mix was sized from a register decode, the most common late change. The
 new register of revision 2, with its read and clear decoded from a 14-bit
-address, maps to 25 of these gates (six AND4 and eight inverters among them),
-which three clusters can give. Every cell is RVT. A spare gate leaks about a
+address, maps to 26 of these gates (five AND4, six NAND2 and nine inverters
+among them), which three or four clusters can give. Every cell is RVT. A spare gate leaks about a
 tenth of its LVT twin (NAND2x1 101 pW against 975 pW at TT, SDFHx1 220 pW
 against 2,098 pW), and a patched path is a register-to-register path that can
 spend the extra delay.
