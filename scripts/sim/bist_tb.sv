@@ -306,7 +306,7 @@ module bist_tb;
     repeat (AFTER_CYCLES) @(negedge clk);
     require_reports("after the run");
     reg_read(R_PWR, value);
-    if (value !== PWR_ON) begin
+    if ((value & PWR_POLLED) !== PWR_ON) begin
       $display("[%0d] ERROR: PWR_STATUS reads %h after the run", cycle, value);
       errors++;
     end

@@ -107,11 +107,19 @@ if [ $rtl = 0 ]; then
     ${edit_case:+--case "$edit_case"} || fail "could not prepare $design"
 fi
 
+# Take the ID that the RTL gives
+# A netlist of another revision, such as the ECO top's, reads the ID of its
+# own sources, which this folder's rtl/ holds.
+block_id=$(sed -n "s/^ *localparam logic \[31:0\] BLOCK_ID = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" rtl/top/crg_reg_ctrl.sv)
+[ -n "$block_id" ] || fail "no BLOCK_ID in rtl/top/crg_reg_ctrl.sv"
+echo "Expecting ID 0x$block_id from rtl/top/crg_reg_ctrl.sv"
+
 # Compile
 # Icarus warns about the kit's edge-sensitive ifnone paths and about constant
 # selects in always_comb, neither of which matters without delays.
 echo "Compiling with $(iverilog -V 2>&1 | head -n 1)"
 if ! iverilog -g2012 -o "$out/sim.vvp" -s ${check}_tb -s crg_watch -I scripts/sim \
+     -DCRG_BLOCK_ID="32'h$block_id" \
      $bench_files $kit_files $part_files $top_files > "$out/compile.log" 2>&1; then
   grep -v "ifnone with an edge-sensitive path" "$out/compile.log" | head -n 20
   fail "compilation failed, see $out/compile.log"

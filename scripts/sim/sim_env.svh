@@ -21,9 +21,14 @@
   localparam logic [7:0] P_QSEL = 8'h10;
   localparam logic [7:0] P_QPEND = 8'h14;
   localparam logic [7:0] P_QOUTS = 8'h18;
-  localparam logic [31:0] ID_VALUE = 32'h5C46_0001;
+  localparam logic [31:0] ID_VALUE = `CRG_BLOCK_ID;
   localparam logic [31:0] PWR_ON = 32'h0000_0010;
   localparam logic [31:0] PWR_OFF = 32'h0000_0004;
+
+  // Bits of PWR_STATUS that a poll compares
+  // Revision 2 sets bit 9 (DROP_SEEN) on any report dropped while the pair is
+  // off, which these checks cause, so polls leave it out.
+  localparam logic [31:0] PWR_POLLED = ~32'h0000_0200;
 
   // Ports
   logic         clk;
@@ -342,9 +347,9 @@
     int start;
     start = cycle;
     status = 'x;
-    while (status !== expected && cycle - start < limit)
+    while ((status & PWR_POLLED) !== expected && cycle - start < limit)
       reg_read(R_PWR, status);
-    if (status !== expected) begin
+    if ((status & PWR_POLLED) !== expected) begin
       $display("[%0d] ERROR: PWR_STATUS reads %h, not %h, after %0d cycles",
                cycle, status, expected, limit);
       errors++;
