@@ -148,7 +148,8 @@ CI_THREADS := 4
 CI_SIGNOFF := signoff run -j 2
 CI_SOURCES_SIGNOFF := signoff run -j 4
 CI_SOURCES := lock,design,bench,mutants,coverage
-CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top ci-register-names
+CI_ECO_SOURCES := design,bench
+CI_STEPS := ci-sources-part ci-sources-top ci-sources-eco ci-place-part ci-floorplan ci-early-part ci-early-top ci-register-names
 .PHONY: ci $(CI_STEPS)
 
 # Run a step with its output in its log, and show the log's end if it fails
@@ -178,6 +179,11 @@ ci-sources-part:
 
 ci-sources-top:
 	$(call ci_step,$(CI_SOURCES_SIGNOFF) signoff/sutlej_crg.toml --only $(CI_SOURCES) --out build/signoff_ci/sutlej_crg)
+
+# The patched sources of revision 2 and their testbench
+ci-sources-eco:
+	$(call ci_step,$(MAKE) --no-print-directory eco-source && \
+	  $(CI_SOURCES_SIGNOFF) signoff/sutlej_crg_eco.toml --only $(CI_ECO_SOURCES) --out build/signoff_ci/sutlej_crg_eco)
 
 ci-place-part:
 	$(call ci_step,$(MAKE) --no-print-directory ci-part)

@@ -19,7 +19,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency+clear_and_repeat",
       "+test=same_bank",
       "+test=banks",
       "+test=backpressure",
@@ -29,7 +29,6 @@
       "+test=random_start",
       "+test=power",
       "+test=bist",
-      "+test=clear_and_repeat",
       "+test=drop_seen"
     ]
   },

@@ -360,3 +360,94 @@ Every bench run passes with the change, with ``gnt_latency_cycles`` 4 and
        rises two edges after the take.
      - no bench run, since every run reads the count after its drain. The
        lag was seen in simulation of the merger with the event counter.
+
+Review of revision 2
+--------------------
+
+Revision 2 changes the register map: the ID reads 0x5C460002, and
+PWR_STATUS gains the sticky bit 9, DROP_SEEN (specification, Spare cells,
+and the interface document as the patch in ``eco/`` changes it). The change
+was reviewed as the plan was, by a reviewer who had no part in it and got
+the requirements, the change request, the patched documents and the RTL
+patch. The bit 8 and bit 9 timings were simulated in Icarus with the
+patched register control, event counter and power sequencer together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - Software of revision 1 turns the pair on and polls until PWR_STATUS
+       reads 0x00000010, as the revision 1 documents say. A report for the
+       pair during the sequence is dropped and sets bit 9, so PWR_STATUS
+       reads 0x00000210 and the poll never ends. The project's own Icarus
+       checks poll the same way.
+     - serious
+     - The change request names bit 9, so it stays. The interface document
+       and the integration notes state that a poll must compare bits [4:0]
+       on revision 2, and why. The Icarus checks leave bit 9 out of their
+       polls, and the testbench predicts bit 9 from the reference model on
+       every PWR_STATUS read.
+     - ``+test=power`` and ``+test=same_bank``, which drop reports during
+       every power cycle; ``make check-clamps`` on the ECO top
+   * - V2
+     - The documents said a drop in the cycle of the clearing write leaves
+       bit 9 set "as a time-out does with bit 8". Bit 8 is cleared through a
+       register one cycle after the write, so a time-out in the write's own
+       cycle is cleared and one in the next cycle is kept.
+     - moderate
+     - The RTL stays: bit 9 follows the change request and bit 8 must not
+       change. The interface document gives each bit's clear cycle.
+     - ``+test=drop_seen``, which lands a drop at each of seven cycles about
+       the clearing write on each stream, and ``+test=registers``, which
+       clears bits 8 and 9 apart. A time-out in the write's own cycle is not
+       tested, because the bench cannot time a time-out to the cycle.
+   * - V3
+     - The patch changed no testbench file, so the ECO's bench ran an
+       unknown ``+test=drop_seen`` and expected the old ID, and the Icarus
+       checks on the ECO top expected the old ID and an exact PWR_STATUS.
+     - moderate
+     - The patch carries the testbench change. The Icarus checks take the
+       ID from the RTL that they run beside and leave bit 9 out of polls.
+     - CI's bench of the patched sources; the own checks on the ECO top
+   * - V4
+     - The planned tests would pass an implementation that sets the bit from
+       one stream only, clears it on a read of 0x14 or a write of 0x200 to
+       0x1014, 0x3014, 0x0114, 0x0F14 or 0x5014, shows bit 9 on unmapped
+       reads, or resets it with ``reg_rst_n``.
+     - moderate
+     - Checks for each case were added to the testbench.
+     - ``+test=drop_seen``
+   * - V5
+     - The rule named internal cycles (the count's cycle, the write's
+       decode cycle) that cannot be seen at the ports, and did not say what
+       a read in the cycle of a drop returns.
+     - minor
+     - The interface document states the rule at the ports: a report
+       accepted after ``reg_ack`` of the clearing write rises, and dropped,
+       sets the bit again, an earlier one may or may not, and a read in the
+       cycle of a drop returns the value from before it.
+     - ``+test=drop_seen``, which locates the decode cycle from the ports
+       and checks reads and clears about it
+   * - V6
+     - The integration notes said reports are dropped "while the pair is
+       not on", but they are dropped in the drain state too, where
+       PWR_STATUS[4] reads 1.
+     - minor
+     - The notes say from the start of a drain until PWR_STATUS[4:0] reads
+       0x10.
+     - ``+test=drop_seen``, which reads 0x211 after a drop while the pair
+       drains
+   * - V7
+     - The documents did not say which ID bits hold the revision, and the
+       TAP's IDCODE (0x10C20001) is the same in both revisions.
+     - minor
+     - The interface document gives the ID's fields ([31:16] block, [15:0]
+       revision) and states that the IDCODE does not change. The change
+       request does not ask for a new IDCODE.
+     - ``+test=registers``, which reads the ID
