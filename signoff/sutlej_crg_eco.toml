@@ -36,3 +36,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Recorded without a bound: the patch's nets and any neighbour that the
+# router moved
+[[goal]]
+figure = "nets_rerouted"

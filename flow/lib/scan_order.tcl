@@ -103,7 +103,9 @@ proc order_scan_chains_by_clock {chains bin_ps} {
 
 # Scan inputs that a net reaches through buffers, and the buffers passed
 # Repair can put the link behind a wire buffer, or behind one of the
-# buffers that split a flop's loads.
+# buffers that split a flop's loads. The top's spare flop at the east end of
+# the strip links to the west end, a link of 16 wire buffers, so the walk
+# passes up to 32.
 proc scan_next_link {net} {
   set found {}
   set buffers {}
@@ -118,7 +120,7 @@ proc scan_next_link {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
         lappend found $iterm
-      } elseif {[string match BUF* $master] && $depth < 4} {
+      } elseif {[string match BUF* $master] && $depth < 32} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend buffers $inst
