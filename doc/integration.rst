@@ -639,6 +639,36 @@ Note the following when you use them.
   so it reads in OpenSTA and OpenROAD. Another timer needs the reference
   arrivals of the clock figures table in its place.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a late change in the metal layers: 20
+clusters in the partition and 36 in the top's strip, each with the whole
+mix of the specification (Spare cells), so that every standard cell lies
+within about 25 um of one. A spare's instance name is
+``spare_<cluster>_<kind>``. Its inputs sit on the cluster's tie-low net
+``spare_<cluster>_tie_low_net`` and its outputs are open. The gates and ties
+carry dont_touch in the databases, and the scan flops are on the ``clk``
+tree and the scan chains. To use a spare, lift its dont_touch, move its
+inputs from the tie net to the new nets, give its output a net, and set
+dont_touch again.
+
+Revision 2
+----------
+
+Revision 2 of the top is a metal-only ECO of the base top's final database
+(``make eco-top``, whose layout is ``build/sutlej_crg_eco``). The ID reads
+0x5C460002, and PWR_STATUS gains bit 9, DROP_SEEN. The interface document,
+the specification and this guide of revision 2 are those of the patched
+sources, which ``make eco-source`` writes to ``build/eco/src/doc``. The
+partition is the same in both revisions.
+
+``make handoff HANDOFF_TOP_BUILD=build/sutlej_crg_eco
+HANDOFF_DIR=build/handoff_eco`` collects revision 2's top. Against the base
+top, only the routing and via layers named below changed, and no cell was
+added, removed or moved, so the GDS of every other layer, the LEF, the
+pins and the outline are the base's.
+
 Open items
 ----------
 

@@ -237,9 +237,11 @@ foreach entry $placed {
 }
 
 # Start the incremental global route before any change
-# The ECO routes on the layers from eco_bottom_layer to eco_top_layer.
+# The ECO routes on M2 to M5. The global router needs every pin of the design
+# below its top layer, and the partitions' pins stand on M3 and M5, which
+# also reach some of the register outputs that the patch reads.
 set eco_bottom_layer M2
-set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M4"}]
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M5"}]
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock M4-$max_signal_layer
 global_route -start_incremental
 
@@ -286,7 +288,8 @@ puts "ECO: [llength $placed] spare gates and one spare flop rewired, [dict size 
 
 # Route the touched nets alone
 # Their wires are destroyed, the global router plans them again, and the
-# detailed router connects them. Every other net keeps its wires.
+# detailed router connects them on the layers set above. Every other net
+# keeps its wires.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -294,8 +297,8 @@ dict for {name net} $touched {
   }
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-detailed_route -bottom_routing_layer $eco_bottom_layer -top_routing_layer $eco_top_layer \
-  -output_drc $report_dir/eco.drc.rpt -verbose 1
+
+detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
 check_antennas -report_file $report_dir/eco.antenna.rpt
 global_connect
 write_stage 6_final

@@ -12,3 +12,9 @@ set setup_repair_vts {LVT SLVT}
 # came out of routing short of it. Their cells are slowed by a swap to RVT.
 set hold_swap_vts {RVT}
 set eco_hold_margin 2
+
+# Keep the hold buffers out of the setup swaps
+# The platform bars the kit's HB cells in LVT and SLVT, so a setup swap of an
+# RVT HB4xp67 can only resize it, which this stage refuses: in the base of
+# release 1.3 the repair took hold7125 to an SLVT BUFx4.
+set_dont_touch [get_cells hold*]
