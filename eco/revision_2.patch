@@ -333,7 +333,7 @@ index fe6d1a8..aba0125 100644
        for (int q = 256 * p; q < 256 * p + 256; q++)
          if (maybe_bytes[q] != 0)
 diff --git a/tb/sutlej_crg_tb.sv b/tb/sutlej_crg_tb.sv
-index 3ea7676..bac983e 100644
+index 3ea7676..09b063a 100644
 --- a/tb/sutlej_crg_tb.sv
 +++ b/tb/sutlej_crg_tb.sv
 @@ -29,7 +29,7 @@ module sutlej_crg_tb;
@@ -542,7 +542,7 @@ index 3ea7676..bac983e 100644
      part_fate[2] = ROUTED;
      part_fate[3] = ROUTED;
      gnt_copy_dropped[2] = 0;
-@@ -3249,6 +3311,292 @@ module sutlej_crg_tb;
+@@ -3249,6 +3311,345 @@ module sutlej_crg_tb;
      final_checks();
    endtask
  
@@ -720,7 +720,11 @@ index 3ea7676..bac983e 100644
 +  // PWR_STATUS[9]: set by drops, held, cleared by a write of 1 and by rst_n
 +  task automatic test_drop_seen();
 +    logic [31:0] value;
++    bit done;
 +    int pair_queue[2];
++    int idle_lq;
++    logic [15:0] no_clear[$];
++    logic [15:0] unmapped[$];
 +    pair_queue[0] = qid_of(2, 8'h4D);
 +    pair_queue[1] = qid_of(3, 8'hB2);
 +    boot();
@@ -805,9 +809,46 @@ index 3ea7676..bac983e 100644
 +    directed_enqueue(0, pair_queue[0], 30);
 +    directed_enqueue(1, pair_queue[1], 40);
 +    wait_directed_done();
++    if (accept_cycle[0] != accept_cycle[1])
++      fail($sformatf("bench: the two drops were accepted in cycles %0d and %0d", accept_cycle[0], accept_cycle[1]));
 +    wait_cycles(10);
 +    expect_pwr_known(32'h204, "PWR_STATUS after drops on both streams in one cycle");
 +    expect_counter(R_ENQ_DROPPED, "ENQ_DROPPED with the pair off", model.enq_dropped, model.enq_dropped);
++
++    // Keep DROP_SEEN through a read with bit 9 on reg_wdata and through writes elsewhere
++    phase("DROP_SEEN kept by other accesses");
++    reg_access(0, R_PWR, 32'h200, value, done);
++    if (!done)
++      fail("read of PWR_STATUS with 00000200 on reg_wdata did not complete");
++    else if (value != 32'h204)
++      fail($sformatf("PWR_STATUS read with 00000200 on reg_wdata reads %h, expected 00000204", value));
++    expect_pwr_known(32'h204, "PWR_STATUS after a read with 00000200 on reg_wdata");
++    no_clear = '{part_reg(0, P_QPEND), part_reg(2, P_QPEND), 16'h0114, 16'h0F14, 16'h5014};
++    foreach (no_clear[i]) begin
++      reg_write(no_clear[i], 32'h200);
++      expect_pwr_known(32'h204, $sformatf("PWR_STATUS after writing 00000200 to %h with the pair off", no_clear[i]));
++    end
++
++    // Read 0 at unmapped addresses and at the registers of the pair while it is off
++    phase("DROP_SEEN only at PWR_STATUS");
++    unmapped = '{16'h0034, 16'h0094, 16'h0114, 16'h0814, 16'h0F14, 16'h5014, 16'h8014, 16'hF014};
++    foreach (unmapped[i])
++      expect_reg(unmapped[i], 32'h0, 32'hFFFF_FFFF, "unmapped address with DROP_SEEN set");
++    for (int p = 2; p < 4; p++)
++      for (int offset = P_PEND_TOTAL; offset <= P_BIST_RESULT; offset += 4)
++        expect_reg(part_reg(p, offset), 32'h0, 32'hFFFF_FFFF, $sformatf("u_part%0d, off, with DROP_SEEN set", p));
++
++    // Pick a queue of u_part0 with nothing pending, so QPEND cannot move during the read
++    idle_lq = -1;
++    for (int lq = 255; lq >= 0 && idle_lq < 0; lq--)
++      if (model.pending[qid_of(0, lq)] == 0)
++        idle_lq = lq;
++    if (idle_lq < 0)
++      fail("bench: every queue of u_part0 has bytes pending");
++    reg_write(part_reg(0, P_QSEL), idle_lq);
++    expect_reg(part_reg(0, P_QPEND), 32'h0, 32'h0FFF_FFFF,
++               $sformatf("u_part0 QPEND of idle queue %0d with DROP_SEEN set", idle_lq));
++    expect_pwr_known(32'h204, "PWR_STATUS after reads elsewhere");
 +
 +    phase("drops around a clearing write");
 +    drop_at_clear(0, pair_queue[0]);
@@ -820,6 +861,18 @@ index 3ea7676..bac983e 100644
 +    pair_on();
 +    gnt_part_mask = 15;
 +    expect_pwr_known(32'h210, "PWR_STATUS once the pair is on again");
++    reg_write(part_reg(2, P_QPEND), 32'h200);
++    expect_pwr_known(32'h210, "PWR_STATUS after writing 00000200 to 3014 with the pair on");
++
++    // Assert reg_rst_n alone for its minimum of 8 reg_clk cycles, with the port idle
++    phase("reg_rst_n keeps DROP_SEEN");
++    @(negedge reg_clk);
++    reg_rst_n = 0;
++    repeat (8) @(posedge reg_clk);
++    @(negedge reg_clk);
++    reg_rst_n = 1;
++    expect_pwr_known(32'h210, "PWR_STATUS after reg_rst_n alone");
++
 +    phase("rst_n clears DROP_SEEN");
 +    pulse_rst(16);
 +    wait_reset_done();
@@ -835,7 +888,7 @@ index 3ea7676..bac983e 100644
    //--------------------------------------------------------------------------
    // Memory BIST
    //--------------------------------------------------------------------------
-@@ -3572,6 +3920,7 @@ module sutlej_crg_tb;
+@@ -3572,6 +3973,7 @@ module sutlej_crg_tb;
        offer_data[k] = 0;
        offer_directed[k] = 0;
        enq_wait[k] = 0;
@@ -843,7 +896,7 @@ index 3ea7676..bac983e 100644
        gready[k] = 0;
        gready_run[k] = 0;
        head_seen[k] = 0;
-@@ -3636,6 +3985,11 @@ module sutlej_crg_tb;
+@@ -3636,6 +4038,11 @@ module sutlej_crg_tb;
      age_setting = 2;
      scan_mode_age = 0;
      part_fate_moved = 0;
@@ -855,7 +908,7 @@ index 3ea7676..bac983e 100644
  
      // Drop tap_trst_n after time 0, because its flops reset on the falling edge
      #0.2;
-@@ -3660,37 +4014,57 @@ module sutlej_crg_tb;
+@@ -3660,37 +4067,57 @@ module sutlej_crg_tb;
        end
      join
  

@@ -10,6 +10,30 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
+Release 1.3 is in progress. It adds spare cells to both levels
+(specification, Spare cells) and makes the block's first functional change,
+revision 2 (ID 0x5C460002 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as
+a metal-only ECO of the top on that base: the patch of the sources is
+`eco/revision_2.patch`, the ECO stage `eco/revision_2.tcl` (`make eco-top`)
+and its sign-off configuration `signoff/sutlej_crg_eco.toml`. In the first
+pass (run record Spare cells and revision 2), built in a session's cache and
+not by a clean `make signoff`:
+
+- The base partition, with 20 spare clusters, prints SIGNOFF PASS (29
+  passed, `record` 25 of 25 within 2% of release 1.2).
+- The base top, with 36 clusters, fails `slack` on one input path by
+  24.9 ps at SS, and is listed in `signoff/pending`.
+- `make check-spares` passes at both levels (worst distance to a full
+  cluster 20.74 um in the partition and 20.60 um in the top).
+- The ECO stage maps revision 2 to 26 spare gates and one spare flop, and
+  sign-off's `equiv` and `frozen` pass on its database before routing, but
+  the detailed router refuses the routed top (DRT-0415 on its port nets), so
+  no ECO layout exists yet and `sutlej_crg_eco` stands in `signoff/pending`.
+- The patched sources pass sign-off's `design` and `bench` on the RTL.
+
+Release 1.3 is therefore not signed off, and release 1.2 is the block's
+signed-off release.
+
 Release 1.2 of the block is both levels built by the scripts of commit
 `06cce66` in one clean `make signoff`, in one invocation, at 8 threads from a
 fresh clone with the specification's locked limits beside it, and recorded
@@ -70,6 +94,30 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 | DRC, LVS, routing | no error beyond a stock block's | clean at both levels (the deck on sampled windows: 36 of the partition's 156, and 195 of the top's 972) | sign-off runs |
 
 ## Status
+
+Open for release 1.3 (run record Spare cells and revision 2):
+
+- The base top misses setup by 24.9 ps at SS on one input path,
+  `iqm_enq0_data[5]` to `u_router.gen_stream[0].pin_data[5]`, whose data
+  passes five hold buffers (about 430 ps). The top's ECO stage can only
+  resize those buffers, which it refuses, so it now leaves them alone.
+- The ECO of revision 2 is not routed: the detailed router refuses a
+  routed port net of the top (DRT-0415, on `5_2_route.odb` too) and any old
+  guide above the ECO's layers (DRT-0155), so the ECO's sign-off, own checks
+  and hand-off have not run. The next attempt clears the kept nets' guides
+  and holds the port nets' wires out of the router's session.
+- The partition's `power_mw` is 47.02 against release 1.2's 46.98. The
+  rise is the clock power of the 20 spare flops on the `clk` tree (clock
+  +0.023 mW, sequential +0.021 mW), not the spares' leakage, so the target
+  of no rise beyond that leakage is missed by the choice of clocked spare
+  flops.
+- No clean `make signoff` of release 1.3 and no `signoff run --release` has
+  run. Of the own checks, `check-spares`, `check-register-names` and
+  `check-upf` ran on the base layouts and passed.
+- The partition's clock tree stage of the first pass was kept when the scan
+  order's walk grew from 4 to 32 buffers (its links use at most 4); a clean
+  run builds it from the committed scripts.
+
 
 Closed for release 1.2 (run records Hold buffers of release 1.1, Hold
 recovery and the partition's leaf rule, and Clean sign-off run and release
@@ -235,14 +283,17 @@ for `make model`. The ASAP7 platform is read where it lies, under
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). It runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels,
+`--only design,bench` on revision 2's patched sources, the
 partition's flow through global placement with its checks, the floorplan and
 scan check and its bad cases, the partition's views, the top's synthesis,
 `signoff run --early` at both levels, and `make check-register-names` on
 both synthesized netlists with its bad case.
 
-`make signoff` builds every level to GDS, ECO stage included, runs
-`signoff` at both levels, and then the project's own checks, each with its
+`make signoff` builds every level to GDS, ECO stage included, then the
+patched sources of revision 2 and its ECO of the top, runs `signoff` on the
+partition, the base top and the ECO top, and then the project's own checks,
+each with its
 bad cases: the scan shift through all 18 chains (`check-scan`), the
 four-state run (`check-fourstate`), the power-off simulation of the pair
 (`check-clamps`) and memory BIST through the TAP (`check-bist`), all on the
@@ -251,8 +302,11 @@ at SS and FF (`check-flat-timing`), clock insertion and skew
 (`check-clocks`, which also fails on a flop or macro clock pin on a branch net of its tree), static IR over both levels at 1.25 times the workload's
 power with a map of each rail (`check-ir`), utilization and SLVT share
 (`check-utilization`), the UPF against the layout (`check-upf`) and the
-RTL register names of every flop at both levels (`check-register-names`).
-At 8 threads
+RTL register names of every flop at both levels (`check-register-names`)
+and the spare clusters (`check-spares`). Each own check runs a second time
+on the ECO top, in `build/eco/tree`, a folder that links the project with
+the patched sources and shows the ECO top as `sutlej_crg`. The Icarus checks
+take the expected ID from the RTL beside them. At 8 threads
 the layouts of release 1.2 took 2 h 43 min and the sign-off steps 1 h 51 min
 side by side, 4 h 34 min in all. A second invocation resumes from the build cache,
 since a stage is redone only when its inputs' content changes.
@@ -261,7 +315,9 @@ since a stage is redone only when its inputs' content changes.
 |---|---|
 | `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
 | `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on the last setup and hold misses of the extracted routed database |
-| `make handoff` | the hand-off views of both levels in `build/handoff` |
+| `make eco-source` | revision 2's sources: a copy of `rtl/`, `tb/` and `doc/` with `eco/revision_2.patch` applied, in `build/eco/src` |
+| `make synth-eco`, `make eco-top`, `make gds-eco` | the patched RTL's synthesis (the netlist that the ECO's `equiv` compares with), the ECO of the base top's final database on its spares, and its GDS, in `build/sutlej_crg_eco` |
+| `make handoff` | the hand-off views of both levels in `build/handoff` (`HANDOFF_TOP_BUILD=build/sutlej_crg_eco` for revision 2's top) |
 | `make cell-table` | cells of both levels by unit |
 | `make hold-buffers` | the hold buffers of both levels by the pin at the end of their chain, by unit and by repair, with the flow's estimates against sign-off's slack |
 | `make integration-figures` | the integration notes' outline, pin and clock reference figures from the top's final layout |
@@ -290,5 +346,6 @@ is redone when the content of its inputs changes.
 | `upf/` | power intent |
 | `flow/` | the Tcl flow library (`lib`) and the per-block setup, floorplan and grid scripts |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | revision 2: the patch of the sources, the patch logic on spare gates and the ECO script |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad cases |
 | `runs/` | run table, run records and layout pictures |
