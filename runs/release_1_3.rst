@@ -85,16 +85,20 @@ BUFx4), so the stage now keeps the hold buffers out of its swaps.
 =============================  ==============================  ==============================
 Figure                         ``crg_part``                    ``sutlej_crg``
 =============================  ==============================  ==============================
-Sign-off run                   SIGNOFF PASS, 29 passed,        SIGNOFF FAIL on ``slack``
-                               ``record`` 25 of 25 within 2%   (81 of 84 items)
+Sign-off run                   SIGNOFF PASS, 29 passed,        SIGNOFF FAIL, 27 passed, on
+                               ``record`` 25 of 25 within 2%   ``slack``, ``clocks``, ``record``
 Spare clusters, cells, flops   20, 460, 20                     36, 900, 72
 Worst distance to a cluster    20.74 um                        20.60 um
-Setup slack                    +6.0 ps                         -24.9 ps (one endpoint)
-Hold slack                     +4.7 ps                         flow's final +2.2 ps
-``power_mw``                   47.02 (release 1.2: 46.98)      not yet read
-Utilization                    55.3%                           --
-Clock skew, sign-off's figure  24.2 ps (21.1)                  --
-Static IR drop of the level    0.31% (0.26%)                   --
+Standard cells, final netlist  46,000 (45,540)                 31,482 (29,978)
+Cell area                      6,444.5 um2 (6,393.5)           4,598.9 um2 (4,416.6)
+Setup slack                    +6.0 ps (+8.1)                  -24.9 ps (+29.5), one endpoint
+Hold slack                     +4.7 ps (+6.7)                  +2.2 ps (+2.1)
+``power_mw``                   47.02 (46.98)                   219.12 (218.87)
+Utilization                    55.3% (55.0%)                   71.2% (71.0%)
+Clock skew, sign-off's figure  24.2 ps (21.1)                  90.7 ps (49.8)
+Port skew                      9.3 ps                          67.4 ps (25.1), limit 55.6
+Clock pin slew at TT           22.2 ps (26.4)                  43.7 ps (27.9)
+Static IR drop of the level    0.31% (0.26%)                   0.85% (0.85%)
 =============================  ==============================  ==============================
 
 The partition's power rose by 0.041 mW, of which 0.023 mW is clock power
@@ -111,10 +115,21 @@ The top's one setup miss is an input path::
 
 Its data passes five hold buffers (about 430 ps at SS), which hold repair
 put there because the capturing flop's clock arrives late through a leaf
-buffer and two wire buffers. In release 1.2 the same kind of path passed.
-The top stays open on ``slack`` (``signoff/pending``).
+buffer and two wire buffers. The same clock fails ``clocks``::
 
-The worst distances are ``make check-spares``'s, from a standard cell to
+  fail port_skew/func/SS/clk: 0.067379 ns (at most 0.05555), u_router.gen_stream[0].pin_data[4]$_DFF_P_/CLK at 0.417, mean 0.3496; 2 of 449 port registers over
+
+In release 1.2 these registers passed both. ``record`` fails on the cell
+area (4,598.9 against 4,416.6 um2, the 900 spares and more hold buffers) and
+the setup slack. The top's power rose by 0.24 mW, of which the spare flops'
+sequential power is 0.042 mW, the combinational cells 0.09 mW and the
+macros most of the rest, while the clock power fell by 0.054 mW. The top
+stays open on ``slack``, ``clocks`` and ``record`` (``signoff/pending``),
+and the next build of the base must put the stream 0 input registers on a
+leaf of their own near the ``iqm_enq0`` pins.
+
+Figures in brackets are release 1.2's. The worst distances are ``make
+check-spares``'s, from a standard cell to
 the nearest full cluster. The own checks ``check-spares``,
 ``check-register-names`` and ``check-upf``
 passed on the base's final layouts of both levels. No other own check ran
@@ -177,6 +192,4 @@ Not run
 
 - No clean ``make signoff`` of release 1.3 ran, and no ``signoff run
   --release``.
-- The top's sign-off run ran on the base once, and its ``power_mw``,
-  skew and IR drop are not yet in this record.
 - The own checks other than the three above, on either top.

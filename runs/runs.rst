@@ -48,6 +48,8 @@ crg_part, hold recovery trial 2        Hold        6_final   +8.1       0       
 sutlej_crg, hold recovery trial 2      Hold        5_1_grt   +12.6      --         +7.9      0         --     --              --
 crg_part, commit 06cce66               Release 2   6_final   +8.1       0          +6.7      0         0      6,393           45,540
 sutlej_crg, commit 06cce66             Release 2   6_final   +29.5      0          +2.1      0         0      4,417           29,978
+crg_part, spares, commit 1d142de       Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
+sutlej_crg, spares, commit 0c62b44     Spares      6_final   -24.9      -24.9      +2.2      0         0      4,599           31,482
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 7.3% of its instances in SLVT and the last
@@ -58,8 +60,8 @@ The records are Sweep width of crg_part (Sweep), Partition floorplan
 Partition clock tree and routing (Route), Top clock tree and routing
 (Top route), Closure of both levels (Closure), RTL register names through
 synthesis (Names), Clean sign-off run and release 1.1 (Release), Hold
-recovery and the partition's leaf rule (Hold) and Clean sign-off run and
-release 1.2 (Release 2). The top of hold recovery trial 2 is given at global
+recovery and the partition's leaf rule (Hold), Clean sign-off run and
+release 1.2 (Release 2) and Spare cells and revision 2 (Spares). The top of hold recovery trial 2 is given at global
 route; its routed layout is the same as release 1.2's, built by the same
 scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the

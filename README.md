@@ -21,8 +21,10 @@ not by a clean `make signoff`:
 
 - The base partition, with 20 spare clusters, prints SIGNOFF PASS (29
   passed, `record` 25 of 25 within 2% of release 1.2).
-- The base top, with 36 clusters, fails `slack` on one input path by
-  24.9 ps at SS, and is listed in `signoff/pending`.
+- The base top, with 36 clusters, fails `slack` (one input path, -24.9 ps
+  at SS), `clocks` (port skew 67.4 ps against 55.6 ps on the same
+  registers) and `record` (cell area and setup), and is listed in
+  `signoff/pending`.
 - `make check-spares` passes at both levels (worst distance to a full
   cluster 20.74 um in the partition and 20.60 um in the top).
 - The ECO stage maps revision 2 to 26 spare gates and one spare flop, and
@@ -60,6 +62,31 @@ element's name (run record RTL register names through synthesis). Synthesis
 now names every flop after its RTL element and bit.
 The RTL is frozen at commit `4a794b8`, with one change after it: a skid
 buffer on each west grant port (specification, RTL freeze).
+
+## Release 1.3, first pass, against release 1.2
+
+Figures of the first pass come from the sign-off runs on the base layouts
+built in the session's cache (run record Spare cells and revision 2), and
+release 1.2's from its clean run. The ECO top has no layout yet, so it has
+no column.
+
+| Figure | `crg_part` 1.2 | `crg_part` 1.3 base | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base |
+|---|---|---|---|---|
+| Sign-off | PASS | PASS (29 passed) | PASS | FAIL on `slack`, `clocks`, `record` |
+| Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 |
+| Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um |
+| Standard cells, final netlist | 45,540 | 46,000 | 29,978 | 31,482 |
+| Cell area | 6,393.5 um2 | 6,444.5 um2 | 4,416.6 um2 | 4,598.9 um2 |
+| `power_mw` at the workload | 46.98 | 47.02 | 218.87 | 219.12 |
+| Utilization | 55.0% | 55.3% | 71.0% | 71.2% |
+| Setup slack, `func` and `mbist` | +8.1 ps | +6.0 ps | +29.5 ps | -24.9 ps |
+| Setup slack, `pair_off` | | | +59.9 ps | -24.9 ps |
+| Setup slack, `shift` | +1,995.7 ps | +2,004.2 ps | +855.1 ps | +860.9 ps |
+| Hold slack, every mode | +6.7 ps | +4.7 ps | +2.1 ps | +2.2 ps |
+| Clock skew, sign-off's figure | 21.1 ps | 24.2 ps | 49.8 ps | 90.7 ps |
+| Port skew at SS (limit 55.6 ps) | | 9.3 ps | 25.1 ps | 67.4 ps |
+| Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% |
+| Own checks | every one passed | `check-spares`, `check-register-names`, `check-upf` passed; others not run | every one passed | the same |
 
 ## Targets and results of release 1.2
 
@@ -99,8 +126,10 @@ Open for release 1.3 (run record Spare cells and revision 2):
 
 - The base top misses setup by 24.9 ps at SS on one input path,
   `iqm_enq0_data[5]` to `u_router.gen_stream[0].pin_data[5]`, whose data
-  passes five hold buffers (about 430 ps). The top's ECO stage can only
-  resize those buffers, which it refuses, so it now leaves them alone.
+  passes five hold buffers (about 430 ps), and port skew by 11.8 ps, since
+  two of these input registers are clocked 67 ps after the mean through a
+  leaf buffer and two wire buffers. The top's ECO stage can only resize
+  those hold buffers, which it refuses, so it now leaves them alone.
 - The ECO of revision 2 is not routed: the detailed router refuses a
   routed port net of the top (DRT-0415, on `5_2_route.odb` too) and any old
   guide above the ECO's layers (DRT-0155), so the ECO's sign-off, own checks
