@@ -237,11 +237,13 @@ foreach entry $placed {
 }
 
 # Start the incremental global route before any change
-# The ECO routes on M2 to M5. The global router needs every pin of the design
-# below its top layer, and the partitions' pins stand on M3 and M5, which
-# also reach some of the register outputs that the patch reads.
+# The ECO routes on the base's signal layers, M2 to M7. The global router
+# needs every pin of the design below its top layer, and the partitions'
+# pins stand on M3 and M5. With M2 to M5 set, the incremental global route
+# still planned a patch net on M6, whose guide the detailed router then
+# refused (DRT-0155).
 set eco_bottom_layer M2
-set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M5"}]
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : $max_signal_layer}]
 set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock M4-$max_signal_layer
 global_route -start_incremental
 
@@ -298,7 +300,35 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
 
+# Show the detailed router the touched nets alone
+# It stops on an old guide above the ECO's layers (DRT-0155) and on a port
+# net that has wires (DRT-0415), so the kept nets lose their guides and each
+# kept port net's wire waits on a net of its own until the router is done.
+set held {}
+foreach net [$block getNets] {
+  if {[dict exists $touched [$net getName]]} {
+    continue
+  }
+  $net clearGuides
+  if {[llength [$net getBTerms]] > 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set holder [odb::dbNet_create $block eco_r2_hold[llength $held]]
+    set wire [$net getWire]
+    $wire detach
+    $wire attach $holder
+    lappend held [list $net $holder $wire]
+  }
+}
+puts "ECO: [llength $held] port nets held out of the detailed router"
+
 detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+
+# Give the port nets their wires back
+foreach item $held {
+  lassign $item net holder wire
+  $wire detach
+  $wire attach $net
+  odb::dbNet_destroy $holder
+}
 check_antennas -report_file $report_dir/eco.antenna.rpt
 global_connect
 write_stage 6_final

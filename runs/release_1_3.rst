@@ -157,31 +157,35 @@ cell added, removed, resized or moved. That database still holds the old
 wires of the rewired nets, so ``frozen``'s layers say nothing of the ECO's
 routing there.
 
-Routing did not finish. The global router stopped at first on the layers
-M2 to M4::
+Routing took four tries. The global router stopped at first on the
+layers M2 to M4::
 
   [ERROR GRT-0029] Pin u_part3/cfg_size_thresh[12] does not have geometries below the max routing layer (M4).
 
 It wants every pin of the design below its top layer, and the partitions'
-pins stand on M3 and M5, so the ECO routes on M2 to M5. The detailed router
-then refused the routed database::
+pins stand on M3 and M5. On M2 to M5 the detailed router then refused the
+routed database::
 
   [ERROR DRT-0415] Net fab_gnt_data[0] already has routes.
 
-It stops the same way on the base's ``5_2_route.odb`` with every guide
-cleared, and on the next port net once the first one's wires are destroyed.
-With the wires of all 574 port nets destroyed it read the design and
-routed, and then stopped on the old guides of a kept net::
+It stopped the same way on the base's ``5_2_route.odb`` with every guide
+cleared, and on the next port net once the first one's wires were
+destroyed, while with all 574 port nets' wires destroyed it read the design.
+So the router takes a routed net only if it is no port net. The stage now
+clears the guides of every kept net and lends each kept port net's wire to a
+net of its own (``dbWire`` detach and attach) while the router runs, and
+gives it back afterwards. That run stopped on a guide that the incremental
+global route had planned on M6 for a patch net, although the layers were M2
+to M5::
 
-  [ERROR DRT-0155] Guide in net _03680_ uses layer M6 (12) that is outside the allowed routing range [M2 (4), M5 (10)] with via access on [M1 (2)].
+  [ERROR DRT-0155] Guide in net eco_r2_n7 uses layer M6 (12) that is outside the allowed routing range [M2 (4), M5 (10)] with via access on [M1 (2)].
 
-So the router takes a routed net in this database only if it is no port
-net, and a guide only within the ECO's layers. The next attempt clears the
-guides of every kept net, and holds the port nets' wires out of the router's
-session and puts them back after it, or routes the touched nets in a
-session of their own with every other net held as special wiring and
-splices their wires into the ECO's database. Until then no ECO layout exists, and the ECO's sign-off, own
-checks and hand-off did not run (``signoff/pending``).
+The ECO therefore routes on the base's signal layers, M2 to M7, and
+``[frozen]`` allows changes on M1 to M7 and their vias, never on M8, M9 or
+V7 and V8. In the fourth try the detailed router ran; its first iteration
+ended with 3,214 violations, and the run was still in its later iterations
+when this record was written. No ECO layout had been written, so the ECO's
+sign-off, own checks and hand-off did not run (``signoff/pending``).
 
 The patched sources passed sign-off's ``design`` and ``bench`` (17 of 17
 items, every bench run) on the RTL. The testbench of revision 2 and its

@@ -17,8 +17,8 @@ gds = "$layout/sutlej_crg_eco/6_final.gds"
 [frozen]
 start = "$layout/sutlej_crg/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4"]
-reason = "revision 2 rewires spare cells of the base top in the layers up to M4 and adds, removes or moves no cell"
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "revision 2 rewires spare cells of the base top and routes the changed nets on the base's signal layers, M2 to M7 with pin access on M1, and adds, removes or moves no cell; the global router plans on every signal layer, so the ECO cannot keep to fewer, and the power grid's M8 and M9 with their vias stay as they are"
 
 # Figures of the ECO
 [[goal]]

@@ -29,8 +29,8 @@ not by a clean `make signoff`:
   cluster 20.74 um in the partition and 20.60 um in the top).
 - The ECO stage maps revision 2 to 26 spare gates and one spare flop, and
   sign-off's `equiv` and `frozen` pass on its database before routing, but
-  the detailed router refuses the routed top (DRT-0415 on its port nets), so
-  no ECO layout exists yet and `sutlej_crg_eco` stands in `signoff/pending`.
+  its routing is not finished, so no ECO layout exists yet and
+  `sutlej_crg_eco` stands in `signoff/pending`.
 - The patched sources pass sign-off's `design` and `bench` on the RTL.
 
 Release 1.3 is therefore not signed off, and release 1.2 is the block's
@@ -130,11 +130,13 @@ Open for release 1.3 (run record Spare cells and revision 2):
   two of these input registers are clocked 67 ps after the mean through a
   leaf buffer and two wire buffers. The top's ECO stage can only resize
   those hold buffers, which it refuses, so it now leaves them alone.
-- The ECO of revision 2 is not routed: the detailed router refuses a
-  routed port net of the top (DRT-0415, on `5_2_route.odb` too) and any old
-  guide above the ECO's layers (DRT-0155), so the ECO's sign-off, own checks
-  and hand-off have not run. The next attempt clears the kept nets' guides
-  and holds the port nets' wires out of the router's session.
+- The ECO of revision 2 has no routed layout yet. The detailed router
+  refuses a routed port net of the top (DRT-0415, on `5_2_route.odb` too),
+  so the stage lends the kept port nets' wires to nets of their own while it
+  routes, and it routes on M2 to M7, since the incremental global route
+  planned a patch net on M6. The first such run was still routing (3,214
+  violations after its first iteration) when the session's work landed, so
+  the ECO's sign-off, own checks and hand-off have not run.
 - The partition's `power_mw` is 47.02 against release 1.2's 46.98. The
   rise is the clock power of the 20 spare flops on the `clk` tree (clock
   +0.023 mW, sequential +0.021 mW), not the spares' leakage, so the target
