@@ -665,9 +665,12 @@ partition is the same in both revisions.
 
 ``make handoff HANDOFF_TOP_BUILD=build/sutlej_crg_eco
 HANDOFF_DIR=build/handoff_eco`` collects revision 2's top. Against the base
-top, only the routing and via layers named below changed, and no cell was
-added, removed or moved, so the GDS of every other layer, the LEF, the
-pins and the outline are the base's.
+top, the ECO may change only the signal layers M1 to M7 and the vias
+between them, which its sign-off's ``[frozen]`` table holds, and it adds,
+removes or moves no cell, so M8, M9, their vias, the cells' layers, the LEF,
+the pins and the outline are the base's. The layers that it did change are
+given in its run record (Spare cells and revision 2) once its routing is
+done.
 
 Open items
 ----------
