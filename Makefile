@@ -8,6 +8,7 @@ export SYNTH_PARAMS
 
 YOSYS := yosys
 OPENROAD = openroad -exit -no_init -threads $(THREADS)
+OPENROAD_PYTHON = openroad -python -no_splash
 
 .PHONY: model check-floorplan check-floorplan-bad FORCE
 .NOTINTERMEDIATE:

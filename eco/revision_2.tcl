@@ -5,10 +5,6 @@ package require json
 
 set base_dir [expr {[info exists ::env(BASE_DIR)] ? $::env(BASE_DIR) : "build/sutlej_crg"}]
 read_db $base_dir/6_final.odb
-read_timing_views {SS FF}
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -236,17 +232,6 @@ foreach entry $placed {
   }
 }
 
-# Start the incremental global route before any change
-# The ECO routes on the base's signal layers, M2 to M7. The global router
-# needs every pin of the design below its top layer, and the partitions'
-# pins stand on M3 and M5. With M2 to M5 set, the incremental global route
-# still planned a patch net on M6, whose guide the detailed router then
-# refused (DRT-0155).
-set eco_bottom_layer M2
-set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : $max_signal_layer}]
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer -clock M4-$max_signal_layer
-global_route -start_incremental
-
 # Rewire the spares
 # An input leaves its tie net for the patch's net, and an output drives its
 # new net. A spare's dont_touch is lifted for the change and set again.
@@ -288,97 +273,29 @@ foreach net [dict values $bit_net] {
 }
 puts "ECO: [llength $placed] spare gates and one spare flop rewired, [dict size $touched] nets touched"
 
-# Route the touched nets alone
-# Their wires are destroyed, the global router plans them again, and the
-# detailed router connects them on the layers set above. Every other net
-# keeps its wires.
+# Hand the touched nets to the routing session
+# Their wires are destroyed, since their pins changed. The rewired database
+# and its DEF go to eco/route.tcl, which routes the touched nets alone in a
+# scratch session and holds every other net as fixed wiring; its wires then
+# join this database in eco/apply_wires.py, and eco/finish.tcl writes the
+# ECO top's final files.
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco.congestion.rpt
-
-# Show the detailed router the touched nets alone
-# It stops on an old guide above the ECO's layers (DRT-0155) and on a port
-# net that has wires (DRT-0415), so the kept nets lose their guides and each
-# kept port net's wire waits on a net of its own until the router is done.
-set held {}
-foreach net [$block getNets] {
-  if {[dict exists $touched [$net getName]]} {
-    continue
-  }
-  $net clearGuides
-  if {[llength [$net getBTerms]] > 0 && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    set holder [odb::dbNet_create $block eco_r2_hold[llength $held]]
-    set wire [$net getWire]
-    $wire detach
-    $wire attach $holder
-    lappend held [list $net $holder $wire]
-  }
+set fh [open $build_dir/eco_touched.txt w]
+foreach name [lsort [dict keys $touched]] {
+  puts $fh $name
 }
-puts "ECO: [llength $held] port nets held out of the detailed router"
-
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
-
-# Give the port nets their wires back
-foreach item $held {
-  lassign $item net holder wire
-  $wire detach
-  $wire attach $net
-  odb::dbNet_destroy $holder
-}
-check_antennas -report_file $report_dir/eco.antenna.rpt
-global_connect
-write_stage 6_final
-
-# Write the netlist and the layout
-write_def $build_dir/6_final.def
-set physical_only {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] ||
-        [string match DECAP* [$master getName]]} {
-      lappend physical_only [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical_only $build_dir/6_final.v
-
-# Extract and time the patch at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_final.spef
-}
-report_stage 6_final
-report_stage_timing 6_final
-set patch_pins {}
-foreach entry $placed {
-  foreach iterm [[lindex $entry 0] getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
-      lappend patch_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    }
-  }
-}
-set report $report_dir/eco.paths.rpt
-set fh [open $report w]
 close $fh
-foreach files [concat [list $sdc_files] $repair_mode_sdcs] {
-  use_constraints $files
-  foreach delay {max min} {
-    set paths [find_timing_paths -through $patch_pins -path_delay $delay -group_path_count 1000 -unique_paths_to_endpoint]
-    set worst ""
-    foreach path $paths {
-      set slack [get_property $path slack]
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-    puts [format "ECO: %s %s through the patch: %d paths, worst slack %s" $files $delay [llength $paths] $worst]
-    report_checks -through $patch_pins -path_delay $delay -group_path_count 5 -digits 1 >> $report
-  }
+set fh [open $build_dir/eco_spares.txt w]
+foreach entry $placed {
+  puts $fh [[lindex $entry 0] getName]
 }
-puts "Wrote $report"
+puts $fh [$drop_seen_flop getName]
+close $fh
+write_db $build_dir/eco_rewired.odb
+write_def $build_dir/eco_rewired.def
+puts "ECO: wrote $build_dir/eco_rewired.odb, its DEF and the [dict size $touched] touched nets"

@@ -59,15 +59,22 @@ $(ECO_DIR)/patch.json: eco/revision_2_logic.v $(ECO_DIR)/spare_gates.lib
 # Rewire the spares of the base's final database
 $(ECO_DIR)/stamps/eco.sha: $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch.json FORCE
 	@mkdir -p $(ECO_DIR)/stamps $(ECO_DIR)/logs
-	@sha256sum $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch.json eco/revision_2.tcl flow/lib/common.tcl \
+	@sha256sum $(ECO_BASE)/6_final.odb $(ECO_DIR)/patch.json eco/revision_2.tcl eco/route.tcl \
+	  eco/def_hold.py eco/apply_wires.py eco/check.tcl eco/route_patch.sh eco/finish.tcl flow/lib/common.tcl \
 	  flow/lib/platform.tcl flow/sutlej_crg/setup.tcl flow/sutlej_crg_eco/setup.tcl \
 	  constraints/sutlej_crg/*.sdc flow/sutlej_crg/gated_clocks.sdc $(ABSTRACT_FILES) | \
 	  sha256sum > $@.new
 	@cmp -s $@.new $@ || { mv $@.new $@; echo "eco: inputs changed"; }
 	@rm -f $@.new
 
+# Three steps: rewire the spares in the base's database, route the touched
+# nets in rounds (a scratch session that holds every other net fixed, the
+# wires given to the database, a rule check of their area), and write the
+# final files
 $(ECO_DIR)/6_final.odb: $(ECO_DIR)/stamps/eco.sha
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco.log eco/revision_2.tcl
+	$(ECO_ENV) OPENROAD="$(OPENROAD)" OPENROAD_PYTHON="$(OPENROAD_PYTHON)" sh eco/route_patch.sh
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/eco_finish.log eco/finish.tcl
 
 $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef: $(ECO_DIR)/6_final.odb
 	@test -f $@

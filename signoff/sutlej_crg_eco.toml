@@ -17,8 +17,11 @@ gds = "$layout/sutlej_crg_eco/6_final.gds"
 [frozen]
 start = "$layout/sutlej_crg/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
-layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7"]
-reason = "revision 2 rewires spare cells of the base top and routes the changed nets on the base's signal layers, M2 to M7 with pin access on M1, and adds, removes or moves no cell; the global router plans on every signal layer, so the ECO cannot keep to fewer, and the power grid's M8 and M9 with their vias stay as they are"
+# The tool's layers are the ones that stay as the start has them: every
+# layer from V3 up. The ECO changes M1 and V1 (the vias onto the cells'
+# pins), M2, V2 and M3 alone.
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 2 rewires spare cells of the base top and adds, removes, moves or resizes no cell; its nets route on M2 and M3 alone, one horizontal and one vertical layer, with V1 and M1 only where they meet the cells' pins, so every layer from V3 up, the power grid's M8 and M9 among them, is kept as the base has it"
 
 # Figures of the ECO
 [[goal]]
@@ -37,7 +40,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# Recorded without a bound: the patch's nets and any neighbour that the
-# router moved
+# Recorded without a bound: the patch's nets; the routing session holds
+# every other net fixed
 [[goal]]
 figure = "nets_rerouted"

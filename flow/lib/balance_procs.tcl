@@ -144,27 +144,37 @@ proc split_spread_leaves {leaves max_diameter} {
     # A wire buffer that repair put on a long leaf net would be grouped at
     # its own place, and a split leaf there then drove its flops from 80 um
     # away with a 65 ps edge. Its loads join the leaf and are grouped where
-    # they stand.
-    foreach iterm [$net getITerms] {
-      set sink_inst [$iterm getInst]
-      if {[$iterm getIoType] ne "INPUT" || ![string match wire* [$sink_inst getName]]} {
-        continue
-      }
-      set wire_net [[$sink_inst findITerm Y] getNet]
-      set loads {}
-      foreach load [$wire_net getITerms] {
-        if {[$load getIoType] eq "INPUT"} {
-          lappend loads $load
+    # they stand. Repair also chains them (max_length then wire buffers):
+    # in release 1.3's first pass, a leaf at x = 190 um reached two input
+    # registers at the die's west edge through such a chain, 60 ps after
+    # the other leaves. The chain is taken off link by link until the leaf
+    # drives no repair buffer.
+    set taken 1
+    while {$taken} {
+      set taken 0
+      foreach iterm [$net getITerms] {
+        set sink_inst [$iterm getInst]
+        if {[$iterm getIoType] ne "INPUT" || ![regexp {^(wire|max_length)[0-9]+$} [$sink_inst getName]]} {
+          continue
         }
+        set wire_net [[$sink_inst findITerm Y] getNet]
+        set loads {}
+        foreach load [$wire_net getITerms] {
+          if {[$load getIoType] eq "INPUT"} {
+            lappend loads $load
+          }
+        }
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        puts [format "Clock: repair buffer %s taken off %s, its %d loads moved to the leaf" \
+          [$sink_inst getName] $leaf [llength $loads]]
+        odb::dbInst_destroy $sink_inst
+        odb::dbNet_destroy $wire_net
+        set taken 1
+        break
       }
-      foreach load $loads {
-        $load disconnect
-        $load connect $net
-      }
-      puts [format "Clock: repair buffer %s taken off %s, its %d loads moved to the leaf" \
-        [$sink_inst getName] $leaf [llength $loads]]
-      odb::dbInst_destroy $sink_inst
-      odb::dbNet_destroy $wire_net
     }
 
     set sinks {}

@@ -1,0 +1,76 @@
+# ECO routing in a scratch session
+
+# The rewired database's DEF is read afresh with every net that the ECO did
+# not touch held as special wiring (eco/def_hold.py), which the detailed
+# router keeps as it is. The global and the detailed router then see only
+# the touched nets. In the database itself the detailed router also moved
+# the neighbours of the touched nets and the clock trunks, and refused the
+# top's routed port nets (DRT-0415).
+
+source flow/lib/common.tcl
+read_views
+
+# Each routing layer's default width, for the held wires
+set fh [open $build_dir/eco_widths.txt w]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $fh "[$layer getName] [$layer getWidth]"
+  }
+}
+close $fh
+puts [exec python3 eco/def_hold.py $build_dir/eco_rewired.def $build_dir/eco_touched.txt \
+  $build_dir/eco_widths.txt $build_dir/eco_held.def]
+read_def $build_dir/eco_held.def
+
+# Only the touched nets may be left to route
+set block [ord::get_db_block]
+set fh [open $build_dir/eco_touched.txt]
+set touched [split [string trim [read $fh]] "\n"]
+close $fh
+set regular 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    incr regular
+    if {[$net getName] ni $touched} {
+      error "ECO routing: net [$net getName] is regular but not touched"
+    }
+  }
+}
+puts "ECO routing: $regular regular nets, all of them touched"
+
+# Block the places of the last rounds' markers
+# eco/check.tcl found them in the final database (corner spacing against a
+# held net, which the router does not check against special wiring). Each
+# becomes an obstruction on its layer, at least 0.01 um on a side, so that
+# the touched net keeps the layer's spacing from it in this round.
+set blocked 0
+if {[file exists $build_dir/eco_blockages.txt]} {
+  set fh [open $build_dir/eco_blockages.txt]
+  foreach line [split [string trim [read $fh]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "ECO routing: blockage on unknown layer $layer_name"
+    }
+    set grow 5
+    odb::dbObstruction_create $block $layer [expr {min($x1, $x2) - $grow}] [expr {min($y1, $y2) - $grow}] \
+      [expr {max($x1, $x2) + $grow}] [expr {max($y1, $y2) + $grow}]
+    incr blocked
+  }
+  close $fh
+}
+puts "ECO routing: $blocked places of earlier markers blocked"
+
+# Route on M2 and M3 alone
+# The touched nets reach the cells' pins on M1 through V1 and need one
+# horizontal and one vertical layer; every layer from V3 up stays as the
+# base has it. ECO_TOP_LAYER gives more layers where a patch needs them.
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M3"}]
+set_routing_layers -signal M2-$eco_top_layer
+global_route -congestion_report_file $report_dir/eco.congestion.rpt -verbose
+detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+write_def $build_dir/eco_routed.def
+puts "ECO routing: wrote $build_dir/eco_routed.def"
