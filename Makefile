@@ -207,14 +207,17 @@ model:
 	$(MAKE) -C model
 
 # Full sign-off
-# Every level is built to GDS first. The steps then run in five lanes side by
-# side, one step after another in each lane: the partition's sign-off run
-# before the top's, whose levels check reads it, and the own checks in four
+# The partition is built to GDS first, with its views. Its sign-off run then
+# goes beside the layouts of the base top and the ECO, in the lane "early"
+# at SIGNOFF_EARLY_THREADS. The other steps run in five lanes side by side,
+# one step after another in each lane: the top's sign-off run, whose levels
+# check reads the partition's, then the ECO's, and the own checks in four
 # lanes that share no files. Every step runs even when an earlier one fails,
 # and the summary lists each failed step. Each step's output is kept in
 # build/signoff_steps.
 SIGNOFF_LANES := signoff power_off simulation structure timing
-SIGNOFF_LANE_signoff := signoff-part signoff-top signoff-eco
+SIGNOFF_LANE_early := signoff-part-run
+SIGNOFF_LANE_signoff := signoff-top signoff-eco
 SIGNOFF_LANE_power_off := check-clamps check-clamps-bad
 SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-bist check-bist-bad
 SIGNOFF_LANE_structure := check-scan check-scan-bad check-register-names check-register-names-bad \
@@ -227,8 +230,10 @@ $(foreach lane,$(filter-out signoff,$(SIGNOFF_LANES)),\
   $(eval SIGNOFF_LANE_$(lane) += $(addprefix eco-,$(SIGNOFF_LANE_$(lane)))))
 SIGNOFF_STEPS_DIR := build/signoff_steps
 
-# Threads of each own check beside the sign-off runs, which take THREADS
+# Threads of each own check beside the sign-off runs, which take THREADS,
+# and of the partition's sign-off run beside the top's layouts
 SIGNOFF_CHECK_THREADS ?= 2
+SIGNOFF_EARLY_THREADS ?= 6
 .PHONY: signoff signoff-part signoff-top signoff-eco layouts
 
 layouts: gds-part views-part gds-top synth-eco gds-eco
@@ -236,6 +241,12 @@ layouts: gds-part views-part gds-top synth-eco gds-eco
 # Give SIGNOFF_ARGS=--record to renew the run table's figures
 SIGNOFF_ARGS ?=
 signoff-part: gds-part
+	@$(MAKE) --no-print-directory signoff-part-run
+
+# The partition's run alone, for the lane beside the top's layouts, whose
+# make already checks the partition's stamps
+.PHONY: signoff-part-run
+signoff-part-run:
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/crg_part.toml
 
 signoff-top: gds-top
@@ -244,14 +255,19 @@ signoff-top: gds-top
 signoff-eco: gds-eco synth-eco eco-source
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg_eco.toml
 
-signoff: layouts signoff/sutlej_crg.bumps.toml
+.PHONY: top-layouts
+top-layouts: gds-top synth-eco gds-eco
+
+signoff:
 	@lanes="$(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))"; \
 	for step in $(OWN_CHECKS) $(addprefix eco-,$(OWN_CHECKS)); do \
 	  case " $$lanes " in *" $$step "*) ;; *) echo "signoff: $$step is in no lane"; exit 1;; esac; \
 	done
-	@$(MAKE) --no-print-directory eco-tree
+	@$(MAKE) --no-print-directory gds-part views-part
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
+	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_STEPS_DIR)/early.lane top-layouts
+	@$(MAKE) --no-print-directory signoff/sutlej_crg.bumps.toml eco-tree
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) \
 	  $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane)
 	@failed=$$(cat $(SIGNOFF_STEPS_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
@@ -267,7 +283,8 @@ $(SIGNOFF_STEPS_DIR)/%.lane:
 	    *) where=""; target=$$step;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory $$where CHECK_NETLIST=$(FINAL_NETLIST) \
-	      $(if $(filter signoff,$*),,THREADS=$(SIGNOFF_CHECK_THREADS)) $$target > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
+	      $(if $(filter signoff,$*),,THREADS=$(if $(filter early,$*),$(SIGNOFF_EARLY_THREADS),$(SIGNOFF_CHECK_THREADS))) \
+	      $$target > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
 	    result="ran without an error"; \
 	  else \
 	    result="FAILED"; echo $$step >> $(SIGNOFF_STEPS_DIR)/$*.failed; \

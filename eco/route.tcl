@@ -41,8 +41,12 @@ puts "ECO routing: $regular regular nets, all of them touched"
 # Block the places of the last rounds' markers
 # eco/check.tcl found them in the final database (corner spacing against a
 # held net, which the router does not check against special wiring). Each
-# becomes an obstruction on its layer, at least 0.01 um on a side, so that
-# the touched net keeps the layer's spacing from it in this round.
+# marker's box is the gap between the two corners, and it becomes an
+# obstruction on its layer, so that the touched net keeps the layer's
+# spacing from it in this round. A box of no width or height is widened to
+# 2 nm across, away from both corners; a box grown into the shapes beside
+# it (5 nm at first) left a short that the router could not mend in 40
+# iterations.
 set blocked 0
 if {[file exists $build_dir/eco_blockages.txt]} {
   set fh [open $build_dir/eco_blockages.txt]
@@ -55,9 +59,10 @@ if {[file exists $build_dir/eco_blockages.txt]} {
     if {$layer eq "NULL"} {
       error "ECO routing: blockage on unknown layer $layer_name"
     }
-    set grow 5
-    odb::dbObstruction_create $block $layer [expr {min($x1, $x2) - $grow}] [expr {min($y1, $y2) - $grow}] \
-      [expr {max($x1, $x2) + $grow}] [expr {max($y1, $y2) + $grow}]
+    set grow_x [expr {$x1 == $x2 ? 1 : 0}]
+    set grow_y [expr {$y1 == $y2 ? 1 : 0}]
+    odb::dbObstruction_create $block $layer [expr {min($x1, $x2) - $grow_x}] [expr {min($y1, $y2) - $grow_y}] \
+      [expr {max($x1, $x2) + $grow_x}] [expr {max($y1, $y2) + $grow_y}]
     incr blocked
   }
   close $fh
@@ -71,6 +76,15 @@ puts "ECO routing: $blocked places of earlier markers blocked"
 set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M3"}]
 set_routing_layers -signal M2-$eco_top_layer
 global_route -congestion_report_file $report_dir/eco.congestion.rpt -verbose
-detailed_route -output_drc $report_dir/eco.drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 30 -verbose 1
+
+# The router's last markers
+# Its report lists each violation that remains, and the round fails on any.
+set fh [open $report_dir/eco.drc.rpt]
+set left [regexp -all -line {^violation type:} [read $fh]]
+close $fh
+if {$left > 0} {
+  error "ECO routing: $left violations remain after detailed routing ($report_dir/eco.drc.rpt)"
+}
 write_def $build_dir/eco_routed.def
 puts "ECO routing: wrote $build_dir/eco_routed.def"

@@ -239,11 +239,32 @@ proc split_spread_leaves {leaves max_diameter} {
         continue
       }
       lassign [lindex $groups $index] members gx gy
+
+      # Feed the new leaf from the net that feeds the leaf nearest to it
+      # Fed from its own leaf's input, a group at the die's west edge got a
+      # 60 um wire from the branch buffer, whose delay hardly shrinks at FF:
+      # the two registers there were clocked 34 ps early at SS and 50 ps late
+      # at FF, and hold repair's buffers then broke setup.
+      set feed $input_net
+      set feed_distance 1e30
+      foreach other $leaves {
+        set other_inst [$block findInst $other]
+        if {$other_inst eq "NULL"} {
+          continue
+        }
+        lassign [$other_inst getLocation] ox oy
+        set distance [expr {abs($gx - $ox) + abs($gy - $oy)}]
+        if {$distance < $feed_distance} {
+          set feed_distance $distance
+          set feed [[$other_inst findITerm A] getNet]
+          set feed_leaf $other
+        }
+      }
       set name ${leaf}_split_$index
       set buffer [odb::dbInst_create $block [$inst getMaster] $name]
       set new_net [odb::dbNet_create $block ${name}_net]
       $new_net setSigType CLOCK
-      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $new_net
       $buffer setLocation [expr {round($gx)}] [expr {round($gy)}]
       $buffer setPlacementStatus PLACED
@@ -253,8 +274,8 @@ proc split_spread_leaves {leaves max_diameter} {
         $iterm connect $new_net
       }
       lappend added $name
-      puts [format "Clock: %s split, %d sinks moved to %s at (%.1f, %.1f)" $leaf [llength $members] $name \
-        [microns $gx] [microns $gy]]
+      puts [format "Clock: %s split, %d sinks moved to %s at (%.1f, %.1f), fed beside %s" $leaf [llength $members] \
+        $name [microns $gx] [microns $gy] $feed_leaf]
     }
   }
   return $added
