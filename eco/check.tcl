@@ -99,8 +99,8 @@ foreach marker $markers {
   }
   puts "ECO check: $type on $layer at ($x1, $y1), nets $names[expr {$mine ? "" : " (not counted)"}]"
   if {$mine} {
-    puts $fh [format "%s %d %d %d %d" $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    puts $fh [format "%s %d %d %d %d %s" $layer [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}] [join [lsort -unique $names]]]
     incr found
   }
 }

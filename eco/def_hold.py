@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold every net of a DEF but the ECO's touched nets as special wiring.
 
-Usage: def_hold.py IN.def TOUCHED.txt WIDTHS.txt OUT.def
+Usage: def_hold.py IN.def TOUCHED.txt WIDTHS.txt OUT.def [GUARDS.txt VIAS.txt UNGUARDED.txt]
 
 The ECO's detailed routing runs in a scratch session read from OUT.def. The
 detailed router treats special wiring as fixed, so every net that the ECO
@@ -16,6 +16,19 @@ The wiring of a regular net in the DEF that OpenROAD writes is a list of
 paths, each "layer [TAPER] ( x y [ext] ) ... [via] [RECT ( dx1 dy1 dx2 dy2 )]"
 after ROUTED or NEW. Any other word in a wiring, a point after a via, or a
 count that does not match stops the script with an error.
+
+The detailed router does not apply the corner spacing rule of M2 and M3
+(0.02 um between convex corners, against 0.018 um of plain spacing) against
+special wiring. GUARDS.txt lists the markers of the last rounds' rule check
+(eco/check.tcl), "layer x1 y1 x2 y2 nets" in database units, each box the
+gap between a touched net's corner and a held net's. Where a corner of the
+held net's shapes meets a corner of the box, that net gets a guard: a
+square of 2 nm at its corner, reaching into the gap, so that the router's
+plain spacing from the guard keeps the touched corner 18 + 2 x 1.41 = 20.8
+nm from the real one. VIAS.txt gives each via's shapes ("via layer x1 y1 x2
+y2" a line, relative to its origin), for the held nets' via pads; the DEF's
+own VIAS section adds its vias given by RECT. A marker that meets no corner
+of a held net is written to UNGUARDED.txt, and eco/route.tcl blocks its box.
 """
 
 import re
@@ -73,7 +86,78 @@ def parse_ndr(lines):
     return rules
 
 
-def convert(entry, widths, rules):
+GUARD = 2
+
+
+def net_rects(name, chunks, widths, vias):
+    """Every shape of a net's regular wiring: (layer, x1, y1, x2, y2)."""
+    rects = []
+    for chunk in chunks:
+        layer = chunk[0]
+        width = widths[layer]
+        position = 1
+        if position < len(chunk) and chunk[position] == "TAPER":
+            position += 1
+        points = []
+        x = y = None
+        while position < len(chunk):
+            word = chunk[position]
+            if word == "(":
+                end = chunk.index(")", position)
+                values = chunk[position + 1:end]
+                x = x if values[0] == "*" else int(values[0])
+                y = y if values[1] == "*" else int(values[1])
+                ext = int(values[2]) if len(values) == 3 else width // 2
+                points.append((x, y, ext))
+                position = end + 1
+            elif word == "RECT":
+                dx1, dy1, dx2, dy2 = (int(value) for value in chunk[position + 2:position + 6])
+                rects.append((layer, x + min(dx1, dx2), y + min(dy1, dy2), x + max(dx1, dx2), y + max(dy1, dy2)))
+                position += 7
+            else:
+                for via_layer, dx1, dy1, dx2, dy2 in vias.get(word, []):
+                    rects.append((via_layer, x + dx1, y + dy1, x + dx2, y + dy2))
+                position += 1
+        half = width // 2
+        for (x1, y1, e1), (x2, y2, e2) in zip(points, points[1:]):
+            if y1 == y2:
+                (xa, ea), (xb, eb) = sorted([(x1, e1), (x2, e2)])
+                rects.append((layer, xa - ea, y1 - half, xb + eb, y1 + half))
+            elif x1 == x2:
+                (ya, ea), (yb, eb) = sorted([(y1, e1), (y2, e2)])
+                rects.append((layer, x1 - half, ya - ea, x1 + half, yb + eb))
+    return rects
+
+
+def guard_for(marker, rects):
+    """The guard square at the held net's corner in a marker's box, or None."""
+    layer, bx1, by1, bx2, by2 = marker
+    mine = [rect[1:] for rect in rects if rect[0] == layer]
+
+    def inside(px, py):
+        return any(x1 < px < x2 and y1 < py < y2 for x1, y1, x2, y2 in mine)
+
+    for x1, y1, x2, y2 in mine:
+        for cx in (x1, x2):
+            for cy in (y1, y2):
+                if cx not in (bx1, bx2) or cy not in (by1, by2):
+                    continue
+                # Toward the other corner of the box, or away from the shape
+                # where the box has no extent on that axis
+                other_x = bx2 if cx == bx1 else bx1
+                other_y = by2 if cy == by1 else by1
+                sx = (other_x > cx) - (other_x < cx) or (-1 if cx == x1 else 1)
+                sy = (other_y > cy) - (other_y < cy) or (-1 if cy == y1 else 1)
+                # The corner must be convex: the point beyond it is outside
+                if inside(cx + sx * 0.5, cy + sy * 0.5):
+                    continue
+                gx = sorted([cx, cx + sx * GUARD])
+                gy = sorted([cy, cy + sy * GUARD])
+                return (layer, gx[0], gy[0], gx[1], gy[1])
+    return None
+
+
+def convert(entry, widths, rules, markers=(), vias=None, guarded=None):
     """A regular net's entry written as a special net's entry."""
     words = " ".join(line.strip() for line in entry).split()
     if words[-1] != ";":
@@ -110,9 +194,9 @@ def convert(entry, widths, rules):
 
     paths = []
     rects = []
+    chunks = [[]]
     if wiring:
         # Paths are separated by NEW
-        chunks = [[]]
         for word in wiring:
             if word == "NEW":
                 chunks.append([])
@@ -172,6 +256,15 @@ def convert(entry, widths, rules):
             if via is not None:
                 paths.append(f"{layer} 0 ( {points[-1][0]} {points[-1][1]} ) {via}")
 
+    # Guards at this net's corners in the markers' boxes
+    if markers and wiring:
+        shapes = net_rects(name, chunks, widths, vias)
+        for index, marker in markers:
+            guard = guard_for(marker, shapes)
+            if guard is not None:
+                rects.append(guard)
+                guarded.add(index)
+
     lines = [f"    - {name} {' '.join(connections)}".rstrip() + "\n"]
     for number, path in enumerate(paths):
         lines.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {path}\n")
@@ -184,9 +277,10 @@ def convert(entry, widths, rules):
 
 
 def main():
-    if len(sys.argv) != 5:
-        fail("usage: def_hold.py IN.def TOUCHED.txt WIDTHS.txt OUT.def")
-    def_in, touched_path, widths_path, def_out = sys.argv[1:]
+    if len(sys.argv) not in (5, 8):
+        fail("usage: def_hold.py IN.def TOUCHED.txt WIDTHS.txt OUT.def [GUARDS.txt VIAS.txt UNGUARDED.txt]")
+    def_in, touched_path, widths_path, def_out = sys.argv[1:5]
+    guards_path, vias_path, unguarded_path = sys.argv[5:8] if len(sys.argv) == 8 else (None, None, None)
     with open(touched_path) as handle:
         touched = {line.strip() for line in handle if line.strip()}
     if not touched:
@@ -211,6 +305,42 @@ def main():
     nets_start, nets_end, nets_count = section("NETS")
     if not special_end < nets_start:
         fail("SPECIALNETS must come before NETS")
+    # Markers of earlier rounds, by held net
+    markers = []
+    vias = {}
+    if guards_path:
+        with open(guards_path) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    markers.append(((words[0], *(int(value) for value in words[1:5])), words[5:]))
+        with open(vias_path) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    vias.setdefault(words[0], []).append((words[1], *(int(value) for value in words[2:6])))
+        if any(line.startswith("VIAS ") for line in lines):
+            start, end, _ = section("VIAS")
+            text = " ".join(lines[start + 1:end])
+            for via_text in text.split(";"):
+                words = via_text.split()
+                if words[:1] != ["-"] or "RECT" not in words:
+                    continue
+                shapes = []
+                for index, word in enumerate(words):
+                    if word == "RECT":
+                        layer = words[index + 1]
+                        values = [int(words[index + k]) for k in (3, 4, 7, 8)]
+                        shapes.append((layer, min(values[0], values[2]), min(values[1], values[3]),
+                                       max(values[0], values[2]), max(values[1], values[3])))
+                vias[words[1]] = shapes
+    by_net = {}
+    for index, (marker, names) in enumerate(markers):
+        for name in names:
+            if name not in touched:
+                by_net.setdefault(name, []).append((index, marker))
+    guarded = set()
+
     specials = split_entries(lines[special_start + 1:special_end])
     nets = split_entries(lines[nets_start + 1:nets_end])
     if len(specials) != special_count or len(nets) != nets_count:
@@ -223,7 +353,7 @@ def main():
         if entry_name(entry) in touched:
             kept.append(entry)
         else:
-            held.append(convert(entry, widths, rules))
+            held.append(convert(entry, widths, rules, by_net.get(entry_name(entry), ()), vias, guarded))
     found = {entry_name(entry) for entry in kept}
     missing = touched - found
     if missing:
@@ -239,7 +369,13 @@ def main():
         for entry in kept:
             handle.writelines(entry)
         handle.writelines(lines[nets_end:])
-    print(f"def_hold: {len(held)} nets held as special wiring, {len(kept)} left to route")
+    if unguarded_path:
+        with open(unguarded_path, "w") as handle:
+            for index, (marker, names) in enumerate(markers):
+                if index not in guarded:
+                    handle.write(" ".join(str(value) for value in marker) + "\n")
+    print(f"def_hold: {len(held)} nets held as special wiring, {len(kept)} left to route, "
+          f"{len(guarded)} of {len(markers)} markers guarded at a held net's corner")
 
 
 if __name__ == "__main__":

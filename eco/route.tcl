@@ -18,8 +18,21 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 close $fh
+
+# Each via's shapes, for the guards at held nets' via pads
+set fh [open $build_dir/eco_vias.txt w]
+foreach via [[ord::get_db_tech] getVias] {
+  foreach box [$via getBoxes] {
+    puts $fh "[$via getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $fh
+if {![file exists $build_dir/eco_guards.txt]} {
+  close [open $build_dir/eco_guards.txt w]
+}
 puts [exec python3 eco/def_hold.py $build_dir/eco_rewired.def $build_dir/eco_touched.txt \
-  $build_dir/eco_widths.txt $build_dir/eco_held.def]
+  $build_dir/eco_widths.txt $build_dir/eco_held.def $build_dir/eco_guards.txt $build_dir/eco_vias.txt \
+  $build_dir/eco_unguarded.txt]
 read_def $build_dir/eco_held.def
 
 # Only the touched nets may be left to route
@@ -38,42 +51,40 @@ foreach net [$block getNets] {
 }
 puts "ECO routing: $regular regular nets, all of them touched"
 
-# Block the places of the last rounds' markers
-# eco/check.tcl found them in the final database (corner spacing against a
-# held net, which the router does not check against special wiring). Each
-# marker's box is the gap between the two corners, and it becomes an
-# obstruction on its layer, so that the touched net keeps the layer's
-# spacing from it in this round. A box of no width or height is widened to
-# 2 nm across, away from both corners; a box grown into the shapes beside
-# it (5 nm at first) left a short that the router could not mend in 40
-# iterations.
+# Block the markers that no guard covers
+# eco/def_hold.py guards a held net's corner where it meets a marker's box.
+# A marker that meets no such corner becomes an obstruction on its layer
+# over its box, the gap between the two corners, so that the touched net
+# keeps the layer's spacing from it. A box of no width or height is widened
+# to 2 nm across, away from both corners; a box grown into the shapes beside
+# it (5 nm at first) left a short that the router could not mend.
 set blocked 0
-if {[file exists $build_dir/eco_blockages.txt]} {
-  set fh [open $build_dir/eco_blockages.txt]
-  foreach line [split [string trim [read $fh]] "\n"] {
-    if {$line eq ""} {
-      continue
-    }
-    lassign $line layer_name x1 y1 x2 y2
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {$layer eq "NULL"} {
-      error "ECO routing: blockage on unknown layer $layer_name"
-    }
-    set grow_x [expr {$x1 == $x2 ? 1 : 0}]
-    set grow_y [expr {$y1 == $y2 ? 1 : 0}]
-    odb::dbObstruction_create $block $layer [expr {min($x1, $x2) - $grow_x}] [expr {min($y1, $y2) - $grow_y}] \
-      [expr {max($x1, $x2) + $grow_x}] [expr {max($y1, $y2) + $grow_y}]
-    incr blocked
+set fh [open $build_dir/eco_unguarded.txt]
+foreach line [split [string trim [read $fh]] "\n"] {
+  if {$line eq ""} {
+    continue
   }
-  close $fh
+  lassign $line layer_name x1 y1 x2 y2
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "ECO routing: marker on unknown layer $layer_name"
+  }
+  set grow_x [expr {$x1 == $x2 ? 1 : 0}]
+  set grow_y [expr {$y1 == $y2 ? 1 : 0}]
+  odb::dbObstruction_create $block $layer [expr {min($x1, $x2) - $grow_x}] [expr {min($y1, $y2) - $grow_y}] \
+    [expr {max($x1, $x2) + $grow_x}] [expr {max($y1, $y2) + $grow_y}]
+  incr blocked
 }
-puts "ECO routing: $blocked places of earlier markers blocked"
+close $fh
+puts "ECO routing: $blocked markers without a guard blocked"
 
-# Route on M2 and M3 alone
-# The touched nets reach the cells' pins on M1 through V1 and need one
-# horizontal and one vertical layer; every layer from V3 up stays as the
-# base has it. ECO_TOP_LAYER gives more layers where a patch needs them.
-set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M3"}]
+# Route on M2 to M4
+# The touched nets reach the cells' pins on M1 through V1. On M2 and M3
+# alone, the router left a short between a patch net and a held net at the
+# spare flop of the base with the west-edge leaf after 30 iterations, so the
+# ECO takes M4 as well; every layer from V4 up stays as the base has it.
+# ECO_TOP_LAYER gives other layers where a patch needs them.
+set eco_top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M4"}]
 set_routing_layers -signal M2-$eco_top_layer
 global_route -congestion_report_file $report_dir/eco.congestion.rpt -verbose
 detailed_route -output_drc $report_dir/eco.drc.rpt -droute_end_iter 30 -verbose 1

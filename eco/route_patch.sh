@@ -4,13 +4,14 @@
 # Each round routes the touched nets in a scratch session that holds every
 # other net (eco/route.tcl), gives the database their wires
 # (eco/apply_wires.py) and checks the touched nets' area in the database
-# (eco/check.tcl). Markers between a touched net and another net are blocked
-# for the next round. The script fails if markers remain after ECO_ROUNDS
+# (eco/check.tcl). Each marker between a touched net and a held net becomes
+# a guard at the held net's corner in the next round (eco/def_hold.py), or
+# an obstruction at the marker where no corner of the held net meets it. The script fails if markers remain after ECO_ROUNDS
 # rounds (default 6). OPENROAD, OPENROAD_PYTHON and BUILD_DIR come from make.
 set -e
 : "${BUILD_DIR:?}" "${OPENROAD:?}" "${OPENROAD_PYTHON:?}"
 rounds=${ECO_ROUNDS:-6}
-: > "$BUILD_DIR/eco_blockages.txt"
+: > "$BUILD_DIR/eco_guards.txt"
 round=1
 while :; do
   $OPENROAD -log "$BUILD_DIR/logs/eco_route_$round.log" eco/route.tcl > /dev/null
@@ -29,6 +30,6 @@ while :; do
     echo "ECO routing: $markers markers remain after $round rounds" >&2
     exit 1
   fi
-  cat "$BUILD_DIR/eco_markers.txt" >> "$BUILD_DIR/eco_blockages.txt"
+  cat "$BUILD_DIR/eco_markers.txt" >> "$BUILD_DIR/eco_guards.txt"
   round=$((round + 1))
 done

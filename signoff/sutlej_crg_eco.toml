@@ -18,10 +18,10 @@ gds = "$layout/sutlej_crg_eco/6_final.gds"
 start = "$layout/sutlej_crg/6_final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports"]
 # The tool's layers are the ones that stay as the start has them: every
-# layer from V3 up. The ECO changes M1 and V1 (the vias onto the cells'
-# pins), M2, V2 and M3 alone.
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "revision 2 rewires spare cells of the base top and adds, removes, moves or resizes no cell; its nets route on M2 and M3 alone, one horizontal and one vertical layer, with V1 and M1 only where they meet the cells' pins, so every layer from V3 up, the power grid's M8 and M9 among them, is kept as the base has it"
+# layer from V4 up. The ECO changes M1 and V1 (the vias onto the cells'
+# pins), M2, V2, M3, V3 and M4 alone.
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "revision 2 rewires spare cells of the base top and adds, removes, moves or resizes no cell; its nets route on M2 to M4, with V1 and M1 only where they meet the cells' pins (on M2 and M3 alone the router left a short at the spare flop), so every layer from V4 up, the power grid's M8 and M9 among them, is kept as the base has it"
 
 # Figures of the ECO
 [[goal]]

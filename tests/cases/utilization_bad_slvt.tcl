@@ -1,4 +1,6 @@
 # Half the partition's cells swapped to SLVT
+# A spare gate carries dont_touch, which the database keeps from a swap, so
+# it is lifted first.
 
 set case_block crg_part
 set expected_failures {slvt_share}
@@ -12,6 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set twin [$db findMaster ${base}SL]
   if {$twin ne "NULL" && [incr index] % 2 == 0} {
+    $inst setDoNotTouch 0
     $inst swapMaster $twin
   }
 }
