@@ -20,3 +20,26 @@ set hold_repair_steps {
 # Scan chain order
 # Once the tree is built the chains are ordered by clock arrival in 5 ps bins.
 set scan_order_bin_ps 5
+
+# Hold margin for paths launched in a partition
+# The partition's timing view reads its clock-to-output early delays a few
+# ps longer than the partition's own netlist and parasitics do: in release
+# 1.3's second pass, make check-flat-timing read one path from u_part3 into
+# the top's edge registers at -0.5 ps of hold at FF, where the top's run on
+# the view read +7.3 ps. While hold is repaired, the partitions' early cell
+# delays are derated to 0.90 in place of the constraints' 0.95 (about 9 ps
+# on that path), so that repair leaves the margin on every such path. Each
+# repair_timing -hold call sets the derate and sets it back afterwards, and
+# no other step, report or sign-off reads it.
+proc partition_hold_derate {command operation} {
+  if {[lsearch -exact [lrange $command 1 end] -hold] < 0} {
+    return
+  }
+  set partitions [get_cells -quiet u_part*]
+  if {[llength $partitions] == 0} {
+    return
+  }
+  set_timing_derate -early -cell_delay [expr {$operation eq "enter" ? 0.90 : 0.95}] $partitions
+}
+trace add execution repair_timing enter partition_hold_derate
+trace add execution repair_timing leave {apply {{command code result operation} {partition_hold_derate $command $operation}}}

@@ -129,10 +129,32 @@ figure unannotated [expr {[llength $unannotated] + [llength $partial]}] 0 "unann
 # The clock gate enables under a don't-care are held by a tie or by the
 # mode's case analysis and have nothing to time, so they and the stopped
 # partitions are left out of the count.
+#
+# A spare cell's pins are left out as well, where the spare rule
+# (scripts/spares/spare_rule.tcl) names its instance: the top's spare flops
+# with the asynchronous set and reset have their clock tied, so they are
+# unclocked registers by design. A flop that is no spare still counts.
+source scripts/spares/spare_rule.tcl
+set spare_kinds(sutlej_crg) [spare_rule::kinds [spare_rule::read_mix sutlej_crg]]
+set spare_kinds(crg_part) [spare_rule::kinds [spare_rule::read_mix crg_part]]
+proc spare_pin {name} {
+  set inst [file dirname $name]
+  set level sutlej_crg
+  set local $inst
+  if {[regexp {^(u_part[0-9]+)/(.*)$} $inst -> partition local]} {
+    set level crg_part
+  }
+  set cells [get_cells -quiet $inst]
+  if {[llength $cells] != 1 || [string first / $local] >= 0} {
+    return 0
+  }
+  return [expr {[spare_rule::kind_of $::spare_kinds($level) $local [get_property $cells ref_name]] ne ""}]
+}
 progress "Running check_setup"
 check_setup -verbose > $out_dir/check_setup.rpt
 set findings {}
 set excused 0
+set spares_excused 0
 set held_enables [lmap pin $open_enables {pin_name $pin}]
 set heading ""
 set lines [split [read [set file [open $out_dir/check_setup.rpt]]] "\n"]
@@ -143,6 +165,8 @@ foreach line $lines {
   } elseif {[regexp {^\s+(\S+)} $line -> name] && $heading ne ""} {
     if {[under_stopped $name] || $name in $held_enables} {
       incr excused
+    } elseif {[spare_pin $name]} {
+      incr spares_excused
     } else {
       lset findings end 1 [concat [lindex $findings end 1] [list $name]]
     }
@@ -165,7 +189,7 @@ foreach finding $findings {
   }
   incr counted $count
 }
-verdict check_setup [expr {$counted == 0}] "$counted findings, $excused left out"
+verdict check_setup [expr {$counted == 0}] "$counted findings, $excused left out, $spares_excused spare pins left out"
 figure check_setup $counted 0 "check_setup findings"
 
 # Measure setup and hold
