@@ -21,6 +21,12 @@ set fh [open $build_dir/eco_touched.txt]
 set touched [split [string trim [read $fh]] "\n"]
 close $fh
 
+# The database escapes a name's brackets, and the check's report does not,
+# so markers are matched on names without the backslashes: matched as read,
+# a marker on u_reg_ctrl.part_index[0] was not counted, and sign-off's
+# routing check found it.
+set touched_plain [lmap name $touched {string map {\\ {}} $name}]
+
 # Area of the touched nets' wires, with a margin
 set margin [expr {3 * $dbu}]
 set box {}
@@ -90,7 +96,7 @@ foreach marker $markers {
   # names a single net stands between that net and a cell's own shape
   set mine 0
   foreach name $names {
-    if {$name in $touched} {
+    if {[string map {\\ {}} $name] in $touched_plain} {
       set mine 1
     }
   }

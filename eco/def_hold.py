@@ -334,11 +334,14 @@ def main():
                         shapes.append((layer, min(values[0], values[2]), min(values[1], values[3]),
                                        max(values[0], values[2]), max(values[1], values[3])))
                 vias[words[1]] = shapes
+    # Markers name nets without the DEF's escapes, so both are matched plain
+    touched_plain = {name.replace("\\", "") for name in touched}
     by_net = {}
     for index, (marker, names) in enumerate(markers):
         for name in names:
-            if name not in touched:
-                by_net.setdefault(name, []).append((index, marker))
+            plain = name.replace("\\", "")
+            if plain not in touched_plain:
+                by_net.setdefault(plain, []).append((index, marker))
     guarded = set()
 
     specials = split_entries(lines[special_start + 1:special_end])
@@ -353,7 +356,8 @@ def main():
         if entry_name(entry) in touched:
             kept.append(entry)
         else:
-            held.append(convert(entry, widths, rules, by_net.get(entry_name(entry), ()), vias, guarded))
+            held.append(convert(entry, widths, rules, by_net.get(entry_name(entry).replace("\\", ""), ()),
+                                vias, guarded))
     found = {entry_name(entry) for entry in kept}
     missing = touched - found
     if missing:

@@ -432,9 +432,9 @@ module clamp_tb;
   // Count the top's flops and require every flop with a reset to be known
   task automatic census(input string phase);
     crg_watch.count_flops();
-    $display("[%0d] %s: %0d of %0d flops hold known values, %0d of the %0d with a reset do not",
+    $display("[%0d] %s: %0d of %0d flops hold known values, %0d of the %0d with a reset do not (%0d unused spare flops left out)",
              cycle, phase, crg_watch.known_flops, crg_watch.known_flops + crg_watch.unknown_flops,
-             crg_watch.unknown_reset_flops, crg_watch.reset_flops);
+             crg_watch.unknown_reset_flops, crg_watch.reset_flops, crg_watch.spare_flops);
     if (crg_watch.reset_flops == 0) begin
       $display("[%0d] ERROR: no flop with a reset found by its name", cycle);
       errors++;

@@ -2,9 +2,13 @@
 # Gate netlist for Icarus
 
 import argparse
+import os
 import re
 import sys
 from collections import Counter
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "spares"))
+from spare_rule import SpareError, SpareRule  # noqa: E402
 
 # Flops that get a clock-to-output delay in scripts/sim/sim_cells.v
 # Every other sequential kit cell stops the run, so that none slips in
@@ -114,20 +118,30 @@ def apply_edits(lines, edits):
             if data is None or inverted is None:
                 fail(f"hold: {target} has no D or QN pin")
             for index in range(start + 1, end + 1):
+                # A function, so that an escaped net name's backslash stays
                 lines[index] = re.sub(r"\.D\(.*\)(,?)\s*$",
-                                      f".D({argument} ? {data} : ~{inverted})\\1", lines[index])
+                                      lambda found: f".D({argument} ? {data} : ~{inverted}){found.group(1)}",
+                                      lines[index])
             print(f"Edit: {target} ({cell}) holds its value while {argument} is 0")
     return added
 
 
-def map_cells(lines, in_partition):
-    """Map cells onto the kit's models and the delayed flops."""
+# An unused spare flop's D stands on its cluster's tie net
+SPARE_TIE = re.compile(r"^spare_\d+_tie_(low|high)_net$")
+
+
+def map_cells(lines, in_partition, rule):
+    """Map cells onto the kit's models and the delayed flops.
+
+    A flop that the spare rule names a spare and whose D is on a spare tie
+    net takes SPARE, which leaves it out of the clamp check's census."""
     # The kit ships Verilog for RVT only. The LVT and SLVT cells have the same
     # function, so they take the RVT models. Yosys names each flop after its
     # register and its internal cell type, and the $_SDFF types are the ones
     # with a synchronous reset, which the clamp check watches from reset on.
     counts = Counter()
     resets = 0
+    spares = 0
     for start, end, cell, name in list(instance_blocks(lines)):
         settings = [".IN_PARTITION(1'b1)"] if in_partition else []
         match = KIT_CELL.match(cell)
@@ -138,6 +152,10 @@ def map_cells(lines, in_partition):
                 if "$_SDFF" in name:
                     settings.insert(0, ".HAS_RESET(1'b1)")
                     resets += 1
+                data = pin_net(lines, start, end, "D")
+                if rule.kind(plain_name(name), cell) and data and SPARE_TIE.match(plain_name(data).strip()):
+                    settings.append(".SPARE(1'b1)")
+                    spares += 1
             elif SEQUENTIAL.match(base) and not base.startswith("ICG"):
                 fail(f"{name}: no delayed model for {cell}")
             else:
@@ -158,7 +176,8 @@ def map_cells(lines, in_partition):
     gates = sum(n for cell, n in counts.items() if cell.endswith("_ASAP7_75t_R"))
     others = ", ".join(f"{n} {cell}" for cell, n in sorted(counts.items())
                        if not cell.endswith("_ASAP7_75t_R") and not cell.startswith(("crg_sim_D", "crg_sim_S")))
-    return f"{flops} flops with a delay on Q ({resets} with a reset), {gates} kit gates, {others}"
+    return (f"{flops} flops with a delay on Q ({resets} with a reset, {spares} unused spares), "
+            f"{gates} kit gates, {others}")
 
 
 def read_netlist(path):
@@ -187,13 +206,18 @@ def main():
     added = apply_edits(lines, read_edits(args.case)) if args.case else []
 
     # Map both levels, with the edit's wires before the end of the top
-    summary = map_cells(lines, in_partition=False)
+    try:
+        top_rule = SpareRule("sutlej_crg")
+        part_rule = SpareRule("crg_part")
+    except SpareError as error:
+        fail(str(error))
+    summary = map_cells(lines, in_partition=False, rule=top_rule)
     if added:
         last = max(i for i, line in enumerate(lines) if line.strip() == "endmodule")
         lines[last:last] = added
     print(f"Top {args.netlist}: {summary}")
     if args.partition:
-        summary = map_cells(part_lines, in_partition=True)
+        summary = map_cells(part_lines, in_partition=True, rule=part_rule)
         print(f"Partition {args.partition}: {summary}")
         lines += part_lines
 

@@ -20,6 +20,7 @@ module crg_watch;
   integer unknown_flops = 0;
   integer reset_flops = 0;
   integer unknown_reset_flops = 0;
+  integer spare_flops = 0;
   integer listed = 0;
   event   census;
   event   rail_off;
@@ -125,6 +126,7 @@ module crg_watch;
     unknown_flops = 0;
     reset_flops = 0;
     unknown_reset_flops = 0;
+    spare_flops = 0;
     listed = 0;
     -> census;
     #1;
@@ -149,13 +151,19 @@ module crg_watch;
 endmodule
 
 // Give each flop 20 ps from clock to output
+// An unused spare flop (SPARE, set by prepare_netlist.py by the spare rule
+// for a spare flop whose D is on its cluster's tie net) is left out of the
+// census: the top's spare flops with the asynchronous set and reset have
+// their clock tied and stay unknown. A spare that an ECO uses counts as any
+// other flop.
 // The kit's models switch Q in the same time step as the clock edge, while
 // RTL flops elsewhere in the testbench are clocked a few delta cycles later
 // through the clock gates. The delay keeps them from taking the value of an
 // edge that they should miss, whatever order Icarus evaluates the two in.
 module crg_sim_flop #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (out, cell_out, clock, data, scan_enable, scan_data);
   output out;
   input  cell_out, clock, data, scan_enable, scan_data;
@@ -197,7 +205,10 @@ module crg_sim_flop #(
           crg_watch.report($sformatf("%m input"), $sformatf("D %b SE %b SI %b", data, scan_enable, scan_data));
 
       always @(crg_watch.census)
-        crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
+        if (SPARE)
+          crg_watch.spare_flops = crg_watch.spare_flops + 1;
+        else
+          crg_watch.count_flop($sformatf("%m"), state, HAS_RESET);
     end
   endgenerate
 endmodule
@@ -205,7 +216,8 @@ endmodule
 // Kit flops with the delay
 module crg_sim_DFFHQNx1 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
@@ -218,7 +230,7 @@ module crg_sim_DFFHQNx1 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -230,7 +242,8 @@ endmodule
 
 module crg_sim_DFFHQNx2 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
@@ -243,7 +256,7 @@ module crg_sim_DFFHQNx2 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -255,7 +268,8 @@ endmodule
 
 module crg_sim_DFFHQNx3 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, CLK);
   output QN;
   input  D, CLK;
@@ -268,7 +282,7 @@ module crg_sim_DFFHQNx3 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -280,7 +294,8 @@ endmodule
 
 module crg_sim_DFFHQx4 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (Q, D, CLK);
   output Q;
   input  D, CLK;
@@ -293,7 +308,7 @@ module crg_sim_DFFHQx4 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (Q),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -306,7 +321,8 @@ endmodule
 // Scan flops of the final netlists
 module crg_sim_SDFHx1 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
@@ -321,7 +337,7 @@ module crg_sim_SDFHx1 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -333,7 +349,8 @@ endmodule
 
 module crg_sim_SDFHx2 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
@@ -348,7 +365,7 @@ module crg_sim_SDFHx2 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -360,7 +377,8 @@ endmodule
 
 module crg_sim_SDFHx3 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
@@ -375,7 +393,7 @@ module crg_sim_SDFHx3 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -387,7 +405,8 @@ endmodule
 
 module crg_sim_SDFHx4 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, SE, SI, CLK);
   output QN;
   input  D, SE, SI, CLK;
@@ -402,7 +421,7 @@ module crg_sim_SDFHx4 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
@@ -415,7 +434,8 @@ endmodule
 // Set and reset flop of the TAP
 module crg_sim_DFFASRHQNx1 #(
   parameter bit HAS_RESET = 1'b0,
-  parameter bit IN_PARTITION = 1'b0
+  parameter bit IN_PARTITION = 1'b0,
+  parameter bit SPARE = 1'b0
 ) (QN, D, RESETN, SETN, CLK);
   output QN;
   input  D, RESETN, SETN, CLK;
@@ -430,7 +450,7 @@ module crg_sim_DFFASRHQNx1 #(
     .CLK    (CLK)
   );
 
-  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION)) u_flop (
+  crg_sim_flop #(.HAS_RESET(HAS_RESET), .IN_PARTITION(IN_PARTITION), .SPARE(SPARE)) u_flop (
     .out         (QN),
     .cell_out    (cell_out),
     .clock       (CLK),
