@@ -665,12 +665,13 @@ partition is the same in both revisions.
 
 ``make handoff HANDOFF_TOP_BUILD=build/sutlej_crg_eco
 HANDOFF_DIR=build/handoff_eco`` collects revision 2's top. Against the base
-top, the ECO may change only the signal layers M1 to M7 and the vias
-between them, which its sign-off's ``[frozen]`` table holds, and it adds,
-removes or moves no cell, so M8, M9, their vias, the cells' layers, the LEF,
-the pins and the outline are the base's. The layers that it did change are
-given in its run record (Spare cells and revision 2) once its routing is
-done.
+top, the ECO changes only M1 (the pads of the vias onto the cells' pins),
+V1, M2, V2, M3, V3 and M4: its nets route on M2 to M4, and it adds, removes,
+moves or resizes no cell. V4 and every layer above it, the power grid's M8
+and M9 among them, the cells' layers, the LEF, the pins and the outline are
+the base's; its sign-off's ``[frozen]`` table holds them so. The used spares
+and the patch's nets are given in its run record (Spare cells and revision
+2).
 
 Open items
 ----------

@@ -1,12 +1,13 @@
-Spare cells and revision 2 (release 1.3, first pass)
-====================================================
+Spare cells and revision 2 (release 1.3)
+========================================
 
 Release 1.3 puts spare cells into both levels (specification, Spare cells)
 and makes the block's first functional change, revision 2, as a metal-only
-ECO of the top on that base. This record covers the runs that built the
-base and the ECO in the build cache of one session. No clean ``make
-signoff`` of release 1.3 has run yet, so neither level is signed off as a
-release.
+ECO of the top on that base. This record covers three builds of the base
+and the ECO in session caches: the first pass (both levels), the second
+pass (the top and the ECO, commit ``51c1e59``) and the third build (the top
+and the ECO, commit ``3923d0a``). No clean ``make signoff`` of release 1.3
+has run yet, so neither level is signed off as a release.
 
 Trial placements
 ----------------
@@ -185,15 +186,224 @@ The ECO therefore routes on the base's signal layers, M2 to M7, and
 V7 and V8. In the fourth try the detailed router ran; its first iteration
 ended with 3,214 violations, and the run was still in its later iterations
 when this record was written. No ECO layout had been written, so the ECO's
-sign-off, own checks and hand-off did not run (``signoff/pending``).
+sign-off, own checks and hand-off did not run (``signoff/pending``). The second pass
+replaced this routing (below).
 
 The patched sources passed sign-off's ``design`` and ``bench`` (17 of 17
 items, every bench run) on the RTL. The testbench of revision 2 and its
 review are in the patch and in the design review (Review of revision 2).
+
+Second pass
+-----------
+
+The second pass changed the top's clock tree script and the ECO's routing,
+rebuilt the base top from its clock tree stage and then the ECO in the
+build cache, and ran the sign-off of both. The partition was not rebuilt:
+its layout and sign-off run are those of the first pass.
+
+The top's west-edge registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``u_router.gen_stream[0].pin_data[4]`` and ``[5]`` stand at the die's
+west edge, at (1.6, 5.4) um, beside the ``iqm_enq0_data`` pins. The tree
+builder clustered them with sinks near x = 190 um, and the clock net repair
+reached them from that leaf through a max_length buffer and a wire buffer,
+185 um. The top's leaf splitting (``split_spread_leaves`` in
+``flow/lib/balance_procs.tcl``) took wire buffers off a leaf, but not a
+max_length buffer ahead of them, so the two registers stayed on the chain
+and were never measured as the leaf's sinks. Two changes, each judged at
+the clock tree stage:
+
+- The repair chain is taken off a leaf link by link, wire and max_length
+  buffers alike, so that the two registers become sinks of their leaf and
+  form a group of their own at (4.9, 5.5) um.
+- A split group's new leaf is fed from the net that feeds the leaf nearest
+  to it. Fed from its own leaf's input, the west-edge leaf first hung on a
+  60 um wire from its branch buffer, whose delay hardly shrinks at FF: the
+  two registers were clocked 34 ps before the input delay's reference at
+  SS and 50 ps after it at FF, the hold buffers that FF asked for broke
+  setup at SS, and sign-off read -15.9 ps on the same endpoint. Fed beside
+  ``clkbuf_leaf_385_clk``, whose registers stand 7.5 um away, they are
+  clocked within 2 ps of that leaf's sinks.
+
+The second pass's base top then passed ``slack`` (setup +5.9 ps at SS in
+``func`` and ``mbist``, hold +2.4 ps at FF) and ``clocks`` (port skew 31.1
+ps against 55.6), with 27 items passed; ``record`` stayed open on cell area
+and setup against release 1.2's recorded figures, and ``slack`` and
+``clocks`` failed only on their ``signoff/pending`` rows, which the run
+asked to remove and which were removed. Its power was 219.05 mW.
+
+The ECO's routing
+~~~~~~~~~~~~~~~~~
+
+The first pass routed the touched nets in the base's database, where the
+detailed router refused the top's routed port nets (DRT-0415), moved
+neighbours and did not converge. The ECO stage now has three steps
+(``scripts/eco.mk``):
+
+1. ``eco/revision_2.tcl`` rewires the spares as before, destroys the wires
+   of the 55 touched nets and writes the rewired database, its DEF and the
+   list of touched nets.
+2. ``eco/route_patch.sh`` routes them in rounds. Each round reads the DEF
+   in a scratch session with every other net held as special wiring
+   (``eco/def_hold.py``: each regular wire becomes a special path of the
+   same width and extensions, each via and patch a special shape), which
+   the router keeps as it is, and routes the touched nets alone
+   (``eco/route.tcl``: global route, then detailed route of at most 30
+   iterations, which fails on any violation left). ``eco/apply_wires.py``
+   writes their wires into the rewired database, and ``eco/check.tcl``
+   runs the detailed router's rule check over the touched nets' area there.
+3. ``eco/finish.tcl`` writes the final database, DEF, netlist and SPEF,
+   and times the paths through the used spares in every mode.
+
+The rule check is needed because the router does not apply the corner
+spacing rule of M2 and M3 (0.02 um between convex corners, against 0.018
+um of plain spacing) against special wiring. The first routing held this
+way passed the router clean and left seven corner spacing misses against
+held nets in sign-off's routing check::
+
+  fail rules/Corner_Spacing/M3: 5 in .../routing/violations.txt: _00268_ and _17952_ at 233.919 41.987 um, ...
+
+Each marker of the check between a touched net and another net goes to
+the next round. At first it became an obstruction over the marker's box
+(the gap between the two corners): grown by 5 nm, such obstructions left a
+short that the router could not mend, and even ungrown they squeezed a
+touched net off its pin access (a short against another held net after 30
+iterations). Now ``def_hold.py`` gives the held net a guard instead, a
+square of 2 nm at its own corner reaching into the gap, so that the
+router's plain spacing from the guard keeps the touched corner 20.8 nm
+from the real one. The guard exists only in the scratch session; a marker
+that meets no corner of a held net still becomes an obstruction. The check
+also reports markers that name one net, or two held nets: a check of the
+base's own final database shows 80 such markers over the same area, and
+sign-off's routing check passes the base, so the loop counts only markers
+between a touched net and another net.
+
+On M2 and M3 alone (the fewest layers that give both directions) the
+second pass's base left a short between a patch net and a held net at the
+spare flop after 30 iterations, so the ECO routes on M2 to M4. Its
+``[frozen]`` table keeps every layer from V4 up. The tool's ``layers`` are
+the layers that stay as the start has them (``signoff help logic``: "What
+[frozen] names is unchanged"), so the table lists V4 to M9; the issue
+asked for the layers that the ECO may change there, and those, M1 (the
+pads of the vias on the cells' pins), V1, M2, V2, M3, V3 and M4, are
+named in its reason and in the integration notes.
+
+The second pass's ECO took four rounds (6, 1, 2 and 0 markers on touched
+nets). Its sign-off run passed 28 items, ``frozen`` among them (16 of 16:
+no cell added, removed, moved or resized, V4 to M9 unchanged, 55 nets
+rerouted), ``equiv``, ``rtl``, ``slack`` (setup +6.0 ps, hold +2.4 ps),
+``clocks``, ``bench``, ``coverage`` and ``mutants``. It failed ``routing``
+and ``drc`` on one marker::
+
+  fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: net3844 and u_reg_ctrl.part_index[0] at 242.343 40.056 um
+  fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (242.34, 40.06) in sutlej_crg
+
+The stage's own check had seen that marker, but matched its net names as
+the report prints them against the database's, which escape the brackets,
+so it did not count it. It now matches both without the escapes, and run
+on that database it counts the marker; the guard lookup does the same.
+
+Own checks on the second pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every own check and bad case ran on the second pass's base (in four lanes
+at 2 threads, about an hour), and the structure lane's and the clamp
+check's on its ECO. Three failed, each for a cause that the spares brought
+and that is fixed:
+
+- ``check-utilization-bad``: its bad cases destroy or swap every other
+  cell, and the database refused a spare's dont_touch (ODB-0362,
+  ODB-0368), so the check failed, but not on utilization. The cases now
+  lift a cell's dont_touch first, and both fail on their figure.
+- ``check-clamps``: "36 flops of the top are still unknown with the pair
+  on" were the top's spare flops with the asynchronous set and reset,
+  whose clock is tied. The census now leaves out an unused spare flop (the
+  spare rule's name and master, and D on its cluster's tie net), and counts
+  a spare that an ECO uses; a new bad case (``clamp_bad_unknown_flop``)
+  keeps a flop that is no spare unknown, and the census counts it. The
+  netlist edit that this case uses, ``hold``, failed on an escaped net name
+  (a backslash in a replacement string), which is fixed. On the ECO of the
+  second pass, ``eco-check-clamps`` then passed.
+- ``check-flat-timing``: check_setup counted the 36 unclocked spare flops,
+  which are now left out by the spare rule (a new bad case,
+  ``flat_bad_unclocked_flop``, takes the clock off a flop that is no spare
+  and fails), and hold missed by 0.5 ps at FF on one path from ``u_part3``
+  into the top's edge registers::
+
+    u_part3  outbound  hold  -0.5  203.6  290.8  u_part3/u_coalescer.inc_data[9]$_DFFE_PP_/QN -> gen_edge[3].u_edge.u_inc_edge.out_data[9]$_DFFE_PP_/D
+
+  The top's own run on the partition's FF view read that path at +7.3 ps,
+  so the view is 7.8 ps optimistic there, more than the margin of the
+  top's last hold swaps (2 ps). The setup slack of the same endpoint is
+  0.8 ps through the AO21 ahead of it, so the ECO stage could swap nothing.
+
+Third build
+-----------
+
+The top's hold repair now derates the partitions' early cell delays to
+0.90, in place of the constraints' 0.95, while each ``repair_timing
+-hold`` runs (``flow/sutlej_crg/repair.tcl``); no report, ECO stage or
+sign-off reads that derate. The top was rebuilt from its clock tree stage
+in a worktree of commit ``3923d0a`` whose build folder took the first
+pass's partition and the second pass's top up to placement (content
+stamps unchanged), at 6 threads, and the ECO after it. The make in the
+worktree regenerated the partition's views and GDS by date from the same
+database. The global route's hold repair inserted 761 buffers, 9 more than
+in the second pass, and the flow's final report read setup +20.3 ps and
+hold +2.2 ps.
+
+Sign-off of the third build's base top ran on the layout items
+(``--only`` equiv, rtl, crossings, placement, macros, grid, routing, power,
+ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels, goals and record; the RTL and synthesis
+items are those of the second pass, whose netlists it shares). Every
+layout item passed: ``slack`` with setup +11.5 ps at SS in ``func`` and
+``mbist``, +53.0 ps in ``pair_off``, +859.4 ps in ``shift`` and hold +2.2
+ps at FF; ``clocks`` with port skew 31.3 ps and sign-off's skew 85.4 ps;
+``routing`` and ``drc`` with no marker. ``levels`` failed, since the make
+in the worktree had rewritten the partition's GDS by date, so that no
+partition run had judged that file, and ``goals`` erred on the bench's
+figures, which a run without the bench does not measure; ``power`` and
+``ir`` passed, but without the bench's activity their figures (30.97 mW,
+no drop on VDD_SW) are not the workload's and are not used. 31,329 cells,
+4,578.0 um2.
+
+``make check-flat-timing`` passed in every mode (setup +6.0 ps, hold +2.2
+ps, +9.8 ps across a partition edge), and its bad cases failed it as they
+should, the new ``flat_bad_unclocked_flop`` among them. ``check-clocks``
+passed (insertion 442.9 ps and skew across the block 93.4 ps at SS, limit
+100 ps), ``check-clamps`` passed with 72 unused spare flops of the top and
+20 of the partition left out of its census.
+
+The ECO took three rounds (9, 1 and 0 markers on touched nets) and used
+the same 26 gates and flop as before, from clusters 7, 8, 25 and 26. The
+flow's report of the paths through the used spares at SS and FF, in every
+mode: setup +131.9 ps (``func`` and ``mbist``) and +4,020.9 ps
+(``shift``), hold +24.1 ps.
+
+The ECO's sign-off run judged the same layout items and ``frozen`` and
+``lock``: 21 passed, ``frozen`` with 16 of 16 items (no cell added,
+removed, moved or resized, 55 nets rerouted, every layer from V4 up as the
+base has it), ``equiv``, ``rtl``, ``routing`` and ``drc`` with no marker,
+and ``slack`` with setup +10.9 ps at SS in ``func`` and ``mbist``, +53.0
+ps in ``pair_off``, +859.4 ps in ``shift`` and hold +2.2 ps at FF
+(``mbist`` +2.3 ps); ``levels`` and ``goals`` failed as the base's did.
+On the ECO top, ``eco-check-flat-timing`` passed (setup +5.7 ps, hold +2.2
+ps) with its bad cases, and ``eco-check-clocks`` passed (skew across the
+block 93.4 ps at SS). ``make handoff HANDOFF_TOP_BUILD=build/sutlej_crg_eco
+HANDOFF_DIR=build/handoff_eco`` ran on the second pass's ECO and wrote
+both levels' hand-off.
+
+The picture ``runs/img/sutlej_crg_eco_patch.png`` (``make eco-image``)
+shows the patch of the third build: the touched nets' wires by layer over
+the cells around them, the used spares filled.
 
 Not run
 -------
 
 - No clean ``make signoff`` of release 1.3 ran, and no ``signoff run
   --release``.
-- The own checks other than the three above, on either top.
+- On the third build: the sign-off items that judge the RTL and the
+  synthesized netlists (those of the second pass passed), and the own
+  checks other than those named above.

@@ -50,6 +50,8 @@ crg_part, commit 06cce66               Release 2   6_final   +8.1       0       
 sutlej_crg, commit 06cce66             Release 2   6_final   +29.5      0          +2.1      0         0      4,417           29,978
 crg_part, spares, commit 1d142de       Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
 sutlej_crg, spares, commit 0c62b44     Spares      6_final   -24.9      -24.9      +2.2      0         0      4,599           31,482
+sutlej_crg, spares, commit 51c1e59     Spares      6_final   +5.9       0          +2.4      0         0      4,577           31,320
+sutlej_crg_eco, commit 51c1e59         Spares      6_final   +6.0       0          +2.4      0         1      4,577           31,320
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 7.3% of its instances in SLVT and the last
@@ -61,7 +63,9 @@ Partition clock tree and routing (Route), Top clock tree and routing
 (Top route), Closure of both levels (Closure), RTL register names through
 synthesis (Names), Clean sign-off run and release 1.1 (Release), Hold
 recovery and the partition's leaf rule (Hold), Clean sign-off run and
-release 1.2 (Release 2) and Spare cells and revision 2 (Spares). The top of hold recovery trial 2 is given at global
+release 1.2 (Release 2) and Spare cells and revision 2 (Spares); the
+ECO rows' DRC column counts sign-off's routing markers, since the ECO's
+router runs in a scratch session. The top of hold recovery trial 2 is given at global
 route; its routed layout is the same as release 1.2's, built by the same
 scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the

@@ -104,3 +104,13 @@ eco-tree: $(ECO_SOURCE)/.patched
 	  [ -e $(ECO_TREE)/build/sutlej_crg/$$(basename $$file) ] || ln -s $(CURDIR)/$$file $(ECO_TREE)/build/sutlej_crg/; \
 	done
 	@echo "Linked the ECO top into $(ECO_TREE)"
+
+# Picture of the patch: the touched nets' wires over the cells around them,
+# the used spares filled (runs/img/sutlej_crg_eco_patch.png)
+ECO_IMAGE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_DFF*.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_*.lef) \
+  build/abstract/crg_part.lef
+.PHONY: eco-image
+eco-image: $(ECO_DIR)/6_final.def eco/patch_image.py
+	$(PYTHON_EXE) eco/patch_image.py $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_touched.txt $(ECO_DIR)/eco_spares.txt \
+	  runs/img/sutlej_crg_eco_patch.png $(ECO_IMAGE_LEFS)

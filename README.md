@@ -14,23 +14,44 @@ Release 1.3 is in progress. It adds spare cells to both levels
 (specification, Spare cells) and makes the block's first functional change,
 revision 2 (ID 0x5C460002 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as
 a metal-only ECO of the top on that base: the patch of the sources is
-`eco/revision_2.patch`, the ECO stage `eco/revision_2.tcl` (`make eco-top`)
-and its sign-off configuration `signoff/sutlej_crg_eco.toml`. In the first
-pass (run record Spare cells and revision 2), built in a session's cache and
-not by a clean `make signoff`:
+`eco/revision_2.patch`, the ECO stage `eco/revision_2.tcl` with its routing
+rounds `eco/route_patch.sh` (`make eco-top`) and its sign-off configuration
+`signoff/sutlej_crg_eco.toml`. Three builds ran in session caches, none of
+them a clean `make signoff` (run record Spare cells and revision 2):
 
-- The base partition, with 20 spare clusters, prints SIGNOFF PASS (29
-  passed, `record` 25 of 25 within 2% of release 1.2).
-- The base top, with 36 clusters, fails `slack` (one input path, -24.9 ps
-  at SS), `clocks` (port skew 67.4 ps against 55.6 ps on the same
-  registers) and `record` (cell area and setup), and is listed in
-  `signoff/pending`.
+- The base partition (first pass, 20 spare clusters) prints SIGNOFF PASS
+  (29 passed, `record` 25 of 25 within 2% of release 1.2).
+- The base top of the second pass, whose clock tree gives the two
+  west-edge input registers a leaf of their own, passes `slack` (+5.9 ps)
+  and `clocks` (port skew 31.1 ps); of its sign-off run only `record`
+  (cell area and setup against release 1.2's figures) and two pending rows
+  that the run asked to remove were open. Flat timing found one hold path
+  from `u_part3` at -0.5 ps at FF, so the third build repairs hold with the
+  partitions' early delays derated. Its sign-off run on the layout items
+  (`--only`, the RTL items being those of the second pass) passed `slack`
+  (setup +11.5 ps, hold +2.2 ps), `clocks`, `routing`, `drc`, `lvs` and
+  the rest; `levels` failed because the make in its worktree had rewritten
+  the partition's GDS by date, and `goals` because the bench did not run.
+  `make check-flat-timing` passes there (setup +6.0 ps, hold +2.2 ps, at an
+  edge +9.8 ps), as do `check-clocks`, `check-clamps`, `check-ir` and the
+  bad cases of flat timing and clocks; of `check-clamps-bad`, the bypass
+  case failed the check as it should, and the new case had logged its
+  expected failure ("31 flops of the top are still unknown") and was still
+  simulating at landing, as was `check-ir-bad`.
+- The ECO of the second pass (26 spare gates and one spare flop, 55 nets
+  routed on M2 to M4 in rounds that hold every other net fixed) passed
+  `frozen` (no cell added, removed, moved or resized; V4 to M9 unchanged),
+  `equiv`, `rtl`, `slack` and 25 more items, and failed `routing` and `drc`
+  on one corner spacing miss that the stage's own rule check had not
+  counted (a bracketed net name); with that fixed, the ECO of the third
+  build routed clean in three rounds, and its sign-off run on the layout
+  items passed 21, `frozen` (16 of 16: no cell added, removed, moved or
+  resized, 55 nets rerouted, V4 to M9 unchanged), `equiv`, `rtl`,
+  `routing`, `drc` and `slack` (setup +10.9 ps, hold +2.2 ps) among them,
+  with the same `levels` and `goals` failures as its base; flat timing
+  (setup +5.7 ps, hold +2.2 ps) and `check-clocks` pass on it.
 - `make check-spares` passes at both levels (worst distance to a full
   cluster 20.74 um in the partition and 20.60 um in the top).
-- The ECO stage maps revision 2 to 26 spare gates and one spare flop, and
-  sign-off's `equiv` and `frozen` pass on its database before routing, but
-  its routing is not finished, so no ECO layout exists yet and
-  `sutlej_crg_eco` stands in `signoff/pending`.
 - The patched sources pass sign-off's `design` and `bench` on the RTL.
 
 Release 1.3 is therefore not signed off, and release 1.2 is the block's
@@ -63,30 +84,34 @@ now names every flop after its RTL element and bit.
 The RTL is frozen at commit `4a794b8`, with one change after it: a skid
 buffer on each west grant port (specification, RTL freeze).
 
-## Release 1.3, first pass, against release 1.2
+## Release 1.3 builds against release 1.2
 
-Figures of the first pass come from the sign-off runs on the base layouts
-built in the session's cache (run record Spare cells and revision 2), and
-release 1.2's from its clean run. The ECO top has no layout yet, so it has
-no column.
+Figures of release 1.3 come from the sign-off runs and own checks of the
+builds named in the header, in session caches (run record Spare cells and
+revision 2), and release 1.2's from its clean run. The third build's runs
+judged the layout items only (`--only`), so its power, whose activity comes
+from the bench, is not given; the second pass's is.
 
-| Figure | `crg_part` 1.2 | `crg_part` 1.3 base | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base |
-|---|---|---|---|---|
-| Sign-off | PASS | PASS (29 passed) | PASS | FAIL on `slack`, `clocks`, `record` |
-| Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 |
-| Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um |
-| Standard cells, final netlist | 45,540 | 46,000 | 29,978 | 31,482 |
-| Cell area | 6,393.5 um2 | 6,444.5 um2 | 4,416.6 um2 | 4,598.9 um2 |
-| `power_mw` at the workload | 46.98 | 47.02 | 218.87 | 219.12 |
-| Utilization | 55.0% | 55.3% | 71.0% | 71.2% |
-| Setup slack, `func` and `mbist` | +8.1 ps | +6.0 ps | +29.5 ps | -24.9 ps |
-| Setup slack, `pair_off` | | | +59.9 ps | -24.9 ps |
-| Setup slack, `shift` | +1,995.7 ps | +2,004.2 ps | +855.1 ps | +860.9 ps |
-| Hold slack, every mode | +6.7 ps | +4.7 ps | +2.1 ps | +2.2 ps |
-| Clock skew, sign-off's figure | 21.1 ps | 24.2 ps | 49.8 ps | 90.7 ps |
-| Port skew at SS (limit 55.6 ps) | | 9.3 ps | 25.1 ps | 67.4 ps |
-| Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% |
-| Own checks | every one passed | `check-spares`, `check-register-names`, `check-upf` passed; others not run | every one passed | the same |
+| Figure | `crg_part` 1.2 | `crg_part` 1.3 base (first pass) | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base (second pass) | `sutlej_crg` 1.3 base (third build) | ECO top (second pass) | ECO top (third build) |
+|---|---|---|---|---|---|---|---|
+| Sign-off | PASS | PASS (29 passed) | PASS | 27 passed; `record` open | layout items pass; `levels` (partition GDS rewritten) and `goals` (no bench) fail | 28 passed; `routing`, `drc` (one corner spacing miss) fail | 21 passed, `frozen`, `equiv`, `rtl`, `routing`, `drc` among them; `levels` and `goals` fail as the base's |
+| Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 | the same | 26 gates and 1 flop used | the same |
+| Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um | | | |
+| Standard cells, final netlist | 45,540 | 46,000 | 29,978 | 31,320 | 31,329 | 31,320 | 31,329 |
+| Cell area | 6,393.5 um2 | 6,444.5 um2 | 4,416.6 um2 | 4,577.1 um2 | 4,578.0 um2 | 4,577.1 um2 | 4,578.0 um2 |
+| `power_mw` at the workload | 46.98 | 47.02 | 218.87 | 219.05 | not judged | 219.05 | not judged |
+| Utilization | 55.0% | 55.3% | 71.0% | 71.1% | 71.1% | 71.1% | 71.1% |
+| Setup slack, `func` and `mbist` | +8.1 ps | +6.0 ps | +29.5 ps | +5.9 ps | +11.5 ps | +6.0 ps | +10.9 ps |
+| Setup slack, `pair_off` | | | +59.9 ps | +54.3 ps | +53.0 ps | +54.3 ps | +53.0 ps |
+| Setup slack, `shift` | +1,995.7 ps | +2,004.2 ps | +855.1 ps | +859.0 ps | +859.4 ps | +859.0 ps | +859.4 ps |
+| Hold slack, every mode | +6.7 ps | +4.7 ps | +2.1 ps | +2.4 ps | +2.2 ps | +2.4 ps | +2.2 ps |
+| Flat timing, setup and hold (`make check-flat-timing`) | | | +8.2, +2.1 ps | +0.7, -0.5 ps (fails) | +6.0, +2.2 ps | | +5.7, +2.2 ps |
+| Clock skew, sign-off's figure | 21.1 ps | 24.2 ps | 49.8 ps | 84.8 ps | 85.4 ps | 84.8 ps | 85.4 ps |
+| Skew across the block at SS (`make check-clocks`, limit 100 ps) | | | 72.1 ps | 92.8 ps | 93.4 ps | | 93.4 ps |
+| Port skew at SS (limit 55.6 ps) | | 9.3 ps | 25.1 ps | 31.1 ps | 31.3 ps | 31.2 ps | 31.4 ps |
+| Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% | not judged | 0.850% | not judged |
+| `frozen`: cells added, removed, moved, resized; nets rerouted | | | | | | 0, 0, 0, 0; 55 | 0, 0, 0, 0; 55 |
+| Own checks | every one passed | `check-spares`, `check-register-names`, `check-upf` passed | every one passed | every one ran; `check-utilization-bad`, `check-clamps` and `check-flat-timing` failed on the spares (fixed) and flat hold | `check-flat-timing`, `check-clocks` with bad cases, `check-clamps` and `check-ir` passed; `check-clamps-bad` and `check-ir-bad` still running at landing; the others not run | the structure lane and `eco-check-clamps` passed; `eco-check-clamps-bad` still running at landing | `eco-check-flat-timing` with bad cases and `eco-check-clocks` passed; the others not run |
 
 ## Targets and results of release 1.2
 
@@ -124,30 +149,41 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 
 Open for release 1.3 (run record Spare cells and revision 2):
 
-- The base top misses setup by 24.9 ps at SS on one input path,
-  `iqm_enq0_data[5]` to `u_router.gen_stream[0].pin_data[5]`, whose data
-  passes five hold buffers (about 430 ps), and port skew by 11.8 ps, since
-  two of these input registers are clocked 67 ps after the mean through a
-  leaf buffer and two wire buffers. The top's ECO stage can only resize
-  those hold buffers, which it refuses, so it now leaves them alone.
-- The ECO of revision 2 has no routed layout yet. The detailed router
-  refuses a routed port net of the top (DRT-0415, on `5_2_route.odb` too),
-  so the stage lends the kept port nets' wires to nets of their own while it
-  routes, and it routes on M2 to M7, since the incremental global route
-  planned a patch net on M6. The first such run was still routing (3,214
-  violations after its first iteration) when the session's work landed, so
-  the ECO's sign-off, own checks and hand-off have not run.
+- No clean `make signoff` of release 1.3 and no `signoff run --release`
+  has run. The three builds ran in session caches: the partition of the
+  first pass, and the top and the ECO of the second pass (commit `51c1e59`)
+  and of the third (commit `3923d0a`, in a worktree from the top's clock
+  tree stage on). `sutlej_crg:record` and `sutlej_crg_eco:record` stand in
+  `signoff/pending` until the clean run records the figures.
+- The third build's sign-off runs judged the layout items only, and its
+  own checks were `check-flat-timing`, `check-clocks`, `check-clamps` and
+  `check-ir` with their bad cases on the base (`check-clamps-bad` and
+  `check-ir-bad` had not finished at landing), and `eco-check-flat-timing`
+  (with bad cases) and `eco-check-clocks` on the ECO; its `levels` item
+  failed because its worktree's make had rewritten the partition's GDS. The
+  other own checks ran on the second pass only.
 - The partition's `power_mw` is 47.02 against release 1.2's 46.98. The
   rise is the clock power of the 20 spare flops on the `clk` tree (clock
   +0.023 mW, sequential +0.021 mW), not the spares' leakage, so the target
   of no rise beyond that leakage is missed by the choice of clocked spare
-  flops.
-- No clean `make signoff` of release 1.3 and no `signoff run --release` has
-  run. Of the own checks, `check-spares`, `check-register-names` and
-  `check-upf` ran on the base layouts and passed.
-- The partition's clock tree stage of the first pass was kept when the scan
-  order's walk grew from 4 to 32 buffers (its links use at most 4); a clean
-  run builds it from the committed scripts.
+  flops. The top's (219.05 mW in the second pass against 218.87) is missed
+  in the same way.
+- The ECO routes on M2 to M4, one layer more than the fewest that give both
+  directions, since on M2 and M3 the router left a short at the spare flop
+  after 30 iterations. Its corner spacing rounds (the router does not apply
+  the rule against the special wiring that holds the other nets) took four
+  rounds in the second pass; `eco/route_patch.sh` stops with an error after
+  six.
+- The tool's `[frozen]` `layers` key names the layers that stay unchanged,
+  so the ECO's table lists V4 to M9, where the issue asked for the layers
+  that the ECO may change; those, M1 to M4 with V1 to V3, are named in its
+  reason, the integration notes and the run record.
+- The top's skew across the block at SS is 92.8 ps by `make check-clocks`
+  in the second pass (limit 100 ps; release 1.2 72.1 ps).
+- The partition's first-pass clock tree stage was kept when the scan
+  order's walk grew from 4 to 32 buffers (its links use at most 4), and
+  the third build regenerated the partition's GDS by date from its
+  unchanged database; a clean run builds both from the committed scripts.
 
 
 Closed for release 1.2 (run records Hold buffers of release 1.1, Hold
