@@ -42,9 +42,11 @@ REGISTER_NAMES_DIR = $(CHECK_DIR)/register_names
 REGISTER_NAMES_BLOCKS := crg_part sutlej_crg
 REGISTER_NAMES_STAGES ?= 1_synth 6_final
 REGISTER_NAMES_BAD_CASES := $(wildcard tests/cases/register_names_bad_*.sed)
-register_list = REGISTERS_BLOCK=$(1) REGISTERS_OUT=$(REGISTER_NAMES_DIR)/$(1).rtl.txt \
-  yosys -q -l $(REGISTER_NAMES_DIR)/$(1).log -c scripts/report/rtl_registers.tcl > /dev/null || \
-  { echo "register_names: FAIL, the RTL of $(1) was not read, see $(REGISTER_NAMES_DIR)/$(1).log"; exit 1; }
+# $(1) block, $(2) folder of the list and its log: the check and its bad
+# cases may run side by side, so each writes a folder of its own
+register_list = REGISTERS_BLOCK=$(1) REGISTERS_OUT=$(2)/$(1).rtl.txt \
+  yosys -q -l $(2)/$(1).log -c scripts/report/rtl_registers.tcl > /dev/null || \
+  { echo "register_names: FAIL, the RTL of $(1) was not read, see $(2)/$(1).log"; exit 1; }
 
 .PHONY: check-register-names check-register-names-bad
 
@@ -52,7 +54,7 @@ check-register-names:
 	@mkdir -p $(REGISTER_NAMES_DIR)
 	@status=0; \
 	for block in $(REGISTER_NAMES_BLOCKS); do \
-	  ( $(call register_list,$$block) ) || { status=1; continue; }; \
+	  ( $(call register_list,$$block,$(REGISTER_NAMES_DIR)) ) || { status=1; continue; }; \
 	  for stage in $(REGISTER_NAMES_STAGES); do \
 	    python3 scripts/report/register_names.py --rtl $(REGISTER_NAMES_DIR)/$$block.rtl.txt \
 	      --netlist build/$$block/$$stage.v --list 10 || status=1; \
@@ -64,7 +66,7 @@ check-register-names:
 check-register-names-bad:
 	@test -n "$(REGISTER_NAMES_BAD_CASES)" || { echo "No register_names_bad_*.sed case in tests/cases"; exit 1; }
 	@mkdir -p $(REGISTER_NAMES_DIR)/bad
-	@$(call register_list,crg_part)
+	@$(call register_list,crg_part,$(REGISTER_NAMES_DIR)/bad)
 	@missed=""; \
 	for case in $(REGISTER_NAMES_BAD_CASES); do \
 	  out=$(REGISTER_NAMES_DIR)/bad/$$(basename $$case .sed).v; \
@@ -74,7 +76,7 @@ check-register-names-bad:
 	  if cmp -s build/crg_part/1_synth.v $$out; then \
 	    echo "$$case: changed nothing"; missed="$$missed $$case"; continue; \
 	  fi; \
-	  if result=$$(python3 scripts/report/register_names.py --rtl $(REGISTER_NAMES_DIR)/crg_part.rtl.txt \
+	  if result=$$(python3 scripts/report/register_names.py --rtl $(REGISTER_NAMES_DIR)/bad/crg_part.rtl.txt \
 	      --netlist $$out --list 3 2>&1); then \
 	    echo "$$result"; echo "$$case: the check passed a renamed netlist"; missed="$$missed $$case"; \
 	  elif echo "$$result" | grep -E "$$expect"; then :; \
