@@ -10,18 +10,18 @@ crg_part,bench_one_queue_gnt_per_kcycle,2000
 crg_part,bench_same_bank_enq_per_kcycle,811.2
 crg_part,bench_window_end_ns,10933.4
 crg_part,bench_window_start_ns,2044.2
-crg_part,cell_area_um2,6393.46
+crg_part,cell_area_um2,6444.49
 crg_part,core_area_um2,13808.7
 crg_part,die_area_um2,14321.2
 crg_part,excepted_endpoints,0
 crg_part,exceptions,8
-crg_part,hold_slack_ns,0.006651
+crg_part,hold_slack_ns,0.004745
 crg_part,period_ns,1.111
-crg_part,power_mw,46.9798
-crg_part,setup_slack_ns,0.008132
+crg_part,power_mw,47.0213
+crg_part,setup_slack_ns,0.005951
 crg_part,synth_cells,45118
-crg_part,timed_endpoints,38345
-crg_part,wire_length_um,343905
+crg_part,timed_endpoints,38405
+crg_part,wire_length_um,345122
 sutlej_crg,bench_cell_per_kcycle,250
 sutlej_crg,bench_cycles,13255
 sutlej_crg,bench_enq_per_kcycle,2000
@@ -33,16 +33,16 @@ sutlej_crg,bench_one_queue_gnt_per_kcycle,2000
 sutlej_crg,bench_same_bank_enq_per_kcycle,811.2
 sutlej_crg,bench_window_end_ns,10933.4
 sutlej_crg,bench_window_start_ns,2044.2
-sutlej_crg,cell_area_um2,4416.59
+sutlej_crg,cell_area_um2,4577.97
 sutlej_crg,core_area_um2,91461.3
 sutlej_crg,die_area_um2,95070.2
 sutlej_crg,excepted_endpoints,1544
 sutlej_crg,exceptions,24
-sutlej_crg,hold_slack_ns,0.002092
+sutlej_crg,hold_slack_ns,0.00218
 sutlej_crg,max_delays_ns,1.111
 sutlej_crg,period_ns,1.111
-sutlej_crg,power_mw,218.875
-sutlej_crg,setup_slack_ns,0.029494
+sutlej_crg,power_mw,219.053
+sutlej_crg,setup_slack_ns,0.011532
 sutlej_crg,synth_cells,26968
-sutlej_crg,timed_endpoints,49921
-sutlej_crg,wire_length_um,378325
+sutlej_crg,timed_endpoints,50065
+sutlej_crg,wire_length_um,381994
