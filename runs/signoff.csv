@@ -46,3 +46,27 @@ sutlej_crg,setup_slack_ns,0.011532
 sutlej_crg,synth_cells,26968
 sutlej_crg,timed_endpoints,50065
 sutlej_crg,wire_length_um,381994
+sutlej_crg_eco,bench_cell_per_kcycle,250
+sutlej_crg_eco,bench_cycles,13255
+sutlej_crg_eco,bench_enq_per_kcycle,2000
+sutlej_crg_eco,bench_gnt_latency_cycles,4
+sutlej_crg_eco,bench_gnt_per_kcycle,2000
+sutlej_crg_eco,bench_one_bank_gnt_per_kcycle,1073.3
+sutlej_crg_eco,bench_one_class_enq_per_kcycle,2000
+sutlej_crg_eco,bench_one_queue_gnt_per_kcycle,2000
+sutlej_crg_eco,bench_same_bank_enq_per_kcycle,811.2
+sutlej_crg_eco,bench_window_end_ns,10933.4
+sutlej_crg_eco,bench_window_start_ns,2044.2
+sutlej_crg_eco,cell_area_um2,4577.97
+sutlej_crg_eco,core_area_um2,91461.3
+sutlej_crg_eco,die_area_um2,95070.2
+sutlej_crg_eco,excepted_endpoints,1544
+sutlej_crg_eco,exceptions,24
+sutlej_crg_eco,hold_slack_ns,0.002187
+sutlej_crg_eco,max_delays_ns,1.111
+sutlej_crg_eco,period_ns,1.111
+sutlej_crg_eco,power_mw,219.054
+sutlej_crg_eco,setup_slack_ns,0.010864
+sutlej_crg_eco,synth_cells,26847
+sutlej_crg_eco,timed_endpoints,50069
+sutlej_crg_eco,wire_length_um,383160
