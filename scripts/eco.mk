@@ -16,7 +16,7 @@ ECO_KIT_LIBS = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMP
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_SS_nldm_*.lib.gz \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_*.lib.gz)
 
-.PHONY: eco-source synth-eco eco-top gds-eco
+.PHONY: eco-source synth-eco eco-top gds-eco eco-patch-modes
 
 eco-source: $(ECO_SOURCE)/.patched
 synth-eco: $(ECO_DIR)/1_synth.v
@@ -114,3 +114,10 @@ ECO_IMAGE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x
 eco-image: $(ECO_DIR)/6_final.def eco/patch_image.py
 	$(PYTHON_EXE) eco/patch_image.py $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_touched.txt $(ECO_DIR)/eco_spares.txt \
 	  runs/img/sutlej_crg_eco_patch.png $(ECO_IMAGE_LEFS)
+
+# Slack of the patched paths in each of the top's four modes, read from the
+# ECO top's final layout as it stands (pair_off is not among the modes that
+# eco/finish.tcl times)
+eco-patch-modes:
+	@test -f $(ECO_DIR)/6_final.odb -a -f $(ECO_DIR)/6_final.spef || { echo "eco-patch-modes: no ECO layout in $(ECO_DIR)"; exit 1; }
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_DIR)/logs/patch_modes.log eco/patch_modes.tcl
