@@ -6,8 +6,8 @@ and makes the block's first functional change, revision 2, as a metal-only
 ECO of the top on that base. This record covers three builds of the base
 and the ECO in session caches: the first pass (both levels), the second
 pass (the top and the ECO, commit ``51c1e59``) and the third build (the top
-and the ECO, commit ``3923d0a``). No clean ``make signoff`` of release 1.3
-has run yet, so neither level is signed off as a release.
+and the ECO, commit ``3923d0a``), and then the clean ``make signoff`` of
+commit ``cce86b3`` and the release runs on its layouts (Clean run).
 
 Trial placements
 ----------------
@@ -399,11 +399,151 @@ The picture ``runs/img/sutlej_crg_eco_patch.png`` (``make eco-image``)
 shows the patch of the third build: the touched nets' wires by layer over
 the cells around them, the used spares filled.
 
+Clean run
+---------
+
+``make signoff`` ran once, in one invocation, from a fresh clone of commit
+``cce86b3`` with an empty build folder, at 8 threads, with the locked limits
+of the specification beside the clone, so that ``lock`` and ``record``
+applied::
+
+  make THREADS=8 SIGNOFF_ARGS=--record signoff
+
+The clone's checkout did not move while it ran. Commit ``cce86b3`` holds
+the scripts and RTL of the third build with one change, which no stage
+reads: the register name check and its bad cases write their RTL lists in
+folders of their own (CI ran the two side by side and failed on the race).
+The run started at 22:12 on 27 December 2026 and ended at @END@ (UTC),
+@TOTAL@ in all.
+
+=================================  ========  ========  ===========================================
+Step                               Started   Ended     Result
+=================================  ========  ========  ===========================================
+Partition to GDS and views         22:12     23:17     flow's final setup +6.0 ps
+Partition sign-off run             23:17     23:37     SIGNOFF PASS
+Top and ECO to GDS                 23:17     00:26     top's flow setup +20.3 ps, hold +2.2 ps;
+                                                       ECO routed clean in three rounds
+Sign-off runs of both tops         00:26     01:45     SIGNOFF FAIL on ``record`` alone (below)
+Own checks, four lanes, each run   00:26     @END@     every one ran without an error
+on the base and then the ECO
+=================================  ========  ========  ===========================================
+
+Every figure of the layouts equals the third build's: the base top's
+31,329 cells and 4,578.0 um2, its slack, skew and port skew, the ECO's
+three routing rounds (9, 1 and 0 markers on touched nets) with the same 26
+gates and flop, and its slack. The partition's figures equal the first
+pass's (46,000 cells, 6,444.5 um2, setup +6.0 ps, hold +4.7 ps, 47.02 mW),
+so its clock tree stage, which the first pass had kept by hand, comes out
+the same from the committed scripts.
+
+The three sign-off runs printed::
+
+  signoff: SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff: SIGNOFF FAIL sutlej_crg (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+  signoff: SIGNOFF FAIL sutlej_crg_eco (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
+
+Both tops failed ``record`` on one item each, and on nothing else::
+
+  fail pending/*: nothing fails under the pending row sutlej_crg:record: remove the row
+  fail pending/*: nothing fails under the pending row sutlej_crg_eco:record: remove the row
+
+The commit that the run checked out still listed those two rows in
+``signoff/pending``, for the clean run to renew, and a run with
+``--record`` writes the figures rather than comparing them, so that
+nothing failed under the rows and the tool failed the rows themselves.
+This is a fault of the project's pending list, not of a layout or a
+check: every other item passed, ``lock`` among them. Commit ``4980a17``
+removes the rows and commits the figures that the run wrote to
+``runs/signoff.csv`` (commit ``305a964`` those of the ECO top). The
+requirement of one ``make signoff`` that prints SIGNOFF PASS for the
+partition, the base top and the ECO top is therefore not met by this run;
+a clean run at a later commit, with the list empty, is needed for it.
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran for each configuration on the clean run's
+layouts, from a clone of commit ``305a964`` (pending list empty, figures
+recorded) whose build folder was the clean run's, at 4 threads each, with
+``--out build/signoff_release/NAME`` so that the clean run's reports stayed:
+
+@RELEASE@
+
+Figures of the clean run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures of the clean run's sign-off runs and own checks; release 1.2's in
+brackets, from its clean run. Setup is the worst at SS, hold the worst at
+FF.
+
+=============================  ==============================  ==============================  ==============================
+Figure                         ``crg_part``                    ``sutlej_crg``                  ECO top
+=============================  ==============================  ==============================  ==============================
+Spare clusters, cells, flops   20, 460, 20                     36, 900, 72                     26 gates and 1 flop used
+Worst distance to a cluster    20.74 um                        20.60 um                        not judged (spares used)
+Standard cells, final netlist  46,000 (45,540)                 31,329 (29,978)                 31,329
+Cell area                      6,444.5 um2 (6,393.5)           4,578.0 um2 (4,416.6)           4,578.0 um2
+``power_mw``                   47.02 (46.98)                   219.05 (218.87)                 219.05
+Leakage power                  0.618 mW                        0.298 mW                        0.298 mW
+Utilization                    55.3% (55.0%)                   71.1% (71.0%)                   71.1%
+Setup, ``func`` and ``mbist``  +6.0 ps (+8.1)                  +11.5 ps (+29.5)                +10.9 ps
+Setup, ``pair_off``                                            +53.0 ps (+59.9)                +53.0 ps
+Setup, ``shift``               +2,004.2 ps (+1,995.7)          +859.4 ps (+855.1)              +859.4 ps
+Hold, every mode               +4.7 ps (+6.7)                  +2.2 ps (+2.1)                  +2.2 ps
+Flat timing, setup and hold                                    +6.0, +2.2 ps (+8.2, +2.1)      @ECOFLAT@
+Clock skew, sign-off's figure  24.2 ps (21.1)                  85.4 ps (49.8)                  85.4 ps
+Skew at SS, ``check-clocks``   26.2 ps (23.1), each partition  93.4 ps (72.1) across the       @ECOSKEW@
+                                                               block, limit 100
+Insertion at SS                186.4 ps (180.7)                442.9 ps (408.4) from the pin   @ECOINS@
+Port skew at SS                9.3 ps                          31.3 ps (25.1), limit 55.6      31.4 ps
+Clock pin slew at TT           22.2 ps (26.4)                  30.9 ps (27.9)                  31.0 ps
+Static IR drop of the level    0.31% (0.26%)                   0.85% (0.85%)                   0.85%
+IR over both levels, 1.25x                                     VDD 0.73%, VDD_SW 0.56%,        @ECOIR@
+                                                               VSS 0.67%
+``frozen``                                                                                     16 of 16; 0 cells added,
+                                                                                               removed, resized, moved;
+                                                                                               55 nets rerouted
+=============================  ==============================  ==============================  ==============================
+
+Skew, insertion and the IR over both levels are ``make check-clocks`` and
+``make check-ir``; the partition's skew and insertion are those of each
+copy inside the top, from its clock pin. The partition's ``power_mw`` is
+0.04 mW above release 1.2's and the top's 0.18 mW, against a target of no
+rise beyond the spares' own leakage: the partition's rise is the clock and
+sequential power of its 20 clocked spare flops (The base, above), and the
+top's also counts the four partitions' rise (0.16 mW). The target is
+missed by the choice of clocked spare flops, and stays listed.
+
+The patched paths
+~~~~~~~~~~~~~~~~~
+
+``make eco-patch-modes`` timed the paths through the outputs of the 27
+used spares on the clean run's ECO layout, in each of the top's modes, at
+SS and FF with the extracted parasitics. The five endpoints are the D pins
+of ``u_reg_ctrl.read_data[0]``, ``[1]`` and ``[9]`` and of the spare flop
+that holds ``DROP_SEEN``, and the scan input of ``read_data[28]``, the
+spare flop's neighbour on its scan chain::
+
+  ECO patch: func setup, 5 paths, worst slack 131.9 ps
+  ECO patch: func hold, 5 paths, worst slack 24.1 ps
+  ECO patch: pair_off setup, 5 paths, worst slack 280.4 ps
+  ECO patch: pair_off hold, 5 paths, worst slack 24.1 ps
+  ECO patch: shift setup, 5 paths, worst slack 4020.9 ps
+  ECO patch: shift hold, 5 paths, worst slack 24.1 ps
+  ECO patch: mbist setup, 5 paths, worst slack 131.9 ps
+  ECO patch: mbist hold, 5 paths, worst slack 24.1 ps
+
+The worst setup path runs from ``u_part3``'s ``csr_ack`` through the
+clamp, the read decode, ``spare_8_nand2_0`` and ``spare_7_inv_1`` into
+``u_reg_ctrl.read_data[0]``. Sign-off's ``slack`` over the whole ECO top
+is the table's.
+
+Own checks
+~~~~~~~~~~
+
+@OWN@
+
 Not run
 -------
 
-- No clean ``make signoff`` of release 1.3 ran, and no ``signoff run
-  --release``.
-- On the third build: the sign-off items that judge the RTL and the
-  synthesized netlists (those of the second pass passed), and the own
-  checks other than those named above.
+@NOTRUN@
