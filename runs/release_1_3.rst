@@ -413,8 +413,11 @@ The clone's checkout did not move while it ran. Commit ``cce86b3`` holds
 the scripts and RTL of the third build with one change, which no stage
 reads: the register name check and its bad cases write their RTL lists in
 folders of their own (CI ran the two side by side and failed on the race).
-The run started at 22:12 on 27 December 2026 and ended at @END@ (UTC),
-@TOTAL@ in all.
+The run started at 22:12 on 27 December 2026 (UTC). Its layouts took 2 h
+14 min and its three sign-off runs had ended at 01:45, 3 h 33 min after the
+start. It had not ended at landing: its lane of the power-off checks was
+still in the first form of the clamp check's unknown-flop bad case on the
+base (Own checks below), and the session's end stops it.
 
 =================================  ========  ========  ===========================================
 Step                               Started   Ended     Result
@@ -424,8 +427,8 @@ Partition sign-off run             23:17     23:37     SIGNOFF PASS
 Top and ECO to GDS                 23:17     00:26     top's flow setup +20.3 ps, hold +2.2 ps;
                                                        ECO routed clean in three rounds
 Sign-off runs of both tops         00:26     01:45     SIGNOFF FAIL on ``record`` alone (below)
-Own checks, four lanes, each run   00:26     @END@     every one ran without an error
-on the base and then the ECO
+Own checks, four lanes, each run   00:26     --        every one that ended ran without an
+on the base and then the ECO                           error; not ended (Own checks below)
 =================================  ========  ========  ===========================================
 
 Every figure of the layouts equals the third build's: the base top's
@@ -463,11 +466,26 @@ Release runs
 ~~~~~~~~~~~~
 
 ``signoff run --release`` ran for each configuration on the clean run's
-layouts, from a clone of commit ``305a964`` (pending list empty, figures
-recorded) whose build folder was the clean run's, at 4 threads each, with
-``--out build/signoff_release/NAME`` so that the clean run's reports stayed:
+layouts, from a clone whose build folder was the clean run's: the
+partition's and the base top's from commit ``4980a17`` (pending list
+empty, their figures recorded), and the ECO top's from ``305a964``, which
+adds the ECO top's recorded figures and nothing else (the clone moved to it
+while the first two ran), at 4 threads each, with
+``--out build/signoff_release/NAME`` so that the clean run's reports stayed.
+They started at 01:30 (the partition and the base top) and 01:45 (the ECO
+top), while the clean run's own checks ran, and printed::
 
-@RELEASE@
+  SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sutlej_crg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sutlej_crg_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+``record`` passed in each, every recorded figure within its tolerance of
+the clean run's, and ``lock`` too. The ECO top's run passed ``frozen`` (16 of 16:
+no cell added, removed, moved or resized, 55 nets rerouted, every layer
+from V4 up as the base has it), ``equiv`` and ``rtl`` against the patched
+RTL, and ``levels``, which reads the clean run's partition run
+(``build/signoff/crg_part/report.json says PASS``). Each level is
+thus signed off by its release run on the layouts of one clean run.
 
 Figures of the clean run
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -490,16 +508,16 @@ Setup, ``func`` and ``mbist``  +6.0 ps (+8.1)                  +11.5 ps (+29.5) 
 Setup, ``pair_off``                                            +53.0 ps (+59.9)                +53.0 ps
 Setup, ``shift``               +2,004.2 ps (+1,995.7)          +859.4 ps (+855.1)              +859.4 ps
 Hold, every mode               +4.7 ps (+6.7)                  +2.2 ps (+2.1)                  +2.2 ps
-Flat timing, setup and hold                                    +6.0, +2.2 ps (+8.2, +2.1)      @ECOFLAT@
+Flat timing, setup and hold                                    +6.0, +2.2 ps (+8.2, +2.1)      +5.7, +2.2 ps
 Clock skew, sign-off's figure  24.2 ps (21.1)                  85.4 ps (49.8)                  85.4 ps
-Skew at SS, ``check-clocks``   26.2 ps (23.1), each partition  93.4 ps (72.1) across the       @ECOSKEW@
+Skew at SS, ``check-clocks``   26.2 ps (23.1), each partition  93.4 ps (72.1) across the       93.4 ps across the block
                                                                block, limit 100
-Insertion at SS                186.4 ps (180.7)                442.9 ps (408.4) from the pin   @ECOINS@
+Insertion at SS                186.4 ps (180.7)                442.9 ps (408.4) from the pin   442.9 ps from the pin
 Port skew at SS                9.3 ps                          31.3 ps (25.1), limit 55.6      31.4 ps
 Clock pin slew at TT           22.2 ps (26.4)                  30.9 ps (27.9)                  31.0 ps
 Static IR drop of the level    0.31% (0.26%)                   0.85% (0.85%)                   0.85%
-IR over both levels, 1.25x                                     VDD 0.73%, VDD_SW 0.56%,        @ECOIR@
-                                                               VSS 0.67%
+IR over both levels, 1.25x                                     VDD 0.73%, VDD_SW 0.56%,        VDD 0.73%, VDD_SW 0.56%,
+                                                               VSS 0.67%                       VSS 0.67%
 ``frozen``                                                                                     16 of 16; 0 cells added,
                                                                                                removed, resized, moved;
                                                                                                55 nets rerouted
@@ -538,12 +556,84 @@ clamp, the read decode, ``spare_8_nand2_0`` and ``spare_7_inv_1`` into
 ``u_reg_ctrl.read_data[0]``. Sign-off's ``slack`` over the whole ECO top
 is the table's.
 
+Hand-off
+~~~~~~~~
+
+``make CHECKS_ONLY=1 HANDOFF_TOP_BUILD=build/sutlej_crg_eco
+HANDOFF_DIR=build/handoff_eco handoff`` ran in the clean run's clone after
+its sign-off runs had ended, and wrote the hand-off of the partition and
+the ECO top from the clean run's layouts; its manifest names commit
+``cce86b3``. The integration notes name the layers that the ECO changes
+against the base: M1 (the pads of vias on the cells' pins), V1, M2, V2, M3,
+V3 and M4.
+
 Own checks
 ~~~~~~~~~~
 
-@OWN@
+Each own check ran in the clean run on the base, and then again on the ECO
+top in ``build/eco/tree`` (``eco-`` steps), with its bad cases. Every one
+that ended passed, and every bad case that ended failed its check with the
+lines that the case expects. Three steps of the ECO top had not been
+reached by their lanes when the session had to land, and ran beside the
+run on the same layouts with the same commit's scripts, each in a folder of
+its own (``CHECK_DIR`` or ``TIMING_DIR`` set to ``build/checks_par`` in
+``build/eco/tree``): ``eco-check-clamps``, ``eco-check-clocks`` and
+``eco-check-clocks-bad``; all three passed.
+
+======================  ====================================================  ====================================================
+Check                   Base                                                  ECO top
+======================  ====================================================  ====================================================
+check-fourstate         pass: 0 unknown output samples after reset, 0 errors  pass: the same
+check-clamps            pass: 0 unknown values past the clamps, 0 errors;     pass: the same (beside the run); PWR_STATUS
+                                                                              bit 9, DROP_SEEN, reads 1 at each power-on
+                        72 unused spare flops of the top left out
+check-bist              pass: all 18 macros through the TAP, none fails       pass: the same
+check-scan              pass: 18 chains, 1,555 and 1,556 flops in a           pass: the same
+                        partition, 5,389 and 88 in the top
+check-register-names    pass: 0 flops without an RTL name; 6,203 named and    pass: 0 without; the used spare flop holds
+                        20 spares in the partition, 5,510 and 72 in the top   ``drop_seen`` under its spare name
+check-upf               pass: 14 checks                                       pass: 14 checks
+check-utilization       pass: 55.3% of the partition's core, SLVT 7.3% and    pass: the same
+                        0.0%
+check-spares            pass: every cell within 20.60 um of a full cluster    pass: 27 spares used, none broken (distance not
+                        (top), 20.74 um (partition)                           judged on an ECO layout)
+check-ir                pass: VDD 0.73%, VDD_SW 0.56%, VSS 0.67% (limit 3%)   pass: the same
+check-flat-timing       pass: setup +6.0 ps (SS), hold +2.2 ps (FF), every    pass: setup +5.7 ps (SS), hold +2.2 ps (FF),
+                                                                              every mode
+                        mode
+check-clocks            pass: insertion 442.9 ps and skew 93.4 ps across the  pass: the same (beside the run)
+                        block, 26.2 ps in a partition (SS)
+======================  ====================================================  ====================================================
+
+The clamp check's bad cases did not end in the clean run. On the base, the
+bypass case failed as it should, and the unknown-flop case, which then held
+the router data flop ``u_router.gen_stream[0].data_q[0]`` unknown, logged
+its expected line ("31 flops of the top are still unknown with the pair
+on") at cycle 2,744 but spread unknown values through the stream, so that
+its simulation had run two hours and reached cycle 2,831 of about 7,600 by
+02:17; at that pace the base's and the ECO's turns would have ended hours
+after landing. Commit ``57097c4`` holds ``u_reg_ctrl.scratch[31]`` instead,
+whose unknown value stays in the one flop, and
+``scripts/sim/run_bad_cases.sh clamp`` of that commit, run beside the
+clean run on its base and ECO netlists, failed both cases on both tops with
+the expected lines, in 28 minutes a case::
+
+  [2744] ERROR: 1 flops of the top are still unknown with the pair on
+  tests/cases/clamp_bad_unknown_flop.edit: the log shows 'flops of the top are still unknown'
+  Every bad clamp case failed the check
+
+The ECO's runs read ``PWR_STATUS`` as 0x210 at each power-on of the pair
+and 0x204 while it is off, where the base reads 0x010 and 0x004: bit 9,
+DROP_SEEN, is set by the drops while the pair is unpowered or off, and no
+write clears it in this bench.
 
 Not run
 -------
 
-@NOTRUN@
+- The clean run's lane of the power-off checks did not end (above), so
+  ``make signoff`` printed no last line, and its steps ``check-clamps-bad``,
+  ``eco-check-clamps`` and ``eco-check-clamps-bad`` are replaced by the runs
+  beside it named above.
+- No second clean run at a commit with an empty pending list, which the
+  issue's measure needs (one ``make signoff`` printing SIGNOFF PASS for the
+  partition, the base top and the ECO top).

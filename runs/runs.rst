@@ -52,6 +52,9 @@ crg_part, spares, commit 1d142de       Spares      6_final   +6.0       0       
 sutlej_crg, spares, commit 0c62b44     Spares      6_final   -24.9      -24.9      +2.2      0         0      4,599           31,482
 sutlej_crg, spares, commit 51c1e59     Spares      6_final   +5.9       0          +2.4      0         0      4,577           31,320
 sutlej_crg_eco, commit 51c1e59         Spares      6_final   +6.0       0          +2.4      0         1      4,577           31,320
+crg_part, clean run, commit cce86b3    Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
+sutlej_crg, clean run, commit cce86b3  Spares      6_final   +11.5      0          +2.2      0         0      4,578           31,329
+sutlej_crg_eco, clean run, cce86b3     Spares      6_final   +10.9      0          +2.2      0         0      4,578           31,329
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 7.3% of its instances in SLVT and the last

@@ -10,52 +10,44 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-Release 1.3 is in progress. It adds spare cells to both levels
-(specification, Spare cells) and makes the block's first functional change,
-revision 2 (ID 0x5C460002 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as
-a metal-only ECO of the top on that base: the patch of the sources is
-`eco/revision_2.patch`, the ECO stage `eco/revision_2.tcl` with its routing
-rounds `eco/route_patch.sh` (`make eco-top`) and its sign-off configuration
-`signoff/sutlej_crg_eco.toml`. Three builds ran in session caches, none of
-them a clean `make signoff` (run record Spare cells and revision 2):
+Release 1.3 adds spare cells to both levels (specification, Spare cells)
+and makes the block's first functional change, revision 2 (ID 0x5C460002
+and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as a metal-only ECO of the
+top on that base. Its base and its ECO are built by the scripts of commit
+`cce86b3`: the base of both levels by the flow, and the ECO from the base
+top's final database by the patch of the sources `eco/revision_2.patch`,
+the ECO stage `eco/revision_2.tcl` with its routing rounds
+`eco/route_patch.sh` (`make eco-top`), and its sign-off configuration
+`signoff/sutlej_crg_eco.toml` (run record Spare cells and revision 2).
 
-- The base partition (first pass, 20 spare clusters) prints SIGNOFF PASS
-  (29 passed, `record` 25 of 25 within 2% of release 1.2).
-- The base top of the second pass, whose clock tree gives the two
-  west-edge input registers a leaf of their own, passes `slack` (+5.9 ps)
-  and `clocks` (port skew 31.1 ps); of its sign-off run only `record`
-  (cell area and setup against release 1.2's figures) and two pending rows
-  that the run asked to remove were open. Flat timing found one hold path
-  from `u_part3` at -0.5 ps at FF, so the third build repairs hold with the
-  partitions' early delays derated. Its sign-off run on the layout items
-  (`--only`, the RTL items being those of the second pass) passed `slack`
-  (setup +11.5 ps, hold +2.2 ps), `clocks`, `routing`, `drc`, `lvs` and
-  the rest; `levels` failed because the make in its worktree had rewritten
-  the partition's GDS by date, and `goals` because the bench did not run.
-  `make check-flat-timing` passes there (setup +6.0 ps, hold +2.2 ps, at an
-  edge +9.8 ps), as do `check-clocks`, `check-clamps`, `check-ir` and the
-  bad cases of flat timing and clocks; of `check-clamps-bad`, the bypass
-  case failed the check as it should, and the new case had logged its
-  expected failure ("31 flops of the top are still unknown") and was still
-  simulating at landing, as was `check-ir-bad`.
-- The ECO of the second pass (26 spare gates and one spare flop, 55 nets
-  routed on M2 to M4 in rounds that hold every other net fixed) passed
-  `frozen` (no cell added, removed, moved or resized; V4 to M9 unchanged),
-  `equiv`, `rtl`, `slack` and 25 more items, and failed `routing` and `drc`
-  on one corner spacing miss that the stage's own rule check had not
-  counted (a bracketed net name); with that fixed, the ECO of the third
-  build routed clean in three rounds, and its sign-off run on the layout
-  items passed 21, `frozen` (16 of 16: no cell added, removed, moved or
-  resized, 55 nets rerouted, V4 to M9 unchanged), `equiv`, `rtl`,
-  `routing`, `drc` and `slack` (setup +10.9 ps, hold +2.2 ps) among them,
-  with the same `levels` and `goals` failures as its base; flat timing
-  (setup +5.7 ps, hold +2.2 ps) and `check-clocks` pass on it.
-- `make check-spares` passes at both levels (worst distance to a full
-  cluster 20.74 um in the partition and 20.60 um in the top).
-- The patched sources pass sign-off's `design` and `bench` on the RTL.
+One `make THREADS=8 SIGNOFF_ARGS=--record signoff`, in one invocation from
+a fresh clone of `cce86b3` with the specification's locked limits beside
+it, built all three layouts and ran the three sign-off runs and the own
+checks (the layouts took 2 h 14 min, and the three sign-off runs had ended
+3 h 33 min after the start):
 
-Release 1.3 is therefore not signed off, and release 1.2 is the block's
-signed-off release.
+- `crg_part` printed SIGNOFF PASS (28 passed, `lock` among them).
+- The base top (29 passed) and the ECO top (30 passed, `frozen` and
+  `equiv` among them) printed SIGNOFF FAIL on `record` alone: the commit
+  still listed a pending row for each `record` item, for the clean run to
+  renew, and the tool fails a pending row under which nothing fails
+  ("nothing fails under the pending row sutlej_crg:record: remove the
+  row"). Commit `4980a17` removes the rows and records the run's figures
+  in `runs/signoff.csv` (`305a964` the ECO top's).
+- Every own check passed on the base and again on the ECO top, and each
+  bad case failed its check; the clamp check's bad cases and three steps
+  of the ECO top that their lanes had not reached ran beside the run on its
+  layouts (Status).
+- `signoff run --release` on the clean run's layouts, from commits
+  `4980a17` and `305a964` (which adds the ECO top's recorded figures):
+  SIGNOFF PASS for all three, `crg_part` with 29 items passed, the base
+  top with 30 and the ECO top with 31, `lock` and `record` among them.
+
+Each level of release 1.3 is thus signed off by its release run on the
+layouts of one clean run. The issue's measure, one `make signoff` that
+prints SIGNOFF PASS for the partition, the base top and the ECO top, is not
+yet met: a second clean run, at a commit with the pending list empty, is
+open (Status).
 
 Release 1.2 of the block is both levels built by the scripts of commit
 `06cce66` in one clean `make signoff`, in one invocation, at 8 threads from a
@@ -84,34 +76,40 @@ now names every flop after its RTL element and bit.
 The RTL is frozen at commit `4a794b8`, with one change after it: a skid
 buffer on each west grant port (specification, RTL freeze).
 
-## Release 1.3 builds against release 1.2
+## Release 1.3 against release 1.2
 
-Figures of release 1.3 come from the sign-off runs and own checks of the
-builds named in the header, in session caches (run record Spare cells and
-revision 2), and release 1.2's from its clean run. The third build's runs
-judged the layout items only (`--only`), so its power, whose activity comes
-from the bench, is not given; the second pass's is.
+Release 1.2's figures are those of its clean run, release 1.3's those of
+its clean run (run record Spare cells and revision 2, Clean run), each from
+the sign-off runs unless the row names an own check. Setup is the worst at
+SS and hold the worst at FF.
 
-| Figure | `crg_part` 1.2 | `crg_part` 1.3 base (first pass) | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base (second pass) | `sutlej_crg` 1.3 base (third build) | ECO top (second pass) | ECO top (third build) |
-|---|---|---|---|---|---|---|---|
-| Sign-off | PASS | PASS (29 passed) | PASS | 27 passed; `record` open | layout items pass; `levels` (partition GDS rewritten) and `goals` (no bench) fail | 28 passed; `routing`, `drc` (one corner spacing miss) fail | 21 passed, `frozen`, `equiv`, `rtl`, `routing`, `drc` among them; `levels` and `goals` fail as the base's |
-| Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 | the same | 26 gates and 1 flop used | the same |
-| Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um | | | |
-| Standard cells, final netlist | 45,540 | 46,000 | 29,978 | 31,320 | 31,329 | 31,320 | 31,329 |
-| Cell area | 6,393.5 um2 | 6,444.5 um2 | 4,416.6 um2 | 4,577.1 um2 | 4,578.0 um2 | 4,577.1 um2 | 4,578.0 um2 |
-| `power_mw` at the workload | 46.98 | 47.02 | 218.87 | 219.05 | not judged | 219.05 | not judged |
-| Utilization | 55.0% | 55.3% | 71.0% | 71.1% | 71.1% | 71.1% | 71.1% |
-| Setup slack, `func` and `mbist` | +8.1 ps | +6.0 ps | +29.5 ps | +5.9 ps | +11.5 ps | +6.0 ps | +10.9 ps |
-| Setup slack, `pair_off` | | | +59.9 ps | +54.3 ps | +53.0 ps | +54.3 ps | +53.0 ps |
-| Setup slack, `shift` | +1,995.7 ps | +2,004.2 ps | +855.1 ps | +859.0 ps | +859.4 ps | +859.0 ps | +859.4 ps |
-| Hold slack, every mode | +6.7 ps | +4.7 ps | +2.1 ps | +2.4 ps | +2.2 ps | +2.4 ps | +2.2 ps |
-| Flat timing, setup and hold (`make check-flat-timing`) | | | +8.2, +2.1 ps | +0.7, -0.5 ps (fails) | +6.0, +2.2 ps | | +5.7, +2.2 ps |
-| Clock skew, sign-off's figure | 21.1 ps | 24.2 ps | 49.8 ps | 84.8 ps | 85.4 ps | 84.8 ps | 85.4 ps |
-| Skew across the block at SS (`make check-clocks`, limit 100 ps) | | | 72.1 ps | 92.8 ps | 93.4 ps | | 93.4 ps |
-| Port skew at SS (limit 55.6 ps) | | 9.3 ps | 25.1 ps | 31.1 ps | 31.3 ps | 31.2 ps | 31.4 ps |
-| Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% | not judged | 0.850% | not judged |
-| `frozen`: cells added, removed, moved, resized; nets rerouted | | | | | | 0, 0, 0, 0; 55 | 0, 0, 0, 0; 55 |
-| Own checks | every one passed | `check-spares`, `check-register-names`, `check-upf` passed | every one passed | every one ran; `check-utilization-bad`, `check-clamps` and `check-flat-timing` failed on the spares (fixed) and flat hold | `check-flat-timing`, `check-clocks` with bad cases, `check-clamps` and `check-ir` passed; `check-clamps-bad` and `check-ir-bad` still running at landing; the others not run | the structure lane and `eco-check-clamps` passed; `eco-check-clamps-bad` still running at landing | `eco-check-flat-timing` with bad cases and `eco-check-clocks` passed; the others not run |
+| Figure | `crg_part` 1.2 | `crg_part` 1.3 base | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base | ECO top (revision 2) |
+|---|---|---|---|---|---|
+| Sign-off in the clean run | PASS | PASS (28 passed) | PASS | FAIL on `record`'s stale pending row alone (29 passed) | FAIL on `record`'s stale pending row alone (30 passed) |
+| `signoff run --release` | PASS | PASS (29 passed) | PASS | PASS (30 passed) | PASS (31 passed) |
+| Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 | 26 gates and 1 flop used |
+| Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um | not judged (spares used) |
+| Standard cells, final netlist | 45,540 | 46,000 | 29,978 | 31,329 | 31,329 |
+| Cell area | 6,393.5 um2 | 6,444.5 um2 | 4,416.6 um2 | 4,578.0 um2 | 4,578.0 um2 |
+| `power_mw` at the workload | 46.98 | 47.02 | 218.87 | 219.05 | 219.05 |
+| Utilization | 55.0% | 55.3% | 71.0% | 71.1% | 71.1% |
+| Setup slack, `func` and `mbist` | +8.1 ps | +6.0 ps | +29.5 ps | +11.5 ps | +10.9 ps |
+| Setup slack, `pair_off` | | | +59.9 ps | +53.0 ps | +53.0 ps |
+| Setup slack, `shift` | +1,995.7 ps | +2,004.2 ps | +855.1 ps | +859.4 ps | +859.4 ps |
+| Hold slack, every mode | +6.7 ps | +4.7 ps | +2.1 ps | +2.2 ps | +2.2 ps |
+| Patched paths, setup and hold (`make eco-patch-modes`) | | | | | `func` and `mbist` +131.9, +24.1 ps; `pair_off` +280.4, +24.1 ps; `shift` +4,020.9, +24.1 ps |
+| Flat timing, setup and hold (`make check-flat-timing`) | | | +8.2, +2.1 ps | +6.0, +2.2 ps | +5.7, +2.2 ps |
+| Clock skew, sign-off's figure | 21.1 ps | 24.2 ps | 49.8 ps | 85.4 ps | 85.4 ps |
+| Skew at SS (`make check-clocks`; the top's across the block, limit 100 ps) | 23.1 ps | 26.2 ps | 72.1 ps | 93.4 ps | 93.4 ps |
+| Port skew at SS (limit 55.6 ps) | | 9.3 ps | 25.1 ps | 31.3 ps | 31.4 ps |
+| Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% | 0.850% |
+| Static IR drop, both levels at 1.25 times the workload (`make check-ir`) | | | VDD 0.72%, VDD_SW 0.50%, VSS 0.65% | VDD 0.73%, VDD_SW 0.56%, VSS 0.67% | VDD 0.73%, VDD_SW 0.56%, VSS 0.67% |
+| `frozen`: cells added, removed, moved, resized; nets rerouted | | | | | 0, 0, 0, 0; 55 (V4 to M9 unchanged) |
+| Own checks with their bad cases | every one passed | every one passed | every one passed | every one passed (the clamp bad cases beside the run, from `57097c4`) | every one passed (`check-clamps`, `check-clocks` with its bad cases beside the run; the clamp bad cases from `57097c4`) |
+
+The partition's skew at SS is that of each copy inside the top, from its
+clock pin. The ECO changes M1 (the pads of vias on the cells' pins), V1,
+M2, V2, M3, V3 and M4 only.
 
 ## Targets and results of release 1.2
 
@@ -149,41 +147,43 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 
 Open for release 1.3 (run record Spare cells and revision 2):
 
-- No clean `make signoff` of release 1.3 and no `signoff run --release`
-  has run. The three builds ran in session caches: the partition of the
-  first pass, and the top and the ECO of the second pass (commit `51c1e59`)
-  and of the third (commit `3923d0a`, in a worktree from the top's clock
-  tree stage on). `sutlej_crg:record` and `sutlej_crg_eco:record` stand in
-  `signoff/pending` until the clean run records the figures.
-- The third build's sign-off runs judged the layout items only, and its
-  own checks were `check-flat-timing`, `check-clocks`, `check-clamps` and
-  `check-ir` with their bad cases on the base (`check-clamps-bad` and
-  `check-ir-bad` had not finished at landing), and `eco-check-flat-timing`
-  (with bad cases) and `eco-check-clocks` on the ECO; its `levels` item
-  failed because its worktree's make had rewritten the partition's GDS. The
-  other own checks ran on the second pass only.
-- The partition's `power_mw` is 47.02 against release 1.2's 46.98. The
-  rise is the clock power of the 20 spare flops on the `clk` tree (clock
-  +0.023 mW, sequential +0.021 mW), not the spares' leakage, so the target
-  of no rise beyond that leakage is missed by the choice of clocked spare
-  flops. The top's (219.05 mW in the second pass against 218.87) is missed
-  in the same way.
+- One `make signoff` that prints SIGNOFF PASS for the partition, the base
+  top and the ECO top has not run: the clean run of `cce86b3` printed
+  SIGNOFF FAIL for both tops on the stale pending rows of their `record`
+  items, and nothing else (see the header). A second clean run, at a commit
+  whose pending list is empty, is needed; at the clean run's pace it takes
+  about four hours.
+- The clean run's lane of the power-off checks did not end before the
+  session landed: the clamp check's unknown-flop bad case, in its first
+  form, held a router data flop unknown, whose unknown value spread through
+  the stream and slowed the base's run past two hours. The case now holds
+  `u_reg_ctrl.scratch[31]` (commit `57097c4`), and its bad cases ran beside
+  the clean run on both tops and failed as they should; `eco-check-clamps`,
+  `eco-check-clocks` and `eco-check-clocks-bad`, which their lanes had not
+  reached, ran beside it with the same commit's scripts and passed (run
+  record, Clean run, Own checks).
+- `power_mw` is above release 1.2's by more than the spares' leakage: the
+  partition's 47.02 against 46.98 mW and the top's 219.05 against 218.87.
+  The rise is the clock and sequential power of the spare flops on the
+  `clk` tree (in the partition clock +0.023 mW, sequential +0.021 mW; the
+  spares' leakage is about 0.05 uW at TT), so the target is missed by the
+  choice of clocked spare flops (specification, Spare cells), which an ECO
+  can use without a new clock connection.
+- The tool's `[frozen]` `layers` key names the layers that stay unchanged
+  ("What [frozen] names is unchanged since the start database"), so the
+  ECO's table lists V4 to M9, where the issue asked for the layers that the
+  ECO may change; those, M1 to M4 with V1 to V3, are named in its reason,
+  the integration notes and the run record.
 - The ECO routes on M2 to M4, one layer more than the fewest that give both
   directions, since on M2 and M3 the router left a short at the spare flop
-  after 30 iterations. Its corner spacing rounds (the router does not apply
-  the rule against the special wiring that holds the other nets) took four
-  rounds in the second pass; `eco/route_patch.sh` stops with an error after
-  six.
-- The tool's `[frozen]` `layers` key names the layers that stay unchanged,
-  so the ECO's table lists V4 to M9, where the issue asked for the layers
-  that the ECO may change; those, M1 to M4 with V1 to V3, are named in its
-  reason, the integration notes and the run record.
-- The top's skew across the block at SS is 92.8 ps by `make check-clocks`
-  in the second pass (limit 100 ps; release 1.2 72.1 ps).
-- The partition's first-pass clock tree stage was kept when the scan
-  order's walk grew from 4 to 32 buffers (its links use at most 4), and
-  the third build regenerated the partition's GDS by date from its
-  unchanged database; a clean run builds both from the committed scripts.
+  after 30 iterations. The router does not apply the corner spacing rule
+  against the special wiring that holds the other nets, so the stage's own
+  rule check and guards close it in rounds (three in the clean run);
+  `eco/route_patch.sh` stops with an error after six.
+- The top's skew across the block at SS is 93.4 ps by `make check-clocks`
+  (limit 100 ps; release 1.2 72.1 ps), and sign-off's skew 85.4 ps (49.8).
+- The ECO stage's own report of the patched paths times `func`, `shift`
+  and `mbist`; `make eco-patch-modes` adds `pair_off` from the final layout.
 
 
 Closed for release 1.2 (run records Hold buffers of release 1.1, Hold
@@ -375,7 +375,12 @@ on the ECO top, in `build/eco/tree`, a folder that links the project with
 the patched sources and shows the ECO top as `sutlej_crg`. The Icarus checks
 take the expected ID from the RTL beside them. At 8 threads
 the layouts of release 1.2 took 2 h 43 min and the sign-off steps 1 h 51 min
-side by side, 4 h 34 min in all. A second invocation resumes from the build cache,
+side by side, 4 h 34 min in all. Release 1.3's clean run built the layouts
+of both levels and the ECO in 2 h 14 min; its sign-off runs ended 1 h 19
+min later, and the own checks, run on the base and then on the ECO top, ran
+on for hours, since the first form of the clamp check's unknown-flop bad
+case took over two hours a top (replaced at commit `57097c4` by one of
+about 28 minutes). A second invocation resumes from the build cache,
 since a stage is redone only when its inputs' content changes.
 
 | Command | What it does |
@@ -384,6 +389,7 @@ since a stage is redone only when its inputs' content changes.
 | `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on the last setup and hold misses of the extracted routed database |
 | `make eco-source` | revision 2's sources: a copy of `rtl/`, `tb/` and `doc/` with `eco/revision_2.patch` applied, in `build/eco/src` |
 | `make synth-eco`, `make eco-top`, `make gds-eco` | the patched RTL's synthesis (the netlist that the ECO's `equiv` compares with), the ECO of the base top's final database on its spares, and its GDS, in `build/sutlej_crg_eco` |
+| `make eco-patch-modes` | the slack of the ECO's patched paths in each of the top's four modes, from the ECO top's final layout |
 | `make handoff` | the hand-off views of both levels in `build/handoff` (`HANDOFF_TOP_BUILD=build/sutlej_crg_eco` for revision 2's top) |
 | `make cell-table` | cells of both levels by unit |
 | `make hold-buffers` | the hold buffers of both levels by the pin at the end of their chain, by unit and by repair, with the flow's estimates against sign-off's slack |
