@@ -627,13 +627,109 @@ and 0x204 while it is off, where the base reads 0x010 and 0x004: bit 9,
 DROP_SEEN, is set by the drops while the pair is unpowered or off, and no
 write clears it in this bench.
 
+Second clean run
+----------------
+
+``make signoff`` ran again, once, in one invocation, from a fresh clone of
+commit ``4bf77ee`` with an empty build folder, at 8 threads, with the
+locked limits of the specification beside the clone::
+
+  make THREADS=8 SIGNOFF_ARGS=--record signoff
+
+Commit ``4bf77ee`` holds the scripts and RTL of ``cce86b3``, which built
+the first clean run's layouts, unchanged; after it come an empty pending
+list, the first clean run's recorded figures, the clamp check's new
+unknown-flop bad case, ``make eco-patch-modes`` and the records. The
+clone's checkout did not move while it ran. The run started at 03:56 on
+28 December 2026 (UTC).
+
+=================================  ========  ========  ===========================================
+Step                               Started   Ended     Result
+=================================  ========  ========  ===========================================
+Partition to GDS and views         03:56     05:08     flow's final setup +6.0 ps
+Partition sign-off run             05:08     05:36     SIGNOFF PASS (28 passed)
+Top and ECO to GDS                 05:08     06:38     ECO routed clean in three rounds
+Base top's sign-off run            06:38     07:25     SIGNOFF PASS (29 passed)
+ECO top's sign-off run             07:25     08:11     SIGNOFF PASS (30 passed)
+Own checks, four lanes, each run   06:38     10:02     every step ran without an error
+on the base and then the ECO
+=================================  ========  ========  ===========================================
+
+The layouts took 2 h 42 min, against 2 h 14 min in the first clean run,
+with the same steps and thread count. The three sign-off runs printed::
+
+  signoff: SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff: SIGNOFF PASS sutlej_crg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: SIGNOFF PASS sutlej_crg_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``record`` is not applicable in a ``--record`` run, which writes the
+figures rather than comparing them. The figures that it wrote to
+``runs/signoff.csv`` are those that the file already held, byte for byte
+(the clone's ``git status`` showed no change), so every recorded figure of
+the three layouts equals the first clean run's: the partition's 46,000
+cells, 6,444.5 um2, 47.02 mW and slack of +6.0 and +4.7 ps, the base top's
+4,578.0 um2, 219.05 mW and slack of +11.5 and +2.2 ps, and the ECO top's
+slack of +10.9 and +2.2 ps. The ECO's routing logs give the first run's
+counts: three rounds, each routing the 55 touched nets, which guarded 0, 9
+and 14 markers of the rounds before at held nets' corners and left none
+unguarded. The ECO top's run passed ``frozen``
+(16 of 16), ``equiv``, ``rtl`` and ``levels``.
+
+``signoff run --release`` ran for each configuration on the run's layouts,
+from a second clone of the same commit whose build folder was the run's,
+each with its own ``--out build/signoff_release/NAME``: the partition's at
+2 threads from 06:49, while the top's layouts were being built, and the two
+tops' at 4 threads each from 08:12, while the own checks ran. They
+printed::
+
+  SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS sutlej_crg: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS sutlej_crg_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+They ended at 08:05, 09:30 and 09:44. ``lock`` and ``record`` passed in
+each, every recorded figure within its tolerance; the ECO top's passed
+``frozen`` (16 of 16), ``equiv``, ``rtl`` and ``levels`` too.
+
+Own checks
+~~~~~~~~~~
+
+Each own check ran in the run's lanes on the base, and then again on the
+ECO top in ``build/eco/tree`` (``eco-`` steps), with its bad cases, and
+every step of the four lanes ran without an error; the run's last line
+was "signoff: every step ran without an error; a level is signed off only
+where signoff printed SIGNOFF PASS", and make exited with 0, 6 h 6 min
+after the start. Their figures equal the first clean run's (Clean run, Own
+checks above):
+
+- ``check-scan``: 18 chains, 5,389 and 88 flops in the top's own chains
+  16 and 17, each as in the netlist, on both tops; its bad cases failed.
+- ``check-clamps``: 0 unknown values past the clamps, 0 errors, on both
+  tops. Its bad cases, the new unknown-flop case among them, failed on
+  both tops with the expected lines ("1 flops of the top are still unknown
+  with the pair on"), in the run itself this time (base 07:14 to 08:18,
+  ECO 08:52 to 09:58).
+- ``check-fourstate``, ``check-bist``: 0 unknown output samples, 0 errors;
+  all 18 macros pass their BIST through the TAP, and the stuck register
+  file of the bad case is found (macro 11).
+- ``check-register-names``, ``check-upf`` (14 checks), ``check-utilization``
+  (55.3%, SLVT 7.3% and 0.0%), ``check-spares`` (every cell within 25 um of
+  a full cluster on the base; 27 spares used and none broken on the ECO).
+- ``check-ir``: VDD 0.73%, VDD_SW 0.56%, VSS 0.67% (limit 3%).
+- ``check-flat-timing``: setup +6.0 ps (SS) and hold +2.2 ps (FF) on the
+  base, every mode; setup +5.7 ps and hold +2.2 ps on the ECO top.
+- ``check-clocks``: insertion 442.9 ps and skew 93.4 ps across the block,
+  26.2 ps in each partition (SS), on the base; the same on the ECO top.
+
 Not run
 -------
 
-- The clean run's lane of the power-off checks did not end (above), so
-  ``make signoff`` printed no last line, and its steps ``check-clamps-bad``,
-  ``eco-check-clamps`` and ``eco-check-clamps-bad`` are replaced by the runs
-  beside it named above.
-- No second clean run at a commit with an empty pending list, which the
-  issue's measure needs (one ``make signoff`` printing SIGNOFF PASS for the
-  partition, the base top and the ECO top).
+- In the first clean run, the lane of the power-off checks did not end
+  (above), so that run printed no last line, and its steps
+  ``check-clamps-bad``, ``eco-check-clamps`` and ``eco-check-clamps-bad``
+  were replaced by the runs beside it named above. The second clean run ran
+  every step in its own lanes.
+- ``make eco-patch-modes`` and ``make handoff`` ran on the first clean
+  run's layouts only (above); the second run's layouts give the same
+  recorded figures, but these two were not run on them.
+- Only one configuration of the spares was built, so the power target's
+  miss rests on one attempt, not three.

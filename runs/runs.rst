@@ -55,6 +55,9 @@ sutlej_crg_eco, commit 51c1e59         Spares      6_final   +6.0       0       
 crg_part, clean run, commit cce86b3    Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
 sutlej_crg, clean run, commit cce86b3  Spares      6_final   +11.5      0          +2.2      0         0      4,578           31,329
 sutlej_crg_eco, clean run, cce86b3     Spares      6_final   +10.9      0          +2.2      0         0      4,578           31,329
+crg_part, clean run 2, commit 4bf77ee  Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
+sutlej_crg, clean run 2, 4bf77ee       Spares      6_final   +11.5      0          +2.2      0         0      4,578           31,329
+sutlej_crg_eco, clean run 2, 4bf77ee   Spares      6_final   +10.9      0          +2.2      0         0      4,578           31,329
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 7.3% of its instances in SLVT and the last

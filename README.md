@@ -14,40 +14,40 @@ Release 1.3 adds spare cells to both levels (specification, Spare cells)
 and makes the block's first functional change, revision 2 (ID 0x5C460002
 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as a metal-only ECO of the
 top on that base. Its base and its ECO are built by the scripts of commit
-`cce86b3`: the base of both levels by the flow, and the ECO from the base
-top's final database by the patch of the sources `eco/revision_2.patch`,
-the ECO stage `eco/revision_2.tcl` with its routing rounds
-`eco/route_patch.sh` (`make eco-top`), and its sign-off configuration
-`signoff/sutlej_crg_eco.toml` (run record Spare cells and revision 2).
+`cce86b3`, which commit `4bf77ee` holds unchanged: the base of both levels
+by the flow, and the ECO from the base top's final database by the patch of
+the sources `eco/revision_2.patch`, the ECO stage `eco/revision_2.tcl` with
+its routing rounds `eco/route_patch.sh` (`make eco-top`), and its sign-off
+configuration `signoff/sutlej_crg_eco.toml` (run record Spare cells and
+revision 2).
 
 One `make THREADS=8 SIGNOFF_ARGS=--record signoff`, in one invocation from
-a fresh clone of `cce86b3` with the specification's locked limits beside
-it, built all three layouts and ran the three sign-off runs and the own
-checks (the layouts took 2 h 14 min, and the three sign-off runs had ended
-3 h 33 min after the start):
+a fresh clone of `4bf77ee` with an empty build folder and the
+specification's locked limits beside it, built all three layouts (2 h 42
+min) and signed off all three configurations (run record Spare cells and
+revision 2, Second clean run):
 
 - `crg_part` printed SIGNOFF PASS (28 passed, `lock` among them).
-- The base top (29 passed) and the ECO top (30 passed, `frozen` and
-  `equiv` among them) printed SIGNOFF FAIL on `record` alone: the commit
-  still listed a pending row for each `record` item, for the clean run to
-  renew, and the tool fails a pending row under which nothing fails
-  ("nothing fails under the pending row sutlej_crg:record: remove the
-  row"). Commit `4980a17` removes the rows and records the run's figures
-  in `runs/signoff.csv` (`305a964` the ECO top's).
+- The base top printed SIGNOFF PASS (29 passed).
+- The ECO top printed SIGNOFF PASS (30 passed; `frozen` 16 of 16 with no
+  cell added, removed, moved or resized and 55 nets rerouted, `equiv` and
+  `rtl` against the patched RTL, and `levels` on the partition's run).
+- The figures that `--record` wrote equal those in `runs/signoff.csv`, which
+  the run left unchanged, so every layout figure equals the first clean
+  run's.
 - Every own check passed on the base and again on the ECO top, and each
-  bad case failed its check; the clamp check's bad cases and three steps
-  of the ECO top that their lanes had not reached ran beside the run on its
-  layouts (Status).
-- `signoff run --release` on the clean run's layouts, from commits
-  `4980a17` and `305a964` (which adds the ECO top's recorded figures):
-  SIGNOFF PASS for all three, `crg_part` with 29 items passed, the base
-  top with 30 and the ECO top with 31, `lock` and `record` among them.
+  bad case failed its check, all in the run's own lanes; the run's last
+  line said every step ran without an error, 6 h 6 min after the start.
+- `signoff run --release` on the run's layouts, from the same commit:
+  SIGNOFF PASS for all three, `crg_part` with 29 items passed, the base top
+  with 30 and the ECO top with 31, `lock` and `record` among them.
 
-Each level of release 1.3 is thus signed off by its release run on the
-layouts of one clean run. The issue's measure, one `make signoff` that
-prints SIGNOFF PASS for the partition, the base top and the ECO top, is not
-yet met: a second clean run, at a commit with the pending list empty, is
-open (Status).
+The first clean run, of `cce86b3`, built the same layouts and printed
+SIGNOFF PASS for `crg_part`, but SIGNOFF FAIL for both tops on `record`
+alone: that commit still listed a pending row for each top's `record`
+item, and the tool fails a pending row under which nothing fails. Commits
+`4980a17` and `305a964` removed the rows and recorded its figures (run
+record, Clean run).
 
 Release 1.2 of the block is both levels built by the scripts of commit
 `06cce66` in one clean `make signoff`, in one invocation, at 8 threads from a
@@ -79,13 +79,14 @@ buffer on each west grant port (specification, RTL freeze).
 ## Release 1.3 against release 1.2
 
 Release 1.2's figures are those of its clean run, release 1.3's those of
-its clean run (run record Spare cells and revision 2, Clean run), each from
-the sign-off runs unless the row names an own check. Setup is the worst at
+its second clean run, which equal its first's (run record Spare cells and
+revision 2, Clean run and Second clean run), each from the sign-off runs
+unless the row names an own check. Setup is the worst at
 SS and hold the worst at FF.
 
 | Figure | `crg_part` 1.2 | `crg_part` 1.3 base | `sutlej_crg` 1.2 | `sutlej_crg` 1.3 base | ECO top (revision 2) |
 |---|---|---|---|---|---|
-| Sign-off in the clean run | PASS | PASS (28 passed) | PASS | FAIL on `record`'s stale pending row alone (29 passed) | FAIL on `record`'s stale pending row alone (30 passed) |
+| Sign-off in the second clean run | PASS | PASS (28 passed) | PASS | PASS (29 passed) | PASS (30 passed) |
 | `signoff run --release` | PASS | PASS (29 passed) | PASS | PASS (30 passed) | PASS (31 passed) |
 | Spare clusters, cells, flops | none | 20, 460, 20 | none | 36, 900, 72 | 26 gates and 1 flop used |
 | Worst distance to a full cluster (`make check-spares`) | | 20.74 um | | 20.60 um | not judged (spares used) |
@@ -105,7 +106,7 @@ SS and hold the worst at FF.
 | Static IR drop of the level | 0.256% | 0.309% | 0.848% | 0.850% | 0.850% |
 | Static IR drop, both levels at 1.25 times the workload (`make check-ir`) | | | VDD 0.72%, VDD_SW 0.50%, VSS 0.65% | VDD 0.73%, VDD_SW 0.56%, VSS 0.67% | VDD 0.73%, VDD_SW 0.56%, VSS 0.67% |
 | `frozen`: cells added, removed, moved, resized; nets rerouted | | | | | 0, 0, 0, 0; 55 (V4 to M9 unchanged) |
-| Own checks with their bad cases | every one passed | every one passed | every one passed | every one passed (the clamp bad cases beside the run, from `57097c4`) | every one passed (`check-clamps`, `check-clocks` with its bad cases beside the run; the clamp bad cases from `57097c4`) |
+| Own checks with their bad cases | every one passed | every one passed | every one passed | every one passed | every one passed |
 
 The partition's skew at SS is that of each copy inside the top, from its
 clock pin. The ECO changes M1 (the pads of vias on the cells' pins), V1,
@@ -147,28 +148,17 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 
 Open for release 1.3 (run record Spare cells and revision 2):
 
-- One `make signoff` that prints SIGNOFF PASS for the partition, the base
-  top and the ECO top has not run: the clean run of `cce86b3` printed
-  SIGNOFF FAIL for both tops on the stale pending rows of their `record`
-  items, and nothing else (see the header). A second clean run, at a commit
-  whose pending list is empty, is needed; at the clean run's pace it takes
-  about four hours.
-- The clean run's lane of the power-off checks did not end before the
-  session landed: the clamp check's unknown-flop bad case, in its first
-  form, held a router data flop unknown, whose unknown value spread through
-  the stream and slowed the base's run past two hours. The case now holds
-  `u_reg_ctrl.scratch[31]` (commit `57097c4`), and its bad cases ran beside
-  the clean run on both tops and failed as they should; `eco-check-clamps`,
-  `eco-check-clocks` and `eco-check-clocks-bad`, which their lanes had not
-  reached, ran beside it with the same commit's scripts and passed (run
-  record, Clean run, Own checks).
 - `power_mw` is above release 1.2's by more than the spares' leakage: the
   partition's 47.02 against 46.98 mW and the top's 219.05 against 218.87.
   The rise is the clock and sequential power of the spare flops on the
   `clk` tree (in the partition clock +0.023 mW, sequential +0.021 mW; the
   spares' leakage is about 0.05 uW at TT), so the target is missed by the
   choice of clocked spare flops (specification, Spare cells), which an ECO
-  can use without a new clock connection.
+  can use without a new clock connection. Only this one configuration of
+  the spares was built; tying the spare flops' clocks and taking them off
+  the chains would remove the rise (about 2.2 uW a spare flop in the
+  partition), at the cost of a clock connection and an unscanned register
+  in any ECO that uses one. The target is missed by one attempt, not three.
 - The tool's `[frozen]` `layers` key names the layers that stay unchanged
   ("What [frozen] names is unchanged since the start database"), so the
   ECO's table lists V4 to M9, where the issue asked for the layers that the
@@ -178,13 +168,21 @@ Open for release 1.3 (run record Spare cells and revision 2):
   directions, since on M2 and M3 the router left a short at the spare flop
   after 30 iterations. The router does not apply the corner spacing rule
   against the special wiring that holds the other nets, so the stage's own
-  rule check and guards close it in rounds (three in the clean run);
+  rule check and guards close it in rounds (three in each clean run);
   `eco/route_patch.sh` stops with an error after six.
 - The top's skew across the block at SS is 93.4 ps by `make check-clocks`
   (limit 100 ps; release 1.2 72.1 ps), and sign-off's skew 85.4 ps (49.8).
 - The ECO stage's own report of the patched paths times `func`, `shift`
   and `mbist`; `make eco-patch-modes` adds `pair_off` from the final layout.
 
+Closed for release 1.3: one `make signoff`, in one invocation from a fresh
+clone of `4bf77ee`, printed SIGNOFF PASS for the partition, the base top
+and the ECO top, with every own check and bad case on both tops as the
+header gives, and `signoff run --release` passed for each (run record Spare
+cells and revision 2, Second clean run). The clamp check's unknown-flop bad
+case holds `u_reg_ctrl.scratch[31]`, whose unknown value stays in the one
+flop, where its first form held a router data flop whose unknown value
+spread through the stream and ran past two hours in the first clean run.
 
 Closed for release 1.2 (run records Hold buffers of release 1.1, Hold
 recovery and the partition's leaf rule, and Clean sign-off run and release
