@@ -354,8 +354,8 @@ The sequencer runs on ``clk`` on VDD. It turns the pair off when software
 writes ``CTRL.PAIR_OFF`` to 1 and on when it writes 0, and it samples
 ``CTRL.PAIR_OFF`` only in the on and off states, so a change written during a
 sequence takes effect when that sequence ends. After ``rst_n`` it starts in
-state 5, so ``PWR_STATUS`` reads ``0x00000005`` at first and ``0x00000010``
-once the pair is on.
+state 5, so ``PWR_STATUS[4:0]`` reads ``0x05`` at first and ``0x10`` once
+the pair is on.
 
 .. list-table:: Sequencer states
    :header-rows: 1
@@ -415,12 +415,18 @@ once the pair is on.
    * - 0x14
      - PWR_STATUS
      - see above
-     - [3:0] state, [4] pair on, [8] drain time-out (sticky, write 1 to clear)
+     - [3:0] state, [4] pair on, [8] drain time-out, [9] report dropped
+       (both sticky, write 1 to clear)
 
 To turn the pair off, write ``CTRL.PAIR_OFF`` to 1 and wait until
 ``PWR_STATUS[3:0]`` reads 4. If ``PWR_STATUS[8]`` is then set, the drain
 timed out and the bytes still pending in the pair were lost. To turn it on,
-write 0 and wait until ``PWR_STATUS`` reads ``0x00000010``.
+write 0 and wait until ``PWR_STATUS[4:0]`` reads ``0x10``. Reports for the
+pair that arrive from the start of a drain until ``PWR_STATUS[4:0]`` reads
+``0x10`` again are dropped and set ``PWR_STATUS[9]``, so a poll that
+compares the whole register with ``0x00000010``, as revision 1 software may
+do, never ends on revision 2. Write ``0x00000300`` to ``PWR_STATUS`` to
+clear both sticky bits before the next sequence.
 
 Supply bumps
 ------------

@@ -480,8 +480,8 @@ the address is unmapped. Registers not listed read 0.
    * - 0x00
      - ID
      - RO
-     - 0x5C460001
-     - block identifier
+     - 0x5C460002
+     - [31:16] block 0x5C46, [15:0] revision 2
    * - 0x04
      - CTRL
      - RW
@@ -509,7 +509,8 @@ the address is unmapped. Registers not listed read 0.
      - RO, W1C
      - see text
      - [3:0] sequencer state, [4] pair on (clamps open), [8] drain time-out
-       (sticky; write 1 to clear)
+       (sticky; write 1 to clear), [9] DROP_SEEN, a report dropped on either
+       stream (sticky; write 1 to clear)
    * - 0x18
      - ENQ_ACCEPTED
      - RO
@@ -545,7 +546,25 @@ the address is unmapped. Registers not listed read 0.
 Sequencer states in PWR_STATUS[3:0]: 0 on, 1 drain, 2 clamp, 3 off-request,
 4 off, 5 on-request, 6 reset hold, 7 clear wait. After ``rst_n`` the sequencer
 powers the pair up from state 5, so PWR_STATUS reads 0x00000005 at first and
-0x00000010 once the pair is on.
+0x00000010 once the pair is on, with bit 9 also set if a report was dropped
+meanwhile.
+
+PWR_STATUS[9] (DROP_SEEN) is set at the end of every ``clk`` cycle in which
+ENQ_DROPPED counts a report on either stream, and a write with bit 9 set
+clears it in the cycle in which the write is decoded. A drop counted in that
+cycle leaves DROP_SEEN set. Bit 8 is cleared one cycle later, so a time-out
+in the write's own cycle is cleared and one in the next cycle is kept. At the
+ports, a report for the pair that is accepted after ``reg_ack`` of the
+clearing write rises, and dropped, always sets DROP_SEEN again, and for a
+report accepted before that the outcome is free.
+A read in the cycle of a drop returns the value from before the drop, as
+ENQ_DROPPED does.
+
+Revision 1 has no bit 9. Software that waits for an exact PWR_STATUS value,
+such as 0x00000010 once the pair is on, must compare bits [4:0] on revision
+2, because reports dropped from the start of a drain until the pair is on
+again leave bit 9 set. The ID holds the block in [31:16] (0x5C46) and the
+revision in [15:0]. The TAP's IDCODE is 0x10C20001 in both revisions.
 
 .. list-table:: Partition registers (at 0x1000 for ``u_part0`` to 0x4000 for ``u_part3``)
    :header-rows: 1

@@ -300,7 +300,8 @@ registered ready falls. Stream k always uses lane k. A report goes to lane
 is above 0, and stalls otherwise. From the start of a drain until the pair is
 on again (sequencer states 1 to 7, which include the power-up after
 ``rst_n``), a report for the pair is accepted, counted in ``ENQ_DROPPED`` and
-dropped, so the queue manager never waits for the pair.
+dropped, so the queue manager never waits for the pair. Each cycle in which a
+drop is counted also sets the sticky bit ``PWR_STATUS[9]`` (``DROP_SEEN``).
 
 Packer and request cells
 ~~~~~~~~~~~~~~~~~~~~~~~~

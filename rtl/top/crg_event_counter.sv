@@ -3,7 +3,8 @@ module crg_event_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [1:0]  events,
-  output logic [31:0] count
+  output logic [31:0] count,
+  output logic        adding
 );
 
   logic [1:0] events_q;
@@ -20,6 +21,7 @@ module crg_event_counter (
   end
 
   assign increment = {events_q[1] & events_q[0], events_q[1] ^ events_q[0]};
+  assign adding = |increment;
 
   // Add
   always_ff @(posedge clk) begin

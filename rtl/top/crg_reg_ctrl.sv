@@ -64,7 +64,7 @@ module crg_reg_ctrl (
   localparam logic [7:0] BIST_STATUS_OFFSET   = 8'h28;
   localparam logic [7:0] SCRATCH_OFFSET       = 8'h2C;
 
-  localparam logic [31:0] BLOCK_ID = 32'h5C46_0001;
+  localparam logic [31:0] BLOCK_ID = 32'h5C46_0002;
 
   state_t      state;
   logic        access_wr;
@@ -82,34 +82,42 @@ module crg_reg_ctrl (
   logic [31:0] enq_dropped_count;
   logic [31:0] gnt_forwarded_count;
   logic [31:0] cells_sent_count;
+  logic [2:0]  unused_adding;
+  logic        drop_counted;
+  logic        drop_clear;
+  logic        drop_seen;
 
   // Count events
   crg_event_counter u_enq_accepted (
     .clk    (clk),
     .rst_n  (rst_n),
     .events (enq_accepted),
-    .count  (enq_accepted_count)
+    .count  (enq_accepted_count),
+    .adding (unused_adding[0])
   );
 
   crg_event_counter u_enq_dropped (
     .clk    (clk),
     .rst_n  (rst_n),
     .events (enq_dropped),
-    .count  (enq_dropped_count)
+    .count  (enq_dropped_count),
+    .adding (drop_counted)
   );
 
   crg_event_counter u_gnt_forwarded (
     .clk    (clk),
     .rst_n  (rst_n),
     .events (gnt_forwarded),
-    .count  (gnt_forwarded_count)
+    .count  (gnt_forwarded_count),
+    .adding (unused_adding[1])
   );
 
   crg_event_counter u_cells_sent (
     .clk    (clk),
     .rst_n  (rst_n),
     .events ({1'b0, cell_sent}),
-    .count  (cells_sent_count)
+    .count  (cells_sent_count),
+    .adding (unused_adding[2])
   );
 
   // Decode the captured address
@@ -135,7 +143,7 @@ module crg_reg_ctrl (
       SIZE_THRESH_OFFSET:   top_read_data = {4'd0, size_thresh};
       AGE_THRESH_OFFSET:    top_read_data = {28'd0, age_thresh};
       DRAIN_LIMIT_OFFSET:   top_read_data = {12'd0, drain_limit};
-      PWR_STATUS_OFFSET:    top_read_data = {23'd0, drain_timeout, 3'd0, pair_on, pwr_state};
+      PWR_STATUS_OFFSET:    top_read_data = {22'd0, drop_seen, drain_timeout, 3'd0, pair_on, pwr_state};
       ENQ_ACCEPTED_OFFSET:  top_read_data = enq_accepted_count;
       ENQ_DROPPED_OFFSET:   top_read_data = enq_dropped_count;
       GNT_FORWARDED_OFFSET: top_read_data = gnt_forwarded_count;
@@ -170,6 +178,17 @@ module crg_reg_ctrl (
         endcase
       end
     end
+  end
+
+  // Note dropped reports
+  // A drop in the cycle of the clearing write keeps the bit set.
+  assign drop_clear = top_write && offset == PWR_STATUS_OFFSET && access_wdata[9];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      drop_seen <= 1'b0;
+    else
+      drop_seen <= drop_counted || (drop_seen && !drop_clear);
   end
 
   // Perform accesses
