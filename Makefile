@@ -39,7 +39,7 @@ $(eval $(call block_targets,top,sutlej_crg))
 
 # Stages, each redone when the stamp of its inputs changes
 # CHECKS_ONLY=1 leaves the stages out, so that the own checks read layouts
-# that another folder holds, such as the ECO top's, and never rebuild them.
+# that another folder holds and never rebuild them.
 ifneq ($(CHECKS_ONLY),1)
 build/%/stamps/1_synth.sha: FORCE
 	@BLOCK=$* tclsh flow/lib/stamp.tcl 1_synth $@
@@ -149,8 +149,7 @@ CI_THREADS := 4
 CI_SIGNOFF := signoff run -j 2
 CI_SOURCES_SIGNOFF := signoff run -j 4
 CI_SOURCES := lock,design,bench,mutants,coverage
-CI_ECO_SOURCES := design,bench
-CI_STEPS := ci-sources-part ci-sources-top ci-sources-eco ci-place-part ci-floorplan ci-early-part ci-early-top ci-register-names
+CI_STEPS := ci-sources-part ci-sources-top ci-place-part ci-floorplan ci-early-part ci-early-top ci-register-names
 .PHONY: ci $(CI_STEPS)
 
 # Run a step with its output in its log, and show the log's end if it fails
@@ -181,11 +180,6 @@ ci-sources-part:
 ci-sources-top:
 	$(call ci_step,$(CI_SOURCES_SIGNOFF) signoff/sutlej_crg.toml --only $(CI_SOURCES) --out build/signoff_ci/sutlej_crg)
 
-# The patched sources of revision 2 and their testbench
-ci-sources-eco:
-	$(call ci_step,$(MAKE) --no-print-directory eco-source && \
-	  $(CI_SOURCES_SIGNOFF) signoff/sutlej_crg_eco.toml --only $(CI_ECO_SOURCES) --out build/signoff_ci/sutlej_crg_eco)
-
 ci-place-part:
 	$(call ci_step,$(MAKE) --no-print-directory ci-part)
 
@@ -208,35 +202,30 @@ model:
 
 # Full sign-off
 # The partition is built to GDS first, with its views. Its sign-off run then
-# goes beside the layouts of the base top and the ECO, in the lane "early"
-# at SIGNOFF_EARLY_THREADS. The other steps run in five lanes side by side,
-# one step after another in each lane: the top's sign-off run, whose levels
-# check reads the partition's, then the ECO's, and the own checks in four
-# lanes that share no files. Every step runs even when an earlier one fails,
+# goes beside the top's layout, in the lane "early" at SIGNOFF_EARLY_THREADS.
+# The other steps run in five lanes side by side, one step after another in
+# each lane: the top's sign-off run, whose levels check reads the
+# partition's, and the own checks in four lanes that share no files. Every step runs even when an earlier one fails,
 # and the summary lists each failed step. Each step's output is kept in
 # build/signoff_steps.
 SIGNOFF_LANES := signoff power_off simulation structure timing
 SIGNOFF_LANE_early := signoff-part-run
-SIGNOFF_LANE_signoff := signoff-top signoff-eco
+SIGNOFF_LANE_signoff := signoff-top
 SIGNOFF_LANE_power_off := check-clamps check-clamps-bad
 SIGNOFF_LANE_simulation := check-fourstate check-fourstate-bad check-bist check-bist-bad
 SIGNOFF_LANE_structure := check-scan check-scan-bad check-register-names check-register-names-bad \
   check-upf check-upf-bad check-utilization check-utilization-bad check-spares check-spares-bad
 SIGNOFF_LANE_timing := check-ir check-ir-bad check-flat-timing check-flat-timing-bad \
   check-clocks check-clocks-bad
-
-# Each own-check lane then runs its steps again on the ECO top
-$(foreach lane,$(filter-out signoff,$(SIGNOFF_LANES)),\
-  $(eval SIGNOFF_LANE_$(lane) += $(addprefix eco-,$(SIGNOFF_LANE_$(lane)))))
 SIGNOFF_STEPS_DIR := build/signoff_steps
 
 # Threads of each own check beside the sign-off runs, which take THREADS,
 # and of the partition's sign-off run beside the top's layouts
 SIGNOFF_CHECK_THREADS ?= 2
 SIGNOFF_EARLY_THREADS ?= 6
-.PHONY: signoff signoff-part signoff-top signoff-eco layouts
+.PHONY: signoff signoff-part signoff-top layouts
 
-layouts: gds-part views-part gds-top synth-eco gds-eco
+layouts: gds-part views-part gds-top
 
 # Give SIGNOFF_ARGS=--record to renew the run table's figures
 SIGNOFF_ARGS ?=
@@ -252,22 +241,16 @@ signoff-part-run:
 signoff-top: gds-top
 	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg.toml
 
-signoff-eco: gds-eco synth-eco eco-source
-	signoff run -j $(THREADS) $(SIGNOFF_ARGS) signoff/sutlej_crg_eco.toml
-
-.PHONY: top-layouts
-top-layouts: gds-top synth-eco gds-eco
-
 signoff:
 	@lanes="$(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_LANE_$(lane)))"; \
-	for step in $(OWN_CHECKS) $(addprefix eco-,$(OWN_CHECKS)); do \
+	for step in $(OWN_CHECKS); do \
 	  case " $$lanes " in *" $$step "*) ;; *) echo "signoff: $$step is in no lane"; exit 1;; esac; \
 	done
 	@$(MAKE) --no-print-directory gds-part views-part
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
-	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_STEPS_DIR)/early.lane top-layouts
-	@$(MAKE) --no-print-directory signoff/sutlej_crg.bumps.toml eco-tree
+	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_STEPS_DIR)/early.lane gds-top
+	@$(MAKE) --no-print-directory signoff/sutlej_crg.bumps.toml
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) \
 	  $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane)
 	@failed=$$(cat $(SIGNOFF_STEPS_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
@@ -278,13 +261,9 @@ signoff:
 $(SIGNOFF_STEPS_DIR)/%.lane:
 	@for step in $(SIGNOFF_LANE_$*); do \
 	  echo "signoff: $$step started at $$(date -u +%H:%M:%S)"; \
-	  case $$step in \
-	    eco-*) where="-C $(ECO_TREE) CHECKS_ONLY=1 SPARES_ECO=1"; target=$${step#eco-};; \
-	    *) where=""; target=$$step;; \
-	  esac; \
-	  if $(MAKE) --no-print-directory $$where CHECK_NETLIST=$(FINAL_NETLIST) \
+	  if $(MAKE) --no-print-directory CHECK_NETLIST=$(FINAL_NETLIST) \
 	      $(if $(filter signoff,$*),,THREADS=$(if $(filter early,$*),$(SIGNOFF_EARLY_THREADS),$(SIGNOFF_CHECK_THREADS))) \
-	      $$target > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
+	      $$step > $(SIGNOFF_STEPS_DIR)/$$step.log 2>&1; then \
 	    result="ran without an error"; \
 	  else \
 	    result="FAILED"; echo $$step >> $(SIGNOFF_STEPS_DIR)/$*.failed; \
@@ -309,6 +288,5 @@ include scripts/upf.mk
 include scripts/report.mk
 include scripts/handoff.mk
 include scripts/spares.mk
-include scripts/eco.mk
 
 FORCE:
