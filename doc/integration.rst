@@ -331,6 +331,10 @@ Your power controller must do the following.
 - Change ``pwr_sw_ack`` only in answer to ``pwr_sw_req``, and drive it from
   a register. The block samples it as a level through a two-flop
   synchronizer, so a pulse can be taken as an answer.
+- If ``pwr_sw_req`` rises again before ``pwr_sw_ack`` has fallen, keep
+  VDD_SW on and ``pwr_sw_ack`` at 1. This happens when ``rst_n`` restarts
+  the sequencer in its on-request state while it waits for the rail to go
+  off, and the sequencer takes the ``pwr_sw_ack`` still at 1 as its answer.
 
 The sequencer waits for each answer without a time-out. A slow answer only
 keeps the pair off for longer, during which the pair's reports are dropped
@@ -371,11 +375,12 @@ the pair is on.
    * - 1
      - drain
      - stops routing to the pair and drives ``cfg_drain`` to it
-     - the pair has drained, or ``DRAIN_LIMIT`` cycles have passed
+     - the pair has drained, or ``DRAIN_LIMIT`` cycles have passed, and no
+       register access to the pair is in flight
    * - 2
      - clamp
      - closes the clamps, stops the pair's clocks, asserts the pair's reset
-     - next cycle
+     - 4 cycles have passed
    * - 3
      - off request
      - drops ``pwr_sw_req``

@@ -291,11 +291,16 @@ Enqueue streams
 ``iqm_enq0`` and ``iqm_enq1`` are independent. The ready outputs are
 registered, and the block has room for every report that arrives while a
 ready is 1. A report is *accepted* at the edge where valid and ready are both
-1. An accepted report either reaches its partition and is added to the
-pending count of its queue, or, from the start of a drain of its partition
-until that partition is on again, is dropped and counted in
-``ENQ_DROPPED``. Every accepted report is counted in
-``ENQ_ACCEPTED``.
+1. An offer that is not accepted may be withdrawn or changed. An accepted
+report either reaches its partition and is added to the pending count of its
+queue, or, from the start of a drain of its partition until that partition
+is on again, is dropped and counted in ``ENQ_DROPPED``. Every accepted report
+is counted in ``ENQ_ACCEPTED``.
+
+A report's fate is decided when it leaves the router, a few cycles after it
+is accepted, or later while its lane has no credit. A report for the pair
+that is still in the router when a drain starts is therefore dropped and
+counted, and one still there when routing to the pair resumes is delivered.
 
 Reports of one cycle on the two streams for one queue are both added. Reports
 for one queue in any order are added; the order of additions is free, since
@@ -308,9 +313,11 @@ different queues of one bank in every cycle is accepted at one report per
 cycle or less, because that bank does one update per cycle and also owes
 requests their slots.
 
-Both readies are 0 while ``rst_n`` is asserted, during the bank clear that
-follows it (at most 160 cycles after ``rst_n`` rises) and while a memory BIST
-run is being prepared, runs or clears.
+Both readies are 0 from the fourth ``clk`` edge after ``rst_n`` falls until
+the reset ends, and a report accepted before that is discarded by the reset.
+They also stay 0 during the bank clear that follows the reset (at most 160
+cycles after ``rst_n`` rises) and while a memory BIST run is being prepared,
+runs or clears.
 
 Request cells
 ~~~~~~~~~~~~~
@@ -351,6 +358,8 @@ queue manager slows the fabric through its credits instead of losing grants.
 
 Without contention a grant leaves west at most 10 cycles after its grant cell
 arrives (``fab_gnt_valid`` at an edge, ``iqm_gntk_valid`` at a later edge).
+Without contention means an empty grant-cell buffer and both west readies at
+1. Each west lane skips one empty slot of the buffer a cycle.
 
 A grant larger than the queue's outstanding count brings the count to zero.
 The difference is added to the partition's ``EXCESS_BYTES`` and the event
@@ -370,7 +379,12 @@ The register port is a four-phase handshake on ``reg_clk``:
 3. The host drops ``reg_req``; the block then drops ``reg_ack``. The host may
    raise ``reg_req`` again only after ``reg_ack`` is 0.
 
-An access takes about 16 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
+With an idle port an access takes about 8 ``reg_clk`` cycles from the rise
+of ``reg_req`` to ``reg_ack`` at 1, a top register slightly less than a
+partition register. A read of ``QPEND``, ``QOUTS`` or ``QSTAMPS`` waits for
+a slot of its bank, so during a BIST run of its partition and the clear
+after it the read is answered only after the clear, several hundred ``clk``
+cycles later. A host must allow for this in any time-out.
 While ``rst_n`` is asserted the access waits and is performed once after the
 reset ends. An access whose acknowledge the ``clk`` side raised just before
 ``rst_n`` was asserted completes with its result from before the reset, and
@@ -442,18 +456,20 @@ A run starts when BIST_CTRL's run bit goes from 0 to 1 at Update-DR with at
 least one macro selected. A run bit that is already 1 when ``rst_n`` ends
 starts nothing. The ``clk`` side then drops both enqueue readies,
 stops giving grant-cell credits and waits until the grant buffer is empty and
-every lane credit of every powered partition has returned. Each partition
+every enqueue and grant-copy credit of every powered partition has returned. Each partition
 then starts its engine once its own input queues and bank pipelines are
 empty. It then runs March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on every
 selected macro of a powered partition, with all-zero and all-one words, in
 parallel, and sets done with a fail bit for each macro that read a wrong
 word. Clearing the run bit, or ``tap_trst_n`` at 0, aborts a run; done is
-then set with the fail bits found so far. When a run ends, finished or
-aborted, the block runs the clear that follows a reset: banks, summaries,
-coalescers, cell buffer pointers and all credits. Pending and outstanding
-bytes and waiting cells are lost, as at a reset. Traffic resumes after the
-clear. The ``clk`` side ignores BIST control while its synchronized copy of
+then set with the fail bits found so far. Done and the fail bits hold until
+the next run starts or ``rst_n``. When a run ends, finished or aborted, the
+block runs the clear that follows a reset: banks, summaries, coalescers,
+cell buffer pointers and the credits of the lanes between the top and the
+partitions. Pending and outstanding bytes and waiting cells are lost, as at
+a reset. The clear keeps both fabric credit counts, and only ``rst_n``
+resets them. Traffic resumes after the clear. The ``clk`` side ignores BIST control while its synchronized copy of
 ``tap_trst_n`` is 0.
 
 The results are also in ``BIST_STATUS`` on the register port, with done and
@@ -491,19 +507,22 @@ the address is unmapped. Registers not listed read 0.
      - SIZE_THRESH
      - RW
      - 0x00000800
-     - [27:0] a queue is eligible once its pending count is at least this
+     - [27:0] a queue is eligible once its pending count is at least this;
+       a new value applies to a queue from its next update
    * - 0x0C
      - AGE_THRESH
      - RW
      - 2
      - [3:0] a queue is eligible once it has been pending for this many sweep
-       passes; 0 makes every pending queue eligible
+       passes, at the visit after the one that brings its age to this value;
+       0 makes every pending queue eligible
    * - 0x10
      - DRAIN_LIMIT
      - RW
      - 0x00001000
      - [19:0] cycles the sequencer waits for the pair to drain before it
-       turns it off anyway
+       turns it off anyway; an idle pair drains in four cycles, so 0 or 1
+       always sets ``PWR_STATUS[8]``
    * - 0x14
      - PWR_STATUS
      - RO, W1C
@@ -588,7 +607,8 @@ revision in [15:0]. The TAP's IDCODE is 0x10C20001 in both revisions.
      - EXCESS_GRANTS
      - RO
      - 0
-     - grants that met a smaller outstanding count, saturates
+     - updates that met a smaller outstanding count, saturates; grants of
+       one queue that merge in the grant input queue count once
    * - 0x0C
      - REQ_COUNT
      - RO
@@ -691,15 +711,15 @@ based, with the counter in the partition.
    * - ``csr_wr``
      - in
      - 1
-     - 1 for a write
+     - 1 for a write; sampled with ``csr_req``, free in other cycles
    * - ``csr_addr``
      - in
      - 8
-     - register offset
+     - register offset; sampled with ``csr_req``, free in other cycles
    * - ``csr_wdata``
      - in
      - 32
-     - write data
+     - write data; sampled with ``csr_req``, free in other cycles
    * - ``csr_ack``
      - out
      - 1
@@ -741,7 +761,9 @@ based, with the counter in the partition.
    * - ``mbist_done``
      - out
      - 1
-     - the run has finished or was aborted
+     - the run has finished or was aborted; keeps the previous run's value
+       until the engine starts, once the input queues and bank pipelines are
+       empty
    * - ``mbist_fail``
      - out
      - 4

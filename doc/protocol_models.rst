@@ -22,12 +22,12 @@ are in ``build/model``. The models are not part of CI.
    * - ``model/bank_pipeline.m``
      - 1,678,726
      - 12,249,516
-     - 116 s
+     - 131 s
      - no error
    * - ``model/credit_protocol.m``
-     - 3,017,578
-     - 21,522,897
-     - 88 s
+     - 3,584,373
+     - 26,068,409
+     - 118 s
      - no error
 
 About half of the bank model's time is its liveness pass.
@@ -262,9 +262,9 @@ Messages:
     increment leaves, so a grant never arrives before its request is counted.
 13. A register access to the pair that arrives while the pair is off, in
     power-up or in reset is completed by the top (a read returns 0). An
-    access that arrives during drain is held in the top and completed by the
-    top once the pair is clamped. An access to the pair in flight when the
-    drain times out is completed by the top at the clamp.
+    access that arrives during the drain is passed to the partition. The
+    sequencer leaves the drain, after a time-out too, only when no access to
+    the pair is decoded or in flight, so the clamps never close on one.
 14. The sequencer samples CTRL.PAIR_OFF only in the on and off states.
 
 Counterexamples and bench tests

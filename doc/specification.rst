@@ -232,7 +232,9 @@ The sweep visits W consecutive queues per cycle, where W is the parameter
 revisits every queue within 256/W cycles, which is 32 cycles at W = 8 and
 16 cycles at W = 16. At each visit it ages every non-empty queue of the window.
 A queue is eligible when it is non-empty, has no request in flight, and has
-reached either threshold, or when ``cfg_drain`` is 1. The sweep pushes at
+reached either threshold, or when ``cfg_drain`` is 1. The age is tested as it
+was before the visit, so a queue is eligible by age at the visit after the
+one that brings its age to ``AGE_THRESH``. The sweep pushes at
 most one eligible queue per bank per cycle into that bank's request FIFO and
 sets its in-flight bit.
 
@@ -373,7 +375,11 @@ Without contention a grant takes four cycles from ``fab_gnt_valid`` to
 ``iqm_gntk_valid``: the ``fab_gnt`` pin register, the wire stage behind it,
 the buffer entry and the merger's output register. A grant passes the skid
 register only while its port refuses, so the skid adds no cycle without
-contention. The limit is 10.
+contention. The limit is 10. Without contention means an empty grant-cell
+buffer and both west readies at 1. Each west lane skips one empty slot a
+cycle, so after one lane has stalled the other lane's next grant waits until
+its pointer has passed the stalled lane's entries (12 cycles for 15 such
+entries).
 
 Register port
 ~~~~~~~~~~~~~
@@ -486,14 +492,15 @@ when you write ``CTRL.PAIR_OFF``. It samples ``CTRL.PAIR_OFF`` in states 0 and
      - ``PAIR_OFF`` is 1
    * - 1
      - drain
-     - stops routing, drops grant copies, completes new register accesses
-       to the pair, drives ``cfg_drain`` to the pair
-     - the pair has drained, or ``DRAIN_LIMIT`` cycles have passed
+     - stops routing, drops grant copies, passes register accesses to the
+       pair, drives ``cfg_drain`` to the pair
+     - the pair has drained, or ``DRAIN_LIMIT`` cycles have passed, and no
+       register access to the pair is decoded or in flight
    * - 2
      - clamp
      - closes the clamps, turns the pair's clock gates off, asserts the
        pair's reset
-     - next cycle
+     - 4 cycles have passed
    * - 3
      - off request
      - drops ``pwr_sw_req``

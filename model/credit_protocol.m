@@ -429,18 +429,15 @@ ruleset timed_out: boolean do
     (timed_out |
      (enq_credit[SW] = ENQ_CREDITS & ready[SW] & in_queue[SW] = 0 & pending[SW] = 0 &
       inc_loc[SW] = INC_NONE & inc_credit[SW] = INC_CREDITS &
-      !gin_full[SW] & gin_credit[SW] = GIN_CREDITS &
-      access != A_SENT & access != A_ACKED))
+      !gin_full[SW] & gin_credit[SW] = GIN_CREDITS)) &
+    access != A_SENT & access != A_ACKED
   ==>
   begin
     if !timed_out then
       assert owed[SW] = 0 "accepted report lost at power-off";
     endif;
 
-    -- clamp, gate and reset; the top ends an access that the partition can no longer ack
-    if access = A_SENT | access = A_ACKED then
-      access := A_NONE;
-    endif;
+    -- clamp, gate and reset
     reset_partition(SW);
     seq := S_OFF;
   endrule;
@@ -467,7 +464,7 @@ rule "register request"
   access = A_NONE
 ==>
 begin
-  if seq = S_ON then
+  if seq = S_ON | seq = S_DRAIN then
     access := A_SENT;
   else
     access := A_HELD;
@@ -475,7 +472,7 @@ begin
 endrule;
 
 rule "held access goes on"
-  access = A_HELD & seq = S_ON
+  access = A_HELD & (seq = S_ON | seq = S_DRAIN)
 ==>
 begin
   access := A_SENT;
