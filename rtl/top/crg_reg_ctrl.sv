@@ -75,6 +75,7 @@ module crg_reg_ctrl (
   logic [3:0]  part_target;
   logic [1:0]  part_index;
   logic [1:0]  waiting_part;
+  logic        abandoned;
   logic        top_write;
   logic [31:0] top_read_data;
   logic [31:0] scratch;
@@ -200,12 +201,16 @@ module crg_reg_ctrl (
   // read_data keeps its value through rst_n. An acknowledge raised just
   // before the reset can still reach the reg_clk side through its
   // synchronizer, which then loads read_data after the reset has begun.
+  // A request that falls while a partition access waits was abandoned by
+  // reg_rst_n. The access then ends without an acknowledge, because the
+  // request level seen afterwards may already be the next access's.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       acknowledge <= 1'b0;
       csr_req <= 4'b0000;
       waiting_part <= 2'd0;
+      abandoned <= 1'b0;
     end else begin
       csr_req <= 4'b0000;
       case (state)
@@ -214,6 +219,7 @@ module crg_reg_ctrl (
             state <= DECODE;
         end
         DECODE: begin
+          abandoned <= 1'b0;
           if (|(part_target & part_access_ok)) begin
             csr_req <= part_target;
             waiting_part <= part_index;
@@ -226,11 +232,17 @@ module crg_reg_ctrl (
           end
         end
         WAIT: begin
+          if (!request_sync)
+            abandoned <= 1'b1;
           if (csr_ack_pin[waiting_part] && !access_wr)
             read_data <= csr_rdata[waiting_part];
           if (csr_ack[waiting_part]) begin
-            acknowledge <= 1'b1;
-            state <= ANSWER;
+            if (abandoned || !request_sync) begin
+              state <= IDLE;
+            end else begin
+              acknowledge <= 1'b1;
+              state <= ANSWER;
+            end
           end
         end
         default: begin
