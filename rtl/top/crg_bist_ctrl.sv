@@ -26,7 +26,6 @@ module crg_bist_ctrl (
 
   // Traffic control
   output logic        traffic_on,
-  output logic        hold,
   output logic        busy,
   output logic        cells_enable,
   output logic        clear,
@@ -88,9 +87,9 @@ module crg_bist_ctrl (
 
   // Require a quiet block
   // The idle conditions must hold for four cycles in a row, as for the pair
-  // drain, so that credits and status in flight are seen. STOP waits for the
-  // link alone, and its count also covers a cell started in the last cycle
-  // before cells were stopped, which quiet_q shows a cycle late.
+  // drain, so that credits in flight are seen. STOP waits for the link
+  // alone, and its count also covers a cell started in the last cycle before
+  // cells were stopped, which quiet_q shows a cycle late.
   assign quiet_now = state == STOP ? quiet_q : idle_q && (state != PREP || quiet_q);
 
   always_ff @(posedge clk) begin
@@ -126,13 +125,14 @@ module crg_bist_ctrl (
   assign run_mask_next = state == RUN ? run_mask : part_live;
 
   // Step through the states
-  // A run takes the selection (ARM, CHECK), holds traffic and waits for the
-  // block to drain (HOLD), then stops grant copies and cell traffic and waits
-  // again (PREP), runs the engines (RUN), and ends with the clear that
-  // follows a reset (CLEAR). Partitions whose engine has not finished when a
-  // run is aborted report no fails. An abort before the engines start goes
-  // through STOP, which lets a cell on the link finish and starts every
-  // powered partition's clear by a one-cycle run with no macro selected.
+  // A run takes the selection (ARM, CHECK), stops reports and cells and waits
+  // for the lanes and the grant buffer to empty (HOLD), then stops grant
+  // copies and waits for the link (PREP), runs the engines (RUN), and ends
+  // with the clear that follows a reset (CLEAR). Partitions whose engine has
+  // not finished when a run is aborted report no fails. An abort before the
+  // engines start goes through STOP, which lets a cell on the link finish and
+  // starts every powered partition's clear by a one-cycle run with no macro
+  // selected.
   always_comb begin
     next_state = state;
     case (state)
@@ -190,7 +190,6 @@ module crg_bist_ctrl (
     if (!rst_n) begin
       state <= INIT;
       traffic_on <= 1'b0;
-      hold <= 1'b0;
       busy <= 1'b0;
       cells_enable <= 1'b1;
       clear <= 1'b0;
@@ -199,9 +198,8 @@ module crg_bist_ctrl (
     end else begin
       state <= next_state;
       traffic_on <= next_state == TRAFFIC;
-      hold <= next_state == HOLD || next_state == PREP;
       busy <= next_state == PREP || next_state == RUN || next_state == STOP || next_state == CLEAR;
-      cells_enable <= next_state != PREP && next_state != RUN && next_state != STOP && next_state != CLEAR;
+      cells_enable <= next_state == INIT || next_state == TRAFFIC;
       clear <= next_state == CLEAR;
       if (next_state == RUN)
         mbist_run <= run_mask_next & part_live;

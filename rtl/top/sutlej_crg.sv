@@ -74,6 +74,7 @@ module sutlej_crg (
   logic [17:0]           bist_select;
   logic                  bist_run_sync;
   logic [1:0]            unused_scan_in;
+  logic [5:0]            unused_near_idle;
   logic [3:0]            csr_req;
   logic                  csr_wr;
   logic [7:0]            csr_addr;
@@ -186,7 +187,6 @@ module sutlej_crg (
 
   // BIST
   logic                  traffic_on;
-  logic                  bist_hold;
   logic                  bist_busy;
   logic                  cells_enable;
   logic                  datapath_clear;
@@ -282,7 +282,7 @@ module sutlej_crg (
   assign route_on = {pair_route, pair_route, 2'b11};
   assign copy_on = ~lane_hold & route_on;
   assign part_access_ok = {pair_access_ok, pair_access_ok, 2'b11} & edge_cleared;
-  assign cfg_drain = {pair_drain, pair_drain, 2'b00} | {4{bist_hold}};
+  assign cfg_drain = {pair_drain, pair_drain, 2'b00};
   assign part_rst_source = {pair_rst_n, pair_rst_n, core_rst_n, core_rst_n};
 
   // Register the partition edges
@@ -713,12 +713,14 @@ module sutlej_crg (
 
   // Sequence the pair's power
   // The pair is drained when its lanes have every credit back, the top holds
-  // none of its increments and both partitions report idle.
+  // none of its increments and both partitions report idle. Only the drain
+  // reads these idle flags, so those of u_part0 and u_part1 go unused.
   assign pair_drained = &enq_credits_full[3:2]
                      && &copy_credits_full[3:2]
                      && &packer_lanes_empty[3:2]
                      && &edge_inc_lane_empty[3:2]
                      && &edge_stat_idle[3:2];
+  assign unused_near_idle = {packer_lanes_empty[1:0], edge_inc_lane_empty[1:0], edge_stat_idle[1:0]};
 
   crg_pwr_seq u_pwr_seq (
     .clk               (clk),
@@ -761,13 +763,13 @@ module sutlej_crg (
   );
 
   // Control BIST and traffic
+  // A run waits only for the lanes into the partitions and the grant buffer.
+  // Increments and cells may wait for fabric credits, so they are left to the
+  // clear after the run.
   assign block_idle = router_empty
                    && &enq_credits_full
                    && &copy_credits_full
-                   && gnt_empty
-                   && &packer_lanes_empty
-                   && &edge_inc_lane_empty
-                   && &(edge_stat_idle | ~part_open);
+                   && gnt_empty;
 
   crg_bist_ctrl u_bist (
     .clk          (clk),
@@ -788,7 +790,6 @@ module sutlej_crg (
     .ram_done     (ram_done),
     .ram_fail     (ram_fail),
     .traffic_on   (traffic_on),
-    .hold         (bist_hold),
     .busy         (bist_busy),
     .cells_enable (cells_enable),
     .clear        (datapath_clear),
