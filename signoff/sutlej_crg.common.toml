@@ -102,7 +102,7 @@ reason = "BIST_CTRL run bit into clk through u_bist_run_sync"
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.u_bist_ctrl.gen_bit*"]
-reason = "BIST_CTRL select bits, which change only at Update-DR together with the run bit and are taken in clk after the synchronized run has risen"
+reason = "BIST_CTRL select bits, which change only at Update-DR together with the run bit or are cleared with it on entry to Test-Logic-Reset, and are taken in clk after the synchronized run has risen"
 
 [[crossing]]
 scheme = "synchroniser"

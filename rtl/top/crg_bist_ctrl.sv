@@ -212,9 +212,9 @@ module crg_bist_ctrl (
   end
 
   // Capture the selection
-  // select changes only at Update-DR together with run, and run has passed
-  // two synchronizer flops before select is taken in ARM. select feeds
-  // nothing else in this clock domain.
+  // select changes only together with run, at Update-DR or on entry to
+  // Test-Logic-Reset, and run has passed two synchronizer flops before
+  // select is taken in ARM. select feeds nothing else in this clock domain.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_q <= 18'd0;

@@ -111,9 +111,15 @@ module crg_tap (
     end
   end
 
+  // Load BIST control
+  // Test-Logic-Reset clears it as tap_trst_n does, which aborts a run. The
+  // clear is taken at the edge that enters the state, since TCK may stop
+  // right after the fifth cycle with TMS at 1.
   always_comb begin
     bist_ctrl_next = bist_ctrl;
-    if (state == UPDATE_DR && instruction == BIST_CTRL)
+    if (state_next == TEST_LOGIC_RESET)
+      bist_ctrl_next = 20'd0;
+    else if (state == UPDATE_DR && instruction == BIST_CTRL)
       bist_ctrl_next = dr_shift[19:0];
   end
 
