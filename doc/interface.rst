@@ -423,7 +423,7 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 ``0001``. Test-Logic-Reset, entered by ``tap_trst_n`` at 0 or five TCK cycles
-with TMS at 1, selects IDCODE.
+with TMS at 1, selects IDCODE and clears BIST_CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -454,16 +454,19 @@ Memory BIST
 
 A run starts when BIST_CTRL's run bit goes from 0 to 1 at Update-DR with at
 least one macro selected. A run bit that is already 1 when ``rst_n`` ends
-starts nothing. The ``clk`` side then drops both enqueue readies,
-stops giving grant-cell credits and waits until the grant buffer is empty and
-every enqueue and grant-copy credit of every powered partition has returned. Each partition
-then starts its engine once its own input queues and bank pipelines are
-empty. It then runs March C-
+starts nothing. The ``clk`` side then drops both enqueue readies, stops
+giving grant-cell credits, starts no further request cell (a cell already on
+the link completes its two beats) and waits until the grant buffer is empty
+and every enqueue and grant-copy credit of every powered partition has
+returned. It does not wait for request-cell credits, so a run takes about
+800 cycles whatever the fabric does. Each partition then starts its engine
+once its own input queues and bank pipelines are empty. It then runs March C-
 (``up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0``) on every
 selected macro of a powered partition, with all-zero and all-one words, in
 parallel, and sets done with a fail bit for each macro that read a wrong
-word. Clearing the run bit, or ``tap_trst_n`` at 0, aborts a run; done is
-then set with the fail bits found so far. Done and the fail bits hold until
+word. Clearing the run bit, or entering Test-Logic-Reset (``tap_trst_n`` at
+0 or five TCK cycles with TMS at 1), aborts a run; done is then set with the
+fail bits found so far. Done and the fail bits hold until
 the next run starts or ``rst_n``. When a run ends, finished or aborted, the
 block runs the clear that follows a reset: banks, summaries, coalescers,
 cell buffer pointers and the credits of the lanes between the top and the

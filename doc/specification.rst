@@ -398,7 +398,10 @@ seen.
 
 If the request level falls before the access is complete, which only
 ``reg_rst_n`` can cause, the ``clk`` side finishes the access without raising
-its acknowledge and returns to idle.
+its acknowledge and returns to idle. While it waits for a partition it marks
+such an access abandoned, and the access then ends without an acknowledge
+when the partition answers, even if the request has risen again for the next
+access. The next access is decoded only after the abandoned one has ended.
 
 Accesses to a partition are passed to it while the sequencer is on or
 draining. An access to a partition that is off, clamped, in reset or still in
@@ -675,7 +678,9 @@ it sees that partition's ``stat_ready``.
 ``reg_rst_n``. The ``reg_clk`` side drops its request level after 1 cycle of
 sampling, 2 in the synchronizer and 1 edge in reset, 4 cycles in all. The
 ``clk`` side sees the request fall within 3 ``clk`` cycles (3.3 ns), one
-``reg_clk`` cycle, and drops its acknowledge if it was raised. That level
+``reg_clk`` cycle, and drops its acknowledge if it was raised, or marks the
+access abandoned if it still waits for a partition, so that the access ends
+without an acknowledge however long the partition takes. That level
 needs 2 more cycles through the acknowledge synchronizer, so at the release
 the ``reg_clk`` side sees the ``clk`` side's true level and cannot take a
 stale acknowledge for a new access. The sum is 7 cycles, and 8 leaves one
@@ -746,7 +751,10 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions given in the interface document (Test access port). ``tap_tdo``
 is driven from a flop on the falling edge of ``tap_tck``. ``BIST_CTRL``'s run
 bit crosses into ``clk`` as a level, and the macro select is held stable while
-run is 1.
+run is 1. ``BIST_CTRL`` is cleared at the ``tap_tck`` edge that enters
+Test-Logic-Reset, whether ``tap_trst_n`` or TMS causes the entry, so entry by
+TMS also aborts a run. The ``clk`` side sees the run level fall within 3
+cycles, sets done with the fail bits found so far and runs the clear.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -761,16 +769,23 @@ to the engine, and mode ``mbist`` sets case analysis on that select.
 
 A run starts on a rising edge of the synchronized run level with at least one
 macro selected. The ``clk`` side drops both enqueue readies, stops giving
-grant-cell credits and stops the packer and the sender. It raises
+grant-cell credits and stops the packer and the sender. From the cycle in
+which it sees the run level rise, the packer closes no cell and the sender
+starts none, and a cell already on the link completes its two beats. It raises
 ``mbist_run`` to the powered partitions once the grant-cell buffer is empty
 and every enqueue and grant-copy credit of every powered partition has
 returned, and its own engine starts at the same time. A partition's engine
 starts once its own input queues and bank pipelines are empty. Increments
 still in a coalescer or an increment FIFO, and cells in the cell buffer, are
-discarded by the clear that follows the run. Selected macros of a partition
-that is off report no failure. When the run ends, finished or aborted, the
-block runs the clear that follows a reset (banks, summaries, queues,
-coalescers, cell buffer pointers and credits), and traffic resumes.
+discarded by the clear that follows the run. The run waits neither for
+request-cell credits nor for the coalescers, so it ends about 800 cycles
+after the run bit rises whatever the fabric does. Selected macros of a
+partition that is off report no failure. When the run ends, finished or
+aborted, the block runs the clear that follows a reset (banks, summaries,
+queues, coalescers, increment FIFOs, packer, cell buffer pointers and the
+credits of the lanes to the partitions), and traffic resumes. The clear
+keeps the request-cell and grant-cell credit counts, which only ``rst_n``
+resets.
 
 Protocol models
 ---------------
