@@ -1,6 +1,6 @@
 // Credit request generator partition
 module crg_part #(
-  parameter int SWEEP_WIDTH = 8
+  parameter int SWEEP_WIDTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
