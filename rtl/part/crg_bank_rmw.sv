@@ -1,37 +1,42 @@
 // Bank read-modify-write pipeline
-module crg_bank_rmw (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [15:0] stamp,
-  input  logic        op_valid,
-  input  logic        op_write,
-  input  logic        op_keep,
-  input  logic        op_clear,
-  input  logic        op_stamp_empty,
-  input  logic        op_stamp_always,
-  input  logic        op_read,
-  input  logic [1:0]  op_flags,
-  input  logic [6:0]  op_row,
-  input  logic [27:0] op_add,
-  input  logic [25:0] op_subtract,
-  output logic        result_valid,
-  output logic        result_clear,
-  output logic        result_read,
-  output logic [1:0]  result_flags,
-  output logic [6:0]  result_row,
-  output logic [43:0] result_word,
-  output logic [27:0] result_old_count,
-  output logic [29:0] result_sum,
-  output logic [27:0] result_payload,
-  output logic        busy,
-  input  logic        bist_sel,
-  input  logic        bist_read_enable,
-  input  logic [6:0]  bist_read_address,
-  input  logic        bist_write_enable,
-  input  logic [6:0]  bist_write_address,
-  input  logic        bist_write_value,
-  output logic [63:0] macro_read_data
+module crg_bank_rmw #(
+  parameter int COUNT_WIDTH = 28
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [15:0]             stamp,
+  input  logic                    op_valid,
+  input  logic                    op_write,
+  input  logic                    op_keep,
+  input  logic                    op_clear,
+  input  logic                    op_stamp_empty,
+  input  logic                    op_stamp_always,
+  input  logic                    op_read,
+  input  logic [1:0]              op_flags,
+  input  logic [6:0]              op_row,
+  input  logic [27:0]             op_add,
+  input  logic [25:0]             op_subtract,
+  output logic                    result_valid,
+  output logic                    result_clear,
+  output logic                    result_read,
+  output logic [1:0]              result_flags,
+  output logic [6:0]              result_row,
+  output logic [COUNT_WIDTH+15:0] result_word,
+  output logic [COUNT_WIDTH-1:0]  result_old_count,
+  output logic [COUNT_WIDTH:0]    result_sum,
+  output logic [27:0]             result_payload,
+  output logic                    high,
+  output logic                    busy,
+  input  logic                    bist_sel,
+  input  logic                    bist_read_enable,
+  input  logic [6:0]              bist_read_address,
+  input  logic                    bist_write_enable,
+  input  logic [6:0]              bist_write_address,
+  input  logic                    bist_write_value,
+  output logic [63:0]             macro_read_data
 );
+
+  localparam int WORD_WIDTH = COUNT_WIDTH + 16;
 
   // Issue stage
   logic        issue_valid;
@@ -47,28 +52,29 @@ module crg_bank_rmw (
   logic [25:0] issue_subtract;
 
   // Execute stage
-  logic        execute_valid;
-  logic        execute_write;
-  logic        execute_keep;
-  logic        execute_clear;
-  logic        execute_stamp_empty;
-  logic        execute_stamp_always;
-  logic        execute_read;
-  logic [1:0]  execute_flags;
-  logic [6:0]  execute_row;
-  logic [29:0] execute_operand;
-  logic [27:0] execute_payload;
-  logic        execute_hit;
+  logic                   execute_valid;
+  logic                   execute_write;
+  logic                   execute_keep;
+  logic                   execute_clear;
+  logic                   execute_stamp_empty;
+  logic                   execute_stamp_always;
+  logic                   execute_read;
+  logic [1:0]             execute_flags;
+  logic [6:0]             execute_row;
+  logic signed [28:0]     execute_operand;
+  logic [27:0]            execute_payload;
+  logic                   execute_hit;
 
-  logic [43:0] forward_word;
-  logic [43:0] old_word;
-  logic [27:0] old_count;
-  logic [27:0] base_count;
-  logic [29:0] sum;
-  logic [27:0] new_count;
-  logic [15:0] new_stamp;
-  logic [43:0] new_word;
-  logic        write_enable;
+  logic [WORD_WIDTH-1:0]  forward_word;
+  logic [WORD_WIDTH-1:0]  old_word;
+  logic [COUNT_WIDTH-1:0] old_count;
+  logic [COUNT_WIDTH-1:0] base_count;
+  logic [COUNT_WIDTH:0]   sum;
+  logic [COUNT_WIDTH-1:0] new_count;
+  logic [15:0]            new_stamp;
+  logic [WORD_WIDTH-1:0]  new_word;
+  logic                   write_enable;
+  logic [7:0]             high_rows;
 
   // Register the issued operation
   always_ff @(posedge clk) begin
@@ -112,23 +118,26 @@ module crg_bank_rmw (
     execute_read <= issue_read;
     execute_flags <= issue_flags;
     execute_row <= issue_row;
-    execute_operand <= {2'b00, issue_add} - {4'd0, issue_subtract};
+    execute_operand <= {1'b0, issue_add} - {3'd0, issue_subtract};
     execute_payload <= issue_add;
   end
 
   // Forward the last written word
-  assign old_word = execute_hit ? forward_word : macro_read_data[43:0];
-  assign old_count = old_word[27:0];
+  assign old_word = execute_hit ? forward_word : macro_read_data[WORD_WIDTH-1:0];
+  assign old_count = old_word[COUNT_WIDTH-1:0];
 
   // Add the operand
-  // Keep = 0 starts the count from zero for requests and clears.
-  assign base_count = execute_keep ? old_count : 28'd0;
-  assign sum = {2'b00, base_count} + execute_operand;
-  assign new_count = sum[29] ? 28'd0 : sum[28] ? {28{1'b1}} : sum[27:0];
+  // Keep = 0 starts the count from zero for requests and clears. The top bit
+  // of the sum is its sign, because the enqueue holds keep every count well
+  // below the top of its field, so a count never saturates.
+  assign base_count = execute_keep ? old_count : '0;
+  assign sum = {1'b0, base_count} + (COUNT_WIDTH+1)'(execute_operand);
+
+  assign new_count = sum[COUNT_WIDTH] ? '0 : sum[COUNT_WIDTH-1:0];
 
   // Stamp the queue
-  assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == 28'd0)) ? stamp : old_word[43:28];
-  assign new_word = execute_clear ? 44'd0 : {new_stamp, new_count};
+  assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == '0)) ? stamp : old_word[WORD_WIDTH-1:COUNT_WIDTH];
+  assign new_word = execute_clear ? '0 : {new_stamp, new_count};
 
   // Write at the end of the execute stage
   assign write_enable = execute_valid && execute_write;
@@ -145,7 +154,7 @@ module crg_bank_rmw (
     .read_data          (macro_read_data),
     .write_enable       (write_enable),
     .write_address      (execute_row),
-    .write_data         ({20'd0, new_word}),
+    .write_data         ({(64-WORD_WIDTH)'(0), new_word}),
     .bist_read_enable   (bist_read_enable),
     .bist_read_address  (bist_read_address),
     .bist_write_enable  (bist_write_enable),
@@ -174,6 +183,19 @@ module crg_bank_rmw (
     result_payload <= execute_payload;
   end
 
+  // Count the rows whose count has its top bit set
+  // The count follows the written words, one cycle behind the write. Every
+  // clear write restarts it, because the bank clear covers all 128 rows and
+  // the words it overwrites may be random.
+  always_ff @(posedge clk) begin
+    if (!rst_n || result_clear)
+      high_rows <= '0;
+    else if (result_valid)
+      high_rows <= high_rows + {7'd0, result_word[COUNT_WIDTH-1] && !result_old_count[COUNT_WIDTH-1]}
+                             - {7'd0, result_old_count[COUNT_WIDTH-1] && !result_word[COUNT_WIDTH-1]};
+  end
+
+  assign high = high_rows != '0;
   assign busy = issue_valid || execute_valid || result_valid || result_clear;
 
 endmodule

@@ -23,6 +23,7 @@ module crg_coalescer (
   localparam logic [3:0] CREDITS = 4'd8;
 
   logic [DEPTH-1:0] entry_valid;
+  logic [DEPTH-1:0] entry_open;
   logic [7:0]       entry_queue [DEPTH];
   logic [27:0]      entry_bytes [DEPTH];
   logic [2:0]       head;
@@ -43,14 +44,20 @@ module crg_coalescer (
   logic [2:0]       slot1;
   logic [27:0]      matched0_bytes;
   logic [27:0]      matched1_bytes;
-  logic [28:0]      sum0;
-  logic [28:0]      sum1;
   logic [27:0]      merged0_bytes;
   logic [27:0]      merged1_bytes;
 
   // Send the oldest entry while the top has room
   assign pop = count != 0 && credits != 0;
   assign pop_onehot = pop ? DEPTH'(1) << head : '0;
+
+  // Close entries of 2^27 bytes or more to merges
+  // Only two counts below 2^27 merge, so a merged count always fits in 28
+  // bits. An increment that cannot merge takes an entry of its own, and a
+  // queue then has at most one open entry.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_open
+    assign entry_open[i] = !entry_bytes[i][27];
+  end
 
   // Merge arrivals into waiting entries
   // The two arrivals come from different banks, so they never name the
@@ -59,25 +66,22 @@ module crg_coalescer (
     matched0_bytes = '0;
     matched1_bytes = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      match0[i] = entry_valid[i] && entry_queue[i] == arrive0_queue && !pop_onehot[i];
-      match1[i] = entry_valid[i] && entry_queue[i] == arrive1_queue && !pop_onehot[i];
-      if (entry_valid[i] && entry_queue[i] == arrive0_queue)
+      match0[i] = entry_valid[i] && entry_open[i] && entry_queue[i] == arrive0_queue && !pop_onehot[i];
+      match1[i] = entry_valid[i] && entry_open[i] && entry_queue[i] == arrive1_queue && !pop_onehot[i];
+      if (entry_valid[i] && entry_open[i] && entry_queue[i] == arrive0_queue)
         matched0_bytes = matched0_bytes | entry_bytes[i];
-      if (entry_valid[i] && entry_queue[i] == arrive1_queue)
+      if (entry_valid[i] && entry_open[i] && entry_queue[i] == arrive1_queue)
         matched1_bytes = matched1_bytes | entry_bytes[i];
     end
   end
 
-  assign merge0 = arrive0_valid && match0 != '0;
-  assign merge1 = arrive1_valid && match1 != '0;
+  assign merge0 = arrive0_valid && !arrive0_bytes[27] && match0 != '0;
+  assign merge1 = arrive1_valid && !arrive1_bytes[27] && match1 != '0;
   assign allocate0 = arrive0_valid && !merge0;
   assign allocate1 = arrive1_valid && !merge1;
 
-  // Saturate merged counts
-  assign sum0 = {1'b0, matched0_bytes} + {1'b0, arrive0_bytes};
-  assign sum1 = {1'b0, matched1_bytes} + {1'b0, arrive1_bytes};
-  assign merged0_bytes = sum0[28] ? {28{1'b1}} : sum0[27:0];
-  assign merged1_bytes = sum1[28] ? {28{1'b1}} : sum1[27:0];
+  assign merged0_bytes = matched0_bytes + arrive0_bytes;
+  assign merged1_bytes = matched1_bytes + arrive1_bytes;
 
   // Allocate at the tail in arrival order
   assign slot0 = tail;

@@ -126,6 +126,7 @@ module crg_part #(
   logic [6:0]  pend_result_row [2];
   logic [43:0] pend_result_word [2];
   logic [27:0] pend_result_old_count [2];
+  logic        pend_high [2];
   logic        pend_busy [2];
   logic        requests_empty [2];
   logic        pend_read_taken [2];
@@ -139,9 +140,10 @@ module crg_part #(
   logic        outs_result_read [2];
   logic [1:0]  outs_result_flags [2];
   logic [6:0]  outs_result_row [2];
-  logic [43:0] outs_result_word [2];
-  logic [29:0] outs_result_sum [2];
+  logic [47:0] outs_result_word [2];
+  logic [32:0] outs_result_sum [2];
   logic [27:0] outs_result_payload [2];
+  logic        outs_high [2];
   logic        outs_busy [2];
   logic        outs_read_taken [2];
   logic        coalescer_claim [2];
@@ -155,6 +157,7 @@ module crg_part #(
   logic        read_bank;
   logic [6:0]  read_row;
   logic        accounting_quiet;
+  logic        total_high;
 
   // Register the inputs at the edge
   always_ff @(posedge clk) begin
@@ -403,7 +406,7 @@ module crg_part #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     // A pending bank uses neither the signed sum nor the payload
-    logic [29:0] result_sum;
+    logic [28:0] result_sum;
     logic [27:0] result_payload;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -432,6 +435,7 @@ module crg_part #(
       .read_taken      (pend_read_taken[b]),
       .increment_taken (increment_pop[b]),
       .result_empty    (result_empty),
+      .hold            (pend_high[b] || outs_high[b] || total_high),
       .op_valid        (op_valid),
       .op_write        (op_write),
       .op_keep         (op_keep),
@@ -445,7 +449,9 @@ module crg_part #(
       .requests_empty  (requests_empty[b])
     );
 
-    crg_bank_rmw u_bank (
+    crg_bank_rmw #(
+      .COUNT_WIDTH (28)
+    ) u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
       .stamp              (cycle_stamp),
@@ -469,6 +475,7 @@ module crg_part #(
       .result_old_count   (pend_result_old_count[b]),
       .result_sum         (result_sum),
       .result_payload     (result_payload),
+      .high               (pend_high[b]),
       .busy               (pend_busy[b]),
       .bist_sel           (bist_select[b]),
       .bist_read_enable   (bist_read_enable),
@@ -517,7 +524,7 @@ module crg_part #(
     /* verilator lint_off UNUSEDSIGNAL */
     // An outstanding bank reports excess from the signed sum, and its clear
     // updates no summary
-    logic [27:0] result_old_count;
+    logic [31:0] result_old_count;
     logic        result_clear;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -556,7 +563,9 @@ module crg_part #(
       .op_subtract     (op_subtract)
     );
 
-    crg_bank_rmw u_bank (
+    crg_bank_rmw #(
+      .COUNT_WIDTH (32)
+    ) u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
       .stamp              (cycle_stamp),
@@ -580,6 +589,7 @@ module crg_part #(
       .result_old_count   (result_old_count),
       .result_sum         (outs_result_sum[b]),
       .result_payload     (outs_result_payload[b]),
+      .high               (outs_high[b]),
       .busy               (outs_busy[b]),
       .bist_sel           (bist_select[2+b]),
       .bist_read_enable   (bist_read_enable),
@@ -633,10 +643,10 @@ module crg_part #(
     .taken0_bytes      (pend_result_old_count[0]),
     .taken1_valid      (pend_result_valid[1] && pend_result_flags[1][0]),
     .taken1_bytes      (pend_result_old_count[1]),
-    .excess0_valid     (outs_result_valid[0] && outs_result_flags[0][1] && outs_result_sum[0][29]),
-    .excess0_sum       (outs_result_sum[0]),
-    .excess1_valid     (outs_result_valid[1] && outs_result_flags[1][1] && outs_result_sum[1][29]),
-    .excess1_sum       (outs_result_sum[1]),
+    .excess0_valid     (outs_result_valid[0] && outs_result_flags[0][1] && outs_result_sum[0][32]),
+    .excess0_sum       (outs_result_sum[0][26:0]),
+    .excess1_valid     (outs_result_valid[1] && outs_result_flags[1][1] && outs_result_sum[1][32]),
+    .excess1_sum       (outs_result_sum[1][26:0]),
     .inc_sent          (inc_sent),
     .bist_done         (mbist_done),
     .bist_fail         (mbist_fail),
@@ -650,7 +660,8 @@ module crg_part #(
     .pend_result_word  (pend_result_valid[1] && pend_result_read[1] ? pend_result_word[1] : pend_result_word[0]),
     .outs_result_valid (outs_result_valid[0] && outs_result_read[0] || outs_result_valid[1] && outs_result_read[1]),
     .outs_result_word  (outs_result_valid[1] && outs_result_read[1] ? outs_result_word[1] : outs_result_word[0]),
-    .quiet             (accounting_quiet)
+    .quiet             (accounting_quiet),
+    .total_high        (total_high)
   );
 
   // Report status from flops

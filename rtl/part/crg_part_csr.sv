@@ -18,9 +18,9 @@ module crg_part_csr (
   input  logic        taken1_valid,
   input  logic [27:0] taken1_bytes,
   input  logic        excess0_valid,
-  input  logic [29:0] excess0_sum,
+  input  logic [26:0] excess0_sum,
   input  logic        excess1_valid,
-  input  logic [29:0] excess1_sum,
+  input  logic [26:0] excess1_sum,
   input  logic        inc_sent,
   input  logic        bist_done,
   input  logic [3:0]  bist_fail,
@@ -33,8 +33,9 @@ module crg_part_csr (
   input  logic        pend_result_valid,
   input  logic [43:0] pend_result_word,
   input  logic        outs_result_valid,
-  input  logic [43:0] outs_result_word,
-  output logic        quiet
+  input  logic [47:0] outs_result_word,
+  output logic        quiet,
+  output logic        total_high
 );
 
   localparam logic [5:0] REG_PEND_TOTAL    = 6'h00;
@@ -151,9 +152,9 @@ module crg_part_csr (
       else if (pend_waiting && pend_result_valid)
         read_data <= {4'd0, pend_result_word[27:0]};
       if (outs_waiting && outs_result_valid && stamps_access)
-        read_data[31:16] <= outs_result_word[43:28];
+        read_data[31:16] <= outs_result_word[47:32];
       else if (outs_waiting && outs_result_valid)
-        read_data <= {4'd0, outs_result_word[27:0]};
+        read_data <= outs_result_word[31:0];
     end
   end
 
@@ -177,7 +178,8 @@ module crg_part_csr (
 
   // Count excess grant bytes
   // A negative sum from the outstanding bank is the part of a grant above
-  // the outstanding count.
+  // the outstanding count. A grant sum has at most 26 bits, so the low 27
+  // bits of the sum give its magnitude.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       excess0 <= '0;
@@ -211,5 +213,10 @@ module crg_part_csr (
   end
 
   assign quiet = pend_total == '0 && enq_sum == '0 && taken_sum == '0 && pend_delta == '0;
+
+  // Hold enqueues while the total has bit 31 set
+  // The input queues then fill and the lanes stop by their credits, so the
+  // total stays below 2^32 and never wraps to a false 0.
+  assign total_high = pend_total[31];
 
 endmodule

@@ -22,6 +22,7 @@ module crg_pend_arb (
   output logic        read_taken,
   input  logic        increment_taken,
   input  logic        result_empty,
+  input  logic        hold,
   output logic        op_valid,
   output logic        op_write,
   output logic        op_keep,
@@ -60,6 +61,7 @@ module crg_pend_arb (
   logic       request_valid;
   logic       request_aged;
   logic       have_room;
+  logic       held;
   logic       request_pop;
   logic       claim;
   op_t        op;
@@ -129,6 +131,16 @@ module crg_pend_arb (
 
   assign have_room = room != 0;
 
+  // Hold enqueues while a count is near the top of its field
+  // Requests still drain the counts, and the input queue fills meanwhile, so
+  // the lanes stop by their credits.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      held <= 1'b0;
+    else
+      held <= running && hold;
+  end
+
   // Choose the operation
   always_comb begin
     op = OP_NONE;
@@ -136,9 +148,9 @@ module crg_pend_arb (
       op = OP_CLR;
     else if (running && read_request)
       op = OP_RD;
-    else if (running && request_valid && have_room && probe_hit)
+    else if (running && !held && request_valid && have_room && probe_hit)
       op = OP_ENQ_REQ;
-    else if ((running || stopping) && head_valid && !(running && request_valid && request_aged && have_room))
+    else if ((running && !held || stopping) && head_valid && !(running && request_valid && request_aged && have_room))
       op = OP_ENQ;
     else if (running && request_valid && have_room)
       op = OP_REQ;
