@@ -1,10 +1,12 @@
 // Bank read-modify-write pipeline
 module crg_bank_rmw #(
-  parameter int COUNT_WIDTH = 28
+  parameter int COUNT_WIDTH = 28,
+  parameter bit THRESHOLD_TAKE = 1'b0
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [15:0]             stamp,
+  input  logic [27:0]             threshold,
   input  logic                    op_valid,
   input  logic                    op_write,
   input  logic                    op_keep,
@@ -12,13 +14,17 @@ module crg_bank_rmw #(
   input  logic                    op_stamp_empty,
   input  logic                    op_stamp_always,
   input  logic                    op_read,
+  input  logic                    op_take,
   input  logic [1:0]              op_flags,
   input  logic [6:0]              op_row,
   input  logic [27:0]             op_add,
   input  logic [25:0]             op_subtract,
+  output logic                    take_offered,
+  input  logic                    take_room,
   output logic                    result_valid,
   output logic                    result_clear,
   output logic                    result_read,
+  output logic                    result_taken,
   output logic [1:0]              result_flags,
   output logic [6:0]              result_row,
   output logic [COUNT_WIDTH+15:0] result_word,
@@ -46,6 +52,7 @@ module crg_bank_rmw #(
   logic        issue_stamp_empty;
   logic        issue_stamp_always;
   logic        issue_read;
+  logic        issue_take;
   logic [1:0]  issue_flags;
   logic [6:0]  issue_row;
   logic [27:0] issue_add;
@@ -59,6 +66,7 @@ module crg_bank_rmw #(
   logic                   execute_stamp_empty;
   logic                   execute_stamp_always;
   logic                   execute_read;
+  logic                   execute_take;
   logic [1:0]             execute_flags;
   logic [6:0]             execute_row;
   logic signed [28:0]     execute_operand;
@@ -70,6 +78,7 @@ module crg_bank_rmw #(
   logic [COUNT_WIDTH-1:0] old_count;
   logic [COUNT_WIDTH-1:0] base_count;
   logic [COUNT_WIDTH:0]   sum;
+  logic                   taken;
   logic [COUNT_WIDTH-1:0] new_count;
   logic [15:0]            new_stamp;
   logic [WORD_WIDTH-1:0]  new_word;
@@ -91,6 +100,7 @@ module crg_bank_rmw #(
     issue_stamp_empty <= op_stamp_empty;
     issue_stamp_always <= op_stamp_always;
     issue_read <= op_read;
+    issue_take <= op_take;
     issue_flags <= op_flags;
     issue_row <= op_row;
     issue_add <= op_add;
@@ -100,7 +110,8 @@ module crg_bank_rmw #(
   // Compare with the row written at this edge
   // The macro returns the old word for a row written at the edge that reads
   // it, so the hit selects the forward register in the next cycle. The
-  // signed operand is formed here, off the execute stage's path.
+  // signed operand and the margin to the threshold are formed here, off the
+  // execute stage's path.
   always_ff @(posedge clk) begin
     if (!rst_n)
       execute_valid <= 1'b0;
@@ -116,6 +127,7 @@ module crg_bank_rmw #(
     execute_stamp_empty <= issue_stamp_empty;
     execute_stamp_always <= issue_stamp_always;
     execute_read <= issue_read;
+    execute_take <= issue_take;
     execute_flags <= issue_flags;
     execute_row <= issue_row;
     execute_operand <= {1'b0, issue_add} - {3'd0, issue_subtract};
@@ -133,7 +145,31 @@ module crg_bank_rmw #(
   assign base_count = execute_keep ? old_count : '0;
   assign sum = {1'b0, base_count} + (COUNT_WIDTH+1)'(execute_operand);
 
-  assign new_count = sum[COUNT_WIDTH] ? '0 : sum[COUNT_WIDTH-1:0];
+  // Take the count at the threshold
+  // A second adder beside the count adder gives old + bytes - threshold,
+  // whose sign alone decides, so the decision only gates the write data.
+  if (THRESHOLD_TAKE) begin : g_take
+    logic signed [28:0]     execute_margin;
+    logic [COUNT_WIDTH+1:0] over;
+
+    always_ff @(posedge clk) begin
+      execute_margin <= {1'b0, issue_add} - {1'b0, threshold};
+    end
+
+    assign over = {2'b00, old_count} + (COUNT_WIDTH+2)'(execute_margin);
+    assign taken = execute_take && take_room && !over[COUNT_WIDTH+1];
+  end else begin : g_no_take
+    /* verilator lint_off UNUSEDSIGNAL */
+    // A bank that never takes leaves the threshold and its room unused
+    logic [28:0] unused_take;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_take = {take_room, threshold};
+    assign taken = 1'b0;
+  end
+
+  assign take_offered = execute_valid && execute_take;
+  assign new_count = taken || sum[COUNT_WIDTH] ? '0 : sum[COUNT_WIDTH-1:0];
 
   // Stamp the queue
   assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == '0)) ? stamp : old_word[WORD_WIDTH-1:COUNT_WIDTH];
@@ -175,6 +211,7 @@ module crg_bank_rmw #(
 
   always_ff @(posedge clk) begin
     result_read <= execute_read;
+    result_taken <= execute_valid && taken;
     result_flags <= execute_flags;
     result_row <= execute_row;
     result_word <= new_word;

@@ -116,16 +116,20 @@ module crg_part #(
   logic                   sweep_busy;
   logic                   push_valid [2];
   logic [6:0]             push_row [2];
+  logic                   push_big [2];
   logic                   push_room [2];
 
   // Pending banks
   logic        pend_result_valid [2];
   logic        pend_result_clear [2];
   logic        pend_result_read [2];
+  logic        pend_result_taken [2];
   logic [1:0]  pend_result_flags [2];
   logic [6:0]  pend_result_row [2];
   logic [43:0] pend_result_word [2];
   logic [27:0] pend_result_old_count [2];
+  logic [28:0] pend_result_sum [2];
+  logic [27:0] pend_increment [2];
   logic        pend_high [2];
   logic        pend_busy [2];
   logic        requests_empty [2];
@@ -349,11 +353,11 @@ module crg_part #(
     .update0_valid   (pend_result_valid[0] && pend_result_flags[0][1] || pend_result_clear[0]),
     .update0_row     (pend_result_row[0]),
     .update0_count   (pend_result_word[0][27:0]),
-    .update0_request (pend_result_flags[0][0] || pend_result_clear[0]),
+    .update0_request (pend_result_flags[0][0] || pend_result_taken[0] || pend_result_clear[0]),
     .update1_valid   (pend_result_valid[1] && pend_result_flags[1][1] || pend_result_clear[1]),
     .update1_row     (pend_result_row[1]),
     .update1_count   (pend_result_word[1][27:0]),
-    .update1_request (pend_result_flags[1][0] || pend_result_clear[1]),
+    .update1_request (pend_result_flags[1][0] || pend_result_taken[1] || pend_result_clear[1]),
     .mark0_valid     (push_valid[0]),
     .mark0_row       (push_row[0]),
     .mark1_valid     (push_valid[1]),
@@ -383,8 +387,10 @@ module crg_part #(
     .window      (sweep_window),
     .push0_valid (push_valid[0]),
     .push0_row   (push_row[0]),
+    .push0_big   (push_big[0]),
     .push1_valid (push_valid[1]),
     .push1_row   (push_row[1]),
+    .push1_big   (push_big[1]),
     .busy        (sweep_busy)
   );
 
@@ -398,15 +404,17 @@ module crg_part #(
     logic        op_stamp_empty;
     logic        op_stamp_always;
     logic        op_read;
+    logic        op_take;
     logic [1:0]  op_flags;
     logic [6:0]  op_row;
     logic [27:0] op_add;
     logic [63:0] macro_read_data;
     logic        result_empty;
+    logic        take_offered;
+    logic        take_room;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    // A pending bank uses neither the signed sum nor the payload
-    logic [28:0] result_sum;
+    // A pending bank uses no payload
     logic [27:0] result_payload;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -422,6 +430,7 @@ module crg_part #(
       .clear_row       (clear_row),
       .push_valid      (push_valid[b]),
       .push_row        (push_row[b]),
+      .push_big        (push_big[b]),
       .push_room       (push_room[b]),
       .head_valid      (enq_head_valid[b]),
       .probe_hit       (enq_probe_hit[b]),
@@ -436,6 +445,10 @@ module crg_part #(
       .increment_taken (increment_pop[b]),
       .result_empty    (result_empty),
       .hold            (pend_high[b] || outs_high[b] || total_high),
+      .take_offered    (take_offered),
+      .take_room       (take_room),
+      .result_taken    (pend_result_taken[b]),
+      .result_row      (pend_result_row[b]),
       .op_valid        (op_valid),
       .op_write        (op_write),
       .op_keep         (op_keep),
@@ -443,6 +456,7 @@ module crg_part #(
       .op_stamp_empty  (op_stamp_empty),
       .op_stamp_always (op_stamp_always),
       .op_read         (op_read),
+      .op_take         (op_take),
       .op_flags        (op_flags),
       .op_row          (op_row),
       .op_add          (op_add),
@@ -450,11 +464,13 @@ module crg_part #(
     );
 
     crg_bank_rmw #(
-      .COUNT_WIDTH (28)
+      .COUNT_WIDTH    (28),
+      .THRESHOLD_TAKE (1'b1)
     ) u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
       .stamp              (cycle_stamp),
+      .threshold          (cfg_size_thresh_q),
       .op_valid           (op_valid),
       .op_write           (op_write),
       .op_keep            (op_keep),
@@ -462,18 +478,22 @@ module crg_part #(
       .op_stamp_empty     (op_stamp_empty),
       .op_stamp_always    (op_stamp_always),
       .op_read            (op_read),
+      .op_take            (op_take),
       .op_flags           (op_flags),
       .op_row             (op_row),
       .op_add             (op_add),
       .op_subtract        (26'd0),
+      .take_offered       (take_offered),
+      .take_room          (take_room),
       .result_valid       (pend_result_valid[b]),
       .result_clear       (pend_result_clear[b]),
       .result_read        (pend_result_read[b]),
+      .result_taken       (pend_result_taken[b]),
       .result_flags       (pend_result_flags[b]),
       .result_row         (pend_result_row[b]),
       .result_word        (pend_result_word[b]),
       .result_old_count   (pend_result_old_count[b]),
-      .result_sum         (result_sum),
+      .result_sum         (pend_result_sum[b]),
       .result_payload     (result_payload),
       .high               (pend_high[b]),
       .busy               (pend_busy[b]),
@@ -489,7 +509,10 @@ module crg_part #(
     assign bist_read_data[64*b +: 64] = macro_read_data;
 
     // Pass increments to the outstanding bank
-    assign increment_push[b] = pend_result_valid[b] && pend_result_flags[b][0] && pend_result_old_count[b] != 28'd0;
+    // A request sends the old count, and an enqueue that reached the
+    // threshold sends the whole new count.
+    assign pend_increment[b] = pend_result_taken[b] ? pend_result_sum[b][27:0] : pend_result_old_count[b];
+    assign increment_push[b] = pend_result_valid[b] && (pend_result_flags[b][0] && pend_result_old_count[b] != 28'd0 || pend_result_taken[b]);
 
     crg_fifo #(
       .WIDTH (35),
@@ -499,7 +522,7 @@ module crg_part #(
       .rst_n      (rst_n),
       .flush      (flush),
       .push       (increment_push[b]),
-      .push_data  ({pend_result_row[b], pend_result_old_count[b]}),
+      .push_data  ({pend_result_row[b], pend_increment[b]}),
       .pop        (increment_pop[b]),
       .head_valid (increment_valid[b]),
       .head_data  (increment_head[b])
@@ -522,10 +545,12 @@ module crg_part #(
     logic [63:0] macro_read_data;
 
     /* verilator lint_off UNUSEDSIGNAL */
-    // An outstanding bank reports excess from the signed sum, and its clear
-    // updates no summary
+    // An outstanding bank reports excess from the signed sum, its clear
+    // updates no summary, and it takes no count at a threshold
     logic [31:0] result_old_count;
     logic        result_clear;
+    logic        result_taken;
+    logic        take_offered;
     /* verilator lint_on UNUSEDSIGNAL */
 
     crg_outs_arb u_arb (
@@ -564,11 +589,13 @@ module crg_part #(
     );
 
     crg_bank_rmw #(
-      .COUNT_WIDTH (32)
+      .COUNT_WIDTH    (32),
+      .THRESHOLD_TAKE (1'b0)
     ) u_bank (
       .clk                (clk),
       .rst_n              (rst_n),
       .stamp              (cycle_stamp),
+      .threshold          (28'd0),
       .op_valid           (op_valid),
       .op_write           (op_write),
       .op_keep            (op_keep),
@@ -576,13 +603,17 @@ module crg_part #(
       .op_stamp_empty     (1'b0),
       .op_stamp_always    (op_stamp_always),
       .op_read            (op_read),
+      .op_take            (1'b0),
       .op_flags           (op_flags),
       .op_row             (op_row),
       .op_add             (op_add),
       .op_subtract        (op_subtract),
+      .take_offered       (take_offered),
+      .take_room          (1'b0),
       .result_valid       (outs_result_valid[b]),
       .result_clear       (result_clear),
       .result_read        (outs_result_read[b]),
+      .result_taken       (result_taken),
       .result_flags       (outs_result_flags[b]),
       .result_row         (outs_result_row[b]),
       .result_word        (outs_result_word[b]),
@@ -639,10 +670,10 @@ module crg_part #(
     .enq0_bytes        (enq_data_q[0][13:0]),
     .enq1_accept       (enq_valid_q[1]),
     .enq1_bytes        (enq_data_q[1][13:0]),
-    .taken0_valid      (pend_result_valid[0] && pend_result_flags[0][0]),
-    .taken0_bytes      (pend_result_old_count[0]),
-    .taken1_valid      (pend_result_valid[1] && pend_result_flags[1][0]),
-    .taken1_bytes      (pend_result_old_count[1]),
+    .taken0_valid      (increment_push[0]),
+    .taken0_bytes      (pend_increment[0]),
+    .taken1_valid      (increment_push[1]),
+    .taken1_bytes      (pend_increment[1]),
     .excess0_valid     (outs_result_valid[0] && outs_result_flags[0][1] && outs_result_sum[0][32]),
     .excess0_sum       (outs_result_sum[0][26:0]),
     .excess1_valid     (outs_result_valid[1] && outs_result_flags[1][1] && outs_result_sum[1][32]),

@@ -9,6 +9,7 @@ module crg_pend_arb (
   input  logic [6:0]  clear_row,
   input  logic        push_valid,
   input  logic [6:0]  push_row,
+  input  logic        push_big,
   output logic        push_room,
   input  logic        head_valid,
   input  logic        probe_hit,
@@ -23,6 +24,10 @@ module crg_pend_arb (
   input  logic        increment_taken,
   input  logic        result_empty,
   input  logic        hold,
+  input  logic        take_offered,
+  output logic        take_room,
+  input  logic        result_taken,
+  input  logic [6:0]  result_row,
   output logic        op_valid,
   output logic        op_write,
   output logic        op_keep,
@@ -30,6 +35,7 @@ module crg_pend_arb (
   output logic        op_stamp_empty,
   output logic        op_stamp_always,
   output logic        op_read,
+  output logic        op_take,
   output logic [1:0]  op_flags,
   output logic [6:0]  op_row,
   output logic [27:0] op_add,
@@ -38,7 +44,8 @@ module crg_pend_arb (
 
   localparam int REQUEST_DEPTH = 4;
   localparam logic [2:0] INCREMENT_DEPTH = 3'd4;
-  localparam logic [2:0] AGE_LIMIT = 3'd4;
+  localparam logic [6:0] AGE_LIMIT = 7'd16;
+  localparam logic [6:0] BIG_AGE_LIMIT = 7'd64;
 
   typedef enum logic [2:0] {
     OP_NONE,
@@ -50,24 +57,37 @@ module crg_pend_arb (
   } op_t;
 
   logic [6:0] request_row [REQUEST_DEPTH];
+  logic [REQUEST_DEPTH-1:0] request_done;
+  logic [REQUEST_DEPTH-1:0] request_big;
   logic [6:0] head_row;
   logic [6:0] next_row;
+  logic       head_done;
+  logic       head_big;
+  logic       next_done;
   logic       push_to_head;
+  logic       request_skip;
+  logic       request_next;
   logic [1:0] request_read;
   logic [1:0] request_write;
   logic [2:0] request_count;
-  logic [2:0] head_age;
+  logic [6:0] head_age;
   logic [2:0] room;
   logic       request_valid;
+  logic       request_ready;
   logic       request_aged;
   logic       have_room;
+  logic       take_granted;
   logic       held;
   logic       request_pop;
   logic       claim;
   op_t        op;
 
   // Request FIFO
+  // A head that an enqueue has already served leaves without an operation.
   assign request_valid = request_count != 0;
+  assign request_ready = request_valid && !head_done;
+  assign request_skip = request_valid && head_done;
+  assign request_next = request_pop || request_skip;
   assign push_room = request_count != 3'(REQUEST_DEPTH);
   assign requests_empty = !request_valid;
 
@@ -77,17 +97,33 @@ module crg_pend_arb (
       request_write <= '0;
       request_count <= '0;
     end else begin
-      if (request_pop)
+      if (request_next)
         request_read <= request_read + 1'b1;
       if (push_valid)
         request_write <= request_write + 1'b1;
-      request_count <= request_count + {2'b00, push_valid} - {2'b00, request_pop};
+      request_count <= request_count + {2'b00, push_valid} - {2'b00, request_next};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_valid)
+    if (push_valid) begin
       request_row[request_write] <= push_row;
+      request_big[request_write] <= push_big;
+    end
+  end
+
+  // Mark requests that an enqueue served
+  // An enqueue that takes its count at the threshold also clears the
+  // queue's in-flight bit, so a waiting request of that queue would only
+  // read what came after it. A request pushed in the cycle of the take is
+  // left to issue, since its push sets the in-flight bit again.
+  for (genvar i = 0; i < REQUEST_DEPTH; i++) begin : g_done
+    always_ff @(posedge clk) begin
+      if (push_valid && request_write == 2'(i))
+        request_done[i] <= 1'b0;
+      else if (result_taken && result_row == request_row[i])
+        request_done[i] <= 1'b1;
+    end
   end
 
   // Hold the head row in a register
@@ -96,40 +132,58 @@ module crg_pend_arb (
   // FIFO's read multiplexer. A push becomes the head when the FIFO is empty
   // after this cycle's pop.
   assign next_row = request_row[request_read + 1'b1];
-  assign push_to_head = request_count == {2'b00, request_pop};
+  assign next_done = request_done[request_read + 1'b1] || result_taken && result_row == next_row;
+  assign push_to_head = request_count == {2'b00, request_next};
 
   always_ff @(posedge clk) begin
-    if (push_valid && push_to_head)
+    if (push_valid && push_to_head) begin
       head_row <= push_row;
-    else if (request_pop)
+      head_big <= push_big;
+      head_done <= 1'b0;
+    end else if (request_next) begin
       head_row <= next_row;
+      head_big <= request_big[request_read + 1'b1];
+      head_done <= next_done;
+    end else if (result_taken && result_row == head_row) begin
+      head_done <= 1'b1;
+    end
   end
 
   assign probe_row = head_row;
 
   // Age the request head
   // The age counts every cycle the head waits, stalls included, and starts
-  // again at 0 for the next head.
+  // again at 0 for the next head. A queue that was pushed for its size can
+  // still ride an enqueue that takes its count, so it waits longer before
+  // it takes a slot from the enqueues.
   always_ff @(posedge clk) begin
-    if (!rst_n || flush || request_pop || !request_valid)
+    if (!rst_n || flush || request_next || !request_valid)
       head_age <= '0;
-    else if (head_age != AGE_LIMIT)
+    else if (head_age != BIG_AGE_LIMIT)
       head_age <= head_age + 1'b1;
   end
 
-  assign request_aged = head_age == AGE_LIMIT;
+  assign request_aged = head_big ? head_age == BIG_AGE_LIMIT : head_age >= AGE_LIMIT;
 
   // Reserve room in the increment FIFO
   // A request claims a place when it issues and gives it back when the
-  // outstanding bank takes its increment, or when it read a count of 0.
-  always_ff @(posedge clk) begin
-    if (!rst_n || flush)
-      room <= INCREMENT_DEPTH;
-    else
-      room <= room - {2'b00, claim} + {2'b00, increment_taken} + {2'b00, result_empty};
-  end
+  // outstanding bank takes its increment, or when it read a count of 0. An
+  // enqueue claims a place in its execute stage and gives it back a cycle
+  // later unless its count reached the threshold. The enqueue goes first,
+  // except that an aged request head keeps the last place for itself.
+  assign take_room = take_offered && room != 0 && !(request_ready && request_aged && room == 3'd1);
+  assign have_room = room > {2'b00, take_room};
 
-  assign have_room = room != 0;
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      room <= INCREMENT_DEPTH;
+      take_granted <= 1'b0;
+    end else begin
+      room <= room - {2'b00, claim} - {2'b00, take_room} + {2'b00, increment_taken} + {2'b00, result_empty}
+            + {2'b00, take_granted && !result_taken};
+      take_granted <= take_room;
+    end
+  end
 
   // Hold enqueues while a count is near the top of its field
   // Requests still drain the counts, and the input queue fills meanwhile, so
@@ -148,11 +202,13 @@ module crg_pend_arb (
       op = OP_CLR;
     else if (running && read_request)
       op = OP_RD;
-    else if (running && !held && request_valid && have_room && probe_hit)
+    else if (running && !held && request_ready && have_room && probe_hit)
       op = OP_ENQ_REQ;
-    else if ((running && !held || stopping) && head_valid && !(running && request_valid && request_aged && have_room))
+    else if (running && request_ready && request_aged && have_room)
+      op = OP_REQ;
+    else if ((running && !held || stopping) && head_valid)
       op = OP_ENQ;
-    else if (running && request_valid && have_room)
+    else if (running && request_ready && have_room)
       op = OP_REQ;
   end
 
@@ -170,6 +226,7 @@ module crg_pend_arb (
   assign op_stamp_empty = op == OP_ENQ;
   assign op_stamp_always = op == OP_ENQ_REQ;
   assign op_read = op == OP_RD;
+  assign op_take = op == OP_ENQ && running;
   assign op_flags[0] = request_pop;
   assign op_flags[1] = op == OP_ENQ || request_pop;
 

@@ -16,8 +16,10 @@ module crg_sweep #(
   output logic [7-$clog2(SWEEP_WIDTH):0] window,
   output logic                           push0_valid,
   output logic [6:0]                     push0_row,
+  output logic                           push0_big,
   output logic                           push1_valid,
   output logic [6:0]                     push1_row,
+  output logic                           push1_big,
   output logic                           busy
 );
 
@@ -116,8 +118,10 @@ module crg_sweep #(
   // found while its request FIFO is full is found again on a later pass.
   assign push0_valid = found0 && push0_room;
   assign push0_row = {seen_window, pick0};
+  assign push0_big = seen_big[{pick0, 1'b0}];
   assign push1_valid = found1 && push1_room;
   assign push1_row = {seen_window, pick1};
+  assign push1_big = seen_big[{pick1, 1'b1}];
 
   assign busy = |seen_pending;
 
