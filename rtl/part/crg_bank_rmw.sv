@@ -79,6 +79,7 @@ module crg_bank_rmw #(
   logic [COUNT_WIDTH-1:0] base_count;
   logic [COUNT_WIDTH:0]   sum;
   logic                   taken;
+  logic                   zero_count;
   logic [COUNT_WIDTH-1:0] new_count;
   logic [15:0]            new_stamp;
   logic [WORD_WIDTH-1:0]  new_word;
@@ -148,6 +149,8 @@ module crg_bank_rmw #(
   // Take the count at the threshold
   // A second adder beside the count adder gives old + bytes - threshold,
   // whose sign alone decides, so the decision only gates the write data.
+  // A bank that takes only adds, so its sum is never negative and the take
+  // alone writes 0.
   if (THRESHOLD_TAKE) begin : g_take
     logic signed [28:0]     execute_margin;
     logic [COUNT_WIDTH+1:0] over;
@@ -158,6 +161,7 @@ module crg_bank_rmw #(
 
     assign over = {2'b00, old_count} + (COUNT_WIDTH+2)'(execute_margin);
     assign taken = execute_take && take_room && !over[COUNT_WIDTH+1];
+    assign zero_count = taken;
   end else begin : g_no_take
     /* verilator lint_off UNUSEDSIGNAL */
     // A bank that never takes leaves the threshold and its room unused
@@ -166,10 +170,11 @@ module crg_bank_rmw #(
 
     assign unused_take = {take_room, threshold};
     assign taken = 1'b0;
+    assign zero_count = sum[COUNT_WIDTH];
   end
 
   assign take_offered = execute_valid && execute_take;
-  assign new_count = taken || sum[COUNT_WIDTH] ? '0 : sum[COUNT_WIDTH-1:0];
+  assign new_count = zero_count ? '0 : sum[COUNT_WIDTH-1:0];
 
   // Stamp the queue
   assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == '0)) ? stamp : old_word[WORD_WIDTH-1:COUNT_WIDTH];
