@@ -1,37 +1,48 @@
 // Bank read-modify-write pipeline
-module crg_bank_rmw (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [15:0] stamp,
-  input  logic        op_valid,
-  input  logic        op_write,
-  input  logic        op_keep,
-  input  logic        op_clear,
-  input  logic        op_stamp_empty,
-  input  logic        op_stamp_always,
-  input  logic        op_read,
-  input  logic [1:0]  op_flags,
-  input  logic [6:0]  op_row,
-  input  logic [27:0] op_add,
-  input  logic [25:0] op_subtract,
-  output logic        result_valid,
-  output logic        result_clear,
-  output logic        result_read,
-  output logic [1:0]  result_flags,
-  output logic [6:0]  result_row,
-  output logic [43:0] result_word,
-  output logic [27:0] result_old_count,
-  output logic [29:0] result_sum,
-  output logic [27:0] result_payload,
-  output logic        busy,
-  input  logic        bist_sel,
-  input  logic        bist_read_enable,
-  input  logic [6:0]  bist_read_address,
-  input  logic        bist_write_enable,
-  input  logic [6:0]  bist_write_address,
-  input  logic        bist_write_value,
-  output logic [63:0] macro_read_data
+module crg_bank_rmw #(
+  parameter int COUNT_WIDTH = 28,
+  parameter bit THRESHOLD_TAKE = 1'b0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic [15:0]             stamp,
+  input  logic [27:0]             threshold,
+  input  logic                    op_valid,
+  input  logic                    op_write,
+  input  logic                    op_keep,
+  input  logic                    op_clear,
+  input  logic                    op_stamp_empty,
+  input  logic                    op_stamp_always,
+  input  logic                    op_read,
+  input  logic                    op_take,
+  input  logic [1:0]              op_flags,
+  input  logic [6:0]              op_row,
+  input  logic [27:0]             op_add,
+  input  logic [25:0]             op_subtract,
+  output logic                    take_offered,
+  input  logic                    take_room,
+  output logic                    result_valid,
+  output logic                    result_clear,
+  output logic                    result_read,
+  output logic                    result_taken,
+  output logic [1:0]              result_flags,
+  output logic [6:0]              result_row,
+  output logic [COUNT_WIDTH+15:0] result_word,
+  output logic [COUNT_WIDTH-1:0]  result_old_count,
+  output logic [COUNT_WIDTH:0]    result_sum,
+  output logic [27:0]             result_payload,
+  output logic                    high,
+  output logic                    busy,
+  input  logic                    bist_sel,
+  input  logic                    bist_read_enable,
+  input  logic [6:0]              bist_read_address,
+  input  logic                    bist_write_enable,
+  input  logic [6:0]              bist_write_address,
+  input  logic                    bist_write_value,
+  output logic [63:0]             macro_read_data
 );
+
+  localparam int WORD_WIDTH = COUNT_WIDTH + 16;
 
   // Issue stage
   logic        issue_valid;
@@ -41,34 +52,39 @@ module crg_bank_rmw (
   logic        issue_stamp_empty;
   logic        issue_stamp_always;
   logic        issue_read;
+  logic        issue_take;
   logic [1:0]  issue_flags;
   logic [6:0]  issue_row;
   logic [27:0] issue_add;
   logic [25:0] issue_subtract;
 
   // Execute stage
-  logic        execute_valid;
-  logic        execute_write;
-  logic        execute_keep;
-  logic        execute_clear;
-  logic        execute_stamp_empty;
-  logic        execute_stamp_always;
-  logic        execute_read;
-  logic [1:0]  execute_flags;
-  logic [6:0]  execute_row;
-  logic [29:0] execute_operand;
-  logic [27:0] execute_payload;
-  logic        execute_hit;
+  logic                   execute_valid;
+  logic                   execute_write;
+  logic                   execute_keep;
+  logic                   execute_clear;
+  logic                   execute_stamp_empty;
+  logic                   execute_stamp_always;
+  logic                   execute_read;
+  logic                   execute_take;
+  logic [1:0]             execute_flags;
+  logic [6:0]             execute_row;
+  logic signed [28:0]     execute_operand;
+  logic [27:0]            execute_payload;
+  logic                   execute_hit;
 
-  logic [43:0] forward_word;
-  logic [43:0] old_word;
-  logic [27:0] old_count;
-  logic [27:0] base_count;
-  logic [29:0] sum;
-  logic [27:0] new_count;
-  logic [15:0] new_stamp;
-  logic [43:0] new_word;
-  logic        write_enable;
+  logic [WORD_WIDTH-1:0]  forward_word;
+  logic [WORD_WIDTH-1:0]  old_word;
+  logic [COUNT_WIDTH-1:0] old_count;
+  logic [COUNT_WIDTH-1:0] base_count;
+  logic [COUNT_WIDTH:0]   sum;
+  logic                   taken;
+  logic                   zero_count;
+  logic [COUNT_WIDTH-1:0] new_count;
+  logic [15:0]            new_stamp;
+  logic [WORD_WIDTH-1:0]  new_word;
+  logic                   write_enable;
+  logic [7:0]             high_rows;
 
   // Register the issued operation
   always_ff @(posedge clk) begin
@@ -85,6 +101,7 @@ module crg_bank_rmw (
     issue_stamp_empty <= op_stamp_empty;
     issue_stamp_always <= op_stamp_always;
     issue_read <= op_read;
+    issue_take <= op_take;
     issue_flags <= op_flags;
     issue_row <= op_row;
     issue_add <= op_add;
@@ -94,7 +111,8 @@ module crg_bank_rmw (
   // Compare with the row written at this edge
   // The macro returns the old word for a row written at the edge that reads
   // it, so the hit selects the forward register in the next cycle. The
-  // signed operand is formed here, off the execute stage's path.
+  // signed operand and the margin to the threshold are formed here, off the
+  // execute stage's path.
   always_ff @(posedge clk) begin
     if (!rst_n)
       execute_valid <= 1'b0;
@@ -110,25 +128,57 @@ module crg_bank_rmw (
     execute_stamp_empty <= issue_stamp_empty;
     execute_stamp_always <= issue_stamp_always;
     execute_read <= issue_read;
+    execute_take <= issue_take;
     execute_flags <= issue_flags;
     execute_row <= issue_row;
-    execute_operand <= {2'b00, issue_add} - {4'd0, issue_subtract};
+    execute_operand <= {1'b0, issue_add} - {3'd0, issue_subtract};
     execute_payload <= issue_add;
   end
 
   // Forward the last written word
-  assign old_word = execute_hit ? forward_word : macro_read_data[43:0];
-  assign old_count = old_word[27:0];
+  assign old_word = execute_hit ? forward_word : macro_read_data[WORD_WIDTH-1:0];
+  assign old_count = old_word[COUNT_WIDTH-1:0];
 
   // Add the operand
-  // Keep = 0 starts the count from zero for requests and clears.
-  assign base_count = execute_keep ? old_count : 28'd0;
-  assign sum = {2'b00, base_count} + execute_operand;
-  assign new_count = sum[29] ? 28'd0 : sum[28] ? {28{1'b1}} : sum[27:0];
+  // Keep = 0 starts the count from zero for requests and clears. The top bit
+  // of the sum is its sign, because the enqueue holds keep every count well
+  // below the top of its field, so a count never saturates.
+  assign base_count = execute_keep ? old_count : '0;
+  assign sum = {1'b0, base_count} + (COUNT_WIDTH+1)'(execute_operand);
+
+  // Take the count at the threshold
+  // A second adder beside the count adder gives old + bytes - threshold,
+  // whose sign alone decides, so the decision only gates the write data.
+  // A bank that takes only adds, so its sum is never negative and the take
+  // alone writes 0.
+  if (THRESHOLD_TAKE) begin : g_take
+    logic signed [28:0]     execute_margin;
+    logic [COUNT_WIDTH+1:0] over;
+
+    always_ff @(posedge clk) begin
+      execute_margin <= {1'b0, issue_add} - {1'b0, threshold};
+    end
+
+    assign over = {2'b00, old_count} + (COUNT_WIDTH+2)'(execute_margin);
+    assign taken = execute_take && take_room && !over[COUNT_WIDTH+1];
+    assign zero_count = taken;
+  end else begin : g_no_take
+    /* verilator lint_off UNUSEDSIGNAL */
+    // A bank that never takes leaves the threshold and its room unused
+    logic [28:0] unused_take;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    assign unused_take = {take_room, threshold};
+    assign taken = 1'b0;
+    assign zero_count = sum[COUNT_WIDTH];
+  end
+
+  assign take_offered = execute_valid && execute_take;
+  assign new_count = zero_count ? '0 : sum[COUNT_WIDTH-1:0];
 
   // Stamp the queue
-  assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == 28'd0)) ? stamp : old_word[43:28];
-  assign new_word = execute_clear ? 44'd0 : {new_stamp, new_count};
+  assign new_stamp = (execute_stamp_always || (execute_stamp_empty && old_count == '0)) ? stamp : old_word[WORD_WIDTH-1:COUNT_WIDTH];
+  assign new_word = execute_clear ? '0 : {new_stamp, new_count};
 
   // Write at the end of the execute stage
   assign write_enable = execute_valid && execute_write;
@@ -145,7 +195,7 @@ module crg_bank_rmw (
     .read_data          (macro_read_data),
     .write_enable       (write_enable),
     .write_address      (execute_row),
-    .write_data         ({20'd0, new_word}),
+    .write_data         ({(64-WORD_WIDTH)'(0), new_word}),
     .bist_read_enable   (bist_read_enable),
     .bist_read_address  (bist_read_address),
     .bist_write_enable  (bist_write_enable),
@@ -166,6 +216,7 @@ module crg_bank_rmw (
 
   always_ff @(posedge clk) begin
     result_read <= execute_read;
+    result_taken <= execute_valid && taken;
     result_flags <= execute_flags;
     result_row <= execute_row;
     result_word <= new_word;
@@ -174,6 +225,19 @@ module crg_bank_rmw (
     result_payload <= execute_payload;
   end
 
+  // Count the rows whose count has its top bit set
+  // The count follows the written words, one cycle behind the write. Every
+  // clear write restarts it, because the bank clear covers all 128 rows and
+  // the words it overwrites may be random.
+  always_ff @(posedge clk) begin
+    if (!rst_n || result_clear)
+      high_rows <= '0;
+    else if (result_valid)
+      high_rows <= high_rows + {7'd0, result_word[COUNT_WIDTH-1] && !result_old_count[COUNT_WIDTH-1]}
+                             - {7'd0, result_old_count[COUNT_WIDTH-1] && !result_word[COUNT_WIDTH-1]};
+  end
+
+  assign high = high_rows != '0;
   assign busy = issue_valid || execute_valid || result_valid || result_clear;
 
 endmodule
