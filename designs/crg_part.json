@@ -23,16 +23,16 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=same_bank",
+      "+test=latency+sweep_width",
+      "+test=same_bank+two_bank_rate",
       "+test=banks",
-      "+test=backpressure",
+      "+test=backpressure+large_counts",
       "+test=registers",
-      "+test=resets",
-      "+test=reset_transfer",
+      "+test=resets+tms_reset",
+      "+test=reset_transfer+abandoned_access",
       "+test=random_start",
       "+test=power",
-      "+test=bist"
+      "+test=bist+bist_no_credit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,17 +19,17 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=same_bank",
+      "+test=latency+clear_and_repeat+sweep_width",
+      "+test=same_bank+two_bank_rate",
       "+test=banks",
-      "+test=backpressure",
+      "+test=backpressure+large_counts",
       "+test=registers",
-      "+test=resets",
-      "+test=reset_transfer",
+      "+test=resets+tms_reset",
+      "+test=reset_transfer+abandoned_access",
       "+test=random_start",
       "+test=power",
-      "+test=bist",
-      "+test=clear_and_repeat"
+      "+test=bist+bist_no_credit",
+      "+test=drop_seen"
     ]
   },
   "spec": "doc/specification.rst",
