@@ -308,10 +308,14 @@ addition is commutative. Two reports of one cycle for two different queues
 of one bank cost that bank two updates.
 
 The sustained acceptance rate is two reports per cycle while the two reports
-of each cycle fall in different banks or on one queue. A stream that puts two
-different queues of one bank in every cycle is accepted at one report per
-cycle or less, because that bank does one update per cycle and also owes
-requests their slots.
+of each cycle fall in different banks or on one queue. This holds also when
+every report brings its queue to SIZE_THRESH, because such an enqueue takes
+the queue's request in its own update. Queues that age below SIZE_THRESH
+need request slots of their own, so with small reports in one bank of each
+of two partitions the rate is slightly lower (specification, Throughput). A
+stream that puts two different queues of one bank in every cycle is accepted
+at one report per cycle or less, because that bank does one update per cycle
+and also owes requests their slots.
 
 Both readies are 0 from the fourth ``clk`` edge after ``rst_n`` falls until
 the reset ends, and a report accepted before that is discarded by the reset.
@@ -600,7 +604,8 @@ revision in [15:0]. The TAP's IDCODE is 0x10C20001 in both revisions.
      - PEND_TOTAL
      - RO
      - 0
-     - sum of the partition's pending counts
+     - sum of the partition's pending counts, below 2\ :sup:`31` plus a few
+       MB (see Partition limits)
    * - 0x04
      - EXCESS_BYTES
      - RO
@@ -631,7 +636,7 @@ revision in [15:0]. The TAP's IDCODE is 0x10C20001 in both revisions.
      - QOUTS
      - RO
      - 0
-     - [27:0] outstanding count of queue QSEL
+     - [31:0] outstanding count of queue QSEL
    * - 0x1C
      - QSTAMPS
      - RO
@@ -647,6 +652,22 @@ revision in [15:0]. The TAP's IDCODE is 0x10C20001 in both revisions.
 QPEND, QOUTS and QSTAMPS are read from the bank macros through the bank
 pipeline, between updates. A read that meets an update of the same queue in
 the same cycle returns the value after that update.
+
+Partition limits
+~~~~~~~~~~~~~~~~
+
+No count saturates, and every accepted byte is requested exactly once, in
+increments of at most 2\ :sup:`28` - 1 bytes. A partition holds reports
+back instead. While one of its queues has 2\ :sup:`27` bytes or more
+pending, or 2\ :sup:`31` bytes or more outstanding, or its PEND_TOTAL is
+2\ :sup:`31` or more, the partition adds no report of that queue's bank
+(for PEND_TOTAL, of either bank). Requests still drain the counts. The
+reports wait in the partition, and once its credits are out the block's
+enqueue ready falls. A pending count therefore stays below 135,036,912
+bytes and an outstanding count below 2\ :sup:`32`. These limits are reached
+only when the fabric withholds request-cell credits or grants for a long
+time: at two reports of 16,383 bytes a cycle on one queue, a pending count
+reaches 2\ :sup:`27` after about 4,100 cycles without increments leaving.
 
 Partition ports (``crg_part``)
 ------------------------------
@@ -799,8 +820,12 @@ resources as follows.
 - A request and a grant of one queue on the outstanding bank share one update
   (the increment is added and the grant subtracted). Otherwise requests and
   grants alternate while both wait.
-- Enqueue updates go before requests, but a request that has waited four
-  cycles takes the next slot.
+- An enqueue update that brings its queue to SIZE_THRESH, while the
+  increment path has room, sends the whole count as the increment and leaves
+  0, so the queue needs no request of its own.
+- Enqueue updates go before requests, but a request that has waited 16
+  cycles at the head of its bank's request queue, or 64 if the sweep found
+  its queue by size, takes the next slot.
 - Eligible queues of a bank are requested in turn, so a queue that is
   enqueued and requested in every cycle does not keep the other queues of
   its bank from being requested. The Sutlej-CRG specification gives the

@@ -222,18 +222,26 @@ Bank pipeline:
    row that has no entry share one new entry, which holds the first lane's
    credit, and the second credit is returned at once.
 4. The arbiter chooses, in this order: the clear (one CLR per cycle), RD,
-   ENQ+REQ when the request head's row has an entry and there is room, the
-   ENQ head unless the request head has waited 4 cycles and there is room,
-   then REQ when there is room. A request head without room never blocks the
-   ENQ head.
+   ENQ+REQ when the request head's row has an entry and there is room, REQ
+   when the request head has waited its limit and there is room, the ENQ
+   head, then REQ when there is room. A request head without room never
+   blocks the ENQ head.
 5. The request head's age counts every cycle it spends at the head without
-   issuing, stalls included, saturates at 4 and restarts at 0 for the next
-   head. A request head with room then waits at most 4 cycles plus the cycles
-   taken by register reads.
+   issuing, stalls included, saturates at its limit and restarts at 0 for
+   the next head. A request head with room then waits at most its limit plus
+   the cycles taken by register reads. The model's limit is 4, which keeps it
+   small. The RTL's is 16, or 64 for a head that the sweep pushed by size,
+   which changes only how long a request waits, not the forwarding or the
+   room that the model checks.
 6. Room for REQ and ENQ+REQ is the increment FIFO's depth, less its entries at
    the start of the cycle, less the REQ and ENQ+REQ ops in stage 1 (and in any
    register the RTL adds between the write stage and the FIFO). An entry that
-   leaves in the same cycle is not counted as room.
+   leaves in the same cycle is not counted as room. The RTL also lets an ENQ
+   that brings its queue to ``SIZE_THRESH`` take the count as an increment,
+   claiming a place in stage 1 and returning it a cycle later if it did not
+   take. The model does not hold this take, so its room accounting is
+   checked by the bench alone (``+test=two_bank_rate`` and
+   ``+test=large_counts``, which conserve every byte), not by the model.
 7. A REQ that reads 0 pushes no increment and clears the row's inflight bit in
    cycle 1. The sweep pushes a row only while its inflight bit is 0, and uses
    the request FIFO's fill at the start of the cycle.

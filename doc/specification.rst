@@ -67,16 +67,33 @@ The block accepts two enqueue reports and two grants per cycle and sends one
 two-beat request cell every four cycles. Every bank does at most one RMW per
 cycle, so the enqueue rate depends on where each cycle's two reports fall.
 
-=============================================  =====================  ===================
+=============================================  =====================  ===================================
 Traffic                                        Accepted rate          Measured by
-=============================================  =====================  ===================
-Each cycle's reports in different banks, or    two per cycle,         ``+test=workload``
-on one queue                                   sustained
+=============================================  =====================  ===================================
+Each cycle's reports in different banks, or    two per cycle,         ``+test=workload``,
+on one queue                                   sustained              ``+test=two_bank_rate``
+                                                                      (``two_bank_enq_per_kcycle``,
+                                                                      ``two_part_enq_per_kcycle``,
+                                                                      ``two_bank_small_enq_per_kcycle``)
+Each cycle's reports on random queues of bank  1,996.8 per kcycle     ``+test=two_bank_rate``
+0 of two partitions, 1 to 16,383 bytes                                (``two_part_small_enq_per_kcycle``)
 Every cycle's reports on two different         one per cycle or less  ``+test=same_bank``
 queues of one bank                                                    (``same_bank_enq_per_kcycle``)
-=============================================  =====================  ===================
+=============================================  =====================  ===================================
 
-The second rate is a property of one RMW port per bank and parity banking. The
+An enqueue that brings its queue to ``SIZE_THRESH`` takes the queue's
+request in its own update (Bank read-modify-write pipeline), so a bank that
+takes an enqueue in every cycle needs request slots only for queues that age
+below ``SIZE_THRESH``. Reports of 16,000 to 16,383 bytes, each of which
+reaches the reset ``SIZE_THRESH`` alone, are accepted at two per cycle on
+both banks of one partition and on one bank of each of two partitions. With
+reports of 1 to 16,383 bytes on one bank of each of two partitions, some
+queues age below ``SIZE_THRESH`` and take slots of their own, and the rate
+falls slightly below two per cycle (the second row). With the same reports
+on both banks of one partition the partition's single increment path is the
+limit, and requests wait for it rather than take enqueue slots.
+
+The third rate is a property of one RMW port per bank and parity banking. The
 bank's input queue absorbs a short burst, after which its credits run out and
 the queue manager sees ready fall. The bank also owes requests their slots, so
 the rate can fall slightly below one per cycle.
@@ -136,9 +153,10 @@ The two outstanding banks share a grant input queue of the same form and
 Bank read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every bank is a fakeregfile_128x64 behind ``crg_regfile_wrap``. Its word holds
-the count in bits [27:0] and a 16-bit cycle stamp in bits [43:28]. On a
-pending bank the stamp is the cycle of the first enqueue into an empty queue,
+Every bank is a fakeregfile_128x64 behind ``crg_regfile_wrap``. A pending
+bank's word holds the count in bits [27:0] and a 16-bit cycle stamp in bits
+[43:28], and an outstanding bank's word holds the count in bits [31:0] and
+the stamp in bits [47:32]. On a pending bank the stamp is the cycle of the first enqueue into an empty queue,
 and on an outstanding bank it is the cycle of the last request. The macro
 registers its read data, and a read and a write of one row at one edge return
 the old word.
@@ -158,8 +176,9 @@ the old word.
    * - 1
      - execute
      - The read word is the forward register on a hit and the macro's read
-       data otherwise. The new word passes the 28-bit adder to the write
-       port and is written at the end of the cycle. The written word and row
+       data otherwise. The new word passes the count adder (28 bits on a
+       pending bank, 32 on an outstanding bank) to the write port and is
+       written at the end of the cycle. The written word and row
        are also loaded into the forward register.
 
 A write at the end of cycle 1 is in the array for every read at a later edge,
@@ -176,7 +195,10 @@ the 1,078 ps that remain after the setup uncertainty.
 ============  =========  ==========================================================
 Bank          Operation  Effect
 ============  =========  ==========================================================
-pending       ENQ        adds the bytes, and stamps the queue if its count was 0
+pending       ENQ        adds the bytes, and stamps the queue if its count was 0;
+                         if the new count reaches ``SIZE_THRESH`` and the
+                         increment FIFO has room, writes 0 and the new count
+                         leaves as the increment (a take)
 pending       REQ        writes 0, and the old count leaves as the increment
 pending       ENQ+REQ    the old count leaves as the increment, and the report's
                          bytes become the new count with a fresh stamp
@@ -191,7 +213,28 @@ After any reset, and after every memory BIST run, each bank writes 0 to its
 128 rows before ``stat_ready`` rises, because a partition that was powered off
 or a macro that BIST has run on holds random data. Nothing issues meanwhile.
 
-A pending add saturates at 2\ :sup:`28`-1, which normal traffic cannot reach.
+The take is decided by the sign of the old count plus (bytes -
+``SIZE_THRESH``), whose second operand is registered in the issue stage, so a
+second adder beside the count adder decides it and the decision only gates
+the write data. An ENQ claims its place in the increment FIFO in its execute
+stage and gives it back a cycle later if it did not take. A take clears the
+queue's in-flight bit, and a request of that queue still in the request FIFO
+leaves it without an operation.
+
+No count saturates. Each bank counts its rows whose count has its top bit
+set (bit 27 on a pending bank, bit 31 on an outstanding bank), from the old
+and new word of every write, and the bank clear restarts the count. A
+pending bank issues no ENQ or ENQ+REQ while it or the outstanding bank of its
+parity has such a row, or while ``PEND_TOTAL`` has bit 31 set. Requests still
+drain the counts, the reports wait in the input queue, and the lanes and
+then the readies stop by their credits. A pending count therefore stays
+below 2\ :sup:`27` plus five reports' sums (135,036,912 bytes, the enqueue
+that crosses and four decided before the hold acts), and ``PEND_TOTAL`` below
+2\ :sup:`31` plus the input queue's 26 entries and a few cycles of reports.
+Once an outstanding row's hold acts, the row gains at most its pending count
+and the increments already on their way, eight in all, so it stays below
+2\ :sup:`31` + 8 x 135,036,912, under 2\ :sup:`32`.
+
 A grant larger than the outstanding count brings it to 0 and adds the
 difference to ``EXCESS_BYTES`` and one to ``EXCESS_GRANTS``.
 
@@ -205,17 +248,23 @@ queue, the head of its request FIFO (4 entries) and a register read.
 2. If the request head's row matches any entry waiting in the input queue,
    that entry issues as ENQ+REQ, so a request rides on an enqueue of the same
    queue.
-3. Otherwise the input queue's head issues as ENQ, unless the request head
-   has waited four cycles or more, in which case it issues as REQ.
-4. Otherwise a waiting request issues as REQ.
+3. Otherwise, if the request head has waited 16 cycles, or 64 when the
+   sweep pushed it because its queue reached ``SIZE_THRESH``, it issues as
+   REQ. Such a queue can still be taken by its next enqueue, so it waits
+   longer.
+4. Otherwise the input queue's head issues as ENQ.
+5. Otherwise a waiting request issues as REQ.
 
 REQ and ENQ+REQ issue only while the increment FIFO to the outstanding bank
-(4 entries) has room, counting increments still in the pipeline. A request
-that reads a count of 0 produces no increment.
+(4 entries) has room, counting increments still in the pipeline. An ENQ
+takes its queue's count only while the FIFO has room, and not its last
+place while the request head has waited its time. A request that reads a
+count of 0 produces no increment. ENQ and ENQ+REQ stop while the bank holds
+reports back (Bank read-modify-write pipeline).
 
 ``PEND_TOTAL`` rises by a report's bytes when it enters an input queue and
-falls by an increment when its REQ or ENQ+REQ issues, so it reaches 0 once
-every accepted byte has been requested.
+falls by an increment when the bank writes it out by REQ, ENQ+REQ or a take,
+so it reaches 0 once every accepted byte has been requested.
 
 Sweep
 ~~~~~
@@ -228,7 +277,7 @@ pending write, so the sweep can see a stale summary for a cycle or two. The
 in-flight bit keeps a queue from being requested twice.
 
 The sweep visits W consecutive queues per cycle, where W is the parameter
-``SWEEP_WIDTH`` of ``crg_part`` (8 by default, and 8, 16 or 32 accepted). It
+``SWEEP_WIDTH`` of ``crg_part`` (16 by default, and 8, 16 or 32 accepted). It
 revisits every queue within 256/W cycles, which is 32 cycles at W = 8 and
 16 cycles at W = 16. At each visit it ages every non-empty queue of the window.
 A queue is eligible when it is non-empty, has no request in flight, and has
@@ -249,11 +298,11 @@ enqueued every cycle: its requests ride on its enqueues, so it is eligible
 again at every visit, and a fixed order would never reach the queues behind
 it in the window.
 
-The sweep is the part of the partition that scales with W, and W is the
-partition's sizing parameter. The top instantiates ``crg_part`` without
-overriding it. The width chosen for the hardened partition, with the cell
-counts and timing that decided it, is recorded in the run record on the sweep
-width.
+The sweep is the part of the partition that scales with W. The top
+instantiates ``crg_part`` without overriding it, so the hardened partition
+sweeps 16 queues per cycle, as the requirements ask. With ``SIZE_THRESH`` out
+of reach a lone report reaches its request cell within (``AGE_THRESH`` + 2)
+x 16 cycles plus a fixed 30 cycles (``+test=sweep_width``).
 
 Outstanding bank and grant reconciler
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -272,7 +321,9 @@ Coalescer
 
 The coalescer holds eight increments, each a local index and a 28-bit count, and
 takes up to two new increments per cycle, one from each outstanding bank. An
-increment for a queue that already waits merges into its entry. The oldest
+increment for a queue that already waits merges into its entry, unless
+either holds 2\ :sup:`27` bytes or more, in which case it takes an entry of
+its own, so a merged count always fits in 28 bits. The oldest
 entry leaves on the ``inc`` lane while the partition's increment credit
 counter (8 after reset) is above 0.
 
