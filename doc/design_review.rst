@@ -5,7 +5,9 @@ This table keeps every fault found in the review of the plan, with the case
 that fails, its fix and the test or run that covers it. Rows R16 to R20 come
 from the review of the power, register and grant-copy rules that the fixes
 introduced. Rows R21 and R22 come from the testbench runs against the
-specification, and each changed the specification or the RTL.
+specification, and each changed the specification or the RTL. Row R23 comes
+from a second review of the plan's throughput, and its fix was made after
+the block's first signed-off releases.
 
 Bench runs are named as ``+test=NAME``. Every bench run ends by draining the
 block and checking its counters, a sample of queue counts and that no
@@ -220,6 +222,23 @@ results of the make targets are in the run records.
        so ``BIST_RESULT`` stays readable.
      - ``+test=clear_and_repeat`` (a QSEL write during the clear reads back 0) and
        ``+test=bist`` (``BIST_RESULT`` read right after a run)
+   * - R23
+     - Both reports of every cycle fall in different banks, each on a random
+       queue, and each brings its queue to ``SIZE_THRESH`` by itself. Every
+       report then owes its queue a request, and a request that has waited
+       four cycles takes a slot, so each bank gives about one slot in five
+       to requests and acceptance falls to about 1,715 per kcycle.
+     - serious
+     - An enqueue that brings its queue to ``SIZE_THRESH`` takes the request
+       in its own update, writing 0 and sending the new count, so separate
+       request slots serve only queues that cannot ride an enqueue. A request
+       head takes a slot after 16 cycles, or 64 when the sweep pushed it by
+       size. Small reports on one bank of each of two partitions still need
+       some request slots, and that rate is stated in the specification
+       (Throughput).
+     - ``+test=two_bank_rate``, which requires 2,000 per kcycle on both banks
+       of ``u_part0`` and on bank 0 of ``u_part0`` and ``u_part1``, and
+       prints the rates of reports of any size
 
 Review of the first full pass
 -----------------------------
