@@ -878,8 +878,12 @@ The plan's first estimate of the partition was 25,000 instances and
 die of about 440 x 143 um. The synthesized partition is larger (see the run
 record Partition floorplan), so the sizes below come from its cell area,
 raised by the scan swap and by the 2% that placement adds. The flow solves
-the equation above with the partition's own 1.08 um margin written out, and
-rounds the width to the site and the height to the row.
+the equation above with the partition's own margin written out, and rounds
+the width to the site and the height to the row. The die found so is held
+in later releases, so that the top keeps its outline, pins and bumps. The
+partition's margin is one row (0.27 um), where it was four, so that its core
+holds the larger netlist of the count limits and the request take near the
+utilization target.
 
 ================  =======================  ==========================================
 Item              Value                    Derivation
@@ -887,7 +891,7 @@ Item              Value                    Derivation
 Partition cells   6,329 um\ :sup:`2`       5,753 um\ :sup:`2` synthesized, with scan
                                            swap and placement growth
 Partition core    13,802 um\ :sup:`2`      (6,329 + 1,124) / 0.54
-Partition die     123.066 x 116.370 um     core 120.906 x 114.210 um and its margin
+Partition die     123.066 x 116.370 um     core 122.526 x 115.830 um and its margin
 Strip height      52.11 um                 cell buffer macro of 46.8 um and 2.6 um of
                                            halo at each side, in whole rows
 Die               532.278 x 178.610 um     4 x 123.066 + 3 x 10 + 10, and

@@ -28,11 +28,13 @@ set synth_abc_script flow/lib/abc_delay.script
 # the first runs, so the core is sized for that.
 set core_utilization 0.54
 set placement_growth 0.02
-set core_margin 1.08
-# The partition's outline is that of release 1.0 (core 120.906 x 114.210 um,
-# die 123.066 x 116.370 um), which the top's floorplan and the specification's
-# floorplan section give. The size from utilization is printed beside it.
-set core_size {120.906 114.210}
+# The partition's die is that of release 1.0 (123.066 x 116.370 um), which
+# the top's floorplan and the specification's floorplan section give. Its
+# margin is one row, where it was four, so that the core of 122.526 x
+# 115.830 um holds the netlist near the 54% target. The size from
+# utilization is printed beside it.
+set core_margin 0.27
+set core_size {122.526 115.830}
 set macro_halo 1.08
 set hold_buffers_per_input 5
 set hold_buffer_density 0.60
