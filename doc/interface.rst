@@ -656,9 +656,9 @@ the same cycle returns the value after that update.
 Partition limits
 ~~~~~~~~~~~~~~~~
 
-No count saturates, and every accepted byte is requested exactly once, in
-increments of at most 2\ :sup:`28` - 1 bytes. A partition holds reports
-back instead. While one of its queues has 2\ :sup:`27` bytes or more
+No pending or outstanding count saturates at the top of its field, and
+every accepted byte is requested exactly once, in increments of at most
+2\ :sup:`28` - 1 bytes. A partition holds reports back instead. While one of its queues has 2\ :sup:`27` bytes or more
 pending, or 2\ :sup:`31` bytes or more outstanding, or its PEND_TOTAL is
 2\ :sup:`31` or more, the partition adds no report of that queue's bank
 (for PEND_TOTAL, of either bank). Requests still drain the counts. The

@@ -221,7 +221,8 @@ stage and gives it back a cycle later if it did not take. A take clears the
 queue's in-flight bit, and a request of that queue still in the request FIFO
 leaves it without an operation.
 
-No count saturates. Each bank counts its rows whose count has its top bit
+No pending or outstanding count saturates at the top of its field. Each
+bank counts its rows whose count has its top bit
 set (bit 27 on a pending bank, bit 31 on an outstanding bank), from the old
 and new word of every write, and the bank clear restarts the count. A
 pending bank issues no ENQ or ENQ+REQ while it or the outstanding bank of its

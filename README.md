@@ -10,6 +10,21 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
+The RTL at this commit carries revision 2 itself and mends six faults found
+after release 1.3: an access abandoned by `reg_rst_n` that answered the
+next one, a BIST run that waited for the fabric, counts that saturated at
+2^28-1, a rate of about 1,715 reports per kcycle on two banks, a
+Test-Logic-Reset by TMS that kept `BIST_CTRL`, and a sweep of 8 queues a
+cycle where the requirements ask for 16 (run record Fault mends, revision 2
+in the RTL and the sweep at 16). Each mend has a bench test that failed
+before it, and the bench passes at both levels. This RTL is not yet
+signed off: its layouts and one `make signoff` of both levels are still to
+be run, and the layout pictures and the figures in the tables below are
+release 1.3's. `make signoff` now builds the partition and one top, since no
+metal-only ECO is needed, and revision 2's ECO scripts and patch in `eco/`
+and `scripts/eco.mk` stay in the tree outside the build; they run at commit
+`9c105d7`.
+
 Release 1.3 adds spare cells to both levels (specification, Spare cells)
 and makes the block's first functional change, revision 2 (ID 0x5C460002
 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN), as a metal-only ECO of the
@@ -75,6 +90,24 @@ element's name (run record RTL register names through synthesis). Synthesis
 now names every flop after its RTL element and bit.
 The RTL is frozen at commit `4a794b8`, with one change after it: a skid
 buffer on each west grant port (specification, RTL freeze).
+
+## Bench targets of the mended RTL
+
+Figures come from `signoff run --only design,bench` at both levels on the
+mended RTL (run record Fault mends, revision 2 in the RTL and the sweep at
+16).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Enqueue rate, spread traffic | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
+| Enqueue rate, each cycle's reports in two banks, each report reaching `SIZE_THRESH` (review R23) | 2,000 per kcycle | 2,000 per kcycle on both banks of `u_part0`, and on bank 0 of `u_part0` and of `u_part1` | bench `+test=two_bank_rate` |
+| Enqueue rate, reports of 1 to 16,383 bytes in two banks | stated, not bounded | 2,000 per kcycle on both banks of `u_part0`, 1,996.8 on bank 0 of `u_part0` and of `u_part1` | bench `+test=two_bank_rate` |
+| Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 991.2 per kcycle | bench `+test=same_bank` |
+| Grant rate | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
+| Request cell rate | 250 per kcycle | 250 per kcycle | bench `+test=workload` |
+| Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
+| Sweep width | 16 queues a cycle, each queue revisited within 16 cycles | 16; a lone report at `AGE_THRESH` 4 and 12 reaches its cell in 107 and 236 cycles, within (`AGE_THRESH` + 2) x 16 + 30 | bench `+test=sweep_width` |
+| Byte-accurate increments | every accepted byte requested once | every byte of 12,000 cycles of two 16,383-byte reports a cycle on one queue without credits requested, `QOUTS` exact, no excess | bench `+test=large_counts` |
 
 ## Release 1.3 against release 1.2
 
@@ -145,6 +178,27 @@ propagated clocks and 5% OCV, at SS for setup and FF for hold.
 | DRC, LVS, routing | no error beyond a stock block's | clean at both levels (the deck on sampled windows: 36 of the partition's 156, and 195 of the top's 972) | sign-off runs |
 
 ## Status
+
+Open for the mended RTL (run record Fault mends, revision 2 in the RTL and
+the sweep at 16):
+
+- Neither level has been laid out and signed off from this RTL by one
+  `make signoff`, and no own check has run on its layouts. The tables
+  below are release 1.3's.
+- The mends add 207 um2 to the synthesized partition. On release 1.3's core
+  the placed partition stood at 56.1% utilization, over the target's 2
+  points, so the die is held and its margin cut from four rows to one,
+  which gives a core 2.8% larger. Whether the final layout stays within
+  the target's 2 points is not yet known: release 1.3's partition gained
+  1.0 point from placement to its final layout.
+- The bank pipeline's Murphi model does not hold the take of an enqueue
+  that reaches `SIZE_THRESH`, and keeps a request head's limit at 4 cycles
+  where the RTL waits 16 or 64. The take's room accounting is checked by
+  the bench alone (protocol models, design rules 5 and 6).
+- With reports of 1 to 16,383 bytes on one bank of each of two partitions
+  the block accepts 1,996.8 reports per kcycle, below two per cycle,
+  because queues that age below `SIZE_THRESH` need request slots of their
+  own (specification, Throughput).
 
 Open for release 1.3 (run record Spare cells and revision 2):
 
@@ -348,18 +402,15 @@ for `make model`. The ASAP7 platform is read where it lies, under
 ## Use
 
 The test command is `make ci` (run by `.ci/run`). It runs
-`signoff run --only lock,design,bench,mutants,coverage` at both levels,
-`--only design,bench` on revision 2's patched sources, the
+`signoff run --only lock,design,bench,mutants,coverage` at both levels, the
 partition's flow through global placement with its checks, the floorplan and
 scan check and its bad cases, the partition's views, the top's synthesis,
 `signoff run --early` at both levels, and `make check-register-names` on
 both synthesized netlists with its bad case.
 
-`make signoff` builds every level to GDS, ECO stage included, then the
-patched sources of revision 2 and its ECO of the top, runs `signoff` on the
-partition, the base top and the ECO top, and then the project's own checks,
-each with its
-bad cases: the scan shift through all 18 chains (`check-scan`), the
+`make signoff` builds both levels to GDS, each level's ECO stage included,
+runs `signoff` on the partition and the top, and then the project's own
+checks, each with its bad cases: the scan shift through all 18 chains (`check-scan`), the
 four-state run (`check-fourstate`), the power-off simulation of the pair
 (`check-clamps`) and memory BIST through the TAP (`check-bist`), all on the
 final netlists of both levels, flat timing across both levels in every mode
@@ -368,10 +419,8 @@ at SS and FF (`check-flat-timing`), clock insertion and skew
 power with a map of each rail (`check-ir`), utilization and SLVT share
 (`check-utilization`), the UPF against the layout (`check-upf`) and the
 RTL register names of every flop at both levels (`check-register-names`)
-and the spare clusters (`check-spares`). Each own check runs a second time
-on the ECO top, in `build/eco/tree`, a folder that links the project with
-the patched sources and shows the ECO top as `sutlej_crg`. The Icarus checks
-take the expected ID from the RTL beside them. At 8 threads
+and the spare clusters (`check-spares`). The Icarus checks take the
+expected ID from the RTL beside them. At 8 threads
 the layouts of release 1.2 took 2 h 43 min and the sign-off steps 1 h 51 min
 side by side, 4 h 34 min in all. Release 1.3's clean run built the layouts
 of both levels and the ECO in 2 h 14 min; its sign-off runs ended 1 h 19
@@ -385,10 +434,7 @@ since a stage is redone only when its inputs' content changes.
 |---|---|
 | `make place-part`, `make gds-part` (and `-top`) | one level through placement, or to GDS |
 | `make eco-part` (and `-top`) | the ECO stage: threshold flavour swaps on the last setup and hold misses of the extracted routed database |
-| `make eco-source` | revision 2's sources: a copy of `rtl/`, `tb/` and `doc/` with `eco/revision_2.patch` applied, in `build/eco/src` |
-| `make synth-eco`, `make eco-top`, `make gds-eco` | the patched RTL's synthesis (the netlist that the ECO's `equiv` compares with), the ECO of the base top's final database on its spares, and its GDS, in `build/sutlej_crg_eco` |
-| `make eco-patch-modes` | the slack of the ECO's patched paths in each of the top's four modes, from the ECO top's final layout |
-| `make handoff` | the hand-off views of both levels in `build/handoff` (`HANDOFF_TOP_BUILD=build/sutlej_crg_eco` for revision 2's top) |
+| `make handoff` | the hand-off views of both levels in `build/handoff` |
 | `make cell-table` | cells of both levels by unit |
 | `make hold-buffers` | the hold buffers of both levels by the pin at the end of their chain, by unit and by repair, with the flow's estimates against sign-off's slack |
 | `make integration-figures` | the integration notes' outline, pin and clock reference figures from the top's final layout |
@@ -397,7 +443,7 @@ since a stage is redone only when its inputs' content changes.
 | `make bumps` | the bump list that sign-off feeds the top's grid at |
 | `make ir-top` | static IR drop of the top's floorplan grid at its bumps |
 | `make check-floorplan` | holds the placed partition to its floorplan and scan targets |
-| `make check-spares` | holds each final layout's spare clusters to the level's mix, with inputs on the tie-low net and outputs open, and every cell to within 25 um of a full cluster (`SPARES_ECO=1` for a top whose spares an ECO used) |
+| `make check-spares` | holds each final layout's spare clusters to the level's mix, with inputs on the tie-low net and outputs open, and every cell to within 25 um of a full cluster |
 | `make model` | the Murphi models of the bank pipeline and the credit protocol |
 | `make image-part`, `make image-top` | layout pictures in runs/img |
 
@@ -417,6 +463,6 @@ is redone when the content of its inputs changes.
 | `upf/` | power intent |
 | `flow/` | the Tcl flow library (`lib`) and the per-block setup, floorplan and grid scripts |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and open items |
-| `eco/` | revision 2: the patch of the sources, the patch logic on spare gates and the ECO script |
+| `eco/` | release 1.3's metal-only ECO of revision 2 (the patch of the sources, the patch logic on spare gates and the ECO scripts), with `scripts/eco.mk`, `flow/sutlej_crg_eco/`, `designs/sutlej_crg_eco.json` and `signoff/sutlej_crg_eco.toml`; outside the build, run at commit `9c105d7` |
 | `scripts/`, `tests/cases/` | the project's own checks and their bad cases |
 | `runs/` | run table, run records and layout pictures |
