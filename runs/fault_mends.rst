@@ -124,3 +124,42 @@ final layout would have reached about 57%.
 The die is held at 123.066 x 116.370 um, so that the top keeps its outline,
 pins and bumps, and its margin goes from four rows (1.08 um) to one row
 (0.27 um). The core is 122.526 x 115.830 um, 2.8% larger.
+
+A development build of the partition from commit ``4b003a5`` (``make
+THREADS=8 gds-part`` in a session cache, not a clean run) gave:
+
+===============================  ===============  ==============
+Figure                           Before the       This build
+                                 mends, W = 16
+===============================  ===============  ==============
+Utilization, placed              54.3%            54.5%
+Utilization, final               55.3%            55.6%
+Instances without fill, final    48,344           50,042
+Worst setup slack, flow's own    +5.5 ps          +5.4 ps
+estimate at SS after the ECO
+stage
+===============================  ===============  ==============
+
+The first column is a development build of the RTL before the mends with
+``SWEEP_WIDTH`` 16 on release 1.3's core, made in this work the same way.
+The placed stage's report, before the repair of the clock tree stage, showed
+-32.7 ps on the path from ``rst_n`` through its buffer tree to
+``u_csr.enq_sum``, and the repair after the tree left +22.8 ps. No sign-off
+run, own check or top layout was run on this build.
+
+Mutants and coverage
+--------------------
+
+``make ci`` of commit ``4b003a5`` in a fresh clone (RTL, bench and flow as
+at the end of this record) passed every step. Its ``signoff run --only
+lock,design,bench,mutants,coverage`` gave at both levels 27 of 30 mutants
+caught and 15 of 20 in control logic, lines 99.5% and branches 99.2% at the
+top, and lines 100% and branches 99.3% in the partition. The survivors
+are listed in each run's ``mutants/mutants.csv``. One concerns the mends
+and stays listed as a weakness of the bench: the take's decision stuck at
+"never take" in ``u_part2`` survives, because ``+test=two_bank_rate`` loads
+``u_part0`` and ``u_part1`` only. The other survivors (entry-open terms of
+the input queues, the sweep's rotation, the power sequencer's counters and
+others) and the two uncovered branches of the partition (the saturation of
+``EXCESS_BYTES`` and ``EXCESS_GRANTS``) are in logic that these mends did
+not change, and no better test was written for them in this work.

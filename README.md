@@ -107,6 +107,8 @@ mended RTL (run record Fault mends, revision 2 in the RTL and the sweep at
 | Request cell rate | 250 per kcycle | 250 per kcycle | bench `+test=workload` |
 | Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
 | Sweep width | 16 queues a cycle, each queue revisited within 16 cycles | 16; a lone report at `AGE_THRESH` 4 and 12 reaches its cell in 107 and 236 cycles, within (`AGE_THRESH` + 2) x 16 + 30 | bench `+test=sweep_width` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 and 15 at each level | `make ci` of commit `4b003a5` |
+| Coverage, lines and branches | 90% | top 99.5% and 99.2%, partition 100% and 99.3% | `make ci` of commit `4b003a5` |
 | Byte-accurate increments | every accepted byte requested once | every byte of 12,000 cycles of two 16,383-byte reports a cycle on one queue without credits requested, `QOUTS` exact, no excess | bench `+test=large_counts` |
 
 ## Release 1.3 against release 1.2
@@ -188,9 +190,9 @@ the sweep at 16):
 - The mends add 207 um2 to the synthesized partition. On release 1.3's core
   the placed partition stood at 56.1% utilization, over the target's 2
   points, so the die is held and its margin cut from four rows to one,
-  which gives a core 2.8% larger. Whether the final layout stays within
-  the target's 2 points is not yet known: release 1.3's partition gained
-  1.0 point from placement to its final layout.
+  which gives a core 2.8% larger. A development build of the partition
+  reached 55.6% in its final layout with +5.4 ps of setup slack by the
+  flow's estimate; no sign-off run has read it.
 - The bank pipeline's Murphi model does not hold the take of an enqueue
   that reaches `SIZE_THRESH`, and keeps a request head's limit at 4 cycles
   where the RTL waits 16 or 64. The take's room accounting is checked by
