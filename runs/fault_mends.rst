@@ -93,19 +93,19 @@ figures are below, beside those of commit ``0e09a3c``: from the final
 bench where its run reached them, and otherwise from the new tests' first
 forms run alone with ``+keep_going`` on that commit.
 
-================================  ==========  ==========
-Figure                            Before      After
-================================  ==========  ==========
-``enq_per_kcycle``                2,000       2,000
-``two_bank_enq_per_kcycle``       1,713.5     2,000
-``two_part_enq_per_kcycle``       1,715.3     2,000
-``two_bank_small_enq_per_kcycle`` 1,720.0     2,000
-``two_part_small_enq_per_kcycle`` not run     1,996.8
-``same_bank_enq_per_kcycle``      810.2       991.2
-``sweep_age4_cycles``             186         107
-``sweep_age12_cycles``            444         236
-``gnt_latency_cycles``            4           4
-================================  ==========  ==========
+=================================  ==========  ==========
+Figure                             Before      After
+=================================  ==========  ==========
+``enq_per_kcycle``                 2,000       2,000
+``two_bank_enq_per_kcycle``        1,713.5     2,000
+``two_part_enq_per_kcycle``        1,715.3     2,000
+``two_bank_small_enq_per_kcycle``  1,720.0     2,000
+``two_part_small_enq_per_kcycle``  not run     1,996.8
+``same_bank_enq_per_kcycle``       810.2       991.2
+``sweep_age4_cycles``              186         107
+``sweep_age12_cycles``             444         236
+``gnt_latency_cycles``             4           4
+=================================  ==========  ==========
 
 Area and the partition's margin
 -------------------------------
