@@ -19,6 +19,22 @@ foreach vt $vts {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# Extract
+# The kit has one set of extraction rules, so one SPEF serves SS and FF. The
+# parasitics are extracted before the strap ends are pulled back, which
+# moves no signal wire: the partition's timing views, which the top reads
+# by content, are then those of the routed layout, and sign-off extracts its
+# own from the final layout (run record Fault mends, revision 2 in the RTL
+# and the sweep at 16, gives the trim's effect on the extracted nets).
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# Pull back supply strap ends that face a pin closer than the kit's M5 end
+# spacing
+source flow/lib/strap_ends.tcl
+puts "Strap ends pulled back: [pull_back_strap_ends 0.040]"
 write_stage 6_final
 
 # Write the netlist and the layout
@@ -35,11 +51,7 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 puts "Wrote $build_dir/6_final.def and 6_final.v"
 
-# Extract and time at both corners
-# The kit has one set of extraction rules, so one SPEF serves SS and FF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+# Time at both corners
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -77,7 +77,7 @@ switch -- $stage {
     set settings [list [exec openroad -version]]
   }
   6_final {
-    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/final.tcl \
+    set files [concat flow/lib/platform.tcl flow/lib/common.tcl flow/lib/final.tcl flow/lib/strap_ends.tcl \
       $block_dir/setup.tcl $constraint_files [corner_views $raw_macro_libs FF] $macro_libs \
       $build_dir/5_3_eco.odb]
     lappend kit_files {*}[cell_libs FF $vts] $platform_dir/rcx_patterns.rules
