@@ -204,9 +204,11 @@ model:
 # The partition is built to GDS first, with its views. Its sign-off run then
 # goes beside the top's layout, in the lane "early" at SIGNOFF_EARLY_THREADS.
 # The other steps run in five lanes side by side, one step after another in
-# each lane: the top's sign-off run, whose levels check reads the
-# partition's, and the own checks in four lanes that share no files. Every step runs even when an earlier one fails,
-# and the summary lists each failed step. Each step's output is kept in
+# each lane, once the top's layout and bump list stand: the top's sign-off
+# run, which also waits for the early lane since its levels check reads the
+# partition's run, and the own checks in four lanes that share no files and
+# read no sign-off run. Every step runs even when an earlier one fails, and
+# the summary lists each failed step. Each step's output is kept in
 # build/signoff_steps.
 SIGNOFF_LANES := signoff power_off simulation structure timing
 SIGNOFF_LANE_early := signoff-part-run
@@ -249,13 +251,21 @@ signoff:
 	@$(MAKE) --no-print-directory gds-part views-part
 	@rm -rf $(SIGNOFF_STEPS_DIR)
 	@mkdir -p $(SIGNOFF_STEPS_DIR)
-	@$(MAKE) --no-print-directory -j 2 $(SIGNOFF_STEPS_DIR)/early.lane gds-top
-	@$(MAKE) --no-print-directory signoff/sutlej_crg.bumps.toml
-	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_LANES)) \
-	  $(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane)
+	@$(MAKE) --no-print-directory -j $(words early $(SIGNOFF_LANES)) SIGNOFF_LANES_RUN=1 \
+	  $(foreach lane,early $(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane)
 	@failed=$$(cat $(SIGNOFF_STEPS_DIR)/*.failed 2>/dev/null | tr '\n' ' '); \
 	if [ -n "$$failed" ]; then echo "signoff: FAILED: $$failed"; exit 1; fi; \
 	echo "signoff: every step ran without an error; a level is signed off only where signoff printed SIGNOFF PASS"
+
+# Order of the lanes within the make that runs them all
+ifdef SIGNOFF_LANES_RUN
+.PHONY: signoff-top-layout
+signoff-top-layout:
+	@$(MAKE) --no-print-directory gds-top
+	@$(MAKE) --no-print-directory signoff/sutlej_crg.bumps.toml
+$(foreach lane,$(SIGNOFF_LANES),$(SIGNOFF_STEPS_DIR)/$(lane).lane): signoff-top-layout
+$(SIGNOFF_STEPS_DIR)/signoff.lane: $(SIGNOFF_STEPS_DIR)/early.lane
+endif
 
 # Run one lane's steps in order
 $(SIGNOFF_STEPS_DIR)/%.lane:
