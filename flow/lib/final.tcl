@@ -20,17 +20,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-# Extract
-# The kit has one set of extraction rules, so one SPEF serves SS and FF. The
-# parasitics are extracted before the strap ends are pulled back, which
-# moves no signal wire: the partition's timing views, which the top reads
-# by content, are then those of the routed layout, and sign-off extracts its
-# own from the final layout (run record Fault mends, revision 2 in the RTL
-# and the sweep at 16, gives the trim's effect on the extracted nets).
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-
 # Pull back supply strap ends that face a pin closer than the kit's M5 end
 # spacing
 source flow/lib/strap_ends.tcl
@@ -51,7 +40,19 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical_only $build_dir/6_final.v
 puts "Wrote $build_dir/6_final.def and 6_final.v"
 
-# Time at both corners
+# Extract and time at both corners
+# Extraction rewrites the database's wires, so it comes after the stage and
+# its DEF are written. The parasitics are extracted with the grid as pdngen
+# built it: the trim moves no signal wire, and the partition's timing views,
+# which the top reads by content, then stay those of the routed layout.
+# Sign-off extracts its own from the final layout (run record Fault mends,
+# revision 2 in the RTL and the sweep at 16, gives the trim's effect on the
+# extracted nets). The kit has one set of extraction rules, so one SPEF
+# serves SS and FF.
+restore_strap_ends
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -31,8 +31,11 @@ proc strap_ends_boxes {sbox} {
 }
 
 # Pull back every strap end that faces a pin within clearance_um; return the
-# number of ends pulled back
+# number of ends pulled back. Each removed shape is kept in ::strap_ends_removed
+# and each new end in ::strap_ends_added, for restore_strap_ends.
 proc pull_back_strap_ends {clearance_um} {
+  set ::strap_ends_removed {}
+  set ::strap_ends_added {}
   set block [ord::get_db_block]
   set gap [expr {round($clearance_um * [$block getDbUnitsPerMicron])}]
 
@@ -130,6 +133,7 @@ proc pull_back_strap_ends {clearance_um} {
           set remaining {}
           foreach via $vias {
             if {[lsearch -exact $doomed_places [$via getViaXY]] >= 0} {
+              lappend ::strap_ends_removed [strap_ends_record $swire $via]
               odb::dbSBox_destroy $via
             } else {
               lappend remaining $via
@@ -137,6 +141,13 @@ proc pull_back_strap_ends {clearance_um} {
           }
           set vias $remaining
           set shape [$wire getWireShapeType]
+          set added_at [lsearch -exact $::strap_ends_added $wire]
+          if {$added_at >= 0} {
+            # A strap shortened once already: its first end was added here
+            set ::strap_ends_added [lreplace $::strap_ends_added $added_at $added_at]
+          } else {
+            lappend ::strap_ends_removed [strap_ends_record $swire $wire]
+          }
           odb::dbSBox_destroy $wire
           if {$upright} {
             if {$end eq "low"} { set y0 $new_end } else { set y1 $new_end }
@@ -144,6 +155,7 @@ proc pull_back_strap_ends {clearance_um} {
             if {$end eq "low"} { set x0 $new_end } else { set x1 $new_end }
           }
           set wire [odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape]
+          lappend ::strap_ends_added $wire
           puts "Strap of [$net getName] on $lname pulled back to ($x0 $y0 $x1 $y1) from the pin at\
             ($px0 $py0 $px1 $py1), [llength [lsort -unique $doomed_places]] via stack(s) removed"
           incr pulled
@@ -152,4 +164,41 @@ proc pull_back_strap_ends {clearance_um} {
     }
   }
   return $pulled
+}
+
+# What recreates a special box as it stood
+proc strap_ends_record {swire sbox} {
+  if {[$sbox isVia]} {
+    lassign [$sbox getViaXY] vx vy
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL" || $via eq ""} {
+      return [list $swire tech_via [$sbox getTechVia] $vx $vy [$sbox getWireShapeType]]
+    }
+    return [list $swire block_via $via $vx $vy [$sbox getWireShapeType]]
+  }
+  return [list $swire wire [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] \
+    [$sbox getWireShapeType]]
+}
+
+# Put the grid back as pdngen built it: remove each shortened strap and
+# recreate every removed shape
+proc restore_strap_ends {} {
+  foreach wire $::strap_ends_added {
+    odb::dbSBox_destroy $wire
+  }
+  foreach record $::strap_ends_removed {
+    lassign $record swire kind
+    switch -- $kind {
+      wire {
+        lassign $record swire kind layer x0 y0 x1 y1 shape
+        odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $shape
+      }
+      tech_via - block_via {
+        lassign $record swire kind via vx vy shape
+        odb::dbSBox_create $swire $via $vx $vy $shape
+      }
+    }
+  }
+  set ::strap_ends_added {}
+  set ::strap_ends_removed {}
 }
