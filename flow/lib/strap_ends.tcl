@@ -49,6 +49,7 @@ proc pull_back_strap_ends {clearance_um} {
   }
 
   set pulled 0
+  set gone [dict create]
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
       continue
@@ -64,6 +65,9 @@ proc pull_back_strap_ends {clearance_um} {
         }
       }
       foreach wire $wires {
+        if {[dict exists $gone $wire]} {
+          continue
+        }
         set layer [$wire getTechLayer]
         set lname [$layer getName]
         set x0 [$wire xMin]
@@ -130,13 +134,27 @@ proc pull_back_strap_ends {clearance_um} {
             error "strap of [$net getName] on $lname at ($x0 $y0 $x1 $y1) keeps no via once pulled back from pin at ($px0 $py0 $px1 $py1)"
           }
           set new_end [expr {$end eq "low" ? [tcl::mathfunc::min {*}$kept] : [tcl::mathfunc::max {*}$kept]}]
+          # The stack's lower vias may stand in another special wire of the
+          # net, with the rails
           set remaining {}
-          foreach via $vias {
-            if {[lsearch -exact $doomed_places [$via getViaXY]] >= 0} {
-              lappend ::strap_ends_removed [strap_ends_record $swire $via]
-              odb::dbSBox_destroy $via
-            } else {
-              lappend remaining $via
+          foreach other_swire [$net getSWires] {
+            foreach via [$other_swire getWires] {
+              if {![$via isVia]} {
+                # A patch of metal that pdngen centred on the stack goes too
+                set centre [list [expr {([$via xMin] + [$via xMax]) / 2}] [expr {([$via yMin] + [$via yMax]) / 2}]]
+                if {$via ne $wire && [lsearch -exact $doomed_places $centre] >= 0} {
+                  lappend ::strap_ends_removed [strap_ends_record $other_swire $via]
+                  dict set gone $via 1
+                  odb::dbSBox_destroy $via
+                }
+                continue
+              }
+              if {[lsearch -exact $doomed_places [$via getViaXY]] >= 0} {
+                lappend ::strap_ends_removed [strap_ends_record $other_swire $via]
+                odb::dbSBox_destroy $via
+              } elseif {$other_swire eq $swire} {
+                lappend remaining $via
+              }
             }
           }
           set vias $remaining
