@@ -155,11 +155,188 @@ at the end of this record) passed every step. Its ``signoff run --only
 lock,design,bench,mutants,coverage`` gave at both levels 27 of 30 mutants
 caught and 15 of 20 in control logic, lines 99.5% and branches 99.2% at the
 top, and lines 100% and branches 99.3% in the partition. The survivors
-are listed in each run's ``mutants/mutants.csv``. One concerns the mends
-and stays listed as a weakness of the bench: the take's decision stuck at
-"never take" in ``u_part2`` survives, because ``+test=two_bank_rate`` loads
-``u_part0`` and ``u_part1`` only. The other survivors (entry-open terms of
-the input queues, the sweep's rotation, the power sequencer's counters and
-others) and the two uncovered branches of the partition (the saturation of
-``EXCESS_BYTES`` and ``EXCESS_GRANTS``) are in logic that these mends did
-not change, and no better test was written for them in this work.
+are listed in each run's ``mutants/mutants.csv``. One concerned the mends:
+the take's decision stuck at "never take" in ``u_part2`` survived, because
+``+test=two_bank_rate`` loaded ``u_part0`` and ``u_part1`` only and checked
+the acceptance rate alone, which the take does not hold: in a scratch build
+with the take stuck at "never take" in every partition, every pattern still
+accepted 2,000 reports per kcycle, and the request cells fell from 250 to
+about 40 per kcycle, since a bank that takes an enqueue every cycle then
+gives its requests a slot only when a head has waited 16 or 64 cycles.
+
+Commit ``75eed8e`` gives the test a fifth pattern, stream 0 on bank 0 of
+``u_part2`` and stream 1 on bank 1 of ``u_part3``, and checks in each
+pattern whose reports reach ``SIZE_THRESH`` that request cells leave at one
+every four cycles and that each loaded partition sends at least one request
+slot for four reports. Reports to one queue between two of its requests
+share a slot, so the mended RTL sends 0.44 slots a report where one
+partition takes both streams, and 0.89 to 0.99 where it takes one. A
+scratch build with the take stuck at "never take" in ``u_part2`` alone (a
+parameter on that instance) failed it::
+
+  ERROR cycle 44844 (49821.684 ns): switched_parts_enq_per_kcycle: u_part2 sent 60 request slots for 3000 reports that each reached SIZE_THRESH
+
+``make ci`` of that commit in a fresh clone passed, and its mutant draw at
+the top left another survivor of the take, in the bank that the pattern
+did not load::
+
+  survivor 109 (control): rtl/part/crg_bank_rmw.sv:163: u_part2.g_pend[1].u_bank.g_take.over[29] stuck at 1 in '!over[COUNT_WIDTH+1]', in the logic of u_part2.g_pend[1].u_bank.taken
+
+Commit ``eaa393c`` adds two patterns of 3,000 cycles, bank 1 of ``u_part2``
+with bank 0 of ``u_part3``, and bank 1 of ``u_part1`` with bank 1 of
+``u_part0``, so that the patterns whose reports reach ``SIZE_THRESH`` load
+every bank of every partition. A scratch build with the take off in bank 1
+of ``u_part2`` alone failed it::
+
+  ERROR cycle 46345 (51489.295 ns): switched_parts_other_enq_per_kcycle: u_part2 sent 39 request slots for 2000 reports that each reached SIZE_THRESH
+
+``make ci`` of commit ``eaa393c`` in a fresh clone passed in 2,257 s; at
+the top it caught 27 of 30 mutants and 16 of 20 in control logic, survivor
+109 among them.
+
+The other survivors (entry-open terms of the input queues, the sweep's
+rotation, the power sequencer's counters and others) and the two uncovered
+branches of the partition (the saturation of ``EXCESS_BYTES`` and
+``EXCESS_GRANTS``) are in logic that these mends did not change, and no
+better test was written for them in this work.
+
+Layout and sign-off
+-------------------
+
+Both levels were laid out once from the mended RTL and signed off by
+``make THREADS=8 SIGNOFF_ARGS=--record signoff`` in the session's checkout
+of ``main``, whose build folder held the development build of the
+partition above: its stages, from synthesis to the ECO stage, had the same
+inputs by content and were not redone. Four invocations ran; each of the
+first three was stopped by a fault of the partition's final stage that
+sign-off found, and the commit named mended it.
+
+=============  ========  ================================================
+Commit         Started   End
+=============  ========  ================================================
+``613ce3c``    01:19     The top built from synthesis to GDS (01:20 to
+                         03:21, detailed routing 01:52 to 03:13). The
+                         partition's run: SIGNOFF FAIL on ``drc`` alone.
+                         Stopped at 03:22, as the own checks began.
+``307c3c2``    03:23     Stopped at about 03:36: the partition's run
+                         failed ``lvs`` (``gds/wires``).
+``3a08573``    03:43     Stopped at 03:48: the partition's run failed
+                         ``grid`` (``connected/VSS``).
+``ccfa984``    03:59     SIGNOFF PASS for ``crg_part`` (28 passed,
+                         05:01) and ``sutlej_crg`` (29 passed, 06:32);
+                         every own check passed and each bad case
+                         failed it; last step ended 06:38.
+=============  ========  ================================================
+
+Times are UTC on 29 December 2026. Commit ``307c3c2`` also starts the own
+checks' lanes as soon as the top's layout and bump list stand, beside the
+partition's sign-off run; only the top's sign-off run waits for the
+partition's, whose report its ``levels`` check reads.
+
+Strap ends at the partition's south edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's run of the first invocation failed one rule, in one of the
+36 windows that the deck sampled::
+
+  fail rule/M5.S.2: 2 of 'Min. vertical spacing between M5 : 40nm' at (65.43, 0.22) in crg_part, (65.43, 0.25) in crg_part
+
+With the one-row margin the grid's upright M5 straps end at y = 0.247 um,
+31 nm above the 0.216 um M5 pins on the die's south edge. Where a pin
+overlaps a strap in x, the two break the deck's 40 nm end spacing. pdngen
+does not see the pins, and with release 1.3's four-row margin the straps
+ended over 0.8 um away. A scan of the final layout (pin shapes against
+same-layer metal within 40 nm, every layer with pins) found ten such
+straps, all VSS, all at the south edge, and none on M3 or M6.
+
+The final stage now pulls back every strap end that faces a pin closer than
+40 nm (``flow/lib/strap_ends.tcl``): the via stack at the edge row (VIA23,
+VIA34, VIA45 and pdngen's M3 patch) is removed, and the strap ends at the
+next via that it keeps, 0.639 um up. The edge row's rail stays fed by the
+other straps. In the partition it pulls back ten straps, and in the top
+none. After the trim, the same scan finds no M5 pin closer than 40 nm to
+other metal.
+
+The two later faults were the trim's own:
+
+- The first form extracted the parasitics before writing the stage, so
+  that the partition's timing views would not change. Extraction rewrites
+  the database's wires into paths, some with zero-length pieces that the
+  GDS stream drops, and sign-off's ``lvs`` found five M2 pieces of the
+  database missing from the GDS. The stage, its DEF and its netlist are
+  now written before extraction, as before the trim.
+- The first form removed the vias of the strap's own special wire only.
+  The stack's lower vias and the M3 patch stand in the rails' special
+  wire, so ten M3 pieces were left cut off (``grid``, ``connected/VSS``).
+  The whole stack goes now, and ``check_power_grid`` finds VSS and VDD
+  connected.
+
+The parasitics are extracted with the grid as pdngen built it: the stage
+pulls the ends back, writes the database, the DEF and the netlist, puts
+the ends back and extracts. Extracted with the trim, 64 of the partition's
+47,550 nets change, each by at most 0.017 fF (the largest share 6.6%, of a
+0.084 fF net), all lower; the partition's SS view then changes in 744
+lines, by about 0.02 ps in the values read, and the top, which reads the
+views by content, would be built again. With the grid as built, the views
+are byte for byte those of the routed layout before the trim, the top's
+stages are kept,
+and the views' capacitance on those 64 nets errs on the high side.
+Sign-off extracts its own parasitics from the final layout.
+
+Results
+~~~~~~~
+
+The fourth invocation's sign-off runs, from their reports (setup at SS,
+hold at FF, every mode):
+
+=================================  ===============  ===============
+Figure                             ``crg_part``     ``sutlej_crg``
+=================================  ===============  ===============
+Verdict                            SIGNOFF PASS,    SIGNOFF PASS,
+                                   28 passed        29 passed
+Setup slack, ``func``, ``mbist``   +5.4 ps          +21.0 ps
+Setup slack, ``shift``             +1,985.1 ps      +876.3 ps
+Setup slack, ``pair_off``          --               +74.8 ps
+Hold slack                         +7.1 ps          +3.4 ps
+Cells synthesized, placed          46,549, 47,544   26,907, 30,890
+Cell area                          6,691.3 um2      4,535.2 um2
+Utilization                        55.6%            71.1%
+``power_mw`` at the workload       47.54            221.10
+Clock skew, sign-off's figure      36.1 ps          59.6 ps
+Clock pin slew at TT               23.4 ps          36.5 ps
+Static IR drop                     0.204%           0.850%
+Mutants caught (all, control)      27 of 30,        27 of 30,
+                                   15 of 20         15 of 20
+Lines, branches covered            100%, 99.3%      99.5%, 99.2%
+DRC markers judged, LVS            0, pass          0, pass
+=================================  ===============  ===============
+
+Own checks of the same invocation, each with its bad cases (every check
+passed and every bad case failed it: scan, four-state, clamps, BIST,
+register names, UPF, utilization, spares, IR, flat timing and clocks):
+
+- ``check-flat-timing``: setup +5.5 ps and hold +3.4 ps over every mode
+  at SS and FF.
+- ``check-ir`` at 1.25 times the workload's power: VDD 0.73%, VDD_SW
+  0.41%, VSS 0.68%, against 3% a rail; the maps are
+  ``runs/img/sutlej_crg_ir_VDD_release_1_4.png``, ``..._VDD_SW_...`` and
+  ``..._VSS_...``.
+- ``check-utilization``: the partition at 55.6% of its core (target 54%
+  within 2 points), SLVT 6.9% of its instances, none in the top.
+- ``check-spares``: worst distance to a full cluster 20.66 um in the
+  partition and 20.52 um in the top, none beyond 25 um.
+- ``make integration-figures`` on the final layouts: outline 532.278 x
+  178.610 um, pins and clock pins unchanged; ``clk`` mean arrival at the
+  top's own registers 349.5, 263.3 and 215.3 ps at SS, TT and FF (release
+  1.2 338.5, 254.4, 207.5), and its port registers at most 37.6 ps from the
+  mean at SS (limit 55.6 ps; release 1.2 25.1 ps).
+- ``check-clocks`` at SS: ``clk`` insertion 432.1 ps from the pin (limit
+  595 ps) and skew across the block 77.7 ps (limit 100 ps; release 1.3
+  93.4 ps), each partition 199.7 ps from its clock pin (limit 350 ps) with
+  a skew of 38.9 ps (limit 80 ps; release 1.3 26.2 ps), no sink on a
+  branch net.
+
+The layout pictures ``runs/img/crg_part_final.png``,
+``crg_part_place.png``, ``sutlej_crg_final.png`` and
+``sutlej_crg_place.png`` are those of this run (``flow/lib/image.tcl`` on
+its databases). ``signoff run --release`` was not run on these layouts.

@@ -58,9 +58,11 @@ sutlej_crg_eco, clean run, cce86b3     Spares      6_final   +10.9      0       
 crg_part, clean run 2, commit 4bf77ee  Spares      6_final   +6.0       0          +4.7      0         0      6,444           46,000
 sutlej_crg, clean run 2, 4bf77ee       Spares      6_final   +11.5      0          +2.2      0         0      4,578           31,329
 sutlej_crg_eco, clean run 2, 4bf77ee   Spares      6_final   +10.9      0          +2.2      0         0      4,578           31,329
+crg_part, commit ccfa984               Mends       6_final   +5.4       0          +7.1      0         0      6,691           47,544
+sutlej_crg, commit ccfa984             Mends       6_final   +21.0      0          +3.4      0         0      4,535           30,890
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The last partition run places 7.3% of its instances in SLVT and the last
+The last partition run places 6.9% of its instances in SLVT and the last
 top run none, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
@@ -69,7 +71,8 @@ Partition clock tree and routing (Route), Top clock tree and routing
 (Top route), Closure of both levels (Closure), RTL register names through
 synthesis (Names), Clean sign-off run and release 1.1 (Release), Hold
 recovery and the partition's leaf rule (Hold), Clean sign-off run and
-release 1.2 (Release 2) and Spare cells and revision 2 (Spares); the
+release 1.2 (Release 2), Spare cells and revision 2 (Spares) and Fault
+mends, revision 2 in the RTL and the sweep at 16 (Mends); the
 ECO rows' DRC column counts sign-off's routing markers, since the ECO's
 router runs in a scratch session. The top of hold recovery trial 2 is given at global
 route; its routed layout is the same as release 1.2's, built by the same

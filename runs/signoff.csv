@@ -4,48 +4,62 @@ crg_part,bench_cycles,13255
 crg_part,bench_enq_per_kcycle,2000
 crg_part,bench_gnt_latency_cycles,4
 crg_part,bench_gnt_per_kcycle,2000
-crg_part,bench_one_bank_gnt_per_kcycle,1073.3
+crg_part,bench_one_bank_gnt_per_kcycle,1086.7
 crg_part,bench_one_class_enq_per_kcycle,2000
 crg_part,bench_one_queue_gnt_per_kcycle,2000
-crg_part,bench_same_bank_enq_per_kcycle,811.2
+crg_part,bench_same_bank_enq_per_kcycle,991.2
+crg_part,bench_sweep_age12_cycles,236
+crg_part,bench_sweep_age4_cycles,107
+crg_part,bench_sweep_fixed_cycles,30
+crg_part,bench_two_bank_enq_per_kcycle,2000
+crg_part,bench_two_bank_small_enq_per_kcycle,2000
+crg_part,bench_two_part_enq_per_kcycle,2000
+crg_part,bench_two_part_small_enq_per_kcycle,1996.8
 crg_part,bench_window_end_ns,10933.4
 crg_part,bench_window_start_ns,2044.2
-crg_part,cell_area_um2,6444.49
-crg_part,core_area_um2,13808.7
+crg_part,cell_area_um2,6691.27
+crg_part,core_area_um2,14192.2
 crg_part,die_area_um2,14321.2
 crg_part,excepted_endpoints,0
 crg_part,exceptions,8
-crg_part,hold_slack_ns,0.004745
+crg_part,hold_slack_ns,0.007091
 crg_part,period_ns,1.111
-crg_part,power_mw,47.0213
-crg_part,setup_slack_ns,0.005951
-crg_part,synth_cells,45118
-crg_part,timed_endpoints,38405
-crg_part,wire_length_um,345122
+crg_part,power_mw,47.5368
+crg_part,setup_slack_ns,0.005449
+crg_part,synth_cells,46549
+crg_part,timed_endpoints,39913
+crg_part,wire_length_um,358622
 sutlej_crg,bench_cell_per_kcycle,250
 sutlej_crg,bench_cycles,13255
 sutlej_crg,bench_enq_per_kcycle,2000
 sutlej_crg,bench_gnt_latency_cycles,4
 sutlej_crg,bench_gnt_per_kcycle,2000
-sutlej_crg,bench_one_bank_gnt_per_kcycle,1073.3
+sutlej_crg,bench_one_bank_gnt_per_kcycle,1086.7
 sutlej_crg,bench_one_class_enq_per_kcycle,2000
 sutlej_crg,bench_one_queue_gnt_per_kcycle,2000
-sutlej_crg,bench_same_bank_enq_per_kcycle,811.2
+sutlej_crg,bench_same_bank_enq_per_kcycle,991.2
+sutlej_crg,bench_sweep_age12_cycles,236
+sutlej_crg,bench_sweep_age4_cycles,107
+sutlej_crg,bench_sweep_fixed_cycles,30
+sutlej_crg,bench_two_bank_enq_per_kcycle,2000
+sutlej_crg,bench_two_bank_small_enq_per_kcycle,2000
+sutlej_crg,bench_two_part_enq_per_kcycle,2000
+sutlej_crg,bench_two_part_small_enq_per_kcycle,1996.8
 sutlej_crg,bench_window_end_ns,10933.4
 sutlej_crg,bench_window_start_ns,2044.2
-sutlej_crg,cell_area_um2,4577.97
+sutlej_crg,cell_area_um2,4535.23
 sutlej_crg,core_area_um2,91461.3
 sutlej_crg,die_area_um2,95070.2
 sutlej_crg,excepted_endpoints,1544
 sutlej_crg,exceptions,24
-sutlej_crg,hold_slack_ns,0.00218
+sutlej_crg,hold_slack_ns,0.003361
 sutlej_crg,max_delays_ns,1.111
 sutlej_crg,period_ns,1.111
-sutlej_crg,power_mw,219.053
-sutlej_crg,setup_slack_ns,0.011532
-sutlej_crg,synth_cells,26968
-sutlej_crg,timed_endpoints,50065
-sutlej_crg,wire_length_um,381994
+sutlej_crg,power_mw,221.099
+sutlej_crg,setup_slack_ns,0.020997
+sutlej_crg,synth_cells,26907
+sutlej_crg,timed_endpoints,50033
+sutlej_crg,wire_length_um,381770
 sutlej_crg_eco,bench_cell_per_kcycle,250
 sutlej_crg_eco,bench_cycles,13255
 sutlej_crg_eco,bench_enq_per_kcycle,2000
