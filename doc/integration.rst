@@ -667,22 +667,11 @@ dont_touch again.
 Revision 2
 ----------
 
-Revision 2 of the top is a metal-only ECO of the base top's final database
-(``make eco-top``, whose layout is ``build/sutlej_crg_eco``). The ID reads
-0x5C460002, and PWR_STATUS gains bit 9, DROP_SEEN. The interface document,
-the specification and this guide of revision 2 are those of the patched
-sources, which ``make eco-source`` writes to ``build/eco/src/doc``. The
-partition is the same in both revisions.
-
-``make handoff HANDOFF_TOP_BUILD=build/sutlej_crg_eco
-HANDOFF_DIR=build/handoff_eco`` collects revision 2's top. Against the base
-top, the ECO changes only M1 (the pads of the vias onto the cells' pins),
-V1, M2, V2, M3, V3 and M4: its nets route on M2 to M4, and it adds, removes,
-moves or resizes no cell. V4 and every layer above it, the power grid's M8
-and M9 among them, the cells' layers, the LEF, the pins and the outline are
-the base's; its sign-off's ``[frozen]`` table holds them so. The used spares
-and the patch's nets are given in its run record (Spare cells and revision
-2).
+The RTL and the documents of this release are revision 2 of the block. The
+ID reads 0x5C460002, and ``PWR_STATUS`` has bit 9 (``DROP_SEEN``).
+``make handoff`` collects the top that ``make signoff`` builds. Release 1.3
+built revision 2 as a metal-only ECO of its base top instead, and the README
+names the commit at which that ECO builds.
 
 Open items
 ----------
