@@ -32,7 +32,8 @@
       "+test=reset_transfer+abandoned_access",
       "+test=random_start",
       "+test=power",
-      "+test=bist+bist_no_credit"
+      "+test=bist+bist_no_credit",
+      "+test=hot_queue_latency"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,7 +29,8 @@
       "+test=random_start",
       "+test=power",
       "+test=bist+bist_no_credit",
-      "+test=drop_seen"
+      "+test=drop_seen",
+      "+test=hot_queue_latency+tap_update_edge"
     ]
   },
   "spec": "doc/specification.rst",
