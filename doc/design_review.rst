@@ -205,12 +205,13 @@ results of the make targets are in the run records.
        the first increment of such a queue.
      - minor
      - The specification now states the RTL's rule: a second increment for a
-       queue closes the cell and starts the next one. Adding would put twelve
-       28-bit adders in the packer's one-cycle loop. A closed partial cell
-       costs fabric bandwidth only when a queue repeats within a cell, and
-       the workload still sends 250 cells per kcycle.
+       queue waits for the next cell, while the other partitions fill the
+       open one. Adding would put twelve 28-bit adders in the packer's
+       one-cycle loop. The increments waiting behind it merge in the
+       partition's coalescer, so a queue enqueued every cycle takes one slot
+       of each cell and cells still leave only as the link can send them.
      - ``+test=clear_and_repeat``, which repeats a queue inside one cell and
-       checks both cells and the byte total
+       checks both cells and the byte total, and ``+test=hot_queue_latency``
    * - R22
      - A write to ``u_part0`` or ``u_part1`` in the first cycles after
        ``rst_n``, while the bank clear still runs, took effect, though the

@@ -567,7 +567,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 ``0001``. Test-Logic-Reset, entered by ``tap_trst_n`` at 0 or by five
 ``tap_tck`` cycles with ``tap_tms`` at 1, selects IDCODE. ``tap_tms`` and
 ``tap_tdi`` are sampled on the rising edge, and ``tap_tdo`` changes on the
-falling edge.
+falling edge. The instruction and BIST_CTRL are updated on the falling edge in
+Update-IR and Update-DR, so you may stop ``tap_tck`` at 0 after either state.
 
 .. list-table:: Instructions
    :header-rows: 1

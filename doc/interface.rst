@@ -426,8 +426,10 @@ Test access port
 ~~~~~~~~~~~~~~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
-``0001``. Test-Logic-Reset, entered by ``tap_trst_n`` at 0 or five TCK cycles
-with TMS at 1, selects IDCODE and clears BIST_CTRL.
+``0001``. The instruction is updated on the falling edge of TCK in Update-IR,
+and BIST_CTRL on the falling edge in Update-DR, so TCK may stop at 0 after
+either state. Test-Logic-Reset, entered by ``tap_trst_n`` at 0 or five TCK
+cycles with TMS at 1, selects IDCODE and clears BIST_CTRL.
 
 .. list-table::
    :header-rows: 1
@@ -456,8 +458,8 @@ cell buffer's beat 0 macro and bit 17 its beat 1 macro.
 Memory BIST
 ~~~~~~~~~~~
 
-A run starts when BIST_CTRL's run bit goes from 0 to 1 at Update-DR with at
-least one macro selected. A run bit that is already 1 when ``rst_n`` ends
+A run starts when BIST_CTRL's run bit goes from 0 to 1 at the falling edge of
+TCK in Update-DR with at least one macro selected. A run bit that is already 1 when ``rst_n`` ends
 starts nothing. The ``clk`` side then drops both enqueue readies, stops
 giving grant-cell credits, starts no further request cell (a cell already on
 the link completes its two beats) and waits until the grant buffer is empty
@@ -821,8 +823,9 @@ resources as follows.
   (the increment is added and the grant subtracted). Otherwise requests and
   grants alternate while both wait.
 - An enqueue update that brings its queue to SIZE_THRESH, while the
-  increment path has room, sends the whole count as the increment and leaves
-  0, so the queue needs no request of its own.
+  increment path has room and holds no earlier take of that queue, sends the
+  whole count as the increment and leaves 0, so the queue needs no request of
+  its own.
 - Enqueue updates go before requests, but a request that has waited 16
   cycles at the head of its bank's request queue, or 64 if the sweep found
   its queue by size, takes the next slot.

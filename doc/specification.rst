@@ -75,7 +75,7 @@ on one queue                                   sustained              ``+test=tw
                                                                       (``two_bank_enq_per_kcycle``,
                                                                       ``two_part_enq_per_kcycle``,
                                                                       ``two_bank_small_enq_per_kcycle``)
-Each cycle's reports on random queues of bank  1,996.8 per kcycle     ``+test=two_bank_rate``
+Each cycle's reports on random queues of bank  1,993.0 per kcycle     ``+test=two_bank_rate``
 0 of two partitions, 1 to 16,383 bytes                                (``two_part_small_enq_per_kcycle``)
 Every cycle's reports on two different         one per cycle or less  ``+test=same_bank``
 queues of one bank                                                    (``same_bank_enq_per_kcycle``)
@@ -221,6 +221,12 @@ stage and gives it back a cycle later if it did not take. A take clears the
 queue's in-flight bit, and a request of that queue still in the request FIFO
 leaves it without an operation.
 
+Each pending bank follows its latest take until that increment leaves the
+increment FIFO. Meanwhile an ENQ of the same queue adds its bytes without
+taking, and the count leaves with the queue's next take or request. A queue
+that is enqueued in every cycle therefore holds at most one place in the FIFO,
+and the other queues of its bank still find room for their takes.
+
 No pending or outstanding count saturates at the top of its field. Each
 bank counts its rows whose count has its top bit
 set (bit 27 on a pending bank, bit 31 on an outstanding bank), from the old
@@ -363,11 +369,15 @@ Packer and request cells
 The top keeps an increment FIFO of 8 entries per partition and returns an
 ``inc_credit`` pulse as each entry leaves. The packer takes up to one
 increment per partition per cycle into a 12-slot cell under assembly. An
-increment for a queue that already has a slot in that cell closes the cell
-and starts the next one, so a cell never holds two slots for one queue. The
-packer does not add increments together, which keeps every slot written
-once and the packer's loop free of adders. A cell is closed when it is full, or when the sender has a
-credit and a free start slot and no closed cell is waiting. The cell format
+increment for a queue that already has a slot in that cell waits for the
+next cell, and the other partitions' increments go on filling this one, so a
+cell never holds two slots for one queue. Later increments of that queue
+back up into the partition's coalescer, which merges them. The packer does not add
+increments together, which keeps every slot written once and the packer's
+loop free of adders. A cell is closed when it is full, or when the sender has
+a credit and a free start slot and no closed cell is waiting. During a drain
+an increment of the pair that waits for the next cell closes the cell at
+once, so the drain never waits for a request-cell credit. The cell format
 is given in the interface document (Word formats).
 
 Cell buffer
@@ -803,9 +813,11 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
 instructions given in the interface document (Test access port). ``tap_tdo``
 is driven from a flop on the falling edge of ``tap_tck``. ``BIST_CTRL``'s run
 bit crosses into ``clk`` as a level, and the macro select is held stable while
-run is 1. ``BIST_CTRL`` is cleared at the ``tap_tck`` edge that enters
-Test-Logic-Reset, whether ``tap_trst_n`` or TMS causes the entry, so entry by
-TMS also aborts a run. The ``clk`` side sees the run level fall within 3
+run is 1. The instruction register and ``BIST_CTRL`` are flops on the falling
+edge of ``tap_tck``, which load in Update-IR and Update-DR. At the falling
+edge in Test-Logic-Reset the instruction becomes IDCODE and ``BIST_CTRL`` is
+cleared, and ``tap_trst_n`` clears both at once, so entry by TMS also aborts a
+run. The ``clk`` side sees the run level fall within 3
 cycles, sets done with the fail bits found so far and runs the clear.
 
 Memory BIST

@@ -442,6 +442,7 @@ module crg_part #(
       .read_request    (pend_read_request && read_bank == b[0]),
       .read_row        (read_row),
       .read_taken      (pend_read_taken[b]),
+      .increment_pushed (increment_push[b]),
       .increment_taken (increment_pop[b]),
       .result_empty    (result_empty),
       .hold            (pend_high[b] || outs_high[b] || total_high),

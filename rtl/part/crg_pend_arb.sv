@@ -21,6 +21,7 @@ module crg_pend_arb (
   input  logic        read_request,
   input  logic [6:0]  read_row,
   output logic        read_taken,
+  input  logic        increment_pushed,
   input  logic        increment_taken,
   input  logic        result_empty,
   input  logic        hold,
@@ -80,6 +81,13 @@ module crg_pend_arb (
   logic       held;
   logic       request_pop;
   logic       claim;
+  logic       take_blocked;
+  logic       take_start;
+  logic       take_busy;
+  logic [6:0] take_row;
+  logic [2:0] take_stage;
+  logic [2:0] take_ahead;
+  logic [2:0] increment_count;
   op_t        op;
 
   // Request FIFO
@@ -185,6 +193,48 @@ module crg_pend_arb (
     end
   end
 
+  // Track the last take until its increment leaves
+  // A queue enqueued in every cycle would otherwise send an increment at
+  // every enqueue, fill the increment FIFO and leave no room for the takes
+  // of the other queues. While its take is in the pipeline or the FIFO, its
+  // further enqueues only add to its count. take_stage follows the take to
+  // the result stage, and take_ahead counts the FIFO entries up to its own.
+  assign take_blocked = take_busy && pick_row == take_row;
+  assign take_start = op == OP_ENQ && running && !take_busy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush)
+      increment_count <= '0;
+    else
+      increment_count <= increment_count + {2'b00, increment_pushed} - {2'b00, increment_taken};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || flush) begin
+      take_busy <= 1'b0;
+      take_stage <= '0;
+      take_ahead <= '0;
+    end else if (take_start) begin
+      take_busy <= 1'b1;
+      take_stage <= 3'b001;
+      take_ahead <= '0;
+    end else if (take_stage[2]) begin
+      take_busy <= result_taken;
+      take_stage <= '0;
+      take_ahead <= increment_count - {2'b00, increment_taken} + 3'd1;
+    end else if (take_stage != 0) begin
+      take_stage <= take_stage << 1;
+    end else if (take_busy && increment_taken) begin
+      take_busy <= take_ahead != 3'd1;
+      take_ahead <= take_ahead - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_start)
+      take_row <= pick_row;
+  end
+
   // Hold enqueues while a count is near the top of its field
   // Requests still drain the counts, and the input queue fills meanwhile, so
   // the lanes stop by their credits.
@@ -226,7 +276,7 @@ module crg_pend_arb (
   assign op_stamp_empty = op == OP_ENQ;
   assign op_stamp_always = op == OP_ENQ_REQ;
   assign op_read = op == OP_RD;
-  assign op_take = op == OP_ENQ && running;
+  assign op_take = op == OP_ENQ && running && !take_blocked;
   assign op_flags[0] = request_pop;
   assign op_flags[1] = op == OP_ENQ || request_pop;
 

@@ -7,6 +7,7 @@ module crg_packer (
   input  logic [3:0][35:0] inc_data,
   output logic [3:0]       inc_credit,
   input  logic [3:0]       lane_flush,
+  input  logic [3:0]       lane_drain,
   input  logic             write_allowed,
   input  logic             flush_ready,
   output logic             cell_write,
@@ -24,7 +25,9 @@ module crg_packer (
   logic [3:0][9:0]        candidate_queue;
   logic [3:0][27:0]       candidate_bytes;
   logic [3:0]             candidate_load;
-  logic [3:0][1:0]        prefix;
+  logic [3:0][1:0]        fresh_prefix;
+  logic [3:0][1:0]        open_prefix;
+  logic [3:0]             placeable;
 
   logic [SLOTS-1:0]       slot_valid;
   logic [SLOTS-1:0][9:0]  slot_queue;
@@ -33,7 +36,7 @@ module crg_packer (
   logic [3:0]             slot_count;
 
   logic [3:0]             duplicate;
-  logic                   duplicate_any;
+  logic                   drain_duplicate;
   logic                   full;
   logic                   close;
   logic [3:0][SLOTS:0]    open_position;
@@ -125,20 +128,29 @@ module crg_packer (
     assign lanes_empty[p] = !fifo_valid[p] && !candidate_valid[p];
   end
 
-  // Offset each candidate by the valid candidates before it
-  assign prefix[0] = 2'd0;
-  assign prefix[1] = {1'b0, candidate_valid[0]};
-  assign prefix[2] = {1'b0, candidate_valid[0]} + {1'b0, candidate_valid[1]};
-  assign prefix[3] = {1'b0, candidate_valid[0]} + {1'b0, candidate_valid[1]} + {1'b0, candidate_valid[2]};
+  // Offset each candidate by the candidates placed before it
+  // A candidate whose queue already has a slot waits for the next cell, and
+  // the others fill the open cell around it.
+  assign placeable = candidate_valid & ~duplicate;
+
+  assign fresh_prefix[0] = 2'd0;
+  assign fresh_prefix[1] = {1'b0, candidate_valid[0]};
+  assign fresh_prefix[2] = {1'b0, candidate_valid[0]} + {1'b0, candidate_valid[1]};
+  assign fresh_prefix[3] = {1'b0, candidate_valid[0]} + {1'b0, candidate_valid[1]} + {1'b0, candidate_valid[2]};
+
+  assign open_prefix[0] = 2'd0;
+  assign open_prefix[1] = {1'b0, placeable[0]};
+  assign open_prefix[2] = {1'b0, placeable[0]} + {1'b0, placeable[1]};
+  assign open_prefix[3] = {1'b0, placeable[0]} + {1'b0, placeable[1]} + {1'b0, placeable[2]};
 
   // Decide whether the open cell closes
-  // A duplicate closes the cell before any candidate is placed, so the
-  // candidates start a new cell and none of them can meet its own queue.
   // A cell that is not full closes only when the sender could start it at
-  // once, which leaves it open to fill as long as possible.
-  assign duplicate_any = |(candidate_valid & duplicate);
+  // once, which leaves it open to fill as long as possible. A duplicate of a
+  // draining partition closes it too, because the drain waits for that
+  // partition's lane to empty and the sender may have no credit.
+  assign drain_duplicate = |(candidate_valid & duplicate & lane_drain);
   assign full = position[SLOTS];
-  assign close = write_allowed && (full || duplicate_any || (flush_ready && !position[0]));
+  assign close = write_allowed && (full || drain_duplicate || (flush_ready && !position[0]));
   assign cell_write = close;
 
   // Place candidates
@@ -146,12 +158,12 @@ module crg_packer (
   // in the open cell and in a fresh one, are worked out ahead, and close
   // picks one late in the cycle.
   for (genvar p = 0; p < 4; p++) begin : gen_place
-    assign open_position[p] = position << prefix[p];
-    assign fresh_position[p] = {{SLOTS{1'b0}}, 1'b1} << prefix[p];
+    assign open_position[p] = position << open_prefix[p];
+    assign fresh_position[p] = {{SLOTS{1'b0}}, 1'b1} << fresh_prefix[p];
     assign open_fits[p] = |open_position[p][SLOTS-1:0];
-    assign take[p] = candidate_valid[p] && (close || (open_fits[p] && !duplicate_any));
+    assign take[p] = candidate_valid[p] && (close || (placeable[p] && open_fits[p]));
     assign take_position[p] = close ? fresh_position[p] : open_position[p];
-    assign rotation[p] = close ? prefix[p] : slot_count[1:0] + prefix[p];
+    assign rotation[p] = close ? fresh_prefix[p] : slot_count[1:0] + open_prefix[p];
   end
 
   // Rotate candidates onto four lanes
@@ -161,7 +173,7 @@ module crg_packer (
     always_comb begin
       lane_data[r] = '0;
       for (int p = 0; p < 4; p++) begin
-        if (candidate_valid[p] && rotation[p] == r)
+        if ((close ? candidate_valid[p] : placeable[p]) && rotation[p] == r)
           lane_data[r] = lane_data[r] | {candidate_queue[p], candidate_bytes[p]};
       end
     end

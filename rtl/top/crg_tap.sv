@@ -112,12 +112,10 @@ module crg_tap (
   end
 
   // Load BIST control
-  // Test-Logic-Reset clears it as tap_trst_n does, which aborts a run. The
-  // clear is taken at the edge that enters the state, since TCK may stop
-  // right after the fifth cycle with TMS at 1.
+  // Test-Logic-Reset clears it as tap_trst_n does, which aborts a run.
   always_comb begin
     bist_ctrl_next = bist_ctrl;
-    if (state_next == TEST_LOGIC_RESET)
+    if (state == TEST_LOGIC_RESET)
       bist_ctrl_next = 20'd0;
     else if (state == UPDATE_DR && instruction == BIST_CTRL)
       bist_ctrl_next = dr_shift[19:0];
@@ -156,11 +154,16 @@ module crg_tap (
     .q     (ir_shift)
   );
 
+  // Update the parallel outputs on the falling edge
+  // IEEE 1149.1 latches the instruction in Update-IR and BIST_CTRL in
+  // Update-DR on the falling edge of TCK, which a tester may stop at 0.
+  assign tck_inverted = ~tck;
+
   crg_tap_flop #(
     .WIDTH       (4),
     .RESET_VALUE (IDCODE)
   ) u_instruction (
-    .clk   (tck),
+    .clk   (tck_inverted),
     .rst_n (trst_n),
     .d     (instruction_next),
     .q     (instruction)
@@ -180,7 +183,7 @@ module crg_tap (
     .WIDTH       (20),
     .RESET_VALUE (20'd0)
   ) u_bist_ctrl (
-    .clk   (tck),
+    .clk   (tck_inverted),
     .rst_n (trst_n),
     .d     (bist_ctrl_next),
     .q     (bist_ctrl)
@@ -210,8 +213,6 @@ module crg_tap (
   );
 
   // Change TDO on the falling edge
-  assign tck_inverted = ~tck;
-
   crg_tap_flop #(
     .WIDTH       (1),
     .RESET_VALUE (1'b0)

@@ -591,6 +591,7 @@ module sutlej_crg (
     .inc_data      (edge_inc_data),
     .inc_credit    (inc_credit),
     .lane_flush    (~part_open),
+    .lane_drain    (cfg_drain),
     .write_allowed (write_allowed),
     .flush_ready   (flush_ready),
     .cell_write    (cell_write),
