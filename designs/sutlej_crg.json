@@ -29,8 +29,7 @@
       "+test=random_start",
       "+test=power",
       "+test=bist+bist_no_credit",
-      "+test=drop_seen",
-      "+test=hot_queue_latency+tap_update_edge"
+      "+test=drop_seen+hot_queue_latency+tap_update_edge"
     ]
   },
   "spec": "doc/specification.rst",
