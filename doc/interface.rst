@@ -823,9 +823,10 @@ resources as follows.
   (the increment is added and the grant subtracted). Otherwise requests and
   grants alternate while both wait.
 - An enqueue update that brings its queue to SIZE_THRESH, while the
-  increment path has room and holds no earlier take of that queue, sends the
-  whole count as the increment and leaves 0, so the queue needs no request of
-  its own.
+  increment path has room, sends the whole count as the increment and leaves
+  0, so the queue needs no request of its own. Each bank follows one such
+  take at a time until it leaves the increment path, and enqueues of that
+  queue meanwhile only add to its count.
 - Enqueue updates go before requests, but a request that has waited 16
   cycles at the head of its bank's request queue, or 64 if the sweep found
   its queue by size, takes the next slot.

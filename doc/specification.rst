@@ -221,11 +221,12 @@ stage and gives it back a cycle later if it did not take. A take clears the
 queue's in-flight bit, and a request of that queue still in the request FIFO
 leaves it without an operation.
 
-Each pending bank follows its latest take until that increment leaves the
-increment FIFO. Meanwhile an ENQ of the same queue adds its bytes without
+Each pending bank follows one take at a time, from the ENQ's issue until its
+increment leaves the increment FIFO, or until its execute stage finds that it
+did not take. Meanwhile an ENQ of the same queue adds its bytes without
 taking, and the count leaves with the queue's next take or request. A queue
-that is enqueued in every cycle therefore holds at most one place in the FIFO,
-and the other queues of its bank still find room for their takes.
+that is enqueued in every cycle therefore takes again only once its last take
+has left, and the other queues of its bank still find room for their takes.
 
 No pending or outstanding count saturates at the top of its field. Each
 bank counts its rows whose count has its top bit
