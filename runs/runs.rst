@@ -60,6 +60,8 @@ sutlej_crg, clean run 2, 4bf77ee       Spares      6_final   +11.5      0       
 sutlej_crg_eco, clean run 2, 4bf77ee   Spares      6_final   +10.9      0          +2.2      0         0      4,578           31,329
 crg_part, commit ccfa984               Mends       6_final   +5.4       0          +7.1      0         0      6,691           47,544
 sutlej_crg, commit ccfa984             Mends       6_final   +21.0      0          +3.4      0         0      4,535           30,890
+crg_part, commit 929edb4               Hot queue   6_final   +7.0       0          +6.4      0         0      6,660           not kept
+sutlej_crg, commit 929edb4             Hot queue   5_1_grt   +6.0       0          +8.0      0         --     --              --
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
 The last partition run places 6.9% of its instances in SLVT and the last
@@ -72,7 +74,8 @@ Partition clock tree and routing (Route), Top clock tree and routing
 synthesis (Names), Clean sign-off run and release 1.1 (Release), Hold
 recovery and the partition's leaf rule (Hold), Clean sign-off run and
 release 1.2 (Release 2), Spare cells and revision 2 (Spares) and Fault
-mends, revision 2 in the RTL and the sweep at 16 (Mends); the
+mends, revision 2 in the RTL and the sweep at 16 (Mends) and Hot queue and
+the TAP's update edge (Hot queue); the
 ECO rows' DRC column counts sign-off's routing markers, since the ECO's
 router runs in a scratch session. The top of hold recovery trial 2 is given at global
 route; its routed layout is the same as release 1.2's, built by the same
@@ -80,7 +83,8 @@ scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the
 release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
-its repair there. The first top routing run was stopped in global routing, and
+its repair there, and so was the top of Hot queue, whose detailed routing
+was stopped. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the
 same database. The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same

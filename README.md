@@ -10,34 +10,35 @@ macros.
 
 ![Routed top level: the four partitions in a row, the strip below with the cell buffer macros at its east end](runs/img/sutlej_crg_final.png)
 
-Release 1.4 is the RTL at this commit, laid out once at both levels and
-signed off. The RTL carries revision 2 itself (ID 0x5C460002 and the sticky
-bit `PWR_STATUS[9]`, DROP_SEEN) and mends six faults found after release
-1.3: an access abandoned by `reg_rst_n` that answered the next one, a BIST
-run that waited for the fabric, counts that saturated at 2^28-1, a rate of
-about 1,715 reports per kcycle on two banks, a Test-Logic-Reset by TMS that
-kept `BIST_CTRL`, and a sweep of 8 queues a cycle where the requirements
-ask for 16 (run record Fault mends, revision 2 in the RTL and the sweep at
-16). Each mend has a bench test that failed on the RTL before it.
+The RTL at this commit is release 1.4's with two faults mended (run record
+Hot queue and the TAP's update edge), and each mend has a bench test that
+failed on release 1.4's RTL:
 
-One `make THREADS=8 SIGNOFF_ARGS=--record signoff`, at commit `ccfa984`
-in the session's checkout, signed off both levels (run record Fault mends,
-Layout and sign-off):
+- A queue enqueued every cycle with reports that reach `SIZE_THRESH` no
+  longer delays the other queues' request cells: the packer holds an
+  increment whose queue already has a slot for the next cell, and a pending
+  bank does not take a queue's count again while its last take is still in
+  the increment FIFO (`+test=hot_queue_latency`, 43 cycles where release
+  1.4 gave 311, against a bound of 188).
+- `BIST_CTRL` and the instruction register load on the falling edge of
+  `tap_tck` in Update-DR and Update-IR, as IEEE 1149.1 requires
+  (`+test=tap_update_edge`).
 
-- `crg_part` printed SIGNOFF PASS (28 passed, `lock` among them).
-- `sutlej_crg` printed SIGNOFF PASS (29 passed, `levels` on the
-  partition's run among them).
-- Every own check passed, and each bad case failed its check, in the run's
-  own lanes; the run's last line said every step ran without an error.
-- The partition's stages up to its ECO stage came from the build folder,
-  where a development build of commit `4b003a5` had made them from the same
-  inputs by content; the partition's final stage, its views and the whole
-  top were built by the invocations of this run. Three earlier invocations
-  were stopped by faults of the partition's new final step, which pulls
-  back supply strap ends that stood 31 nm from its south-edge pins; each
-  was mended before the next (run record, Strap ends at the partition's
-  south edge).
-- `signoff run --release` was not run on these layouts.
+**This RTL is not signed off.** One `make THREADS=8
+SIGNOFF_ARGS=--record signoff` on it laid out the partition and signed it
+off (`SIGNOFF PASS crg_part`, 28 passed; setup +7.0 ps, hold +6.4 ps), but
+the run was stopped while the top was in detailed routing, so the top's
+sign-off run and the own checks have not run (run record Hot queue and the
+TAP's update edge, Layout and sign-off). A later `make signoff` reuses the
+stages that its build folder already holds with the same inputs.
+
+Release 1.4 (commit `ccfa984`, RTL without these mends) is the last
+signed-off layout: one `make THREADS=8 SIGNOFF_ARGS=--record signoff` gave
+SIGNOFF PASS for `crg_part` (28 passed) and `sutlej_crg` (29 passed), with
+every own check and its bad cases passing (run record Fault mends, Layout
+and sign-off). `signoff run --release` was not run on those layouts. The
+RTL carries revision 2 itself (ID 0x5C460002 and the sticky bit
+`PWR_STATUS[9]`, DROP_SEEN).
 
 No metal-only ECO is built: `make signoff` builds the partition and one
 top. Release 1.3's ECO of revision 2 (the patch of the sources
@@ -57,8 +58,11 @@ each west grant port (specification, RTL freeze).
 
 ## Targets and results
 
-Figures come from the sign-off run of release 1.4 and the own checks of its
-`make signoff`, unless the row names another run. Timing is sign-off's,
+Rows measured by the bench give the RTL of this commit, from scratch
+Verilator builds of its bench (run record Hot queue and the TAP's update
+edge). Every other row gives release 1.4's layouts, its sign-off run and the
+own checks of its `make signoff` at commit `ccfa984`, whose RTL lacks this
+commit's two mends, unless the row names another run. Timing is sign-off's,
 with extracted parasitics, propagated clocks and 5% OCV, at SS for setup
 and FF for hold.
 
@@ -66,14 +70,16 @@ and FF for hold.
 |---|---|---|---|
 | Enqueue rate, spread traffic | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
 | Enqueue rate, each cycle's reports in two banks, each report reaching `SIZE_THRESH` (review R23) | 2,000 per kcycle | 2,000 per kcycle on both banks of `u_part0` and on bank 0 of `u_part0` and of `u_part1`; 2,000 on the three pairs that load the other banks, with request cells at 250 per kcycle in every pair | bench `+test=two_bank_rate`; the three pairs in the bench of commit `eaa393c` |
-| Enqueue rate, reports of 1 to 16,383 bytes in two banks | stated, not bounded | 2,000 per kcycle on both banks of `u_part0`, 1,996.8 on bank 0 of `u_part0` and of `u_part1` | bench `+test=two_bank_rate` |
+| Enqueue rate, reports of 1 to 16,383 bytes in two banks | stated, not bounded | 2,000 per kcycle on both banks of `u_part0`, 1,993.0 on bank 0 of `u_part0` and of `u_part1` (release 1.4: 1,996.8) | bench `+test=two_bank_rate` |
+| Request latency beside a queue enqueued every cycle, each report reaching `SIZE_THRESH` | 128 cycles of the sweep plus 60 of pipeline | 43 cycles in the hot queue's bank (seeds 1 to 9), 27 in `u_part1` | bench `+test=hot_queue_latency` |
+| BIST start from the falling edge of TCK in Update-DR | readies low within 12 cycles with TCK stopped low; no cell starts later than 15 cycles after the edge that enters Update-DR | 4 cycles; 11 cycles | bench `+test=tap_update_edge` |
 | Enqueue rate, two queues of one bank every cycle (review R3) | stated, not bounded | 991.2 per kcycle | bench `+test=same_bank` |
 | Grant rate | 2,000 per kcycle | 2,000 per kcycle | bench `+test=workload` |
 | Request cell rate | 250 per kcycle | 250 per kcycle | bench `+test=workload` |
 | Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
 | Sweep width | 16 queues a cycle, each queue revisited within 16 cycles | 16; a lone report at `AGE_THRESH` 4 and 12 reaches its cell in 107 and 236 cycles, within (`AGE_THRESH` + 2) x 16 + 30 | bench `+test=sweep_width` |
 | Byte-accurate increments | every accepted byte requested once | every byte of 12,000 cycles of two 16,383-byte reports a cycle on one queue without credits requested, `QOUTS` exact, no excess | bench `+test=large_counts` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 27 and 15 at each level | sign-off runs |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 15 (one control mutant proved equivalent), partition 27 and 14 | `make ci` of commit `0b57870` in a fresh clone |
 | Coverage, lines and branches | 90% | top 99.5% and 99.2%, partition 100% and 99.3% | sign-off runs |
 | Partition cells | about 25,000 (estimate) | 46,549 synthesized, 47,544 placed | sign-off run |
 | Top cells of its own | about 15,000 (estimate) | 26,907 synthesized, 30,890 placed | sign-off run |
@@ -98,45 +104,50 @@ and FF for hold.
 
 Open:
 
+- The top of this commit's RTL has no finished layout and no sign-off run,
+  and no own check has run on this RTL's layouts. The integration notes
+  therefore still give the figures of release 1.2's layouts. Release 1.4
+  kept that outline, pins and bumps, and its clock figures are in the run
+  record Fault mends (Layout and sign-off).
 - `signoff run --release` has not been run on release 1.4's layouts.
-- The bench at this commit checks more than the bench of the sign-off run:
-  commits `75eed8e` and `eaa393c` give `+test=two_bank_rate` three more
-  patterns, so that every bank of every partition takes an enqueue every
-  cycle, and check the request cells and each loaded partition's request
-  slots, so that the take stuck at "never take" in any bank fails a run
-  (run record Fault mends, Mutants and coverage). The layouts do not
-  depend on the bench. `make ci` of commit `eaa393c` in a fresh clone passed (2,257 s), with
-  27 of 30 mutants and 16 of 20 in control logic caught at the top, the
-  take's survivor among them; no sign-off run has read that bench with the
-  layouts.
+- The request head's age limits stay at 16 cycles, or 64 for a queue
+  pushed by size. A limit of 4, the one stated before release 1.4, or an
+  age counted from each push drops `two_bank_enq_per_kcycle` below 2,000
+  (1,788.7 and 1,983.5 in scratch builds). A queue whose take finds no room
+  therefore still waits up to 64 cycles at the head, behind up to three
+  heads that wait as long, so a bank whose increment FIFO is full for other
+  reasons than a hot queue can pass the 188-cycle bound of
+  `+test=hot_queue_latency`; the bench covers the hot queue only.
 - The partition's timing views and its flow SPEF are extracted with the
   grid as pdngen built it, before its final stage pulls back ten strap
   ends at the south edge; extracted after the trim, 64 nets have at most
   0.017 fF less capacitance. Sign-off extracts the final layout itself. The
   next layout of the top should be built on views extracted after the trim.
 - The bank pipeline's Murphi model does not hold the take of an enqueue
-  that reaches `SIZE_THRESH`, and keeps a request head's limit at 4 cycles
+  that reaches `SIZE_THRESH` or the bank's following of its latest take,
+  and keeps a request head's limit at 4 cycles
   where the RTL waits 16 or 64. The take's room accounting is checked by
   the bench alone (protocol models, design rules 5 and 6).
 - With reports of 1 to 16,383 bytes on one bank of each of two partitions
-  the block accepts 1,996.8 reports per kcycle, below two per cycle,
+  the block accepts 1,993.0 reports per kcycle, below two per cycle,
   because queues that age below `SIZE_THRESH` need request slots of their
-  own (specification, Throughput).
+  own (specification, Throughput). Release 1.4's RTL gave 1,996.8, and the
+  cause of the drop was not traced.
 - `power_mw` at the workload is 47.54 mW in the partition and 221.10 mW at the top, above release 1.3's 47.02
   and 219.05 mW: the mends add 194 flops and 207 um2 of logic to each
   partition. No power target was set for this release.
-- Survivors of the mutants, each in the sign-off runs' `mutants.csv`:
-  at the top the cleared-count bit of `u_part2`'s control,
+- Survivors of the mutants in `make ci` of commit `0b57870` (each in its
+  `mutants.csv`): at the top the cleared-count bit of `u_part2`'s control,
   a copy-credit term of the grant buffer, two counter bits of the power
   sequencer, an age update of `u_part3`'s summary, an entry-open term of
-  `u_part0`'s input queue, a sweep rotation bit of `u_part2` and the take's
-  room bit in bank 1 of `u_part2` (caught by the bench of commit
-  `eaa393c` in its `make ci`); in the partition the sweep's
-  busy bit, two input-queue slot and entry-open terms, two age terms of
-  the summary, a BIST read-check stage and a credit counter's reset. No better test was written for them in this release.
-- The integration notes give the figures of release 1.2's layouts;
-  release 1.4's outline, pins and bumps are unchanged, and its clock
-  figures are in the run record (Layout and sign-off).
+  `u_part0`'s gin queue, a sweep rotation bit of `u_part2` and a bit of the
+  followed take's stage in bank 1 of `u_part1`; in the partition the
+  sweep's busy bit, two input-queue slot and entry-open terms, two age
+  terms of the summary, a BIST read-check stage, a credit counter's reset
+  and the followed take's busy bit in its stage shift in bank 1, which
+  `+test=hot_queue_latency` catches at seed 3 but not at the default seed
+  (run record Hot queue and the TAP's update edge, Mutants). No better test
+  was written for the others.
 - Sign-off's DRC deck runs on sampled windows of each die (36 of the
   partition's 156 and 195 of the top's 972).
 
