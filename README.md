@@ -124,7 +124,7 @@ Open:
   0.017 fF less capacitance. Sign-off extracts the final layout itself. The
   next layout of the top should be built on views extracted after the trim.
 - The bank pipeline's Murphi model does not hold the take of an enqueue
-  that reaches `SIZE_THRESH` or the bank's following of its latest take,
+  that reaches `SIZE_THRESH` or the bank's followed take,
   and keeps a request head's limit at 4 cycles
   where the RTL waits 16 or 64. The take's room accounting is checked by
   the bench alone (protocol models, design rules 5 and 6).
@@ -142,8 +142,8 @@ Open:
   sequencer, an age update of `u_part3`'s summary, an entry-open term of
   `u_part0`'s gin queue, a sweep rotation bit of `u_part2` and a bit of the
   followed take's stage in bank 1 of `u_part1`; in the partition the
-  sweep's busy bit, two input-queue slot and entry-open terms, two age
-  terms of the summary, a BIST read-check stage, a credit counter's reset
+  sweep's busy bit, two input-queue slot and entry-open terms, a
+  queue-match term of the gin queue, two age terms of the summary, a BIST read-check stage, a credit counter's reset
   and the followed take's busy bit in its stage shift in bank 1, which
   `+test=hot_queue_latency` catches at seed 3 but not at the default seed
   (run record Hot queue and the TAP's update edge, Mutants). No better test
