@@ -188,16 +188,19 @@ top's RTL changed.
 - The partition reached its final stage at 18:43. Detailed routing took
   1 h 28 min, the longest part of it while ``make ci`` ran beside it, and
   ended with 0 violations.
-- The partition's sign-off run (18:47 to 19:43) printed
+- The partition's sign-off run (18:47 to 19:33) printed
   ``SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna,
   rebuilt, levels, faults, record``. Its ``--record`` figures were not
   kept in ``runs/signoff.csv``, because the top's figures of this run do
   not exist. The table below gives them.
-- The top reached global routing at 19:11 with 0 overflow and, before
-  detailed routing, an estimated setup slack of +6.0 ps and hold slack of
-  +8.0 ps. Its detailed routing was still running when this record was
-  written. The top's sign-off run and the own checks had not started, so
-  the top is not signed off and this RTL is not released.
+- The top reached global routing at 19:11 with 0 overflow (estimated
+  setup slack +6.0 ps, hold +8.0 ps) and its final stage at 20:10, with 0
+  violations after detailed routing and the flow's own estimate of +38.4 ps
+  setup and +4.4 ps hold. The own checks then started. By 20:32 the scan,
+  register-name, UPF, utilization, spares and IR checks and their bad
+  cases, and the four-state check, had ended without an error. The run was
+  stopped there, before the top's sign-off run, so the top is not signed
+  off and this RTL is not released.
 
 .. list-table::
    :header-rows: 1

@@ -27,8 +27,8 @@ failed on release 1.4's RTL:
 **This RTL is not signed off.** One `make THREADS=8
 SIGNOFF_ARGS=--record signoff` on it laid out the partition and signed it
 off (`SIGNOFF PASS crg_part`, 28 passed; setup +7.0 ps, hold +6.4 ps), but
-the run was stopped while the top was in detailed routing, so the top's
-sign-off run and the own checks have not run (run record Hot queue and the
+the run was stopped after the top's layout stood and some own checks had
+passed, before the top's sign-off run, so the top is not signed off (run record Hot queue and the
 TAP's update edge, Layout and sign-off). A later `make signoff` reuses the
 stages that its build folder already holds with the same inputs.
 
@@ -104,8 +104,8 @@ and FF for hold.
 
 Open:
 
-- The top of this commit's RTL has no finished layout and no sign-off run,
-  and no own check has run on this RTL's layouts. The integration notes
+- The top of this commit's RTL has a layout but no sign-off run, and the
+  flat-timing, clock, clamp and BIST checks have not run on it. The integration notes
   therefore still give the figures of release 1.2's layouts. Release 1.4
   kept that outline, pins and bumps, and its clock figures are in the run
   record Fault mends (Layout and sign-off).
