@@ -83,8 +83,8 @@ scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the
 release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
-its repair there, and so was the top of Hot queue, whose detailed routing
-was stopped. The first top routing run was stopped in global routing, and
+its repair there, and so is the top of Hot queue, whose routed layout
+has no sign-off run. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the
 same database. The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same
