@@ -62,9 +62,26 @@ foreach pin $gate_pins {
   $iterm disconnect
 }
 
+# Nets of the clocks that get a tree
+# The port nets, and the net behind each inverter that a port drives: the
+# TAP's falling-edge flops (instruction, BIST control and TDO) hang on the
+# inverted tap_tck, whose inverter alone drives their clock pins with an edge
+# slower than the clock pin slew limit.
+set tree_nets {clk reg_clk tap_tck}
+foreach port_net {clk reg_clk tap_tck} {
+  foreach pin [get_pins -of_objects [get_nets $port_net] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match INV* [get_property $cell ref_name]]} {
+      set inverted [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend tree_nets [[sta::sta_to_db_net $inverted] getName]
+      puts "Clock: [get_full_name $inverted] behind [get_full_name $cell] gets a tree of its own"
+    }
+  }
+}
+
 # Build the top's own tree and the other clocks' trees
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $gate_buffer \
-  -clk_nets {clk reg_clk tap_tck} \
+  -clk_nets $tree_nets \
   -sink_clustering_enable -sink_clustering_size 14 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
