@@ -24,13 +24,15 @@ failed on release 1.4's RTL:
   `tap_tck` in Update-DR and Update-IR, as IEEE 1149.1 requires
   (`+test=tap_update_edge`).
 
-**This RTL is not signed off.** One `make THREADS=8
-SIGNOFF_ARGS=--record signoff` on it laid out the partition and signed it
-off (`SIGNOFF PASS crg_part`, 28 passed; setup +7.0 ps, hold +6.4 ps), but
-the run was stopped after the top's layout stood and some own checks had
-passed, before the top's sign-off run, so the top is not signed off (run record Hot queue and the
-TAP's update edge, Layout and sign-off). A later `make signoff` reuses the
-stages that its build folder already holds with the same inputs.
+One `make THREADS=8 SIGNOFF_ARGS=--record signoff` at commit `b5869f4`
+(this RTL, with the inverted `tap_tck` given its own clock tree) printed
+SIGNOFF PASS for `crg_part` (28 passed) and `sutlej_crg` (29 passed), and
+every own check and its bad cases ran without an error. Its figures: top
+setup +28.3 ps, hold +2.8 ps, clock pin slew at TT 38.5 ps (partition
+22.1 ps, limit 60 ps); flat timing setup +7.0 ps, hold +2.8 ps; `clk`
+insertion 424.9 ps and skew 77.8 ps at SS; `power_mw` partition 47.58, top
+221.24. The target table below and the run record still give release
+1.4's layout figures; they were not renewed from this run.
 
 Release 1.4 (commit `ccfa984`, RTL without these mends) is the last
 signed-off layout: one `make THREADS=8 SIGNOFF_ARGS=--record signoff` gave
