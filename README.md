@@ -106,11 +106,10 @@ and FF for hold.
 
 Open:
 
-- The top of this commit's RTL has a layout but no sign-off run, and the
-  flat-timing, clock, clamp and BIST checks have not run on it. The integration notes
-  therefore still give the figures of release 1.2's layouts. Release 1.4
-  kept that outline, pins and bumps, and its clock figures are in the run
-  record Fault mends (Layout and sign-off).
+- The target table, the run record Hot queue and the TAP's update edge,
+  the run table and the integration notes were not renewed from the
+  signed-off run of `b5869f4`; the integration notes give release 1.2's
+  figures.
 - `signoff run --release` has not been run on release 1.4's layouts.
 - The request head's age limits stay at 16 cycles, or 64 for a queue
   pushed by size. A limit of 4, the one stated before release 1.4, or an
