@@ -2,8 +2,7 @@ Sutlej-CRG integration
 ======================
 
 ``sutlej_crg`` is the hardened Sutlej-CRG block, built in ASAP7 for 900 MHz.
-You place it as one macro of 532.278 x 178.610 um (``make
-integration-figures`` on the layout of release 1.2). It holds four copies of the partition
+You place it as one macro of 532.278 x 178.610 um. It holds four copies of the partition
 ``crg_part`` in a row along its north side and a strip along its south side,
 which carries every signal pin. The queue manager connects on the west end of
 the strip (``iqm_``), the fabric interface on the east end (``fab_``), and the
@@ -14,11 +13,16 @@ block's request. Everything else is on VDD, and VSS is common.
 
 The ports, registers and word formats are given in the Sutlej-CRG interface,
 and the behaviour behind them in the Sutlej-CRG specification. This guide
-gives what the chip needs around the block. The figures below are those of
-release 1.2, whose two levels were built by the scripts of commit
-``06cce66`` in one clean ``make signoff`` (run record Clean sign-off run and
-release 1.2). Each figure names the run that gave it, so that it can be
-renewed from a later run.
+gives what the chip needs around the block. Its figures are those of the
+layout that ``make signoff`` builds at the commit that carries this guide,
+which one ``make signoff`` of commit ``b5869f4`` built and signed off (run
+record Hot queue and the TAP's update edge, Sign-off run of ``b5869f4``).
+That run's sign-off reports and own checks give the slack and IR figures.
+The outline, pin, clock and scan figures and the slack of the worst input
+come from ``make integration-figures``, ``make check-clocks``, ``make
+check-scan`` and ``make check-flat-timing`` on the same layout, rebuilt from
+an empty build folder at commit ``40bdaff`` (same record, Rebuild of the
+layouts).
 
 Pins
 ----
@@ -28,7 +32,7 @@ a partition on its lower layers. The supply pins are the bump pads on M9
 (see Supply bumps). The block's signals use M2 to M7 and its supplies reach
 M9, so keep your own routing off the block's outline.
 
-.. list-table:: Signal pins (``make integration-figures`` on the layout of release 1.2)
+.. list-table:: Signal pins (``make integration-figures``)
    :header-rows: 1
 
    * - Edge
@@ -55,7 +59,7 @@ Clocks
 The block has three clock pins, each on the south edge. They are
 asynchronous to each other.
 
-.. list-table:: Clock pins (``make integration-figures`` on the layout of release 1.2)
+.. list-table:: Clock pins (``make integration-figures``)
    :header-rows: 1
 
    * - Pin
@@ -96,9 +100,14 @@ block as a sink whose insertion is its reference.
 
 Every arrival counts from the clock edge at the block's pin, with the pin
 driven by ``BUFx2_ASAP7_75t_R`` as the constraints assume. The table gives
-the mean arrival of each clock, and at every corner the reference register
-lies within 0.2 ps of it (``make integration-figures``). The port registers lie close
-to the reference, and the latest ``clk`` sink lies well behind it.
+the mean arrival of each clock. The ``clk`` and ``reg_clk`` reference
+registers lie within 0.05 ps of their means at every corner. The ``tap_tck``
+registers behind the inverter of the falling edge, TDO among them, are
+clocked later than the others, so the ``tap_tck`` mean falls between the
+two groups and its reference register lies 12.1 to 20.8 ps from it. That is
+small against the 10 ns that the TAP's ports are given. The port registers
+lie close to the reference, and the latest ``clk`` sink lies well behind
+it.
 
 .. list-table:: Clock figures (ps)
    :header-rows: 1
@@ -110,71 +119,77 @@ to the reference, and the latest ``clk`` sink lies well behind it.
      - Limit
      - Run
    * - ``clk`` mean arrival at the top's own registers
-     - 338.5
-     - 254.4
-     - 207.5
+     - 347.1
+     - 261.7
+     - 214.0
      -
-     - ``make integration-figures`` on the layout of release 1.2
+     - ``make integration-figures``
    * - ``reg_clk`` mean arrival
-     - 69.3
-     - 50.3
-     - 39.8
+     - 69.7
+     - 50.4
+     - 39.7
      -
-     - ``make integration-figures``, as above
+     - ``make integration-figures``
    * - ``tap_tck`` mean arrival
-     - 83.5
-     - 59.5
-     - 46.2
+     - 96.4
+     - 69.2
+     - 54.2
      -
-     - ``make integration-figures``, as above
+     - ``make integration-figures``
+   * - ``tap_tck`` reference register, from the mean
+     - 20.8
+     - 15.2
+     - 12.1
+     -
+     - ``make integration-figures``
    * - ``clk`` port registers (449 in ``func``), farthest from the mean
-     - 25.1
-     - 24.3
+     - 27.8
      - 24.8
+     - 24.5
      - 55.6
-     - ``make integration-figures``, as above
+     - ``make integration-figures``
    * - ``reg_clk`` port registers (81), farthest from the mean
-     - 1.8
-     - 1.8
-     - 1.8
+     - 1.3
+     - 1.2
+     - 1.2
      - 200
-     - ``make integration-figures``, as above
+     - ``make integration-figures``
    * - ``tap_tck`` port registers (9), farthest from the mean
-     - 6.7
-     - 5.9
-     - 5.6
+     - 38.2
+     - 28.4
+     - 23.0
      - 1,000
-     - ``make integration-figures``, as above
+     - ``make integration-figures``
    * - ``clk`` insertion, latest sink
-     - 408.4
-     - 303.0
-     - 249.9
+     - 424.9
+     - 325.5
+     - 272.5
      - 595
-     - ``make check-clocks`` on the final netlists of release 1.2
+     - ``make check-clocks``
    * - ``clk`` skew across the block
-     - 72.1
-     - 47.4
-     - 44.3
+     - 77.8
+     - 66.7
+     - 64.0
      - 100
-     - ``make check-clocks``, as above
+     - ``make check-clocks``
    * - Trunk to a partition clock pin, longest of the four
-     - 258.1
-     - 186.4
-     - 149.0
+     - 273.1
+     - 196.7
+     - 153.4
      - 345
-     - ``make check-clocks``, as above
+     - ``make check-clocks``
    * - Partition insertion from its clock pin, largest of the four
-     - 180.7
-     - 137.9
-     - 114.0
+     - 182.4
+     - 138.6
+     - 114.8
      - 350
-     - ``make check-clocks``, as above
+     - ``make check-clocks``
    * - ``reg_clk`` insertion, latest sink
-     - 78.3
-     - 56.9
-     - 45.2
+     - 78.2
+     - 56.3
+     - 44.4
      - 595
-     - ``make check-clocks``, as above
+     - ``make check-clocks``
 
 The skew across the block lies inside it and is included in the block's own
 timing, which met setup and hold in every mode (see Port timing).
@@ -246,19 +261,18 @@ TAP keeps its 10 ns. ``tap_tdo`` is launched on the falling edge of
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loads 4 fF.
 Every clock has 33 ps of setup uncertainty and 8 ps of hold uncertainty, with
-5% OCV. Setup is timed at SS and hold at FF. The sign-off run of release
-1.2 met these budgets with +29.5 ps of setup slack and +2.1 ps of hold slack
-over every mode. Flat timing across both levels met them with +8.2 ps of
-setup slack at SS and +2.1 ps of hold slack at FF (``make
-check-flat-timing`` on the layouts of release 1.2).
+5% OCV. Setup is timed at SS and hold at FF. The top's sign-off run met
+these budgets with +28.3 ps of setup slack and +2.8 ps of hold slack over
+every mode. Flat timing across both levels met them with +7.0 ps of setup
+slack at SS and +2.8 ps of hold slack at FF (``make check-flat-timing``).
 
 Every functional port is registered beside its pin, with one exception.
 ``pwr_sw_req`` passes an always-on OR gate with ``scan_mode`` after its
 register. ``iqm_gnt0_ready`` and ``iqm_gnt1_ready`` end in the grant
 merger's two-entry skid buffers beside the ``iqm_`` pins, where each drives
 the load enable of its grant output register, and neither reaches the grant
-buffer. In flat timing ``iqm_gnt0_ready`` has the least setup slack of the
-block's inputs, +76.6 ps at SS (``make check-flat-timing``). The scan ports
+buffer. In flat timing ``iqm_gnt1_ready`` has the least setup slack of the
+block's inputs, +53.8 ps at SS (``make check-flat-timing``). The scan ports
 ``scan_in[15:0]`` and ``scan_out[15:0]`` run straight to the partitions with
 no flop in the top, about 200 um to ``u_part0`` and ``u_part3``.
 
@@ -440,8 +454,8 @@ The block's bump sites form an array of 11 by 4 on a 50 um pitch, centred on
 the die, with 25 um pads. The first site is at (16.139, 14.305) um from the
 block's lower left corner. Each pad lands on the M9 straps of its rail under
 it. The counts below are those of the bump list ``signoff/sutlej_crg.bumps.toml``
-(written by ``make bumps`` from the top's floorplan), at which the sign-off
-run of release 1.2 fed the block's grid.
+(written by ``make bumps`` from the top's floorplan), at which the top's
+sign-off run fed the block's grid.
 
 .. list-table:: Bumps on the 50 um array
    :header-rows: 1
@@ -471,9 +485,8 @@ the east half of the upper three rows, and the two cell buffer macros at the
 strip's east end each have a VDD site among their two nearest sites.
 
 Sign-off feeds the block's grid at these pads as ideal sources. The drop
-inside the block at 1.25 times the workload's power is VDD 0.72%, VDD_SW
-0.50% and VSS 0.65% against a limit of 3% a rail (``make check-ir`` on the
-layouts of release 1.2). The
+inside the block at 1.25 times the workload's power is VDD 0.73%, VDD_SW
+0.41% and VSS 0.69% against a limit of 3% a rail (``make check-ir``). The
 drop of your grid and package up to the bumps comes on top of these.
 
 Test
@@ -523,24 +536,24 @@ flops are on no chain.
      - Run
    * - 0, 4, 8, 12
      - ``clk``
-     - 1,550
+     - 1,626
      - as shifted in
-     - ``make check-scan`` on the final netlists of release 1.2
+     - ``make check-scan``
    * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
      - ``clk``
-     - 1,551
+     - 1,627
      - inverted
-     - ``make check-scan``, as above
+     - ``make check-scan``
    * - 16
      - ``clk``
-     - 5,353
-     - inverted
-     - ``make check-scan``, as above
+     - 5,386
+     - as shifted in
+     - ``make check-scan``
    * - 17
      - ``reg_clk``
      - 88
      - as shifted in
-     - ``make check-scan``, as above
+     - ``make check-scan``
 
 Run a scan test in this order.
 
@@ -605,7 +618,8 @@ Hand-off files
 ``make handoff`` builds the files below for both levels into
 ``build/handoff``, and the README lists each file. The top's netlist
 instantiates ``crg_part`` four times, so you need the partition's files with
-the top's. The files come from the layouts that this guide describes.
+the top's. The files come from the layouts that ``make signoff`` builds at
+the same commit, which are the layouts that this guide describes.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -668,7 +682,7 @@ dont_touch again.
 Revision 2
 ----------
 
-The RTL and the documents of this release are revision 2 of the block. The
+The RTL and the documents are revision 2 of the block. The
 ID reads 0x5C460002, and ``PWR_STATUS`` has bit 9 (``DROP_SEEN``).
 ``make handoff`` collects the top that ``make signoff`` builds. Release 1.3
 built revision 2 as a metal-only ECO of its base top instead, and the README
@@ -677,14 +691,9 @@ names the commit at which that ECO builds.
 Open items
 ----------
 
-Release 1.2 has no open sign-off item. Note the following limits of the
-runs behind this guide.
+The layouts of this guide have no open sign-off item. Note the following
+limits of the runs behind it.
 
+- ``signoff run --release`` was not run on them.
 - Sign-off's DRC deck ran on sampled windows of each die (36 of the
   partition's 156 and 195 of the top's 972), not on the whole layout.
-- Release 1.0 (the partition of commit ``fc40054`` and the top of commit
-  ``233d806``) was not signed off, and its figures are in the run record
-  Clean sign-off run and release 1.0. Releases 1.1 and 1.2 keep its outline,
-  pins and bumps. Release 1.2 differs from release 1.1 in its hold buffers,
-  clock tree and scan order only (run record Clean sign-off run and release
-  1.2).

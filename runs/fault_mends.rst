@@ -338,5 +338,5 @@ register names, UPF, utilization, spares, IR, flat timing and clocks):
 
 The layout pictures ``runs/img/crg_part_final.png``,
 ``crg_part_place.png``, ``sutlej_crg_final.png`` and
-``sutlej_crg_place.png`` are those of this run (``flow/lib/image.tcl`` on
-its databases). ``signoff run --release`` was not run on these layouts.
+``sutlej_crg_place.png`` of commit ``74e419a`` are those of this run
+(``flow/lib/image.tcl`` on its databases). ``signoff run --release`` was not run on these layouts.

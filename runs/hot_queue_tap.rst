@@ -4,7 +4,7 @@ Hot queue and the TAP's update edge
 Two faults of release 1.4's RTL (commit ``74e419a``) were found by simulation
 at the block's ports. This record gives their causes and mends, the bench
 tests that show them, the scratch builds that chose the mend of the first,
-and the layout run of the mended RTL.
+and the layout runs of the mended RTL up to its sign-off.
 
 Faults and mends
 ----------------
@@ -175,70 +175,133 @@ mutants were rebuilt by hand in scratch copies of the RTL, in both banks.
 The sign-off runs use the default seed, so survivor 98's change is still
 expected to survive.
 
-Layout and sign-off
--------------------
+First layout run
+----------------
 
 One ``make THREADS=8 SIGNOFF_ARGS=--record signoff`` was started at 16:36
-UTC on the RTL of commit ``929edb4``. Later commits up to ``93429d1``
-change the bench, the bench run lists and the documents only, and the
-partition's sign-off run read the bench of commit ``0b57870``. Both levels
-were laid out again from synthesis, because the partition's RTL and the
-top's RTL changed.
+UTC on the RTL of commit ``929edb4``, and both levels were laid out again
+from synthesis.
 
-- The partition reached its final stage at 18:43. Detailed routing took
-  1 h 28 min, the longest part of it while ``make ci`` ran beside it, and
-  ended with 0 violations.
-- The partition's sign-off run (18:47 to 19:33) printed
+- The partition reached its final stage at 18:43 with 0 violations after
+  detailed routing. Its sign-off run (18:47 to 19:33) printed
   ``SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna,
-  rebuilt, levels, faults, record``. Its ``--record`` figures were not
-  kept in ``runs/signoff.csv``, because the top's figures of this run do
-  not exist. The table below gives them.
-- The top reached global routing at 19:11 with 0 overflow (estimated
-  setup slack +6.0 ps, hold +8.0 ps) and its final stage at 20:10, with 0
-  violations after detailed routing and the flow's own estimate of +38.4 ps
-  setup and +4.4 ps hold. The own checks then started. By 20:32 the scan,
-  register-name, UPF, utilization, spares and IR checks and their bad
-  cases, and the four-state check, had ended without an error. The run was
-  stopped there, before the top's sign-off run, so the top is not signed
-  off and this RTL is not released.
+  rebuilt, levels, faults, record``.
+- The top reached its final stage at 20:10 with 0 violations after
+  detailed routing. By 20:32 the scan, register-name, UPF, utilization,
+  spares and IR checks with their bad cases, and the four-state check, had
+  ended without an error. The run was stopped there, before the top's
+  sign-off run.
+
+Clock tree of the inverted TCK
+------------------------------
+
+A ``make signoff`` of commit ``64c31a0``, whose layout scripts are those of
+``929edb4``, failed the top's ``clocks`` item in every mode::
+
+  sutlej_crg:clocks:slew/func/TT: 155.93 ps (at most 60), u_tap.u_bist_ctrl.gen_bit[16].gen_zero.u_flop/CLK; 25 of 5543 pins over
+
+The mend of the update edge clocks the TAP's falling-edge flops
+(instruction, ``BIST_CTRL`` and TDO) by an inverter of ``tap_tck`` in the
+RTL. The clock tree step named only the clock port nets, so no tree was
+built behind the inverter, and the inverter alone drove its 25 clock pins.
+Since commit ``b5869f4`` the step also builds a tree on the output net of
+every inverter that a clock port drives. Its log at the top::
+
+  Clock: u_tap.tck_inverted behind _40505_ gets a tree of its own
+  [INFO CTS-0001] Running TritonCTS with user-specified clock roots: clk reg_clk tap_tck u_tap.tck_inverted.
+  [INFO CTS-0010]  Clock net "u_tap.tck_inverted" has 25 sinks.
+
+Sign-off run of ``b5869f4``
+---------------------------
+
+One ``make THREADS=8 SIGNOFF_ARGS=--record signoff`` of commit ``b5869f4``
+ran from 19:56 to 23:34 UTC. The partition's stages came from the build
+folder, where the same inputs had been laid out earlier that day (final
+stage at 19:22). The top's stages ran beside the partition's sign-off run
+(19:56 to 20:52), and its layout stood at 21:35. The top's sign-off run
+and the own checks took the rest::
+
+  SIGNOFF PASS crg_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS sutlej_crg: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  signoff: every step ran without an error; a level is signed off only where signoff printed SIGNOFF PASS
+
+Every own check and each of its bad cases ran without an error. The
+``--record`` figures of both levels are ``runs/signoff.csv``, and the
+layout pictures in ``runs/img`` are those of this run. The partition's
+figures equal those of the first layout run.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure (``crg_part``)
+   * - Figure
      - Release 1.4 (``ccfa984``)
-     - This run (``929edb4``)
-   * - Setup slack, every mode
-     - +5.4 ps
-     - +7.0 ps
-   * - Hold slack, every mode
-     - +7.1 ps
-     - +6.4 ps
-   * - Cell area
-     - 6,691.3 um2
-     - 6,660.1 um2
-   * - Synthesized cells
-     - 46,549
-     - 46,446
-   * - Standard cells in the final netlist, without taps, fill and decaps
-     - not kept
-     - 47,093
-   * - ``power_mw`` at the workload
-     - 47.54
-     - 47.58
-   * - Mutants caught, all and control
-     - 27 of 30, 14 of 20
-     - 27 of 30, 14 of 20
+     - ``b5869f4``
+   * - Setup slack, every mode, partition and top
+     - +5.4 and +21.0 ps
+     - +7.0 and +28.3 ps
+   * - Hold slack, every mode, partition and top
+     - +7.1 and +3.4 ps
+     - +6.4 and +2.8 ps
+   * - Clock pin slew at TT, partition and top
+     - 23.4 and 36.5 ps (``64c31a0``: top 155.93 ps)
+     - 22.1 and 38.5 ps
+   * - Flat timing, setup at SS and hold at FF
+     - +5.5 and +3.4 ps
+     - +7.0 and +2.8 ps
+   * - ``clk`` insertion and skew across the block at SS
+     - 432.1 and 77.7 ps
+     - 424.9 and 77.8 ps
+   * - Cell area, partition and top
+     - 6,691.3 and 4,535.2 um2
+     - 6,660.1 and 4,537.5 um2
+   * - Synthesized cells, partition and top
+     - 46,549 and 26,907
+     - 46,446 and 26,709
+   * - ``power_mw`` at the workload, partition and top
+     - 47.54 and 221.10
+     - 47.58 and 221.24
+   * - Static IR drop at 1.25 times that power, VDD, VDD_SW and VSS
+     - 0.73%, 0.41% and 0.68%
+     - 0.73%, 0.41% and 0.69%
+   * - Mutants caught, all and control, partition and top
+     - 27 and 15, 27 and 15
+     - 27 and 14, 27 and 15
+
+Rebuild of the layouts
+----------------------
+
+The build folder of that run was not kept. For the integration notes and
+the hand-off, ``make THREADS=8 layouts`` rebuilt both levels from an empty
+build folder at commit ``40bdaff``, whose stage inputs are those of
+``b5869f4``, from 09:56 to 14:05 UTC on 2026-12-31. The partition took
+until 12:23 (detailed routing 1 h 44 min), its views until 12:27, and the
+top until 14:05 (detailed routing 1 h 5 min). The tree log lines quoted
+above are from this rebuild. Every figure that can be compared equals the
+sign-off run's:
+
+- the flow's estimate at the top's final stage, setup +33.0 ps and hold
+  +2.8 ps;
+- ``make check-clocks`` at SS: ``clk`` insertion 424.9 ps, skew 77.8 ps,
+  trunks 251.5 to 273.1 ps, partition insertion at most 182.4 ps with a
+  skew of 22.0 ps, ``reg_clk`` insertion 78.2 ps;
+- ``make check-flat-timing``: setup +7.0 ps at SS, hold +2.8 ps at FF.
+
+On this rebuild, ``make integration-figures``, ``make check-scan`` (every
+chain passed, lengths 1,626, 1,627, 5,386 and 88), ``make handoff``, ``make
+handoff-check-views`` (every moved slack within 32.7 ps of the layout's,
+limit 55.6 ps) and ``make handoff-check-views-bad`` (the FF view timed at
+SS failed the comparison, as it must) ran without an error. No sign-off run
+was made on the rebuild.
 
 What was not checked
 --------------------
 
+- ``signoff run --release`` was not run on the layouts of ``b5869f4``.
 - A queue whose take finds no room still waits up to 64 cycles at the
   request head, behind up to three heads that wait as long, so the 188-cycle
   bound can be passed where a bank's increment FIFO is full for other
   reasons. ``hot_queue_latency`` covers the case of a hot queue only.
 - The bank pipeline's Murphi model holds neither the take nor the followed
   take.
-- The top was not routed to its end, and neither the top's sign-off run nor
-  the own checks (scan, four-state, clamps, BIST, flat timing, clocks, IR,
-  utilization, UPF, register names, spares) ran on this RTL's layouts.
+- The sign-off runs use the bench's default seed, at which survivor 98's
+  change of the followed take passes ``hot_queue_latency``.

@@ -212,7 +212,8 @@ every figure of ``runs/signoff.csv`` that the ``--record`` run wrote::
   PASS  record       25 of 25 items passed, 0 s
   SIGNOFF PASS crg_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The layout picture of this partition is ``runs/img/crg_part_final.png``.
+The layout picture of this partition is ``runs/img/crg_part_final.png`` of
+commit ``80004b6``.
 
 Top on the new partition
 ------------------------

@@ -146,7 +146,7 @@ fail. ``make integration-figures`` gave the outline, pin and clock reference
 figures of the integration notes from the same layout.
 
 The layout pictures are ``runs/img/crg_part_final.png`` and
-``runs/img/sutlej_crg_final.png``.
+``runs/img/sutlej_crg_final.png`` of commit ``0cd4442``.
 
 Not done
 --------

@@ -167,8 +167,8 @@ those of ``06cce66``. ``make handoff-check-views`` passed on them, with every
 moved slack of the top's view within 36.5 ps of the layout's against a limit
 of 55.6 ps, and ``make handoff-check-views-bad`` saw its bad case fail.
 ``make integration-figures``, ``make cell-table`` and the layout pictures
-(``runs/img/crg_part_final.png`` and ``runs/img/sutlej_crg_final.png``)
-came from the same layouts.
+(``runs/img/crg_part_final.png`` and ``runs/img/sutlej_crg_final.png`` of
+commit ``5f97369``) came from the same layouts.
 
 ==========================  ==========================  ==========================
 Figure                      ``crg_part``                ``sutlej_crg``

@@ -62,9 +62,11 @@ crg_part, commit ccfa984               Mends       6_final   +5.4       0       
 sutlej_crg, commit ccfa984             Mends       6_final   +21.0      0          +3.4      0         0      4,535           30,890
 crg_part, commit 929edb4               Hot queue   6_final   +7.0       0          +6.4      0         0      6,660           not kept
 sutlej_crg, commit 929edb4             Hot queue   5_1_grt   +6.0       0          +8.0      0         --     --              --
+crg_part, commit b5869f4               Hot queue   6_final   +7.0       0          +6.4      0         0      6,660           47,093
+sutlej_crg, commit b5869f4             Hot queue   6_final   +28.3      0          +2.8      0         0      4,537           30,864
 =====================================  ==========  ========  =========  =========  ========  ========  =====  ==============  =========
 
-The last partition run places 6.9% of its instances in SLVT and the last
+The last partition run places 7.5% of its instances in SLVT and the last
 top run none, against the limit of 32%.
 
 The records are Sweep width of crg_part (Sweep), Partition floorplan
@@ -83,8 +85,8 @@ scripts at the same thread count. Clean
 sign-off run and release 1.0 records the clean ``make signoff`` and the
 release runs of release 1.0. The trial top of the
 Closure record was timed at global route with estimated parasitics, after
-its repair there, and so is the top of Hot queue, whose routed layout
-has no sign-off run. The first top routing run was stopped in global routing, and
+its repair there, and so is the top of Hot queue at commit ``929edb4``,
+whose routed layout has no sign-off run. The first top routing run was stopped in global routing, and
 its overflow is the one left after five iterations in a separate run on the
 same database. The
 top's area counts the four partitions and the two RAMs as macros. The sweep runs and the first two floorplan runs used the same

@@ -25,22 +25,18 @@ failed on release 1.4's RTL:
   (`+test=tap_update_edge`).
 
 One `make THREADS=8 SIGNOFF_ARGS=--record signoff` at commit `b5869f4`
-(this RTL, with the inverted `tap_tck` given its own clock tree) printed
-SIGNOFF PASS for `crg_part` (28 passed) and `sutlej_crg` (29 passed), and
-every own check and its bad cases ran without an error. Its figures: top
-setup +28.3 ps, hold +2.8 ps, clock pin slew at TT 38.5 ps (partition
-22.1 ps, limit 60 ps); flat timing setup +7.0 ps, hold +2.8 ps; `clk`
-insertion 424.9 ps and skew 77.8 ps at SS; `power_mw` partition 47.58, top
-221.24. The target table below and the run record still give release
-1.4's layout figures; they were not renewed from this run.
+built both levels of this RTL and printed SIGNOFF PASS for `crg_part` (28
+passed) and `sutlej_crg` (29 passed), and every own check and its bad cases
+ran without an error (run record Hot queue and the TAP's update edge,
+Sign-off run of `b5869f4`). Later commits change documents, run records and
+pictures only, so `make signoff` and `make handoff` at this commit build that
+layout, and the target table and the integration notes give its figures.
+`signoff run --release` was not run on it.
 
-Release 1.4 (commit `ccfa984`, RTL without these mends) is the last
-signed-off layout: one `make THREADS=8 SIGNOFF_ARGS=--record signoff` gave
-SIGNOFF PASS for `crg_part` (28 passed) and `sutlej_crg` (29 passed), with
-every own check and its bad cases passing (run record Fault mends, Layout
-and sign-off). `signoff run --release` was not run on those layouts. The
-RTL carries revision 2 itself (ID 0x5C460002 and the sticky bit
-`PWR_STATUS[9]`, DROP_SEEN).
+Release 1.4 (commit `ccfa984`) is the last release. Its RTL lacks the two
+mends, and its layouts were signed off by one `make signoff` (run record
+Fault mends, Layout and sign-off). The RTL carries revision 2 itself (ID
+0x5C460002 and the sticky bit `PWR_STATUS[9]`, DROP_SEEN).
 
 No metal-only ECO is built: `make signoff` builds the partition and one
 top. Release 1.3's ECO of revision 2 (the patch of the sources
@@ -62,11 +58,10 @@ each west grant port (specification, RTL freeze).
 
 Rows measured by the bench give the RTL of this commit, from scratch
 Verilator builds of its bench (run record Hot queue and the TAP's update
-edge). Every other row gives release 1.4's layouts, its sign-off run and the
-own checks of its `make signoff` at commit `ccfa984`, whose RTL lacks this
-commit's two mends, unless the row names another run. Timing is sign-off's,
-with extracted parasitics, propagated clocks and 5% OCV, at SS for setup
-and FF for hold.
+edge). Every other row gives the layouts of the `make signoff` at commit
+`b5869f4`, its two sign-off runs and its own checks, unless the row names
+another run. Timing is sign-off's, with extracted parasitics, propagated
+clocks and 5% OCV, at SS for setup and FF for hold.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -81,36 +76,32 @@ and FF for hold.
 | Grant latency | 10 cycles | 4 cycles | bench `+test=latency` |
 | Sweep width | 16 queues a cycle, each queue revisited within 16 cycles | 16; a lone report at `AGE_THRESH` 4 and 12 reaches its cell in 107 and 236 cycles, within (`AGE_THRESH` + 2) x 16 + 30 | bench `+test=sweep_width` |
 | Byte-accurate increments | every accepted byte requested once | every byte of 12,000 cycles of two 16,383-byte reports a cycle on one queue without credits requested, `QOUTS` exact, no excess | bench `+test=large_counts` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 15 (one control mutant proved equivalent), partition 27 and 14 | `make ci` of commit `0b57870` in a fresh clone |
-| Coverage, lines and branches | 90% | top 99.5% and 99.2%, partition 100% and 99.3% | sign-off runs |
-| Partition cells | about 25,000 (estimate) | 46,549 synthesized, 47,544 placed | sign-off run |
-| Top cells of its own | about 15,000 (estimate) | 26,907 synthesized, 30,890 placed | sign-off run |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | top 27 and 15, partition 27 and 14 | sign-off runs |
+| Coverage, lines and branches | 90% | top 99.5% and 99.3%, partition 100% and 99.3% | sign-off runs |
+| Partition cells | about 25,000 (estimate) | 46,446 synthesized, 47,093 placed | sign-off run |
+| Top cells of its own | about 15,000 (estimate) | 26,709 synthesized, 30,864 placed | sign-off run |
 | Outline | partition 14,620 um2, top 96,600 um2 | 14,321 and 95,070 um2 | sign-off goals |
-| Partition utilization | 54% | 55.6% of the core (54.5% placed) | `make check-utilization` |
-| Setup slack, every mode | 0 | partition +5.4 ps, top +21.0 ps (`pair_off` +74.8 ps) | sign-off runs |
-| Hold slack, every mode | 0 | partition +7.1 ps, top +3.4 ps | sign-off runs |
-| Flat timing across both levels | 0 | setup +5.5 ps, hold +3.4 ps | `make check-flat-timing` |
-| Clock insertion | 350 ps in a partition, 595 ps from the pin | partition 199.7 ps, `clk` 432.1 ps at SS | `make check-clocks` |
-| Clock skew | 80 ps in a partition, 100 ps across | partition 38.9 ps, 77.7 ps across at SS, macro clock pins included | `make check-clocks` |
-| Clock pin slew at TT | 60 ps | partition 23.4 ps, top 36.5 ps | sign-off runs |
-| Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | outline unchanged since release 1.1 |
+| Partition utilization | 54% | 55.4% of the core | `make check-utilization` |
+| Setup slack, every mode | 0 | partition +7.0 ps, top +28.3 ps (`pair_off` +53.8 ps) | sign-off runs |
+| Hold slack, every mode | 0 | partition +6.4 ps, top +2.8 ps | sign-off runs |
+| Flat timing across both levels | 0 | setup +7.0 ps, hold +2.8 ps | `make check-flat-timing` |
+| Clock insertion | 350 ps in a partition, 595 ps from the pin | partition 182.4 ps, `clk` 424.9 ps at SS | `make check-clocks` |
+| Clock skew | 80 ps in a partition, 100 ps across | partition 22.0 ps, 77.8 ps across at SS, macro clock pins included | `make check-clocks` |
+| Clock pin slew at TT | 60 ps | partition 22.1 ps, top 38.5 ps | sign-off runs |
+| Die aspect | about 3:1 | 2.98:1 (532.3 x 178.6 um) | `make integration-figures` |
 | Channels between partitions | at most 12 um | 9.95 to 10.10 um | floorplan unchanged since release 1.1 |
-| SLVT share | at most 32% of instances | 6.9% in the partition (3,474 of 50,042), 0.0% in the top | `make check-utilization` |
+| SLVT share | at most 32% of instances | 7.5% in the partition (3,720 of 49,591), 0.0% in the top | `make check-utilization` |
 | Static IR drop per level | partition 0.4%, top 1.9% | partition 0.20%, top 0.85% | sign-off runs |
-| Static IR drop, both levels at 1.25 times the workload's power | 3% per rail | VDD 0.73%, VDD_SW 0.41%, VSS 0.68% | `make check-ir` |
-| Power at the workload (`power_mw`) | none; release 1.3 partition 47.02, top 219.05 | partition 47.54, top 221.10 | sign-off runs |
-| Spare cells, worst distance to a full cluster | 25 um | partition 20.66 um, top 20.52 um | `make check-spares` |
+| Static IR drop, both levels at 1.25 times the workload's power | 3% per rail | VDD 0.73%, VDD_SW 0.41%, VSS 0.69% | `make check-ir` |
+| Power at the workload (`power_mw`) | none; release 1.3 partition 47.02, top 219.05 | partition 47.58, top 221.24 | sign-off runs |
+| Spare cells, worst distance to a full cluster | 25 um | partition 20.51 um, top 20.53 um | `make check-spares` |
 | DRC, LVS, routing | no error beyond a stock block's | clean at both levels (the deck on sampled windows: 36 of the partition's 156, and 195 of the top's 972) | sign-off runs |
 
 ## Status
 
 Open:
 
-- The target table, the run record Hot queue and the TAP's update edge,
-  the run table and the integration notes were not renewed from the
-  signed-off run of `b5869f4`; the integration notes give release 1.2's
-  figures.
-- `signoff run --release` has not been run on release 1.4's layouts.
+- `signoff run --release` has not been run on the layouts of `b5869f4`.
 - The request head's age limits stay at 16 cycles, or 64 for a queue
   pushed by size. A limit of 4, the one stated before release 1.4, or an
   age counted from each push drops `two_bank_enq_per_kcycle` below 2,000
@@ -134,9 +125,9 @@ Open:
   because queues that age below `SIZE_THRESH` need request slots of their
   own (specification, Throughput). Release 1.4's RTL gave 1,996.8, and the
   cause of the drop was not traced.
-- `power_mw` at the workload is 47.54 mW in the partition and 221.10 mW at the top, above release 1.3's 47.02
-  and 219.05 mW: the mends add 194 flops and 207 um2 of logic to each
-  partition. No power target was set for this release.
+- `power_mw` at the workload is 47.58 mW in the partition and 221.24 mW at
+  the top, above release 1.3's 47.02 and 219.05 mW. No power target is set
+  for this RTL.
 - Survivors of the mutants in `make ci` of commit `0b57870` (each in its
   `mutants.csv`): at the top the cleared-count bit of `u_part2`'s control,
   a copy-credit term of the grant buffer, two counter bits of the power
@@ -178,14 +169,14 @@ SHA-256 of each file.
 
 The top's budgets count from the register nearest its mean clock arrival,
 which the view folds into its arcs. Timed with the same SDC, the view
-therefore differs from the layout by that arrival at every `clk` port (on
-release 1.1 the reference register's clock arrives 311.8 ps early and
-363.9 ps late at SS). `make handoff-check-views` compares one port of each
-interface class at SS, moved by that arrival, and `make
-handoff-check-views-bad` runs its bad cases. On the hand-off of release 1.1
-every moved slack lies within 36.6 ps of the layout's, against a limit of
-55.6 ps, and every bad case fails. The first comparison is in the run record
-Hand-off views of the top. No installed
+therefore differs from the layout by that arrival at every `clk` port
+(321.2 ps early and 373.1 ps late at SS). `make handoff-check-views`
+compares one port of each interface class at SS, moved by that arrival, and
+`make handoff-check-views-bad` runs its bad cases (run record Hand-off views
+of the top). On the layout of `b5869f4`, rebuilt at commit `40bdaff`
+(run record Hot queue and the TAP's update edge, Rebuild of the layouts),
+every moved slack lies within 32.7 ps of the layout's, against a limit of
+55.6 ps, and the bad case fails. No installed
 tool checks the design against the UPF (`make handoff-upf` shows OpenROAD's
 reader stopping at its first line), so `make check-upf` stands in: it reads
 the UPF, fails on any command it does not know, and holds the domains'
@@ -223,11 +214,11 @@ and the spare clusters (`check-spares`). The Icarus checks take the
 expected ID from the RTL beside them. The own checks start once the top's
 layout stands, beside the partition's sign-off run, and the top's
 sign-off run waits for the partition's, whose report its `levels` check
-reads. At 8 threads, in release 1.4's run, the top took 2 h from
-synthesis to GDS (detailed routing 1 h 21 min) beside the partition's
-sign-off run, and with both layouts standing the sign-off steps took
-2 h 39 min (03:59 to 06:38), the top's sign-off run 1 h 31 min of it. Release 1.2's clean run, from an empty build folder, took
-4 h 34 min. A second invocation resumes from the build cache, since a
+reads. At 8 threads and from an empty build folder, `make layouts` at
+commit `40bdaff` took 4 h 9 min: the partition 2 h 27 min, its views
+4 min and the top 1 h 38 min. In the run of `b5869f4` the steps after the
+top's layout took 1 h 59 min (21:35 to 23:34), all of it the top's
+sign-off run. A second invocation resumes from the build cache, since a
 stage is redone only when its inputs' content changes.
 
 | Command | What it does |
